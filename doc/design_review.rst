@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+statement of work and the plan. The table keeps each fault they showed, with
+its failing case, the fix now in the design and the test or run that covers
+it. Rows R1 to R4 come from a second reading of the plan against the
+requirements. The state column says what has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 26 20 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - O1
+     - high
+     - VGETs to registers 0, 8, 16 and so on all landed in slice 0 when the
+       slice was the top field of the index, so the unit took one VGET per 8
+       cycles.
+     - Slices are interleaved by 8-register block: slice ``e[5:3]``, local
+       index ``{e[11:6], e[2:0]}``.
+     - Bench run ``workload``: ``vector_gets_per_cycle`` at least 1.0.
+     - open
+   * - O2
+     - high
+     - A LOAD reads r empty and the fill of r arrives before the LOAD takes
+       its waiting-reader entry, so the LOAD waits forever. A read in a row's
+       write cycle returns old data because the macro has no read-through.
+     - Fill-to-LOAD compare in every stage from state read to allocation; a
+       state read in the fill's cycle sees the fill; write-to-read bypass; a
+       STORE that loses its bank to a fill stalls one cycle.
+     - Pipeline model; bench run ``ordering`` (LOAD swept from 3 cycles
+       before to 3 after the response; STORE then LOAD with a fill to the
+       same bank).
+     - open
+   * - O3 / B2
+     - high
+     - With 64 outstanding entries and a 100-cycle round trip a slice issues
+       only 0.64 requests a cycle.
+     - 128-entry outstanding table, tag ``{epoch, entry[6:0]}``; the bench's
+       home answers in 96 cycles, which the specification states with the
+       throughput.
+     - Bench runs ``workload`` (requests and responses per slice cycle at
+       least 1.0) and ``tags`` (every entry in flight).
+     - open
+   * - O4
+     - medium
+     - Four ports LOAD one empty register of the far slice; a single return
+       channel releases them in four successive cycles and misses the 7-cycle
+       bound.
+     - The return channel carries a port mask and a tag per port, and the
+       stop inserts into every lane of the mask in one cycle.
+     - Bench run ``latency``: four ports wait on one register of slice 7,
+       ``fill_latency_cycles`` at most 7.
+     - open
+   * - O5 / L5
+     - medium
+     - A table write completes while its copy waits for credits behind full
+       FIFOs, so GETs in that window use the old entry although the register
+       reads back the new one.
+     - Table copies bypass the FIFO and need no credit, have priority on lane
+       0, and the write completes only once every slice applied the copy.
+     - Bench run ``desc_table``: FIFOs full of VGETs, table write, GET in the
+       first cycle after ``HREADYOUT``.
+     - open
+   * - L1
+     - high
+     - A GET with tag 0 is in flight, a core reset follows, a new GET reuses
+       tag 0, and the old response fills the new register.
+     - An epoch bit in the fabric domain, toggled at each core reset, carried
+       in the tag; stale and free-entry responses are dropped; a drain window
+       after each core reset (see R3).
+     - Message model; bench runs ``core_reset`` and ``reset_epoch``.
+     - open
+   * - L2
+     - high
+     - Ports 1 and 2 each hold a DESC, slice 0 grants lane 1 and slice 1
+       grants lane 2, and neither broadcast can go; or streaming VGETs keep
+       the eight credits from ever being free together.
+     - Unit-wide DESC grant by one rotating pointer; the hub keeps returning
+       credits until it holds all eight.
+     - Message model (deadlock); bench run ``desc_table``.
+     - open
+   * - L3
+     - high
+     - PUT r leaves r full, a GET r follows, and the PUT's error response
+       fills r and releases waiting commands before the GET's data arrives.
+     - PUT and VPUT empty their registers until the acknowledgement, which
+       sets full with the data unchanged.
+     - Message model (one operation per register); bench run
+       ``reset_epoch`` with the home failing the PUT.
+     - open
+   * - L4
+     - high
+     - A re-synchronized ``hresetn`` made the AHB-Lite block ignore a write in
+       the first cycle after reset. Link credits were lost when the router
+       and a slice left reset in different cycles.
+     - ``hresetn`` is used directly with recovery and removal checks;
+       ``rst_n`` is synchronized once and sent at equal depth to every slice
+       and out as ``link_rst_n``.
+     - Bench runs ``fabric_reset`` (transfer in the first cycle) and
+       ``core_reset`` (credit counts after reset).
+     - open
+   * - B1
+     - high
+     - A 90 by 90 um slice had 103% cell density outside a corridor that
+       holds no cells.
+     - No cells in the corridor; utilization 63% over the core outside it.
+     - Slice floorplan and placement; the floorplan check.
+     - open
+   * - B3
+     - medium
+     - A 10 um channel in the vertical arm holds 364 M4 and M6 tracks against
+       295 link wires and about 720 stop connections.
+     - In FS the slice's unused corridor lies above its channel and carries
+       the stop taps, repeater jogs and link fan-out.
+     - Top pin placement and global route: no overflow in each vertical
+       channel.
+     - open
+   * - B4
+     - medium
+     - A 30 um corridor gave 1,093 tracks for about 900 bits, over capacity
+       after the usual global-route derating.
+     - Corridor 40 um (1,458 tracks); segment budgets use 50 ps per 100 um on
+       M4 and count the insert gates.
+     - Top global route per layer in each corridor; flat timing of the trunk
+       segments.
+     - open
+   * - B5
+     - medium
+     - A repeater per bit in every channel plus a stop needs about 363 um2 in
+       a 300 um2 band.
+     - Repeaters in every second channel; the stops' insert gates repeat the
+       return lanes; each band at most 70% dense.
+     - Top placement density map, global route, flat timing.
+     - open
+   * - R1
+     - high
+     - A LOAD waiting on a PUT gets the acknowledgement's empty data instead
+       of the register's value.
+     - A PUT acknowledgement leaves the data alone; a waiting or matching
+       LOAD reads the macro with priority over the pipeline (up to 4 slice
+       cycles, which still meets 7).
+     - Pipeline model; bench run ``ordering`` (PUT then LOAD).
+     - open
+   * - R2
+     - high
+     - Two waiting LOADs of one register from one port; the return channel
+       holds one tag per port, so one LOAD never returns.
+     - The fill's data is kept and the readers of one port are released one
+       per cycle; later fills wait.
+     - Pipeline model; bench run ``ordering``.
+     - open
+   * - R3
+     - high
+     - ``hresetn`` alone clears the epoch, a core reset toggles it back, and a
+       stale response matches a new operation's tag.
+     - After every core reset the ports stay not ready for a drain window of
+       1,024 cycles, in which stale responses find free entries and are
+       dropped.
+     - Message model; bench run ``reset_epoch``.
+     - open
+   * - R4
+     - medium
+     - A table write pending at a core reset either hangs the bus or is
+       applied after reset although the bus was told it failed.
+     - A core reset ends a pending table write with ERROR and leaves the
+       master entry unchanged; both handshakes restart before the full copy.
+     - Bench run ``core_reset``.
+     - open
+
+The platform's simulation model of the register file has one address port
+and ORs write data into the row, so the project uses its own model written
+from the macro's LEF and Liberty pins. The macro's Liberty is typical only,
+so its timing at SS is an estimate.

@@ -1,0 +1,240 @@
+Hawkesbury-ERU design specification
+===================================
+
+Hawkesbury-ERU is the E-register remote access unit of the node processor.
+Four core clusters write commands into 4,096 memory-mapped E-registers, and
+the unit turns them into single-word remote requests on eight network links
+and fills the registers from the responses. Its ports and registers are
+specified in doc/interface.rst. This document describes how it is built.
+
+The scheme of external registers, address centrifuge and full/empty bits
+follows "Synchronization and Communication in the T3E Multiprocessor"
+(Scott, ASPLOS-VII), sections 3 to 5.
+
+The unit is built in ASAP7 at 690 ps in two levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Copies
+   * - ``eru_slice``
+     - 512 E-registers in four ``fakeregfile_128x64`` macros, full and error
+       state, waiting-reader table, descriptor copy, vector address
+       generator, centrifuge, translation table, outstanding table, outbound
+       request queue, response buffer and return queue
+     - ``SLICES`` (8)
+   * - ``eru_top``
+     - hub (port registers, command arbitration, AHB-Lite block, clock
+       crossing, reset synchronizer), trunk, a bus stop beside each slice,
+       corner station
+     - 1
+
+``SLICES`` is a parameter of ``eru_top`` with a range of 5 to 8. The
+horizontal arm always holds four slices and the vertical arm the rest.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty setup / hold
+     - Drives
+   * - ``clk``
+     - 690 ps
+     - 20 / 8 ps
+     - everything but the AHB-Lite block
+   * - ``hclk``
+     - 1,667 ps
+     - 50 / 8 ps
+     - the AHB-Lite block in the hub
+   * - ``clk`` and ``hclk`` in mode ``shift``
+     - 10 ns
+     - 50 / 8 ps
+     - all scan chains
+
+The modes are ``func`` and ``shift``. ``scan_en`` and ``test_mode`` are held
+by case analysis in each. The network links run on ``clk`` because the
+router abuts and shares it, so the slices have one clock and every crossing
+sits in the hub.
+
+``rst_n`` is synchronized once in the hub. The synchronized reset goes to
+every slice, every stop, the corner station and ``link_rst_n`` through the
+same number of registers, so that all of them leave reset in the same cycle.
+Near slices get their extra stages in their stops. ``hresetn`` is used
+directly by the AHB-Lite block, with recovery and removal checks. The core
+domain sees it through a reset synchronizer.
+
+Slice boundary
+--------------
+
+``eru_slice`` has one clock and no slice number. Every output comes from a
+register and every input goes to a register, so each boundary path is a
+wire with a known budget (doc/budgets.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous core reset from the hub, active low
+   * - ``cmd_valid``, ``cmd_data``
+     - in
+     - 1, 128
+     - Command, DESC or table copy from the slice's stop
+   * - ``cmd_credit``
+     - out
+     - 1
+     - One pulse for each command FIFO entry freed
+   * - ``ret_valid``
+     - out
+     - 4
+     - Port mask of a return
+   * - ``ret_tag``
+     - out
+     - 24
+     - LOAD tag for each port, port ``p`` in bits ``[6p +: 6]``
+   * - ``ret_status``, ``ret_data``
+     - out
+     - 2, 64
+     - Status and data, shared by the ports of the mask
+   * - ``ret_credit``
+     - in
+     - 1
+     - One pulse for each return buffer entry freed in the stop
+   * - ``err_event``
+     - out
+     - 4
+     - One-cycle pulses, one bit per fault class
+   * - ``nreq_valid``, ``nreq_op``, ``nreq_data``, ``nreq_credit``
+     - out, out, out, in
+     - 1, 3, 192, 1
+     - Request link
+   * - ``nrsp_valid``, ``nrsp_data``, ``nrsp_credit``
+     - in, in, out
+     - 1, 96, 1
+     - Response link
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 24, 24
+     - Scan
+
+A table copy is a command word with opcode 15 that the hub alone sends. It
+uses no credit, never enters the command FIFO, and is applied at the slice's
+input register, so it reaches every slice a fixed number of cycles after the
+hub sends it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table copy bits
+     - Field
+   * - [127:124]
+     - 15
+   * - [123]
+     - epoch
+   * - [36:32]
+     - entry index
+   * - [27:0]
+     - entry: ``valid``, ``node_base[15:0]``, ``limit[10:0]``
+
+The return channel carries a port mask, so that one fill releases a waiting
+reader on each port in the same cycle. The stop holds a two-entry return
+buffer, and the slice holds two return credits after reset.
+
+Slice budgets
+-------------
+
+A LOAD of a full register takes at most 3 cycles from the slice's command
+input register to its return output register. A response takes at most 2
+cycles from the link input register to the return output register. Two cases
+may take longer, and the latency bounds allow for them: the acknowledgement
+of a PUT with a waiting reader must read the macro and may take 4 cycles, and
+a fill that releases more than one reader of one port releases them one per
+cycle.
+
+Top: hub, lanes, stops and corner station
+-----------------------------------------
+
+The hub at the west end registers the four command ports, arbitrates each
+slice round-robin among the ports, keeps a credit counter for each slice
+(8 after reset, one per FIFO entry), and drives four command lanes
+``{valid, dest[3:0], data[127:0]}``. A lane carries only its own port's
+commands, so each port's order to each slice is kept. ``dest`` names a slice
+(0 to 7) or all of them (8). The hub grants at most one lane to a slice in a
+cycle, and a lane whose ``dest`` is 8 is the only valid lane in its cycle.
+
+A DESC needs a credit in every slice at once. While any lane has a DESC at
+its head, the hub picks one DESC by a single rotating pointer, keeps each
+slice's credit as it returns instead of granting it to other commands, and
+sends the DESC when it holds all of them. The table copier has priority on
+lane 0 for one cycle per entry and needs no credits.
+
+A bus stop beside each slice takes the lane addressed to it into the slice.
+It inserts the slice's returns, through its two-entry buffer, into the return
+lanes of their ports when those slots are empty, all in one cycle when they
+are free. A return lane is ``{valid, status[1:0], tag[5:0], data[63:0]}``. A
+stop that has waited 8 cycles raises ``hold`` for that lane. Hold runs
+against the lane's flow and keeps stops farther out from inserting. The hub
+registers each return lane onto its return port.
+
+The trunk passes every stop: 4 command lanes (532 bits), 4 return lanes
+(292), 8 command credits, 32 error lines and 4 hold lines. The corner station
+registers all of it once where it turns north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (far slice)
+     - Registers
+     - Cycles
+   * - LOAD of a full register
+     - port, hub lane, corner, slice input, slice (3), corner, hub return
+     - 9 of 10
+   * - Response to a waiting reader
+     - slice link input, slice (2), corner, hub return
+     - 5 of 7
+
+Near slices lose the two corner cycles.
+
+Clock crossing
+--------------
+
+The fabric domain holds the master translation table, the epoch and the
+AHB-Lite block. The core domain holds the error status and the table copier.
+Two four-phase handshakes, each a level request and a level acknowledge
+through two-stage synchronizers, carry everything across:
+
+- The core domain raises ``copy_request`` after either reset. The fabric
+  domain answers with ``copy_grant`` once it is out of reset and has no
+  write pending, and holds the table and the epoch still until the request
+  falls. The copier reads the 32 entries directly, as held data, and sends
+  them on lane 0.
+- The fabric domain raises ``write_request`` for a table write or an
+  ``ERR_STATUS`` clear, with the address and data held in registers. The core
+  domain applies it (a table copy of one entry on lane 0, then a wait until
+  every slice has applied it, or a clear of the sticky bits) and raises
+  ``write_done``. Only then does the fabric domain write its master entry and
+  complete the transfer.
+
+If the core domain enters reset while a write is pending, the fabric domain
+sees it through its synchronizer, ends the transfer with ERROR, leaves the
+master entry unchanged and drops the request. Both sides of both handshakes
+restart from idle before the copy that follows the reset.
+
+The sticky error bits are read from the fabric domain through one
+synchronizer per bit. Each bit is independent, so a read may see one fault
+and not another that happened in the same cycle.
