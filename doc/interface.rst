@@ -238,7 +238,8 @@ it.
 Fill
    The response of a GET, FADD, SWAP or CAS writes the response data into
    the register, marks it full and clears its error bit. A PUT's
-   acknowledgement marks the register full and leaves its data unchanged.
+   acknowledgement marks the register full, clears its error bit and leaves
+   its data unchanged.
    A response with a non-zero status marks the register full and sets its
    error bit, with the data left unchanged.
 
@@ -269,8 +270,7 @@ For an index ``x`` and descriptor ``d``:
 5. Otherwise the request goes to node ``t.node_base + vnode[10:0]``
    (modulo 2^16) at offset ``address[39:0]``.
 
-An address-range fault is reported ahead of a translation fault when both
-apply.
+When both faults apply, only the address-range fault is reported.
 
 Example: ``mask = 0x0000_0000_0000_0F00`` and ``x = 0x0000_0000_0001_2345``
 give ``vnode = 0x3`` and ``offset = 0x1245`` (bits 0 to 7 stay, bits 12 and
@@ -415,6 +415,9 @@ response (two cycles, as AHB-Lite requires).
 The fault classes ``c`` are 0 translation, 1 address range, 2 bad command
 and 3 response error.
 
+Writes to ``STATUS`` and ``CONFIG`` complete with OKAY and change nothing.
+The block decodes all 32 address bits.
+
 A table write takes effect in every slice before the transfer completes
 (``HREADYOUT`` high): a command taken after that cycle uses the new entry,
 and one taken before may use either. A table read returns the master copy
@@ -434,8 +437,11 @@ A fault never stops the unit. Each fault sets one bit of ``ERR_STATUS``:
 - a bad command (opcode 10 to 15, a vector command with ``ereg[2:0]``
   not 0, or a DESC with more than 16 mask bits) in the slice that holds
   ``ereg``; for a DESC, in every slice,
-- a command whose slice field is ``SLICES`` or more, in the bit of that slice
-  number; the hub drops it and, for a LOAD, returns status 2,
+- a command whose slice field is ``SLICES`` or more, as a bad command in the
+  bit of that slice number; the hub drops it and, for a LOAD, returns
+  status 2,
+- an opcode 15 from a port, as a bad command in the slice that holds
+  ``ereg``; the hub drops it,
 - a response error in the slice that dropped the response.
 
 A response with a non-zero status is not a fault of the unit: it sets the
@@ -466,7 +472,8 @@ Fabric reset (``hresetn`` alone)
    copies the cleared table into every slice before the ports are ready
    again.
 
-Both resets together do both.
+Both resets together do both. The epoch is then 0 or 1, and the drain
+window makes either safe.
 
 Ordering
 --------

@@ -132,6 +132,13 @@ wire with a known budget (doc/budgets.rst).
      - 1, 1, 24, 24
      - Scan
 
+The hub writes the number of the issuing port into bits [97:96] of every
+command word other than a DESC that it sends to a slice. Those bits are
+reserved at the unit's command ports, and the slice uses them to return a
+LOAD on its own port. A DESC carries base bits there and needs no port. The
+hub drops an opcode 15 from a port as a bad command, so only the table
+copier sends that opcode to a slice.
+
 A table copy is a command word with opcode 15 that the hub alone sends. It
 uses no credit, never enters the command FIFO, and is applied at the slice's
 input register, so it reaches every slice a fixed number of cycles after the
