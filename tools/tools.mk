@@ -1,0 +1,26 @@
+# Tool commands, included by the Makefile
+
+THREADS ?= 8
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# Versions join every stage's content stamp, so a new tool redoes the stages it runs.
+GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+LAYPNR_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
+
+# Synthesis by tools/synth.tcl: $(call synthesize,TOP,FILES,SDC,FOLDER)
+synthesize = SYNTH_TOP=$(1) SYNTH_FILES='$(2)' SYNTH_INCLUDE=rtl/common SYNTH_SDC=$(3) \
+	SYNTH_DIR=$(4) SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl
+
+# One layout stage: $(call layout_stage,SCRIPT,FOLDER,NETLIST)
+layout_stage = STAGE_DIR=$(2) NETLIST=$(3) LAYOUT_THREADS=$(THREADS) $(LAYPNR) -exit $(1)
+
+# A picture of a DEF, with or without supply nets: $(call layout_image,DEF,PNG,0|1)
+layout_image = IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_SUPPLY=$(3) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -exit flow/lib/image.tcl
