@@ -1,0 +1,126 @@
+Slice port budgets
+==================
+
+Every ``eru_slice`` output comes from a register and every input goes to a
+register, so each boundary path is a wire path split between the top and the
+slice. The slice's SDC (constraints/eru_slice.func.sdc) gives the top's part as
+the port delay, counted from the mean clock arrival at the slice's registers
+(``at_mean_arrival clk``). The top's registers at the far end of these paths
+sit near the same mean arrival, within the skew allowance below.
+
+At present every input arrives at 60% of the 690 ps cycle and every output is
+due at 40%, so the top's part of every boundary path is 414 ps and the slice's
+is 276 ps. The shift mode uses the same shares of its 10 ns cycle.
+
+Figures used
+------------
+
+The estimates are at SS (0.63 V, 100 C) and come from the bus plan of the
+design specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Delay
+   * - Repeated wire on M6 or M7
+     - 40 ps per 100 um
+   * - Repeated wire on M4
+     - 50 ps per 100 um
+   * - Register clock to output, driving the first repeater
+     - 75 ps
+   * - Register setup
+     - 20 ps
+   * - Skew between a top register and the slice's mean arrival
+     - 30 ps
+   * - Stop lane tap (destination compare, select fan-out, AND-OR of four lanes)
+     - 60 ps
+   * - Stop insert gate on a return lane
+     - 25 ps
+   * - Port buffer
+     - 20 ps
+
+Distances assume the plan's slice of about 100 x 128 um with 10 um channels:
+the hub lane register of the horizontal arm is about 470 um from the stop of
+h3, and the corner station is four slice pitches (552 um) from the stop of v3.
+In the horizontal arm the stop is about 10 um from the slice's east pins; in
+the vertical arm it sits at the east end of the channel below the slice, about
+70 um from them up the outer channel.
+
+Top part of each boundary path
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Far end in the top
+     - Worst path
+     - Top part
+     - Budget
+   * - ``cmd_valid``, ``cmd_data`` (in)
+     - hub lane register (h0 to h3), corner station (v0 to v3), through the
+       stop's lane tap
+     - h3: 75 + 470 um M4 (235) + tap 60 + 10 um (5) + skew 30 = 405;
+       v3: 75 + 552 um M7 (221) + tap 60 + 70 um M4 (35) + skew 30 = 421
+     - 421 ps
+     - 414 ps
+   * - ``rst_n``, ``ret_credit`` (in)
+     - stop's reset stage and return buffer
+     - 75 + 70 um M4 (35) + skew 30
+     - 140 ps
+     - 414 ps
+   * - ``nrsp_valid``, ``nrsp_data``, ``nreq_credit`` (in)
+     - top port, with 240 ps outside the top
+     - 240 + port buffer 20 + 150 um M4 along the vertical arm's channel (75)
+       + skew 30
+     - 365 ps
+     - 414 ps
+   * - ``ret_valid``, ``ret_tag``, ``ret_status``, ``ret_data`` (out)
+     - hub return register (h0 to h3), corner station (v0 to v3), through
+       four insert gates
+     - h3: 10 um (5) + inserts 100 + 470 um M4 (235) + setup 20 + skew 30 = 390;
+       v3: 70 um M4 (35) + inserts 100 + 552 um M7 (221) + setup 20 + skew 30 = 406
+     - 406 ps
+     - 414 ps
+   * - ``cmd_credit``, ``err_event`` (out)
+     - hub credit counter and error bits (h0 to h3), corner station (v0 to v3)
+     - h3: 5 + 235 + setup 20 + skew 30 = 290; v3: 35 + 221 + 20 + 30 = 306
+     - 306 ps
+     - 414 ps
+   * - ``nreq_valid``, ``nreq_op``, ``nreq_data``, ``nrsp_credit`` (out)
+     - top port, with 240 ps outside the top
+     - 150 um M4 (75) + port buffer 20 + 240 + skew 30
+     - 365 ps
+     - 414 ps
+   * - ``scan_in``, ``scan_out``
+     - the next slice of the arm's chain, or the top's scan ports
+     - shift mode only
+     - -
+     - 6,000 ps
+
+Slice part
+----------
+
+Inside the slice an input needs its port buffer, up to 20 um of wire, the
+register's setup and the 20 ps uncertainty, about 70 ps in all. An output needs
+the register's clock to output, the port buffer, the wire and the uncertainty,
+about 125 ps. Both fit the 276 ps share with room to spare, because the
+floorplan puts the port registers beside their pins.
+
+Margins
+-------
+
+The command inputs and the return outputs have no margin at this split: their
+top paths cross a whole arm in one cycle, through the stop's lane tap or
+through four insert gates. They depend on the slice's size too, because the
+vertical arm's trunk crosses four slice heights. At the size of the first
+synthesis (a core of 98.9 x 117.2 um, a die of 100 x 158.3 um) the corner is
+673 um from v3's stop, and the top parts of the command and return paths grow
+to about 470 and 455 ps.
+
+The slice needs well under half of its share on these ports. Giving the top
+75% of the cycle on ``cmd_*`` inputs (518 ps) and on ``ret_*`` outputs (due at
+172 ps in the slice) would leave the slice more than twice what it needs and
+give the top 100 ps of margin at the plan's size. The other ports keep the
+60% split, with at least 49 ps of margin.

@@ -1,0 +1,33 @@
+# eru_slice power grid: rails, M5 and M6 straps, pins on M6
+
+source flow/eru_slice/setup.tcl
+
+read_stage 1_floorplan
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The straps stay inside the core, so the corridor above it gets no supply metal, and
+# the M6 straps become the slice's supply pins for the top.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Register files
+# Their supply pins are M4 bars across the whole macro, which the M5 straps cross.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $macro_master -halo 2.0
+add_pdn_connect -grid banks -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_pdn
