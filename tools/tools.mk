@@ -24,3 +24,11 @@ layout_stage = STAGE_DIR=$(2) NETLIST=$(3) LAYOUT_THREADS=$(THREADS) $(LAYPNR) -
 # A picture of a DEF, with or without supply nets: $(call layout_image,DEF,PNG,0|1)
 layout_image = IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_SUPPLY=$(3) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -no_splash -exit flow/lib/image.tcl
+
+# Netlist of a layout database, without physical-only cells: $(call layout_netlist,DB,VERILOG)
+layout_netlist = NETLIST_DB=$(1) NETLIST_OUT=$(2) $(LAYPNR) -exit flow/lib/netlist.tcl
+
+# Equivalence with the RTL: $(call equivalence,TOP,FOLDER,NETLIST,STAGES,LIBERTY,MACRO_LIBERTY,RTL)
+EQUIV_WALL ?= 1800
+equivalence = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) PYTHON=$(PYTHON) THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL) \
+	tools/equiv.sh $(1) $(2) $(3) $(4) '$(5)' --lib $(6) $(7)
