@@ -37,8 +37,27 @@ SLICE_NETLIST := $(SLICE_DIR)/synth/eru_slice.v
 SLICE_FLOORPLAN := $(SLICE_DIR)/1_floorplan/1_floorplan.odb
 SLICE_PDN := $(SLICE_DIR)/2_pdn/2_pdn.odb
 SLICE_PLACE := $(SLICE_DIR)/3_place/3_place.odb
+SLICE_CTS := $(SLICE_DIR)/4_cts/4_cts.odb
+SLICE_GLOBAL_ROUTE := $(SLICE_DIR)/5_global_route/5_global_route.odb
+SLICE_FINAL := $(SLICE_DIR)/6_final/6_final.odb
+SLICE_GDS := $(SLICE_DIR)/6_final/6_final.gds
+SLICE_VIEWS := $(SLICE_DIR)/views
+SLICE_STAGES := 3_place 4_cts 5_global_route 6_final
 
-.PHONY: synth-slice floorplan-slice place-slice check-floorplan-slice clean-slice
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL R,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7)/lef/fakeregfile_128x64.lef
+ASAP7_GDS := $(foreach vt,L SL R,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ASAP7_SS_LIBERTY := $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)))
+MACRO_LIBERTY := $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+
+# KLayout's Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: synth-slice floorplan-slice place-slice check-floorplan-slice clean-slice \
+	cts-slice global-route-slice route-slice views-slice equiv-slice check-flow-slice check-slvt-slice
 
 synth-slice: $(SLICE_NETLIST)
 floorplan-slice: $(SLICE_PDN)
@@ -72,6 +91,70 @@ $(SLICE_PLACE): $(SLICE_DIR)/3_place/inputs.sha
 
 check-floorplan-slice: $(SLICE_PLACE)
 	$(PYTHON) scripts/check_floorplan.py $(SLICE_DIR)/3_place/3_place.def
+
+# Clock tree, global route, detailed route
+cts-slice: $(SLICE_CTS)
+global-route-slice: $(SLICE_GLOBAL_ROUTE)
+route-slice: $(SLICE_GDS) $(SLICE_DIR)/6_final/6_final.png
+
+$(SLICE_DIR)/4_cts/inputs.sha: $(SLICE_PLACE) FORCE
+	$(call content_stamp,$(SLICE_PLACE) flow/eru_slice/clock.tcl $(SLICE_SETUP),$(LAYPNR_VERSION))
+
+$(SLICE_CTS): $(SLICE_DIR)/4_cts/inputs.sha
+	$(call layout_stage,flow/eru_slice/clock.tcl,$(@D)) 2>&1 | tee $(@D)/clock.log
+
+$(SLICE_DIR)/5_global_route/inputs.sha: $(SLICE_CTS) FORCE
+	$(call content_stamp,$(SLICE_CTS) flow/eru_slice/global_route.tcl $(SLICE_SETUP),$(LAYPNR_VERSION))
+
+$(SLICE_GLOBAL_ROUTE): $(SLICE_DIR)/5_global_route/inputs.sha
+	$(call layout_stage,flow/eru_slice/global_route.tcl,$(@D)) 2>&1 | tee $(@D)/global_route.log
+
+$(SLICE_DIR)/6_final/inputs.sha: $(SLICE_GLOBAL_ROUTE) FORCE
+	$(call content_stamp,$(SLICE_GLOBAL_ROUTE) flow/eru_slice/route.tcl $(SLICE_SETUP),$(LAYPNR_VERSION))
+
+$(SLICE_FINAL): $(SLICE_DIR)/6_final/inputs.sha
+	$(call layout_stage,flow/eru_slice/route.tcl,$(@D)) 2>&1 | tee $(@D)/route.log
+
+# The register file has no layout: its LEF view stands in, pins included.
+$(SLICE_GDS): $(SLICE_FINAL) scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(SLICE_DIR)/6_final/6_final.def --top eru_slice \
+		--tech $(ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(ASAP7_LEFS)) $(addprefix --gds ,$(ASAP7_GDS)) \
+		--allow-empty 'fakeregfile_.*' --output $@ 2>&1 | tee $(@D)/gds.log
+
+$(SLICE_DIR)/6_final/6_final.png: $(SLICE_FINAL) $(IMAGE_SCRIPT)
+	$(call layout_image,$(SLICE_DIR)/6_final/6_final.def,$@,0) > $(@D)/image.log 2>&1
+
+# Views for the top: LEF abstract and one Liberty a corner, each in its own session
+views-slice: $(SLICE_VIEWS)/eru_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/eru_slice_$(corner).lib)
+
+$(SLICE_VIEWS)/views.sdc: $(SLICE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE_VIEWS)/eru_slice.lef: $(SLICE_FINAL) $(SLICE_VIEWS)/views.sdc flow/eru_slice/views.tcl
+	VIEW_CORNER=SS VIEW_LEF=$@ VIEW_SDC=$(SLICE_VIEWS)/views.sdc \
+		$(call layout_stage,flow/eru_slice/views.tcl,$(SLICE_VIEWS)) > $(SLICE_VIEWS)/lef.log 2>&1
+
+$(SLICE_VIEWS)/eru_slice_%.lib: $(SLICE_FINAL) $(SLICE_VIEWS)/views.sdc flow/eru_slice/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(SLICE_VIEWS)/views.sdc \
+		$(call layout_stage,flow/eru_slice/views.tcl,$(SLICE_VIEWS)) > $(SLICE_VIEWS)/$*.log 2>&1
+
+# Equivalence of the last layout netlist with the RTL
+SLICE_LAST_DB = $(if $(wildcard $(SLICE_FINAL)),$(SLICE_FINAL),$(SLICE_PLACE))
+
+equiv-slice:
+	@mkdir -p $(SLICE_DIR)/equiv
+	$(call layout_netlist,$(SLICE_LAST_DB),$(SLICE_DIR)/equiv/netlist.v) > $(SLICE_DIR)/equiv/netlist.log 2>&1
+	$(call equivalence,eru_slice,$(SLICE_DIR)/equiv,$(SLICE_DIR)/equiv/netlist.v,$(SLICE_DIR)/synth/stages,\
+		$(ASAP7_SS_LIBERTY) $(MACRO_LIBERTY),$(MACRO_LIBERTY),$(SLICE_RTL)) 2>&1 | tee $(SLICE_DIR)/equiv/equiv.out
+
+# Flow gate: every stage's checks, against signoff/pending
+check-flow-slice:
+	$(PYTHON) scripts/check_flow.py --design eru_slice --pending signoff/pending \
+		$(foreach stage,$(SLICE_STAGES),$(SLICE_DIR)/$(stage)/$(stage).checks)
+
+check-slvt-slice:
+	$(PYTHON) scripts/check_slvt.py $(lastword $(wildcard $(SLICE_DIR)/3_place/3_place.def $(SLICE_DIR)/6_final/6_final.def))
 
 clean-slice:
 	rm -rf $(SLICE_DIR)

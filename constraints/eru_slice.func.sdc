@@ -28,27 +28,39 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets
-# Delays count from the mean clock arrival at the slice's registers. The top's part of
-# every boundary path (its register, wire, gates and skew) is held to 60% of the cycle:
-# each input arrives at 414 ps and each output is due at 276 ps. Worst top parts at SS,
-# from 40 ps per 100 um on M6 and M7, 50 on M4, 75 ps clock to output, 20 setup, 30 skew
-# (derivation in doc/budgets.rst):
+# Delays count from the mean clock arrival at the slice's registers. The command inputs
+# and the return outputs cross a whole arm in the top, through the stop's lane tap or
+# four insert gates, so the top gets 75% of the cycle on them: cmd_* arrive at 517.5 ps
+# and ret_* are due at 172.5 ps. Every other port gives the top 60%: inputs arrive at
+# 414 ps and outputs are due at 276 ps. Worst top parts at SS, from 40 ps per 100 um on
+# M6 and M7, 50 on M4, 75 ps clock to output, 20 setup, 30 skew (derivation in
+# doc/budgets.rst):
 #
-#   ports                      far end in the top                    worst path        top part
-#   cmd_valid, cmd_data        hub lane or corner register, lane tap v3: 552 um M7         421
-#   rst_n, ret_credit          stop reset stage, return buffer       70 um M4              140
-#   nrsp_*, nreq_credit        top port, 240 ps outside              150 um M4, buffer     365
-#   ret_*                      hub return or corner, 4 insert gates  v3: 552 um M7         406
-#   cmd_credit, err_event      hub or corner register                v3: 552 um M7         306
-#   nreq_*, nrsp_credit        top port, 240 ps outside              150 um M4, buffer     365
-#   scan_in, scan_out          next slice or top scan port           shift mode only         -
+#   ports                      far end in the top                    worst path        top part  budget
+#   cmd_valid, cmd_data        hub lane or corner register, lane tap v3: 673 um M7         470     518
+#   rst_n, ret_credit          stop reset stage, return buffer       70 um M4              140     414
+#   nrsp_*, nreq_credit        top port, 240 ps outside              150 um M4, buffer     365     414
+#   ret_*                      hub return or corner, 4 insert gates  v3: 673 um M7         455     518
+#   cmd_credit, err_event      hub or corner register                v3: 673 um M7         354     414
+#   nreq_*, nrsp_credit        top port, 240 ps outside              150 um M4, buffer     365     414
+#   scan_in, scan_out          next slice or top scan port           shift mode only         -       -
 set outside [at_mean_arrival clk]
 set input_delay [expr {0.60 * $period}]
 set output_delay [expr {0.60 * $period}]
+set command_delay [expr {0.75 * $period}]
+set return_delay [expr {0.75 * $period}]
 
-# Command, return and error lines (east edge)
-set stop_inputs [get_ports {rst_n cmd_valid cmd_data[*] ret_credit}]
-set stop_outputs [get_ports {cmd_credit ret_valid[*] ret_tag[*] ret_status[*] ret_data[*] err_event[*]}]
+# Command and return channels (east edge)
+set command_inputs [get_ports {cmd_valid cmd_data[*]}]
+set return_outputs [get_ports {ret_valid[*] ret_tag[*] ret_status[*] ret_data[*]}]
+set_input_delay {*}$outside -max $command_delay $command_inputs
+set_input_delay {*}$outside -min 0 $command_inputs
+set_output_delay {*}$outside -max $return_delay $return_outputs
+set_output_delay {*}$outside -min 0 $return_outputs
+
+# Reset, credits and errors (east edge)
+set stop_inputs [get_ports {rst_n ret_credit}]
+set stop_outputs [get_ports {cmd_credit err_event[*]}]
 set_input_delay {*}$outside -max $input_delay $stop_inputs
 set_input_delay {*}$outside -min 0 $stop_inputs
 set_output_delay {*}$outside -max $output_delay $stop_outputs

@@ -8,9 +8,35 @@ the port delay, counted from the mean clock arrival at the slice's registers
 (``at_mean_arrival clk``). The top's registers at the far end of these paths
 sit near the same mean arrival, within the skew allowance below.
 
-At present every input arrives at 60% of the 690 ps cycle and every output is
-due at 40%, so the top's part of every boundary path is 414 ps and the slice's
-is 276 ps. The shift mode uses the same shares of its 10 ns cycle.
+The command inputs (``cmd_valid``, ``cmd_data``) arrive at 75% of the 690 ps
+cycle and the return outputs (``ret_valid``, ``ret_tag``, ``ret_status``,
+``ret_data``) are due at 25%, so the top's part of those paths is 518 ps and the
+slice's is 172 ps. Every other input arrives at 60% and every other output is
+due at 40%, which gives the top 414 ps and the slice 276 ps. The shift mode
+uses the 60% split on every port, of its 10 ns cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (max)
+     - Output delay (max)
+     - Slice part
+   * - ``cmd_valid``, ``cmd_data``
+     - 517.5 ps (75%)
+     - 
+     - 172.5 ps
+   * - ``ret_valid``, ``ret_tag``, ``ret_status``, ``ret_data``
+     - 
+     - 517.5 ps (75%)
+     - 172.5 ps
+   * - every other port
+     - 414 ps (60%)
+     - 414 ps (60%)
+     - 276 ps
+
+Every minimum delay is 0, and the top drives each input from a
+``BUFx2_ASAP7_75t_L`` and loads each output with 10 fF.
 
 Figures used
 ------------
@@ -64,7 +90,7 @@ Top part of each boundary path
      - h3: 75 + 470 um M4 (235) + tap 60 + 10 um (5) + skew 30 = 405;
        v3: 75 + 552 um M7 (221) + tap 60 + 70 um M4 (35) + skew 30 = 421
      - 421 ps
-     - 414 ps
+     - 518 ps
    * - ``rst_n``, ``ret_credit`` (in)
      - stop's reset stage and return buffer
      - 75 + 70 um M4 (35) + skew 30
@@ -82,7 +108,7 @@ Top part of each boundary path
      - h3: 10 um (5) + inserts 100 + 470 um M4 (235) + setup 20 + skew 30 = 390;
        v3: 70 um M4 (35) + inserts 100 + 552 um M7 (221) + setup 20 + skew 30 = 406
      - 406 ps
-     - 414 ps
+     - 518 ps
    * - ``cmd_credit``, ``err_event`` (out)
      - hub credit counter and error bits (h0 to h3), corner station (v0 to v3)
      - h3: 5 + 235 + setup 20 + skew 30 = 290; v3: 35 + 221 + 20 + 30 = 306
@@ -111,16 +137,20 @@ floorplan puts the port registers beside their pins.
 Margins
 -------
 
-The command inputs and the return outputs have no margin at this split: their
-top paths cross a whole arm in one cycle, through the stop's lane tap or
-through four insert gates. They depend on the slice's size too, because the
-vertical arm's trunk crosses four slice heights. At the size of the first
-synthesis (a core of 98.9 x 117.2 um, a die of 100 x 158.3 um) the corner is
-673 um from v3's stop, and the top parts of the command and return paths grow
-to about 470 and 455 ps.
+The command inputs and the return outputs carry the top's longest paths: they
+cross a whole arm in one cycle, through the stop's lane tap or through four
+insert gates. They also depend on the slice's size, because the vertical
+arm's trunk crosses four slice heights. At the plan's slice of 128 um the
+worst top parts are 421 and 406 ps. At the size of the first synthesis (a core
+of 98.9 x 117.2 um, a die of 100 x 158.3 um) the corner is 673 um from v3's
+stop, and they grow to about 470 and 455 ps.
 
-The slice needs well under half of its share on these ports. Giving the top
-75% of the cycle on ``cmd_*`` inputs (518 ps) and on ``ret_*`` outputs (due at
-172 ps in the slice) would leave the slice more than twice what it needs and
-give the top 100 ps of margin at the plan's size. The other ports keep the
-60% split, with at least 49 ps of margin.
+At 60% these ports would have had no margin, so they get 75% of the cycle. The
+slice then keeps 172 ps for them, more than twice the 70 ps that an input and
+well over the 125 ps that an output needs, and the top has 48 ps of margin
+on the command inputs and 63 ps on the return outputs at the first
+synthesis's size (97 and 112 ps at the plan's).
+
+The other ports keep the 60% split. Their worst top part is 365 ps (the links)
+against 414 ps, a margin of 49 ps, and the credit and error outputs reach
+354 ps at the first synthesis's size.

@@ -33,6 +33,22 @@ Slice flow
      - placement (``place.tcl``), then the floorplan check
      - ``3_place/`` with ``3_place.png``, ``3_place.rpt``,
        ``paths.tsv``, ``scan_chains.txt``
+   * - ``make cts-slice``
+     - clock tree and repair (``clock.tcl``)
+     - ``4_cts/`` with ``clock.rpt``, ``4_cts.rpt``, ``4_cts.checks``
+   * - ``make global-route-slice``
+     - global route and repair (``global_route.tcl``)
+     - ``5_global_route/`` with ``congestion.rpt``
+   * - ``make route-slice``
+     - detailed route, fillers, extraction (``route.tcl``), GDS, picture
+     - ``6_final/`` with ``6_final.def``, ``.gds``, ``.v``, ``.spef``,
+       ``.png``, ``drc.rpt``, ``clock.rpt``
+   * - ``make views-slice``
+     - abstract and timing views (``views.tcl``)
+     - ``views/eru_slice.lef``, ``eru_slice_{SS,TT,FF}.lib``
+   * - ``make equiv-slice``
+     - equivalence with the RTL
+     - ``equiv/``
 
 Synthesis
    Synthesis maps the RTL at the real clock with the functional SDC, keeps every
@@ -96,13 +112,74 @@ Floorplan check
    any shape is above M6. ``tests/test_check_floorplan.py`` runs it on a small
    DEF and on one fault of each kind.
 
+Clock tree
+   ``clock.tcl`` reads the placed design with the SS and FF views. Clock wires
+   are estimated on M5, where the tree runs, and the tree is built of
+   ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` LVT buffers under a ``BUFx24`` root,
+   with a skew bound of 30 ps and a sink slew of 60 ps at SS. The eight
+   register-file clock pins are taken off ``clk`` first. Left on it, the tree
+   builder balanced them apart and clocked them 140 ps after the flops, which
+   cost about 1,000 hold buffers on their inputs. After the tree each macro
+   gets a ``BUFx12f`` of its own beside its pins, driven from the net above the
+   nearest ungated leaf, so it stands level with the leaf buffers.
+
+   The command input registers get their own leaf buffers one level higher in
+   the tree (at most 16 registers each), so they are clocked about one buffer
+   earlier. Their inputs arrive at 75% of the cycle with a minimum delay of 0,
+   so a late leaf left no room between hold at FF and setup at SS.
+
+   The SDC is then read again with ``clock_tree_built`` set, so that the port
+   delays count from the mean arrival, and setup is repaired, then hold, to
+   the SDC's 8 ps uncertainty and a margin of 5 ps for flat timing at the top.
+   ``clock.rpt`` gives skew and latency at each corner and the count of tree
+   and hold cells.
+
+Global route
+   ``global_route.tcl`` routes on M2 to M6 (M1 is left to the cells' pins and
+   rails, as in the platform) with every layer's capacity cut by a quarter.
+   The corridor's M4 and M6 blockages stay in the database. Setup and hold
+   are repaired on the global routes, and the routes are updated. The log
+   gives the overflow by layer, and ``congestion.rpt`` the places.
+
+Detailed route
+   ``route.tcl`` routes in detail, writes the router's markers to
+   ``drc.rpt``, fills the rows with filler cells of every threshold, writes
+   ``6_final.odb``, ``6_final.def`` and ``6_final.v`` before extraction, and
+   then extracts and reports timing at SS and FF. ``scripts/merge_gds.py``
+   streams the DEF to ``6_final.gds`` with KLayout and the cells' GDS. The
+   register file has no layout, so its LEF view (pins and obstructions) stands
+   in for it. ``6_final.png`` is the picture of the routed slice.
+
+Views
+   ``make views-slice`` writes ``views/eru_slice.lef`` and one Liberty view a
+   corner (``eru_slice_SS.lib``, ``_TT``, ``_FF``), each in a session with
+   that corner alone, from the routed database and its SPEF, with the SDC less
+   its ``set_driving_cell`` lines. The abstract drops the corridor's M4 and M6
+   blockages, so the top can route its trunk there. Supply pins are the M6
+   straps.
+
+Checks
+   Every layout stage writes ``<stage>.checks``: unconstrained endpoints,
+   SDC queries that matched nothing, illegal macros, unconnected supply pins,
+   and WNS and TNS of setup and hold at each corner. The routed stage adds the
+   router's violations, unrouted nets and wiring faults.
+   ``make check-flow-slice`` runs ``scripts/check_flow.py`` on them, which
+   fails on any count above zero or on negative slack at the last stage,
+   unless ``signoff/pending`` has a row ``eru_slice:flow:ITEM``. A row that
+   covers nothing fails too. ``make check-slvt-slice`` holds the SLVT share of
+   cells to 28%.
+
+Equivalence
+   ``make equiv-slice`` writes the netlist of the last layout database (the
+   routed one where it exists, else the placed one) without physical-only
+   cells, and proves it equal to the RTL. The reference is written from the
+   RTL with the register file as a box and without ``scan_out``, which is also
+   taken off a copy of the netlist. ``scan_en`` and ``test_mode`` are held at
+   0. The checker's commands and job template are in ``tools/``.
+
 For later stages
 ----------------
 
-- The flow times the functional mode only. After the clock tree, the shift
-  mode's hold (flop to flop along the chains) needs its own repair pass with
+- The flow times the functional mode only. The shift mode's hold (flop to
+  flop along the chains) needs its own repair pass with
   ``constraints/eru_slice.shift.sdc``.
-- The slice's abstract for the top must leave M4 and M6 open over the
-  corridor, as the routing blockages do here.
-- The SDC must be read again after the clock tree, with ``clock_tree_built``
-  set, so that the port delays take the mean arrival's reference pin.

@@ -40,14 +40,36 @@ set own_band 30.0
 set clock_layer M6
 
 # Routing
+# M1 holds the cells' pins and rails, so signals start on M2, as in the platform.
 set signal_layers M2-M6
 set clock_layers M4-M6
+set route_adjustment 0.25
+set filler_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R}
+set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Placement
 set place_density 0.70
 
 # Reports list the registers within a tenth of the cycle of failing (ps).
 set report_slack 69
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree runs, rather than by the platform's
+# average. The tree is built of strong LVT buffers only, so every branch has the same
+# kind of stage. The skew bound keeps port registers within 30 ps of the mean arrival.
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_sink_slew 60
+set clock_port clk
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set early_ports {cmd_valid cmd_data[*]}
+
+# Hold is repaired at FF to the SDC's 8 ps uncertainty and 5 ps more, which flat timing
+# at the top takes back.
+set timing_corners {SS FF}
+set hold_margin 5
 
 # Scan
 # 24 chains a slice, concatenated over four slices along an arm, stay within 2,000 flops.

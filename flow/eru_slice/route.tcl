@@ -1,0 +1,33 @@
+# eru_slice detailed route, fillers and the final database
+
+source flow/eru_slice/setup.tcl
+
+read_stage 5_global_route $timing_corners
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Detailed route
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+set violations [drc_count $stage_dir/drc.rpt]
+utl::report "Detailed route: $violations violations"
+
+# Fillers
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Final database
+# Written before extraction, which drops the router's patches.
+set unrouted [unrouted_nets]
+set wiring [check_wiring]
+save_stage 6_final
+write_verilog $stage_dir/6_final.v
+
+# Timing on extracted wires
+# The router leaves shorts at the register-file pins, which would stop extraction.
+extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
+write_spef $stage_dir/6_final.spef
+report_clock_tree $stage_dir/clock.rpt
+report_stage
+write_flow_checks drc_violations $violations unrouted_nets $unrouted wiring_faults $wiring
