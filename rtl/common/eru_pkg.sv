@@ -22,6 +22,7 @@ package eru_pkg;
   localparam int CMD_STRIDE_LSB  = 64;
   localparam int CMD_OPERAND_LSB = 0;
   localparam int CMD_BASE_LSB    = 64;
+  localparam int CMD_PORT_LSB    = 96;
 
   // Table copy word fields
   localparam int COPY_EPOCH_BIT = 123;

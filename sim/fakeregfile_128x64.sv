@@ -1,0 +1,33 @@
+// Simulation model of the fakeregfile_128x64 macro, from its LEF and Liberty pins
+//
+// One read port and one write port, each on its own clock. The read data is
+// registered at the rclk edge and held while ren_in is low. A read of a row
+// at the edge that writes it returns the old data. A mask bit of 1 writes its
+// data bit.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] rows [128];
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= rows[raddr_in];
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      rows[waddr_in] <= (rows[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
