@@ -415,8 +415,8 @@ response (two cycles, as AHB-Lite requires).
 The fault classes ``c`` are 0 translation, 1 address range, 2 bad command
 and 3 response error.
 
-Writes to ``STATUS`` and ``CONFIG`` complete with OKAY and change nothing.
-The block decodes all 32 address bits.
+Writes to ``STATUS`` and ``CONFIG`` get an ERROR response and change
+nothing. The block decodes all 32 address bits.
 
 A table write takes effect in every slice before the transfer completes
 (``HREADYOUT`` high): a command taken after that cycle uses the new entry,
@@ -455,8 +455,9 @@ Core reset (``rst_n`` alone)
    ``nreq_valid`` and ``nrsp_credit`` stay low and ``link_rst_n`` is low.
    Registers, descriptors, the waiting-reader and outstanding tables and
    ``ERR_STATUS`` are cleared. The fabric domain toggles the epoch. An
-   AHB-Lite table write or ``ERR_STATUS`` write that is pending or arrives
-   while the core domain is in reset ends with ERROR and changes nothing.
+   AHB-Lite table write or ``ERR_STATUS`` write that is pending when the
+   core reset comes, or arrives before the table copy that follows it is
+   done, ends with ERROR and changes nothing.
    After ``rst_n`` rises, every slice and ``link_rst_n`` leave reset in the
    same cycle. The hub then copies the whole table, with the epoch, into every
    slice and keeps the command ports not ready for a drain window of 1,024

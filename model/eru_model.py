@@ -803,8 +803,9 @@ class EregisterUnit:
             else:
                 self.err_status &= ~pending.data
 
-        # Writes to STATUS and CONFIG are taken and ignored, because only
-        # the size and the address decide an ERROR response.
+        # STATUS and CONFIG are read-only
+        if name in ("STATUS", "CONFIG"):
+            return HResp.ERROR
         return HResp.OKAY
 
     def ahb_write(self, address: int, data: int,

@@ -942,3 +942,9 @@ def test_ahb_error_for_non_word_size(unit, size):
     assert unit.ahb_read(TABLE_ADDRESS, size) == (HResp.ERROR, 0)
     assert unit.ahb_write(TABLE_ADDRESS, 0, size) == HResp.ERROR
     assert unit.ahb_read(TABLE_ADDRESS) == (HResp.OKAY, TableEntry(True, NODE_BASE, 0x7FF).pack())
+
+
+def test_writes_to_read_only_registers_get_error(unit):
+    assert unit.ahb_write(STATUS_ADDRESS, 0xFFFF_FFFF) == HResp.ERROR
+    assert unit.ahb_write(CONFIG_ADDRESS, 3) == HResp.ERROR
+    assert unit.ahb_read(CONFIG_ADDRESS) == (HResp.OKAY, 8)
