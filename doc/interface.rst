@@ -467,7 +467,8 @@ Core reset (``rst_n`` alone)
 
 Fabric reset (``hresetn`` alone)
    The table is cleared, the epoch is 0 and a pending AHB-Lite transfer is
-   abandoned. The command ports are not ready while ``hresetn`` is low.
+   abandoned. ``ERR_STATUS`` keeps its bits, since it lives in the core
+   domain. The command ports are not ready while ``hresetn`` is low.
    Operations in flight complete normally. When ``hresetn`` rises, the
    AHB-Lite block takes a transfer in the first ``hclk`` cycle, and the hub
    copies the cleared table into every slice before the ports are ready

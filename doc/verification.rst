@@ -280,7 +280,7 @@ hash to SHA-256 ``791baa85549ec1a2…``. Both simulators give the same figures.
      - 92 cycles
      - 200
    * - Drain window
-     - 1,025 cycles
+     - 1,024 cycles
      - 1,024 to 1,324
    * - GET presented in the first cycle after a table write, taken
      - 1 cycle later (the port is held for the copy)
@@ -298,56 +298,60 @@ measuring window, for use as the power window.
      - Four-state (s)
    * - ``workload``
      - 7,417
-     - 2.35
-     - 3.49
+     - 1.32
+     - 1.74
    * - ``latency``
      - 5,267
-     - 1.67
-     - 1.26
+     - 0.83
+     - 0.57
    * - ``core_reset``
      - 2,745
-     - 0.80
-     - 0.85
+     - 0.47
+     - 0.41
    * - ``fabric_reset``
      - 1,962
-     - 0.68
-     - 0.82
+     - 0.35
+     - 0.38
    * - ``errors``
      - 2,892
-     - 0.80
-     - 0.89
+     - 0.49
+     - 0.64
    * - ``ordering``
      - 10,150
-     - 2.95
-     - 1.97
+     - 1.77
+     - 1.01
    * - ``desc_table``
      - 3,789
-     - 0.98
-     - 1.93
+     - 0.68
+     - 1.09
    * - ``tags``
      - 2,218
-     - 0.60
-     - 1.18
+     - 0.45
+     - 0.85
    * - ``random +seed=1``
      - 10,099
-     - 2.86
-     - 3.30
+     - 1.72
+     - 1.75
    * - ``random +seed=2``
      - 9,362
-     - 2.64
-     - 2.93
+     - 1.60
+     - 1.58
    * - ``reset_epoch``
      - 4,233
-     - 1.38
-     - 1.35
+     - 0.83
+     - 0.52
    * - All runs
      -
-     - 17.71
-     - 19.97
+     - 10.51
+     - 10.54
 
-The Verilator build takes about two minutes with three threads. All runs
-also passed with the bench's variables started random and all ones, on a
-behavioural stand-in of the unit (see below).
+The Verilator build takes about two minutes with three threads. Run times
+vary with the load on the machine; one earlier pass of all runs took 17.7 s
+in Verilator. The sign-off command's own bench check (``--only
+design,bench``) passed all 11 runs on the same sources and recorded the same
+figures. All runs also passed with the bench's variables started random and
+all ones, on a behavioural stand-in of the unit (see below); they were not
+yet run that way on the RTL, which sign-off's gate-level check does.
 
 Two faults were seen on earlier RTL during the bench's development and are
 fixed in the measured version: ``cmdN_ready`` was still high at the first
