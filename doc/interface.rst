@@ -451,8 +451,11 @@ Resets
 ------
 
 Core reset (``rst_n`` alone)
-   Every operation in flight is lost. ``cmdN_ready``, ``retN_valid``,
-   ``nreq_valid`` and ``nrsp_credit`` stay low and ``link_rst_n`` is low.
+   Every operation in flight is lost. ``cmdN_ready`` and ``retN_valid``
+   fall at once and stay low, and ``link_rst_n`` falls at once. The slices
+   take their reset synchronously, so ``nreq_valid`` and ``nrsp_credit`` may
+   stay high for up to two cycles after ``rst_n`` falls; the router's link
+   interfaces are then already in reset and ignore them.
    Registers, descriptors, the waiting-reader and outstanding tables and
    ``ERR_STATUS`` are cleared. The fabric domain toggles the epoch. An
    AHB-Lite table write or ``ERR_STATUS`` write that is pending when the

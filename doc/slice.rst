@@ -415,14 +415,17 @@ and bit 12 of ``x`` becomes ``offset[8]``.
 Because a DESC with more than 16 ones is refused, every count fits in five
 bits and a bit moves down by 16 places at most.
 
-C2 adds the base to ``offset[39:0]``. The address faults when ``offset``
-has a one above bit 39 or the sum carries out of 40 bits. In parallel it
-reads translation entry ``vnode[15:11]``, which faults when it is not valid
-or ``vnode[10:0]`` is above its limit, and forms the node as
-``node_base + vnode[10:0]``. C2 also reads the operands from the macros:
-the register for WRITE, FADD and SWAP, and the pair ``r``, ``r ^ 1`` for a CAS
-(the same row of two banks). This read is never refused, so C3 finds the data
-at the macro outputs.
+C2 checks the address range. The address ``offset + base`` faults when
+``offset`` has a one above bit 39 or the sum carries out of 40 bits, which is
+when ``offset[39:0]`` exceeds the complement of ``base``, so C2 needs no full
+sum. In parallel it reads translation entry ``vnode[15:11]``, which faults
+when it is not valid or ``vnode[10:0]`` is above its limit. C2 adds the low
+20 bits of the address, and C3 adds the high 20 bits with that carry and
+forms the node as ``node_base + vnode[10:0]``.
+
+C2 also reads the operands from the macros: the register for WRITE, FADD and
+SWAP, and the pair ``r``, ``r ^ 1`` for a CAS (the same row of two banks).
+This read is never refused, so C3 finds the data at the macro outputs.
 
 Issue
 ~~~~~
@@ -502,7 +505,8 @@ paths that decide the cycle are these:
 - F: whether the fill leaves decides whether N passes the next response and
   frees its entry.
 - V and C1: the mask counts, the gather and the 64-bit index step.
-- C2: the base addition and the node addition after the translation read.
+- C2 and C3: the range check, the translation read and the two halves of
+  the address sum.
 
 Late decisions drive only enables and valid bits. The data inputs of the
 FIFO, the issue queue, the response buffer and the return queue are written
@@ -510,26 +514,36 @@ whenever their slot is free, and the macro write data follow the fill or the
 clear before the STORE, so that a STORE's late completion drives only the
 write enable.
 
-.. list-table:: Synthesis at the SS corner (LVT cells, with the synthesis estimate of the layout)
+.. list-table:: Synthesis at the SS corner, with the synthesis estimate of the layout
    :header-rows: 1
 
    * - Figure
-     - Value
+     - LVT cells only, flat
+     - Project synthesis script
    * - Cells
-     - 39,760
+     - 39,739
+     - 31,651
    * - Registers
-     - 10,066
-   * - Slack at 690 ps
-     - +1 ps
-   * - Slack of a trial at 630 ps
-     - -11 ps
+     - 10,104
+     - 10,104
+   * - Worst register path at 690 ps
+     - +2 ps
+     - +0.3 ps
+   * - Trial at 630 ps
+     - -9 ps
+     - not run
 
-The worst paths at 690 ps are the C1 gather into ``vnode`` and the C2 node
-addition. The trial at 630 ps shows that the RTL has about 50 ps of room
-before its structure limits the clock. The figures come before placement and
-rest on the typical-only Liberty model of the register file, so the macro
-timing is an estimate. Small changes of the RTL move the slack by some 10 ps
-either way.
+The project script keeps the hierarchy and every register, uses LVT, SLVT
+and RVT cells and gates clocks (1,295 gates), which takes the place of most
+enable multiplexers. The worst register paths are the C1 gather into
+``vnode``, the mask counts in V and the index step. The trial at 630 ps
+shows that the RTL has about 50 ps of room before its structure limits the
+clock. The figures come before placement and rest on the typical-only
+Liberty model of the register file, so the macro timing is an estimate.
+Small changes of the RTL move the slack by some 10 ps either way. With the
+project script the estimate also reports the return outputs late against
+their port budget (``ret_valid`` by 93 ps, timed without wires), although
+they come straight from registers.
 
 Checks in the RTL
 -----------------

@@ -3,9 +3,9 @@
 // In the launch cycle we count the mask's ones in the bytes below each byte.
 // C1 adds the ones below each bit within its byte and gathers the index, so
 // that a bit with s ones below it moves down by s into the offset where the
-// mask is 0, and goes to vnode[s] where the mask is 1. C2 adds the base,
-// checks the range and translates vnode. Nothing here stalls, because V
-// launches only what the queues after C3 can take.
+// mask is 0, and goes to vnode[s] where the mask is 1. C2 checks the range
+// and the translation entry, and C3 forms the address and the node. Nothing
+// here stalls, because V launches only what the queues after C3 can take.
 module eru_slice_centrifuge
   import eru_pkg::*;
 (
@@ -177,20 +177,28 @@ module eru_slice_centrifuge
     end
   end
 
-  // Address, range and translation
-  wire [40:0] address     = {1'b0, c2_offset_q[39:0]} + {1'b0, c2_base_q};
-  wire        range_fault = (|c2_offset_q[63:40]) | address[40];
+  // Range and translation checks. The address carries out of 40 bits
+  // exactly when the offset exceeds the base's complement, so C2 adds only
+  // the low half of the address and leaves the high half and the node to C3.
+  wire range_fault = (|c2_offset_q[63:40]) | (c2_offset_q[39:0] > ~c2_base_q);
+
+  wire [20:0] address_low = {1'b0, c2_offset_q[19:0]} + {1'b0, c2_base_q[19:0]};
 
   assign table_index = c2_vnode_q[15:11];
 
-  wire        translation_fault = ~table_valid | (c2_vnode_q[10:0] > table_limit);
-  wire [15:0] node              = table_node_base + {5'd0, c2_vnode_q[10:0]};
+  wire translation_fault = ~table_valid | (c2_vnode_q[10:0] > table_limit);
 
   assign operand_read_en   = c2_valid & (c2_op_q != NET_READ);
   assign operand_read_pair = c2_op_q == NET_CAS;
   assign operand_read_reg  = c2_reg_q;
 
   // C3 register
+  logic [20:0] c3_address_low_q;
+  logic [19:0] c3_offset_high_q;
+  logic [19:0] c3_base_high_q;
+  logic [15:0] c3_node_base_q;
+  logic [10:0] c3_vnode_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c3_valid <= 1'b0;
@@ -203,12 +211,21 @@ module eru_slice_centrifuge
     if (c2_valid) begin
       c3_op                <= c2_op_q;
       c3_reg               <= c2_reg_q;
-      c3_node              <= node;
-      c3_offset            <= address[39:0];
+      c3_address_low_q     <= address_low;
+      c3_offset_high_q     <= c2_offset_q[39:20];
+      c3_base_high_q       <= c2_base_q[39:20];
+      c3_node_base_q       <= table_node_base;
+      c3_vnode_q           <= c2_vnode_q[10:0];
       c3_range_fault       <= range_fault;
       c3_translation_fault <= translation_fault;
     end
   end
+
+  // Address and node
+  wire [19:0] address_high = c3_offset_high_q + c3_base_high_q + {19'd0, c3_address_low_q[20]};
+
+  assign c3_offset = {address_high, c3_address_low_q[19:0]};
+  assign c3_node   = c3_node_base_q + {5'd0, c3_vnode_q};
 
   assign cas_hazard = c1_valid & (c1_op_q == NET_CAS) & (c1_reg_q == (store_reg ^ 9'd1));
 

@@ -124,7 +124,21 @@ module eru_slice_command
 
   wire [ENTRY_BITS-1:0] next_entry = fifo_nonempty ? fifo_q[fifo_head_q] : in_entry;
 
-  assign d_next_block = next_entry[ENTRY_REG_LSB + 3 +: 6];
+  // Block of the FIFO head, kept in a register of its own for the state
+  // read ahead of D
+  logic [5:0] head_block_q;
+
+  wire [2:0] fifo_second = fifo_head_q + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop && fifo_count_q > 4'd1) begin
+      head_block_q <= fifo_q[fifo_second][ENTRY_REG_LSB + 3 +: 6];
+    end else if (fifo_push && (fifo_count_q == {3'd0, fifo_pop})) begin
+      head_block_q <= in_entry[ENTRY_REG_LSB + 3 +: 6];
+    end
+  end
+
+  assign d_next_block = fifo_nonempty ? head_block_q : in_entry[ENTRY_REG_LSB + 3 +: 6];
 
   always_ff @(posedge clk) begin
     if (d_load) begin
@@ -149,6 +163,9 @@ module eru_slice_command
       cmd_credit <= d_load;
     end
   end
+
+  a_head_block: assert property (@(posedge clk) disable iff (!rst_n)
+    fifo_nonempty |-> head_block_q == fifo_q[fifo_head_q][ENTRY_REG_LSB + 3 +: 6]);
 
   a_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     fifo_push |-> (fifo_count_q != 4'd8 || fifo_pop));
