@@ -14,15 +14,24 @@ foreach file [asap7_liberty SS {L SL R}] {
     read_liberty $file
 }
 read_liberty $macro_liberty
+
+# Hardened blocks (the top reads the slice's slow view)
+if {[info exists ::env(SYNTH_LIBERTY)]} {
+    foreach file $::env(SYNTH_LIBERTY) {
+        read_liberty $file
+    }
+}
 read_lef $tech_lef
 read_lef [asap7_cell_lefs {L SL R}]
 read_lef $macro_lef
 
 # Cells
-# Every storage cell must have a scan twin for the swap after the floorplan, and DFFHQx4,
-# the asynchronous DFFASRHQNx1 and the latches have none. Scan flops come in only by
-# that swap. The small xp cells stay out as in the platform, to ease pin access.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+# Every storage cell must have a scan twin for the swap after the floorplan, and DFFHQx4
+# and the latches have none. Scan flops come in only by that swap. The asynchronous
+# DFFASRHQNx1 has no twin either, but only the top's reset stages need it, and those
+# stay out of the chains. The small xp cells stay out as in the platform, to ease pin
+# access.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DHLx* DLLx*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Sources
