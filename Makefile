@@ -39,10 +39,11 @@ SLICE_PDN := $(SLICE_DIR)/2_pdn/2_pdn.odb
 SLICE_PLACE := $(SLICE_DIR)/3_place/3_place.odb
 SLICE_CTS := $(SLICE_DIR)/4_cts/4_cts.odb
 SLICE_GLOBAL_ROUTE := $(SLICE_DIR)/5_global_route/5_global_route.odb
+SLICE_ROUTE := $(SLICE_DIR)/5_route/5_route.odb
 SLICE_FINAL := $(SLICE_DIR)/6_final/6_final.odb
 SLICE_GDS := $(SLICE_DIR)/6_final/6_final.gds
 SLICE_VIEWS := $(SLICE_DIR)/views
-SLICE_STAGES := 3_place 4_cts 5_global_route 6_final
+SLICE_STAGES := 3_place 4_cts 5_global_route 5_route 6_final
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 ASAP7_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
@@ -57,33 +58,33 @@ MACRO_LIBERTY := $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: synth-slice floorplan-slice place-slice check-floorplan-slice clean-slice \
-	cts-slice global-route-slice route-slice views-slice equiv-slice check-flow-slice check-slvt-slice
+	cts-slice global-route-slice route-slice eco-slice views-slice equiv-slice check-flow-slice check-slvt-slice
 
 synth-slice: $(SLICE_NETLIST)
 floorplan-slice: $(SLICE_PDN)
 place-slice: check-floorplan-slice
 
 $(SLICE_DIR)/synth/inputs.sha: FORCE
-	$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl flow/lib/asap7.tcl,$(GATESYN_VERSION) $(SLICE_RTL))
+	$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl flow/lib/asap7.tcl,$(GATESYN_VERSION) $(THREADS) $(SLICE_RTL))
 
 $(SLICE_NETLIST): $(SLICE_DIR)/synth/inputs.sha
 	$(call synthesize,eru_slice,$(SLICE_RTL),$(SLICE_SDC),$(@D)) 2>&1 | tee $(@D)/synth.log
 
 $(SLICE_DIR)/1_floorplan/inputs.sha: $(SLICE_NETLIST) FORCE
-	$(call content_stamp,$(SLICE_NETLIST) flow/eru_slice/floorplan.tcl $(SLICE_SETUP),$(LAYPNR_VERSION))
+	$(call content_stamp,$(SLICE_NETLIST) flow/eru_slice/floorplan.tcl $(SLICE_SETUP),$(LAYPNR_VERSION) $(THREADS))
 
 $(SLICE_FLOORPLAN): $(SLICE_DIR)/1_floorplan/inputs.sha
 	$(call layout_stage,flow/eru_slice/floorplan.tcl,$(@D),$(SLICE_NETLIST)) 2>&1 | tee $(@D)/floorplan.log
 
 $(SLICE_DIR)/2_pdn/inputs.sha: $(SLICE_FLOORPLAN) FORCE
-	$(call content_stamp,$(SLICE_FLOORPLAN) flow/eru_slice/pdn.tcl $(SLICE_SETUP) $(IMAGE_SCRIPT),$(LAYPNR_VERSION) $(OPENROAD_VERSION))
+	$(call content_stamp,$(SLICE_FLOORPLAN) flow/eru_slice/pdn.tcl $(SLICE_SETUP) $(IMAGE_SCRIPT),$(LAYPNR_VERSION) $(OPENROAD_VERSION) $(THREADS))
 
 $(SLICE_PDN): $(SLICE_DIR)/2_pdn/inputs.sha
 	$(call layout_stage,flow/eru_slice/pdn.tcl,$(@D)) 2>&1 | tee $(@D)/pdn.log
 	$(call layout_image,$(@D)/2_pdn.def,$(@D)/2_pdn.png,1) > $(@D)/image.log 2>&1
 
 $(SLICE_DIR)/3_place/inputs.sha: $(SLICE_PDN) FORCE
-	$(call content_stamp,$(SLICE_PDN) flow/eru_slice/place.tcl $(SLICE_SETUP) $(IMAGE_SCRIPT),$(LAYPNR_VERSION) $(OPENROAD_VERSION))
+	$(call content_stamp,$(SLICE_PDN) flow/eru_slice/place.tcl $(SLICE_SETUP) $(IMAGE_SCRIPT),$(LAYPNR_VERSION) $(OPENROAD_VERSION) $(THREADS))
 
 $(SLICE_PLACE): $(SLICE_DIR)/3_place/inputs.sha
 	$(call layout_stage,flow/eru_slice/place.tcl,$(@D)) 2>&1 | tee $(@D)/place.log
@@ -92,28 +93,35 @@ $(SLICE_PLACE): $(SLICE_DIR)/3_place/inputs.sha
 check-floorplan-slice: $(SLICE_PLACE)
 	$(PYTHON) scripts/check_floorplan.py $(SLICE_DIR)/3_place/3_place.def
 
-# Clock tree, global route, detailed route
+# Clock tree, global route, detailed route, ECO
 cts-slice: $(SLICE_CTS)
 global-route-slice: $(SLICE_GLOBAL_ROUTE)
-route-slice: $(SLICE_GDS) $(SLICE_DIR)/6_final/6_final.png
+route-slice: $(SLICE_ROUTE)
+eco-slice: $(SLICE_GDS) $(SLICE_DIR)/6_final/6_final.png
 
 $(SLICE_DIR)/4_cts/inputs.sha: $(SLICE_PLACE) FORCE
-	$(call content_stamp,$(SLICE_PLACE) flow/eru_slice/clock.tcl $(SLICE_SETUP),$(LAYPNR_VERSION))
+	$(call content_stamp,$(SLICE_PLACE) flow/eru_slice/clock.tcl $(SLICE_SETUP),$(LAYPNR_VERSION) $(THREADS))
 
 $(SLICE_CTS): $(SLICE_DIR)/4_cts/inputs.sha
 	$(call layout_stage,flow/eru_slice/clock.tcl,$(@D)) 2>&1 | tee $(@D)/clock.log
 
 $(SLICE_DIR)/5_global_route/inputs.sha: $(SLICE_CTS) FORCE
-	$(call content_stamp,$(SLICE_CTS) flow/eru_slice/global_route.tcl $(SLICE_SETUP),$(LAYPNR_VERSION))
+	$(call content_stamp,$(SLICE_CTS) flow/eru_slice/global_route.tcl $(SLICE_SETUP),$(LAYPNR_VERSION) $(THREADS))
 
 $(SLICE_GLOBAL_ROUTE): $(SLICE_DIR)/5_global_route/inputs.sha
 	$(call layout_stage,flow/eru_slice/global_route.tcl,$(@D)) 2>&1 | tee $(@D)/global_route.log
 
-$(SLICE_DIR)/6_final/inputs.sha: $(SLICE_GLOBAL_ROUTE) FORCE
-	$(call content_stamp,$(SLICE_GLOBAL_ROUTE) flow/eru_slice/route.tcl $(SLICE_SETUP),$(LAYPNR_VERSION))
+$(SLICE_DIR)/5_route/inputs.sha: $(SLICE_GLOBAL_ROUTE) FORCE
+	$(call content_stamp,$(SLICE_GLOBAL_ROUTE) flow/eru_slice/route.tcl $(SLICE_SETUP),$(LAYPNR_VERSION) $(THREADS))
+
+$(SLICE_ROUTE): $(SLICE_DIR)/5_route/inputs.sha
+	$(call layout_stage,flow/eru_slice/route.tcl,$(@D)) 2>&1 | tee $(@D)/route.log
+
+$(SLICE_DIR)/6_final/inputs.sha: $(SLICE_ROUTE) FORCE
+	$(call content_stamp,$(SLICE_ROUTE) flow/eru_slice/eco.tcl $(SLICE_SETUP),$(LAYPNR_VERSION) $(THREADS))
 
 $(SLICE_FINAL): $(SLICE_DIR)/6_final/inputs.sha
-	$(call layout_stage,flow/eru_slice/route.tcl,$(@D)) 2>&1 | tee $(@D)/route.log
+	$(call layout_stage,flow/eru_slice/eco.tcl,$(@D)) 2>&1 | tee $(@D)/eco.log
 
 # The register file has no layout: its LEF view stands in, pins included.
 $(SLICE_GDS): $(SLICE_FINAL) scripts/merge_gds.py
@@ -127,26 +135,34 @@ $(SLICE_DIR)/6_final/6_final.png: $(SLICE_FINAL) $(IMAGE_SCRIPT)
 # Views for the top: LEF abstract and one Liberty a corner, each in its own session
 views-slice: $(SLICE_VIEWS)/eru_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/eru_slice_$(corner).lib)
 
-$(SLICE_VIEWS)/views.sdc: $(SLICE_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+$(SLICE_VIEWS)/inputs.sha: $(SLICE_FINAL) FORCE
+	$(call content_stamp,$(SLICE_FINAL) $(SLICE_DIR)/6_final/6_final.spef flow/eru_slice/views.tcl $(SLICE_SETUP),$(LAYPNR_VERSION))
 
-$(SLICE_VIEWS)/eru_slice.lef: $(SLICE_FINAL) $(SLICE_VIEWS)/views.sdc flow/eru_slice/views.tcl
-	VIEW_CORNER=SS VIEW_LEF=$@ VIEW_SDC=$(SLICE_VIEWS)/views.sdc \
-		$(call layout_stage,flow/eru_slice/views.tcl,$(SLICE_VIEWS)) > $(SLICE_VIEWS)/lef.log 2>&1
+# The views' SDC has no set_driving_cell, which the timing model would add to every arc.
+$(SLICE_VIEWS)/views.sdc: $(SLICE_VIEWS)/inputs.sha
+	grep -v '^set_driving_cell' $(SLICE_SDC) > $@
 
-$(SLICE_VIEWS)/eru_slice_%.lib: $(SLICE_FINAL) $(SLICE_VIEWS)/views.sdc flow/eru_slice/views.tcl
-	VIEW_CORNER=$* VIEW_SDC=$(SLICE_VIEWS)/views.sdc \
-		$(call layout_stage,flow/eru_slice/views.tcl,$(SLICE_VIEWS)) > $(SLICE_VIEWS)/$*.log 2>&1
+$(SLICE_VIEWS)/eru_slice.lef: $(SLICE_VIEWS)/views.sdc
+	VIEW_LEF=$@ $(call layout_stage,flow/eru_slice/views.tcl,$(SLICE_VIEWS)) > $(SLICE_VIEWS)/lef.log 2>&1
 
-# Equivalence of the last layout netlist with the RTL
-SLICE_LAST_DB = $(if $(wildcard $(SLICE_FINAL)),$(SLICE_FINAL),$(SLICE_PLACE))
+$(SLICE_VIEWS)/eru_slice_%.lib: $(SLICE_VIEWS)/views.sdc
+	VIEW_CORNER=$* VIEW_SDC=$< $(call layout_stage,flow/eru_slice/views.tcl,$(SLICE_VIEWS)) > $(SLICE_VIEWS)/$*.log 2>&1
 
-equiv-slice:
-	@mkdir -p $(SLICE_DIR)/equiv
-	$(call layout_netlist,$(SLICE_LAST_DB),$(SLICE_DIR)/equiv/netlist.v) > $(SLICE_DIR)/equiv/netlist.log 2>&1
-	$(call equivalence,eru_slice,$(SLICE_DIR)/equiv,$(SLICE_DIR)/equiv/netlist.v,$(SLICE_DIR)/synth/stages,\
-		$(ASAP7_SS_LIBERTY) $(MACRO_LIBERTY),$(MACRO_LIBERTY),$(SLICE_RTL)) 2>&1 | tee $(SLICE_DIR)/equiv/equiv.out
+# Equivalence of the final layout netlist with the RTL
+SLICE_EQUIV := $(SLICE_DIR)/equiv
+
+equiv-slice: $(SLICE_EQUIV)/passed
+
+$(SLICE_EQUIV)/inputs.sha: $(SLICE_FINAL) $(SLICE_NETLIST) FORCE
+	$(call content_stamp,$(SLICE_FINAL) $(SLICE_RTL) $(sort $(wildcard $(SLICE_DIR)/synth/stages/*)) \
+		tools/equiv.sh tools/equiv_job.yaml scripts/remove_ports.py flow/lib/netlist.tcl,$(EQCHECK_VERSION) $(GATESYN_VERSION) $(THREADS))
+
+$(SLICE_EQUIV)/passed: $(SLICE_EQUIV)/inputs.sha
+	rm -f $@
+	$(call layout_netlist,$(SLICE_FINAL),$(@D)/netlist.v) > $(@D)/netlist.log 2>&1
+	$(call equivalence,eru_slice,$(@D),$(@D)/netlist.v,$(SLICE_DIR)/synth/stages,\
+		$(ASAP7_SS_LIBERTY) $(MACRO_LIBERTY),$(MACRO_LIBERTY),$(SLICE_RTL)) 2>&1 | tee $(@D)/equiv.out
+	touch $@
 
 # Flow gate: every stage's checks, against signoff/pending
 check-flow-slice:
@@ -158,3 +174,11 @@ check-slvt-slice:
 
 clean-slice:
 	rm -rf $(SLICE_DIR)
+
+# ---------------------------------------------------------------------------
+# Bench, models and checks
+
+include mk/top.mk
+include mk/bench.mk
+include tools/sim.mk
+include mk/check.mk

@@ -1,10 +1,13 @@
 include = "signoff/eru_slice.limits.toml"
 design = "designs/eru_slice.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/eru_slice/synth/eru_slice.v"
-def = "build/eru_slice/6_final/6_final.def"
-gds = "build/eru_slice/6_final/6_final.gds"
+synth = "$build/eru_slice/synth/eru_slice.v"
+def = "$build/eru_slice/6_final/6_final.def"
+gds = "$build/eru_slice/6_final/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,0 +1,427 @@
+Top floorplan and bus plan
+==========================
+
+``eru_top`` places its eight slices in an L around the router tile. The
+horizontal arm runs west to east along the south edge: the hub, slices 0 to 3
+in orientation N, and a corner square that holds the corner station. The
+vertical arm stands on the corner square and holds slices 4 to 7, mirrored
+(FS). The router tile fills the notch north of the horizontal arm and west of
+the vertical arm, so every slice has its link edge against the router. The
+trunk leaves the hub eastward through the corridors of slices 0 to 3 on M4 and
+M6, is registered once by the corner station, and turns north over slices 4 to
+7 on M7.
+
+All sizes below follow from the slice's real size, which the slice flow sets:
+100.000 um wide (fixed by this plan) and 158.260 um tall, of which the top
+40 um in N are the corridor. The flow scripts (``flow/eru_top/``) compute every
+place from the slice's LEF, so a new slice size moves the whole floorplan.
+``make place-top`` writes the picture of the placed top to
+``$(BUILD_DIR)/eru_top/3_place/3_place.png``, and ``make floorplan-top`` the
+power grid's to ``2_pdn/2_pdn.png``.
+
+Outline
+-------
+
+The die is an L-shaped polygon, 608.526 um wide and 836.460 um tall. The
+place-and-route tool takes polygon die and core areas in
+``initialize_floorplan`` and makes its rows inside the polygon, the power grid
+and the placer keep to it, and OpenROAD reads the polygon back from the DEF for
+the pictures, so no rectangle with a blocked notch is needed. The pin placer
+leaves the notch's edges alone, so the router-edge pins are placed one by one.
+Global routing has run on the polygon once (see Tracks); detailed routing has
+not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Holds
+   * - hub
+     - 0 to 59.616
+     - 0 to 163.350
+     - port registers, dispatch, return ports, AHB-Lite block, resets
+   * - slice ``s`` (0 to 3), N
+     - 59.616 + 109.728 ``s``, 100 wide
+     - 0 to 158.260
+     - slice, with its corridor from 118.260 to 158.260
+   * - channel east of slice ``s``
+     - 9.728 wide
+     - 0 to 158.260
+     - bus stop ``s``, trunk repeaters
+   * - port-buffer margin
+     - 0 to 498.528
+     - 158.260 to 163.350
+     - link port buffers of slices 0 to 3
+   * - corner square
+     - 498.528 to 608.526
+     - 0 to 163.350
+     - corner station, trunk turn
+   * - slice ``s`` (4 to 7), FS
+     - 498.528 to 598.528
+     - 173.348, 341.588, 509.828, 678.068, each 158.260 tall
+     - slice, with its corridor in the bottom 40 um
+   * - channel below slice ``s`` (4 to 7)
+     - 498.528 to 608.526
+     - 9.98 to 9.998 tall
+     - bus stop ``s``, link fan-out
+   * - outer channel
+     - 598.528 to 608.526
+     - 163.350 to 836.460
+     - wires to the far slices' own pins
+   * - router tile (outside the die)
+     - 0 to 498.528
+     - 163.350 to 836.460
+     -
+
+Sizes
+-----
+
+The arm is one slice tall plus the 5 um port-buffer margin, rounded up to a
+whole row: 158.260 + 5.090 = 163.350 um (605 rows). The width is the hub, four
+slices with their channels, the corner square and the outer channel:
+
+    59.616 + 4 (100.000 + 9.728) + 100.000 + 9.998 = 608.526 um
+
+The vertical arm adds four channels and four slices, and the die's top is
+rounded up to a row:
+
+    163.350 + 9.998 + 3 x 9.980 + 4 x 158.260 = 836.328 um, so 836.460 um
+
+Every slice origin lies on the site grid and puts the slice's pins on the top's
+tracks. In x that is a 0.432 um grid (M3 and M5 pitches and the site width),
+and the flow moves each place down to it, never up, so a channel comes out at
+most 10 um: 9.728 um in the horizontal arm, 9.98 to 9.998 um in the vertical
+arm, 9.998 um for the outer channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - um2
+   * - die (L)
+     - 173,444
+   * - eight slices
+     - 126,608 (73%)
+   * - top's own rows (hub, channels, margin, corner square)
+     - 46,835
+   * - hub
+     - 9,738
+   * - top's cells after synthesis (22,186)
+     - 3,393
+   * - top's cells after placement (39,231, with port buffers, trunk
+       repeaters and repair buffers)
+     - 5,303
+
+The top's rows are therefore 11% full after placement. The room is in the
+corner square and the hub, and the channels are what limits the trunk.
+
+Slices
+------
+
+The slices are found by their master, ordered by the index in their instance
+names (``g_slice[s].u_slice``), and placed with ``place_macro``. Slices 0 to
+3 stand in orientation N on the south edge, with their link pins (north edge,
+west half, M3 and M5) against the router's edge and their own pins (east edge,
+just below the corridor, M4 and M6) facing the channel and the stop east of
+them. Slices 4 to 7 are mirrored about the x axis (FS), never rotated: their
+link pins face the channel below, their corridor lies just above that channel,
+and their own pins stay on the east edge, now just above the corridor, facing
+the outer channel.
+
+Mirroring moves a pin's height to the slice's height less it, and the ASAP7
+tracks of M4 (0.012 um offset, 0.048 um pitch) and M6 (0.016 um, 0.064 um)
+are a quarter pitch off their mirror images. No mirrored place puts pins of
+both layers on track: a pin on M4 needs the origin plus the height at 0.024
+modulo 0.048, one on M6 needs 0.032 modulo 0.064, and both cannot hold. The
+floorplan takes the place that puts most pins on track and reports the rest,
+and the floorplan check fails while any slice pin is off track. The slice's
+own pins and its clock pin must therefore share one horizontal layer (M4,
+where 281 pins at two tracks take 27 um of the edge).
+
+Pins
+----
+
+Every port is placed by script. A near slice's link ports stand straight
+above the slice pins they feed, on the same layer, at the router's edge, so
+each link is a 5 um wire through the margin. A far slice's link ports spread
+evenly over the 50 um of router edge beside its channel and its corridor, in
+the order of the slice pins from west to east. The hub's ports go to its west
+edge, where the pin placer orders them against the hub's logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Edge
+     - Layers
+     - Slots
+   * - ``cmd*``, ``ret*``, ``ahb_*``, clocks, resets, ``scan_*``,
+       ``test_mode``
+     - 1,028
+     - west edge of the hub, 0 to 163.350 um
+     - M4, M6
+     - 2,977 at two tracks
+   * - link ports of slice ``s`` (0 to 3)
+     - 295 each
+     - north edge, above the slice's own link pins
+     - M3, M5 as the slice pins
+     - one a slice pin
+   * - link ports of slice ``s`` (4 to 7)
+     - 295 each
+     - notch edge x = 498.528, channel and corridor (50 um)
+     - M4, M6
+     - 910 at two tracks
+   * - ``link_rst_n``
+     - 1
+     - north edge above the hub
+     - M5
+     -
+
+Power grid
+----------
+
+The top routes signals on M1 to M7 and keeps its own straps on M8 and M9. Its
+rows reach them through short M3 straps, which are the only supply metal that
+the trunk meets where it crosses a channel: M3 runs along the trunk's wires,
+not across them, and the rails reach it through V2 alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width, pitch (um)
+     - Where
+   * - M1, M2
+     - rails
+     - 0.018, 0.54
+     - every row
+   * - M3
+     - VDD and VSS straps
+     - 0.090, 4.32 a pair
+     - wherever the top has rows, but off the link wires above slices 0 to 3
+   * - M8
+     - VDD and VSS pairs
+     - 1.6 with 1.0 spacing for the 8 pairs below the trunk's band and the
+       pair along each channel of the vertical arm, 0.9 with 0.5 spacing for
+       the pair in the margin
+     - never over a slice, never in the trunk's band
+   * - M9
+     - VDD and VSS straps, the top's supply pins
+     - 1.6, 21.6 a pair
+     - over the whole die
+
+Vias join M2 to M3, M3 to M8 (stacked, blocking M4 to M7 under the pair), M8
+to M9, and M9 to the slices' M6 supply straps (stacked through M7 and M8).
+Every stack has a cut pitch of 0.114 um, which the V6 and V8 spacing rules ask
+for. Over a far slice each M9 strap's stacks block about 26 M7 tracks on the
+slice's body, and none over its corridor, where the slice has no supply.
+
+The drop limit is 1.5% at the top (9.45 mV at 0.63 V), 1.0% being the slice's
+share. The drop has not been analysed yet. The weakest part is the margin
+above a near slice's link pins, where the M3 straps must stay off the link
+wires: its rails are fed from the straps at both ends of a 65 um stretch.
+
+Bus plan
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Route and layers
+     - Stations
+     - Repeaters
+   * - trunk, horizontal arm: 4 command lanes of 133 bits, 4 return lanes of 73
+       bits, 8 credit, 32 error and 4 hold lines (868 wires)
+     - hub to corner square through the corridors of slices 0 to 3, M4 and M6
+     - hub lane registers and the corner station
+     - command lanes: by script, in the trunk's band of the channels east of
+       slices 1 and 3 (220 um apart). Return lanes: the stops' insert gates.
+       Other lines: repair, at most 220 um of unbuffered wire
+   * - trunk, vertical arm (the corner station's outputs and the far slices'
+       returns)
+     - corner north over slices 4 to 7, M7, taps down in each channel
+     - corner station
+     - command lanes: by script, in the channels below slices 5, 6 and 7.
+       Return lanes: the stops' insert gates
+   * - slice connection: command, returns, credits, errors (281 wires)
+     - stop to the slice's east-edge pins, M2 to M6; far slices up the outer
+       channel
+     - slice input and output registers
+     - none
+   * - links (295 wires a slice)
+     - near slices straight up through the margin on M3 and M5; far slices
+       along their channel and corridor on M4 and M6
+     - slice link registers
+     - top port buffers
+
+Tracks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Tracks
+     - Demand
+   * - corridor, 40 um: M4 at 0.048, M6 at 0.064 um
+     - 833 + 625 = 1,458
+     - 868 trunk wires (60%)
+   * - over a far slice, 100 um of M7 at 0.064 um
+     - 1,562, about 1,320 with the M9 stacks
+     - 868 trunk wires (66%)
+   * - channel of the vertical arm, 10 um of M4 and M6
+     - 364, about 210 beside the M8 pair's stacks
+     - 295 link wires and the stop's taps, with the 1,458 corridor tracks
+       above it, which the trunk leaves free in FS
+   * - channel of the horizontal arm, 9.728 um of M3, M5 and M7
+     - 270 + 202 + 152
+     - the stop's taps down to the slice pins
+
+A global route of the placed top (run by hand, outside the flow, with a 20%
+adjustment on M2 to M7) kept out of the notch and off the slices' keep-outs,
+but left 13.6% of the die over capacity. At the middle of slice 0, 1,655 routes
+crossed its corridor on M4 and M6 (1,458 tracks) and 460 more went through the
+margin above it, against 868 trunk wires. Most of the extra routes are driven
+by buffers that setup repair added to the return lanes and the ports' paths,
+so they are one wire per bit no longer. The outer channel is the other place
+over capacity: it takes the far slices' own connections and the vertical
+wires that the M7 trunk over the slices leaves to it. Over slice 4, 996 routes
+use M7. The plan's margins do not hold for these two places yet, and the
+return lanes need to be kept from repair as the command lanes are.
+
+Segment delays
+~~~~~~~~~~~~~~
+
+The estimates use 40 ps per 100 um of repeated M6 or M7, 50 ps on M4, 75 ps
+from a register's clock to its first repeater, 40 ps for each insert gate and
+160 ps for a stop's lane decode and multiplexer. A slice's part of its own
+ports is the slice budget (doc/budgets.rst): the top has 517.5 ps of each
+command and return path and 414 ps of each other boundary path. The last
+column is the worst slack that placement reached on that segment (SS, ideal
+clocks, wires estimated with the values of M4 to M7, before clock tree and
+routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Length
+     - Estimate
+     - Budget
+     - Placed
+   * - hub lane register to the farthest near slice's command pins (stop 3)
+     - 495 um
+     - 460 ps
+     - 517.5 ps
+     - -111 ps
+   * - hub lane register to the corner station
+     - 470 um
+     - 305 ps
+     - 670 ps
+     - 18 ps
+   * - corner station to the farthest far slice's command pins (stop 7)
+     - 600 um
+     - 475 ps
+     - 517.5 ps
+     - -189 ps
+   * - farthest far slice's returns through stops 7 to 4 to the corner station
+     - 560 um, 4 gates
+     - 405 ps
+     - 517.5 ps
+     - -101 ps
+   * - corner station through stops 3 to 0 to the hub's return register
+     - 470 um, 4 gates
+     - 465 ps
+     - 670 ps
+     - -133 ps
+   * - far slices' credit and error lines to the corner station
+     - 600 um
+     - 245 ps
+     - 414 ps
+     - 33 ps
+   * - hub's return register to the return ports (345 ps outside)
+     - under 60 um
+     - 100 ps
+     - 325 ps
+     - 85 ps
+
+Placement
+---------
+
+While global placement runs, the hub, each stop and the corner station are
+fenced to their part of the floorplan: the hub to its 60 um, each near stop
+to its channel from below its slice's own pins to the slice's top, each far
+stop to its channel and the outer channel beside its slice's own pins, and
+the corner station to the upper half of the corner square. Synthesis moves
+some of each module's logic up to the top level (the stops' lane multiplexers,
+for example), so a top-level cell joins a stop when its output reaches that
+stop or its slice within three gates, and an inverter behind the hub or the
+corner station joins that. Without the fences the placer spread the hub's
+cells over the whole arm and gathered the far stops at the corner station,
+500 um from their slices. The fences are removed before repair, since the
+placer keeps every other cell out of them.
+
+The trunk gets its repeaters by script. A net that carries a lane from the hub
+to the near stops and the corner station, or from the corner station to the
+far stops, gets a repeater in the trunk's band of the channels east of slices
+1 and 3 (about 220 um apart), or in each channel from slice 5 on, and each
+repeater drives the taps beyond it. The nets and repeaters are then kept from
+repair, which would otherwise build a tree of its own for each stop: without
+them the same flow reached -272 ps and -121 ns, against -189 ps and -77.9 ns
+with them. The return lanes have no repeaters of their own, since each stop's
+insert gate drives the next segment, but setup repair still buffers them (see
+Tracks).
+
+The channels' bands where the trunk crosses are held to 70% density during
+global placement. Every other net gets a buffer at least every 220 um, and
+setup repair follows. Estimates at placement take the wire values of M4 to M7,
+which carry the trunk and its taps, in place of the platform's average.
+
+Routing keep-outs stop the top's router from using a slice's layers: M1 to M6
+over its body and all but M4 and M6 over its corridor, 0.5 um in from its
+edges where its pins are. The abstract alone leaves the body open wherever the
+slice has drawn nothing, and the first global route used it for 1,000 wires.
+
+Results
+-------
+
+One run, on the slice's views written from its placed database (the routed
+slice was not there yet), and the top netlist synthesized at the real clocks
+against them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Synthesis
+     - Placement
+   * - top's own cells
+     - 22,186 (5,750 registers)
+     - 39,231 (3,328 port buffers, 2,619 trunk repeaters, 12,033 other
+       added cells)
+   * - WNS / TNS at SS, functional mode
+     - -169 ps / -143 ns (no wires)
+     - -189 ps / -77.9 ns
+   * - SLVT share of the top's cells
+     -
+     - 23.4%
+   * - channel bands, horizontal arm (east of slices 0 to 3)
+     -
+     - 29%, 35%, 17%, 26%
+   * - channels, vertical arm (below slices 4 to 7)
+     -
+     - 11%, 17%, 16%, 18%
+
+The worst paths are the segments of the table above: the corner station to
+the far slices' command pins, the returns from the far slices and from the corner
+station, and the hub's lanes to the near slices. Each of them runs through a
+stop's lane decode or insert gates as well as its 500 to 600 um of wire.
+
+Clock tree synthesis, routing and the timing repair after them have not been
+run on the top. The floorplan check fails on the slice pins that the mirrored
+slices leave off the top's tracks (see Slices), and passes every other item.

@@ -1,0 +1,110 @@
+# eru_top pins, sourced by the floorplan once the slices are placed
+
+set tech [ord::get_db_tech]
+
+# Link ports of a slice, each with the slice pin it is wired to
+proc link_pairs {inst} {
+    set pairs {}
+    foreach pin [$inst getITerms] {
+        if {![regexp {^(nreq|nrsp)_} [[$pin getMTerm] getName]]} continue
+        set net [$pin getNet]
+        if {$net eq "NULL"} continue
+        foreach port [$net getBTerms] {
+            lappend pairs [list $port $pin]
+        }
+    }
+    return $pairs
+}
+
+proc pin_layer {pin} {
+    set shape [lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0]
+    [$shape getTechLayer] getName
+}
+
+proc pin_center_x {pin} {
+    set box [$pin getBBox]
+    expr {([um [$box xMin]] + [um [$box xMax]]) / 2}
+}
+
+# Track positions of a horizontal layer between two heights, every step tracks
+proc track_slots {layer low high step} {
+    set grid [[ord::get_db_block] findTrackGrid [$::tech findLayer $layer]]
+    set slots {}
+    set count 0
+    foreach y [$grid getGridY] {
+        set y [um $y]
+        if {$y < $low || $y > $high} continue
+        if {$count % $step == 0} { lappend slots [list $y $layer] }
+        incr count
+    }
+    return $slots
+}
+
+set link_ports {}
+
+# Near slices: north edge of the horizontal arm
+# Each port stands straight above the slice pin it feeds, on the same layer, so each
+# link is a short vertical wire through the margin.
+foreach inst [lrange $slices 0 [expr {$near_slices - 1}]] {
+    foreach pair [link_pairs $inst] {
+        lassign $pair port pin
+        set layer [pin_layer $pin]
+        set width [um [[$tech findLayer $layer] getWidth]]
+        place_pin -pin_name [$port getName] -layer $layer \
+            -location [list [pin_center_x $pin] [expr {$arm_top - $pin_depth / 2}]] \
+            -pin_size [list $width $pin_depth]
+        lappend link_ports [$port getName]
+    }
+}
+
+# Far slices: west edge of the vertical arm
+# The ports spread evenly over the router's edge beside the slice's channel and its
+# corridor, in the order of the slice pins from west to east, so that the nearest pins
+# take the lowest slots. The pin placer leaves this inner edge of the L alone.
+foreach inst [lrange $slices $near_slices end] {
+    set bottom [um [lindex [$inst getLocation] 1]]
+    set low [dict get $channel_bottoms [slice_index $inst]]
+    set high [expr {$bottom + $corridor_height}]
+    set slots {}
+    foreach layer $notch_layers {
+        lappend slots {*}[track_slots $layer $low $high $pin_pitch_tracks]
+    }
+    set slots [lsort -real -index 0 $slots]
+    set pairs [lsort -real -index 0 [lmap pair [link_pairs $inst] {
+        list [pin_center_x [lindex $pair 1]] [lindex $pair 0]
+    }]]
+    if {[llength $pairs] > [llength $slots]} {
+        error "pins: [llength $pairs] link ports of [$inst getName] for [llength $slots] slots"
+    }
+    set spread [expr {double([llength $slots]) / [llength $pairs]}]
+    set rank 0
+    foreach pair $pairs {
+        lassign [lindex $slots [expr {int($rank * $spread)}]] y layer
+        set width [um [[$tech findLayer $layer] getWidth]]
+        place_pin -pin_name [[lindex $pair 1] getName] -layer $layer \
+            -location [list [expr {$corner_left + $pin_depth / 2}] $y] \
+            -pin_size [list $pin_depth $width]
+        lappend link_ports [[lindex $pair 1] getName]
+        incr rank
+    }
+}
+
+# Link reset: router edge above the hub
+set width [um [[$tech findLayer $north_layer] getWidth]]
+place_pin -pin_name link_rst_n -layer $north_layer \
+    -location [list [expr {$hub_right / 2}] [expr {$arm_top - $pin_depth / 2}]] \
+    -pin_size [list $width $pin_depth]
+lappend link_ports link_rst_n
+
+# Hub ports: west edge
+# Core ports, AHB-Lite, clocks, resets and scan. The placer orders them against the
+# hub's logic.
+set west_ports {}
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    if {[$port getName] in $link_ports} continue
+    lappend west_ports [$port getName]
+}
+set_io_pin_constraint -pin_names $west_ports -region left:0-$arm_top
+place_pins -hor_layers $west_layers -ver_layers $north_layer -min_distance $pin_pitch_tracks -min_distance_in_tracks
+utl::report "Pins: [llength $link_ports] on the router edges, [llength $west_ports] on the west edge"

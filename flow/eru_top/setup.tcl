@@ -1,0 +1,129 @@
+# eru_top layout settings, by stage, and the views that every stage reads
+
+source flow/lib/asap7.tcl
+source flow/lib/layout.tcl
+source flow/lib/scan.tcl
+
+set design eru_top
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+set_thread_count $::env(LAYOUT_THREADS)
+
+# Views
+# The slice comes in as its abstract, written from its placed database. The shared
+# procs read the macro view from macro_lef and macro_liberty.
+set thresholds {L SL R}
+set macro_master eru_slice
+set macro_lef $::env(SLICE_LEF)
+set macro_liberty $::env(SLICE_LIB)
+set func_sdc constraints/eru_top.func.sdc
+
+# Cells barred from layout, as in synthesis
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DHLx* DLLx* ICGx*DC_*}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_L
+
+# The slices, found by their master and ordered by the index in their names
+proc slice_index {inst} {
+    if {![regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+        error "no slice index in [$inst getName]"
+    }
+    return $index
+}
+
+proc slices_in_order {} {
+    set found [lmap inst [macro_instances] {
+        expr {[[$inst getMaster] getName] eq $::macro_master ? $inst : [continue]}
+    }]
+    lsort -command {apply {{a b} { expr {[slice_index $a] - [slice_index $b]} }}} $found
+}
+
+# Height of the router's edge above the horizontal arm: one row over the highest row
+# that starts at the west edge
+proc arm_top {} {
+    set top 0
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] == 0} { set top [expr {max($top, [$box yMax] + [[$row getSite] getHeight])}] }
+    }
+    um $top
+}
+
+# Channel bands that the trunk crosses, as {x1 y1 x2 y2} in microns: in the horizontal
+# arm the corridor's height of each channel east of a near slice, in the vertical arm
+# each channel below a far slice
+proc channel_bands {} {
+    set slices [slices_in_order]
+    set near [lrange $slices 0 [expr {$::near_slices - 1}]]
+    set far [lrange $slices $::near_slices end]
+    set bands {}
+    set top [um [[[lindex $near 0] getBBox] yMax]]
+    set bottom [expr {$top - $::corridor_height}]
+    foreach left $near right [concat [lrange $near 1 end] [list [lindex $far 0]]] {
+        lappend bands [list [um [[$left getBBox] xMax]] $bottom [um [[$right getBBox] xMin]] $top]
+    }
+    set right [um [[[ord::get_db_block] getDieArea] xMax]]
+    set below [arm_top]
+    foreach inst $far {
+        set box [$inst getBBox]
+        lappend bands [list [um [$box xMin]] $below $right [um [$box yMin]]]
+        set below [um [$box yMax]]
+    }
+    return $bands
+}
+
+# Floorplan
+# Only the hub, the channels and the margins are set here. The arms follow from the
+# slice's size. The corridor is the slice's own, at the top of the slice in N.
+set near_slices 4
+set hub_width 60.0
+set channel_width 10.0
+set margin_height 5.0
+set outer_width 10.0
+set corridor_height 40.0
+set tap_distance 25.0
+set macro_halo 0.27
+
+# Pins
+# West and notch edges take horizontal layers, the north edge a vertical one.
+set west_layers {M4 M6}
+set notch_layers {M4 M6}
+set north_layer M5
+set pin_pitch_tracks 2
+set pin_depth 0.5
+
+# Power grid
+# The cut pitch keeps the stacked vias apart as the V6 and V8 spacing rules ask.
+set rail_pitch 0.54
+set local_layer M3
+set local_width 0.090
+set local_pitch 4.32
+set mesh_width 1.6
+set mesh_spacing 1.0
+set margin_width 0.9
+set margin_spacing 0.5
+set m8_step 16.0
+set m9_pitch 21.6
+set stack_cut_pitch 0.114
+
+# Routing
+# The slices use M1 to M6, and the trunk crosses the near slices' corridors on M4 and M6.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set slice_layers {M1 M2 M3 M4 M5 M6}
+set trunk_layers {M4 M6}
+
+# Placement
+set place_density 0.60
+set band_density 70
+set repeater_reach 220.0
+set estimate_layers {M4 M5 M6 M7}
+set repeater_cell BUFx4f_ASAP7_75t_L
+set repeater_columns 4
+set repeater_rows 64
+set glue_fanout 24
+set glue_depth 3
+
+# Reports list the registers within a tenth of the core cycle of failing (ps).
+set report_slack 69

@@ -1,0 +1,76 @@
+# ---------------------------------------------------------------------------
+# Top (eru_top), on the slice's views
+
+TOP_DIR := $(BUILD_DIR)/eru_top
+TOP_RTL := rtl/common/eru_pkg.sv \
+	$(filter-out rtl/common/eru_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+	$(sort $(wildcard rtl/top/*.sv))
+TOP_SDC := constraints/eru_top.func.sdc
+TOP_SETUP := flow/eru_top/setup.tcl $(LAYOUT_LIBRARY) $(TOP_SDC)
+TOP_IMAGE := flow/eru_top/image.tcl
+
+TOP_NETLIST := $(TOP_DIR)/synth/eru_top.v
+TOP_FLOORPLAN := $(TOP_DIR)/1_floorplan/1_floorplan.odb
+TOP_PDN := $(TOP_DIR)/2_pdn/2_pdn.odb
+TOP_PLACE := $(TOP_DIR)/3_place/3_place.odb
+
+# Slice views
+# The slice flow writes them (views-slice): a LEF abstract with the corridor open, and one
+# Liberty a corner, each in a session of its own and without set_driving_cell.
+SLICE_LEF := $(SLICE_VIEWS)/eru_slice.lef
+SLICE_SLOW := $(SLICE_VIEWS)/eru_slice_SS.lib
+
+# Every top stage reads the slice's abstract and its slow view.
+top_views = SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_SLOW)
+
+# A picture of a top DEF, with or without supply nets: $(call top_image,DEF,PNG,0|1)
+top_image = IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_SUPPLY=$(3) $(top_views) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -exit $(TOP_IMAGE)
+
+.PHONY: synth-top floorplan-top place-top check-floorplan-top check-flow-top clean-top
+
+synth-top: $(TOP_NETLIST)
+floorplan-top: $(TOP_PDN)
+place-top: check-floorplan-top
+
+# Synthesis
+# The slices are instances of the slow view's cell, and their RTL stays out.
+$(TOP_DIR)/synth/inputs.sha: $(SLICE_SLOW) FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(SLICE_SLOW) tools/synth.tcl flow/lib/asap7.tcl,$(GATESYN_VERSION) $(TOP_RTL))
+
+$(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
+	SYNTH_LIBERTY=$(SLICE_SLOW) $(call synthesize,eru_top,$(TOP_RTL),$(TOP_SDC),$(@D)) 2>&1 \
+		| tee $(@D)/synth.log
+
+# Floorplan and power grid
+$(TOP_DIR)/1_floorplan/inputs.sha: $(TOP_NETLIST) $(SLICE_LEF) FORCE
+	$(call content_stamp,$(TOP_NETLIST) $(SLICE_LEF) $(SLICE_SLOW) flow/eru_top/floorplan.tcl flow/eru_top/pins.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYPNR_VERSION) $(OPENROAD_VERSION))
+
+$(TOP_FLOORPLAN): $(TOP_DIR)/1_floorplan/inputs.sha
+	$(top_views) $(call layout_stage,flow/eru_top/floorplan.tcl,$(@D),$(TOP_NETLIST)) 2>&1 | tee $(@D)/floorplan.log
+	$(call top_image,$(@D)/1_floorplan.def,$(@D)/1_floorplan.png,0) > $(@D)/image.log 2>&1
+
+$(TOP_DIR)/2_pdn/inputs.sha: $(TOP_FLOORPLAN) FORCE
+	$(call content_stamp,$(TOP_FLOORPLAN) flow/eru_top/pdn.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYPNR_VERSION) $(OPENROAD_VERSION))
+
+$(TOP_PDN): $(TOP_DIR)/2_pdn/inputs.sha
+	$(top_views) $(call layout_stage,flow/eru_top/pdn.tcl,$(@D)) 2>&1 | tee $(@D)/pdn.log
+	$(call top_image,$(@D)/2_pdn.def,$(@D)/2_pdn.png,1) > $(@D)/image.log 2>&1
+
+# Placement
+$(TOP_DIR)/3_place/inputs.sha: $(TOP_PDN) FORCE
+	$(call content_stamp,$(TOP_PDN) $(SLICE_SLOW) flow/eru_top/place.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYPNR_VERSION) $(OPENROAD_VERSION))
+
+$(TOP_PLACE): $(TOP_DIR)/3_place/inputs.sha
+	$(top_views) $(call layout_stage,flow/eru_top/place.tcl,$(@D)) 2>&1 | tee $(@D)/place.log
+	$(call top_image,$(@D)/3_place.def,$(@D)/3_place.png,0) > $(@D)/image.log 2>&1
+
+check-floorplan-top: $(TOP_PLACE)
+	$(PYTHON) scripts/check_floorplan_top.py $(TOP_DIR)/3_place/3_place.def --slice-lef $(SLICE_LEF)
+
+# Flow gate: the placed top's checks, against signoff/pending
+check-flow-top:
+	$(PYTHON) scripts/check_flow.py --design eru_top --pending signoff/pending $(TOP_DIR)/3_place/3_place.checks
+
+clean-top:
+	rm -rf $(TOP_DIR)
