@@ -27,4 +27,8 @@ sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|${libraries%, }|" -e "s|@THREADS@|${THRE
     -e "s|@WALL@|${EQUIV_WALL:-1800}|" "$tools/equiv_job.yaml" > "$folder/job.yaml"
 
 cd "$folder"
-${EQCHECK:-eqcheck} --config job.yaml
+start=$SECONDS
+status=0
+${EQCHECK:-eqcheck} --config job.yaml || status=$?
+echo "eqcheck: exit $status after $((SECONDS - start)) s"
+exit $status

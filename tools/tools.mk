@@ -13,6 +13,7 @@ PYTHON ?= python3
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 LAYPNR_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
+EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
 # Synthesis by tools/synth.tcl: $(call synthesize,TOP,FILES,SDC,FOLDER)
 synthesize = SYNTH_TOP=$(1) SYNTH_FILES='$(2)' SYNTH_INCLUDE=rtl/common SYNTH_SDC=$(3) \
