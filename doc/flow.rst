@@ -9,8 +9,11 @@ own database and a DEF into ``$(BUILD_DIR)/<level>/<stage>/``. OpenROAD can't
 read the layout tool's database, so pictures and the floorplan check read the DEF.
 
 A stage is redone only when the content of what it reads changes. Its
-``inputs.sha`` holds a hash of its input files, scripts, settings and tool
-version, and make compares stamps, never dates. A comment added to the RTL
+``inputs.sha`` holds a hash of its input files, scripts, settings, tool
+version and thread count, and make compares
+stamps, never dates. Every layout run uses 8 threads (``THREADS``), because
+the placer, the tree builder and the routers give slightly different results
+on another count. A comment added to the RTL
 reruns synthesis, but if the netlist comes out the same, nothing after it runs
 again.
 
@@ -40,15 +43,19 @@ Slice flow
      - global route and repair (``global_route.tcl``)
      - ``5_global_route/`` with ``congestion.rpt``
    * - ``make route-slice``
-     - detailed route, fillers, extraction (``route.tcl``), GDS, picture
+     - detailed route and extraction (``route.tcl``)
+     - ``5_route/`` with ``drc.rpt``, ``5_route.spef``, ``5_route.rpt``
+   * - ``make eco-slice``
+     - hold and setup repair on the routed database, routing of the
+       touched nets, fillers (``eco.tcl``), GDS, picture
      - ``6_final/`` with ``6_final.def``, ``.gds``, ``.v``, ``.spef``,
        ``.png``, ``drc.rpt``, ``clock.rpt``
    * - ``make views-slice``
      - abstract and timing views (``views.tcl``)
      - ``views/eru_slice.lef``, ``eru_slice_{SS,TT,FF}.lib``
    * - ``make equiv-slice``
-     - equivalence with the RTL
-     - ``equiv/``
+     - equivalence of ``6_final`` with the RTL
+     - ``equiv/`` with ``equiv.out``, ``passed``
 
 Synthesis
    Synthesis maps the RTL at the real clock with the functional SDC, keeps every
@@ -65,11 +72,19 @@ Floorplan
    core edges. The 40 um corridor lies above the core, across the whole die,
    with a placement blockage and M4 and M6 routing blockages, so the top's
    trunk has all 1,458 M4 and M6 tracks there. The core keeps a 0.54 um margin
-   below the corridor because the rail vias of the top row land on M4.
+   below the corridor because the rail vias of the top row land on M4. M2 is
+   blocked over the corridor as well, so that the link wires cross it straight
+   on M3 and M5. A jog there on M2 would need a via stack from M5 with an M4
+   pad, and the router left such jogs as shorts with the M4 blockage at the
+   north pins.
 
    The four register files are found by their master and placed by bank
    number: banks 0 and 1 in a column at the west edge (FN, pins east), banks
-   2 and 3 in a second column 20 um further east (N, pins west). Their pins
+   2 and 3 in a second column 20 um further east (N, pins west). Each bank's
+   origin sits on the M4 track grid (y = 0.576 um and 34.176 um), so that
+   every pin, an M4 stub of 24 x 24 nm on a 0.144 um pitch, lies on an M4
+   track. M4 takes wires on its tracks alone, and a pin between two tracks
+   can only be reached by a via from M5. Their pins
    face each other across that channel, where the write data of fills and
    stores and the read data of every bank meet. Both columns stand at the
    south edge, so the link logic north of them takes the link wires that come
@@ -87,6 +102,17 @@ Power grid
    the slice's supply pins. The grid stays inside the core, so the corridor
    gets no supply metal. The register files' M4 supply bars connect to the M5
    straps that cross them.
+
+   Those bars end 24 nm short of the pins, and the bars are wide metal, which
+   needs 72 nm to anything on M4. A via dropped onto a pin has an M4 pad of
+   46 nm, which reaches into that gap. The power-grid stage therefore puts an
+   M5 obstruction (supply nets excepted) over the 0.1 um pin strip of each
+   register file, from its pin edge to the start of its M4 obstruction. No
+   via can then land on a pin, and the router enters every pin along its M4
+   track from the channel, with a wire that ends at the pin's inner edge. The
+   obstruction is made after ``pdngen``, which would otherwise cut its M5
+   straps there. The 2 um halo that the tap cells leave around each bank,
+   where no rows are, is the keep-out along each pin edge.
 
 Placement
    A first placement by wire length gives the flops their places, and the 24
@@ -118,15 +144,23 @@ Clock tree
    ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` LVT buffers under a ``BUFx24`` root,
    with a skew bound of 30 ps and a sink slew of 60 ps at SS. The eight
    register-file clock pins are taken off ``clk`` first. Left on it, the tree
-   builder balanced them apart and clocked them 140 ps after the flops, which
-   cost about 1,000 hold buffers on their inputs. After the tree each macro
+   builder put them on a tree of their own, balanced apart from the flops and
+   far behind them, which cost about 1,000 more hold buffers on their inputs. After the tree each macro
    gets a ``BUFx12f`` of its own beside its pins, driven from the net above the
    nearest ungated leaf, so it stands level with the leaf buffers.
 
-   The command input registers get their own leaf buffers one level higher in
-   the tree (at most 16 registers each), so they are clocked about one buffer
-   earlier. Their inputs arrive at 75% of the cycle with a minimum delay of 0,
-   so a late leaf left no room between hold at FF and setup at SS.
+   The command input registers, found from ``cmd_valid`` and ``cmd_data``
+   through buffers and gates that feed one pin each (``in_valid_q`` sits
+   behind its reset gate), get leaf buffers of their own beside their leaf
+   buffer, at most 16 registers each. Lightly loaded, these clock them a few
+   ps early. Their inputs arrive at 75% of the cycle with a minimum delay of
+   0, so a late leaf left no room between hold at FF and setup at SS. A whole
+   level earlier (``early_levels`` 2) served the first trees, but once the
+   tree grew a level it put them 56 ps early at SS and still late at FF,
+   because gated branches, which set the mean arrival, slow down more than
+   plain buffers from FF to SS. The right tap depends on the tree's shape,
+   and on the last netlist one level put them 36 ps late at FF, so this step
+   still needs to measure their arrival and choose the tap.
 
    The SDC is then read again with ``clock_tree_built`` set, so that the port
    delays count from the mean arrival, and setup is repaired, then hold, to
@@ -135,28 +169,55 @@ Clock tree
    and hold cells.
 
 Global route
-   ``global_route.tcl`` routes on M2 to M6 (M1 is left to the cells' pins and
-   rails, as in the platform) with every layer's capacity cut by a quarter.
-   The corridor's M4 and M6 blockages stay in the database. Setup and hold
-   are repaired on the global routes, and the routes are updated. The log
-   gives the overflow by layer, and ``congestion.rpt`` the places.
+   ``global_route.tcl`` routes signals on M2 to M6 with the capacity of M2,
+   M4 and M5 cut by a quarter, M3 by a fifth and M6 not at all. M6 is the
+   one horizontal layer over the register-file columns, since their
+   obstructions cover M1 to M4, and it has no cell pins to reach. With a
+   quarter held back there too, 39 gcell edges along the pin edge of the east
+   column overflowed on M6, all with free tracks, and with a tenth held back
+   one such edge was still over on the newest netlist. M3 takes the port nets down
+   the die's narrow last gcell column below the east pin band, where one edge
+   stayed over by a track. The corridor's M4 and M6 blockages stay in the
+   database. Setup and hold are repaired on the global routes, and the
+   routes are updated. The log gives the overflow by layer, and
+   ``congestion.rpt`` the places.
+
+   M1 is left to the cells. Every ASAP7 cell has its pins on M1, on the same
+   36 nm pitch as the M1 tracks, and the supply rails run along each row on
+   M1 as well, so a signal wire on M1 would sit on some cell's pin track and
+   take away its way in. Signals therefore start on M2, as in the platform,
+   and reach the cell pins by a via from M2 to M1.
 
 Detailed route
-   ``route.tcl`` routes in detail, writes the router's markers to
-   ``drc.rpt``, fills the rows with filler cells of every threshold, writes
-   ``6_final.odb``, ``6_final.def`` and ``6_final.v`` before extraction, and
-   then extracts and reports timing at SS and FF. ``scripts/merge_gds.py``
-   streams the DEF to ``6_final.gds`` with KLayout and the cells' GDS. The
-   register file has no layout, so its LEF view (pins and obstructions) stands
-   in for it. ``6_final.png`` is the picture of the routed slice.
+   ``route.tcl`` routes in detail from the global routes, writes the router's
+   markers to ``drc.rpt`` and saves ``5_route``. It then extracts the wires
+   with the platform's rules and reports timing at SS and FF, which the ECO
+   starts from.
+
+ECO
+   ``eco.tcl`` works on the routed database. It extracts the wires with the
+   platform's rules, repairs hold at SS and FF to the SDC's 8 ps uncertainty
+   and the 5 ps margin that flat timing at the top takes back, and then
+   repairs setup. New and resized cells are legalized, every net whose pins
+   were added, resized or moved loses its wires, and the global routes are
+   updated incrementally. The router then draws those nets anew, the rows are
+   filled with filler cells of every threshold, and ``6_final.odb``,
+   ``6_final.def`` and ``6_final.v`` are written before a last extraction,
+   which gives ``6_final.spef`` and the timing of ``6_final.rpt``.
+   ``scripts/merge_gds.py`` streams the DEF to ``6_final.gds`` with KLayout
+   and the cells' GDS. The register file has no layout, so its LEF view (pins
+   and obstructions) stands in for it. ``6_final.png`` is the picture of the
+   routed slice.
 
 Views
    ``make views-slice`` writes ``views/eru_slice.lef`` and one Liberty view a
-   corner (``eru_slice_SS.lib``, ``_TT``, ``_FF``), each in a session with
-   that corner alone, from the routed database and its SPEF, with the SDC less
-   its ``set_driving_cell`` lines. The abstract drops the corridor's M4 and M6
-   blockages, so the top can route its trunk there. Supply pins are the M6
-   straps.
+   corner (``eru_slice_SS.lib``, ``_TT``, ``_FF``), each in a session of its
+   own with that corner alone, from ``6_final`` and its SPEF, with
+   ``clock_tree_built`` set and the SDC less its ``set_driving_cell`` lines.
+   With several corners loaded, every view would get the slow clock to
+   output, and the driving cell would be counted into every arc. The abstract
+   drops the corridor's M4 and M6 blockages, so the top can route its trunk
+   there, and keeps the M2 one. Supply pins are the M6 straps.
 
 Checks
    Every layout stage writes ``<stage>.checks``: unconstrained endpoints,
@@ -170,9 +231,10 @@ Checks
    cells to 28%.
 
 Equivalence
-   ``make equiv-slice`` writes the netlist of the last layout database (the
-   routed one where it exists, else the placed one) without physical-only
-   cells, and proves it equal to the RTL. The reference is written from the
+   ``make equiv-slice`` writes the netlist of ``6_final`` without
+   physical-only cells and proves it equal to the RTL. Only a proof passes:
+   any other end of the checker, an undecided point included, fails the
+   target, and ``equiv/passed`` is written only on success. The reference is written from the
    RTL with the register file as a box and without ``scan_out``, which is also
    taken off a copy of the netlist. ``scan_en`` and ``test_mode`` are held at
    0. The checker's commands and job template are in ``tools/``.

@@ -18,7 +18,8 @@ as sinks of a tree of their own and clocked them far behind the flops::
     Inserted 1765 hold buffers.
 
 Hanging the pins straight on the nearest flop's leaf net added 50 fF a macro
-to that leaf, and the macros still came 140 ps late.
+to that leaf. The macros' clock then came 140 ps after the earliest register
+at FF, which is itself clocked about 25 ps ahead of the flops.
 
 Fix: the pins are taken off ``clk`` before the tree, and each macro gets a
 ``BUFx12f`` beside its pins, driven from the net above the nearest ungated

@@ -22,9 +22,11 @@ attach_macro_clocks $clock_port $macro_clock_pins $macro_clock_buffer
 
 # Command input registers
 # The command inputs arrive late (75% of the cycle) but may change right after the edge,
-# so their registers can't take the hold buffers that a late leaf needs. They are clocked
-# a buffer level early instead; nothing but the ports feeds them.
-advance_input_registers $early_ports $macro_clock_buffer
+# so their registers can't take the hold buffers that a late leaf needs. They get leaf
+# buffers of their own beside their leaf, which clock them a little early. A whole level
+# earlier was too much once the tree grew a level: they came 56 ps early at SS and
+# still late at FF.
+advance_input_registers $early_ports $macro_clock_buffer $early_levels
 global_connect
 
 # Port budgets

@@ -65,6 +65,12 @@ foreach layer {M4 M6} {
         0 [dbu $corridor_bottom] [dbu $die_width] [dbu $die_height]
 }
 
+# M2 is blocked there too, so that the link wires cross the corridor straight on M3
+# and M5. A jog on M2 would need a via stack from M5 with an M4 pad, which the M4
+# blockage forbids; the router left such jogs as shorts at the north pins.
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M2] \
+    0 [dbu $corridor_bottom] [dbu $die_width] [dbu $die_height]
+
 # Macros
 # The four banks are alike, so bank order only fixes the places. Two columns stand at the
 # south-west corner with their pins facing each other across a channel: there the write
@@ -79,16 +85,33 @@ set banks [lsort -command {apply {{a b} { expr {[bank_number $a] - [bank_number 
 if {[llength $banks] != 4} {
     error "floorplan: four $macro_master macros expected, [llength $banks] found"
 }
-set macro_width [um [[[lindex $banks 0] getMaster] getWidth]]
-set macro_height [um [[[lindex $banks 0] getMaster] getHeight]]
-if {2 * $macro_height + $macro_halo > $core_top - $core_bottom} {
+set macro [[lindex $banks 0] getMaster]
+set macro_width [um [$macro getWidth]]
+set macro_height [um [$macro getHeight]]
+
+# The register file's pins are M4 stubs at its edge, and M4 takes wires on its tracks
+# alone. Each bank's origin is put on the M4 track grid, so that every pin lies on a
+# track and the router enters it straight along M4 from the channel.
+set track_y [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track_origin [lindex $track_y 0]
+set track_step [expr {[lindex $track_y 1] - $track_origin}]
+set pin_box [[lindex [[$macro findMTerm [lindex [lmap term [$macro getMTerms] {
+    expr {[$term getSigType] eq "SIGNAL" ? [$term getName] : [continue]} }] 0]] getMPins] 0] getBBox]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $track_origin}]
+proc on_track {y} {
+    set steps [expr {int(ceil(double([dbu $y] + $::pin_offset) / $::track_step))}]
+    um [expr {$steps * $::track_step - $::pin_offset}]
+}
+set bank_bottom [on_track $core_bottom]
+set bank_pitch [expr {[on_track [expr {$bank_bottom + $macro_height}]] - $bank_bottom}]
+if {$bank_bottom + $bank_pitch + $macro_height + $macro_halo > $core_top} {
     error "floorplan: the core is too low for two stacked banks"
 }
 foreach inst $banks column {0 0 1 1} level {0 1 0 1} {
     set x [expr {$core_left + $column * ($macro_width + $macro_channel)}]
-    set y [expr {$core_bottom + $level * $macro_height}]
+    set y [expr {$bank_bottom + $level * $bank_pitch}]
     set orientation [expr {$column == 0 ? "MY" : "R0"}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
 # Taps

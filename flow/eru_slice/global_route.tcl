@@ -11,6 +11,8 @@ set_propagated_clock [all_clocks]
 # The corridor's M4 and M6 blockages stay in the database, so no slice wire takes the
 # top's trunk tracks.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_global_routing_layer_adjustment M6 $top_route_adjustment
+set_global_routing_layer_adjustment M3 $port_route_adjustment
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -digits 1

@@ -30,4 +30,24 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Register-file pin access
+# The macro's M4 pins end 24 nm short of its own M4 supply bars. A via dropped onto a
+# pin has an M4 pad wider than the pin, which reaches into that gap and breaks the
+# spacing to the bar. An M5 obstruction over each pin strip keeps vias off the pins, so
+# the router enters them along their M4 tracks from outside. It is made after pdngen,
+# which would otherwise cut the M5 straps at it, and supply nets may cross it.
+set block [ord::get_db_block]
+set strip [dbu $macro_pin_strip]
+foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {MY R180}} {
+        set left [expr {[$box xMax] - $strip}]
+    } else {
+        set left [$box xMin]
+    }
+    set obstruction [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+        $left [$box yMin] [expr {$left + $strip}] [$box yMax]]
+    $obstruction setExceptPGNetsObstruction
+}
+
 save_stage 2_pdn

@@ -34,4 +34,5 @@ detailed_placement
 check_placement
 
 report_stage
+write_flow_checks
 save_stage 3_place

@@ -1,4 +1,4 @@
-# eru_slice detailed route, fillers and the final database
+# eru_slice detailed route
 
 source flow/eru_slice/setup.tcl
 
@@ -12,22 +12,15 @@ detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 set violations [drc_count $stage_dir/drc.rpt]
 utl::report "Detailed route: $violations violations"
 
-# Fillers
-filler_placement $filler_cells
-global_connect
-check_placement
-
-# Final database
-# Written before extraction, which drops the router's patches.
+# Written before extraction, which drops the router's patches
 set unrouted [unrouted_nets]
 set wiring [check_wiring]
-save_stage 6_final
-write_verilog $stage_dir/6_final.v
+save_stage 5_route
 
-# Timing on extracted wires
-# The router leaves shorts at the register-file pins, which would stop extraction.
-extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
-write_spef $stage_dir/6_final.spef
+# Timing on extracted wires, for the ECO to start from
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $stage_dir/5_route.spef
+read_spef $stage_dir/5_route.spef
 report_clock_tree $stage_dir/clock.rpt
 report_stage
 write_flow_checks drc_violations $violations unrouted_nets $unrouted wiring_faults $wiring

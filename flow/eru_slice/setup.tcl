@@ -32,6 +32,10 @@ set macro_master fakeregfile_128x64
 set macro_halo 2.0
 set macro_channel 20.0
 
+# Width of the M5 obstruction over each register file's pin strip, from its pin edge to
+# the start of its M4 obstruction
+set macro_pin_strip 0.1
+
 # Pins
 set link_pins {nreq_* nrsp_*}
 set link_layers {M3 M5}
@@ -44,6 +48,13 @@ set clock_layer M6
 set signal_layers M2-M6
 set clock_layers M4-M6
 set route_adjustment 0.25
+
+# M6 is the one horizontal layer over the register-file columns and has no cell pins to
+# reach, so it keeps nothing back: the gcells at the east column's pin edge still ran one
+# track over with a tenth held back. M3 takes the port nets down the die's narrow last
+# gcell column from the east pin band, where a quarter held back left one edge over.
+set top_route_adjustment 0.0
+set port_route_adjustment 0.20
 set filler_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
@@ -65,6 +76,7 @@ set clock_sink_slew 60
 set clock_port clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set early_ports {cmd_valid cmd_data[*]}
+set early_levels 1
 
 # Hold is repaired at FF to the SDC's 8 ps uncertainty and 5 ps more, which flat timing
 # at the top takes back.

@@ -100,6 +100,7 @@ proc report_stage {} {
     set slvt 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
         if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
         incr cells
@@ -322,11 +323,12 @@ proc attach_macro_clocks {port pins buffer} {
     }
 }
 
-# Moves the clock pins of the registers behind the given input ports one buffer level up
-# the tree: they get leaf buffers of their own, driven from the net two levels above
-# their leaf. Those registers are then clocked about a buffer delay early, which gives
-# hold on the ports' paths the delay that setup can't spare.
-proc advance_input_registers {ports buffer {size 16}} {
+# Gives the registers behind the given input ports, through buffers and gates that feed
+# one pin each, leaf buffers of their own with at most size registers each, driven from
+# the net the given number of levels above their leaf. At one level such a buffer stands
+# beside the leaf buffer and, lightly loaded, clocks them a few ps early; at two it
+# skips a level of the tree.
+proc advance_input_registers {ports buffer {levels 2} {size 16}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set groups [dict create]
@@ -341,17 +343,19 @@ proc advance_input_registers {ports buffer {size 16}} {
             if {![$pin isInputSignal]} continue
             set inst [$pin getInst]
             set master [[$inst getMaster] getName]
+            set clock [$inst findITerm CLK]
             if {[string match BUF* $master]} {
                 lappend nets [[$inst findITerm Y] getNet]
-            } elseif {[$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
-                set clock [$inst findITerm CLK]
+            } elseif {$clock eq "NULL" && [llength [single_load_outputs $inst]]} {
+                lappend nets {*}[single_load_outputs $inst]
+            } elseif {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
                 dict set groups [[$clock getNet] getName] [$inst getName] $clock
             }
         }
     }
     set count 0
     dict for {leaf_name registers} $groups {
-        set above [clock_net_above [$block findNet $leaf_name] 2]
+        set above [clock_net_above [$block findNet $leaf_name] $levels]
         if {$above eq "NULL"} continue
 
         # At most a quarter of a leaf on each buffer, so that the buffer is quick
@@ -389,6 +393,19 @@ proc advance_input_registers {ports buffer {size 16}} {
 
 # The clock net the given number of buffer levels above a net, or NULL where a clock gate
 # or the port comes first
+# Output nets of a gate that each feed exactly one input pin, such as the reset gate in
+# front of a register
+proc single_load_outputs {inst} {
+    set nets {}
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {![$pin isOutputSignal] || $net eq "NULL"} continue
+        set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        if {[llength $loads] == 1 && ![llength [$net getBTerms]]} { lappend nets $net }
+    }
+    return $nets
+}
+
 proc clock_net_above {net levels} {
     for {set level 0} {$level < $levels} {incr level} {
         set next "NULL"
