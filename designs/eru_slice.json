@@ -92,7 +92,8 @@
       "+test=tags",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset_epoch"
+      "+test=reset_epoch",
+      "+test=pressure"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },

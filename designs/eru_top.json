@@ -85,7 +85,8 @@
       "+test=tags",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset_epoch"
+      "+test=reset_epoch",
+      "+test=pressure"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,7 +25,7 @@ requirements. The state column says what has been run.
      - Slices are interleaved by 8-register block: slice ``e[5:3]``, local
        index ``{e[11:6], e[2:0]}``.
      - Bench run ``workload``: ``vector_gets_per_cycle`` at least 1.0.
-     - open
+     - passed: 1.000 VGET per cycle, one port and four
    * - O2
      - high
      - A LOAD reads r empty and the fill of r arrives before the LOAD takes
@@ -37,7 +37,7 @@ requirements. The state column says what has been run.
      - Pipeline model; bench run ``ordering`` (LOAD swept from 3 cycles
        before to 3 after the response; STORE then LOAD with a fill to the
        same bank).
-     - open
+     - passed in the bench
    * - O3 / B2
      - high
      - With 64 outstanding entries and a 100-cycle round trip a slice issues
@@ -47,7 +47,7 @@ requirements. The state column says what has been run.
        throughput.
      - Bench runs ``workload`` (requests and responses per slice cycle at
        least 1.0) and ``tags`` (every entry in flight).
-     - open
+     - passed: 1.000 requests and responses per slice cycle
    * - O4
      - medium
      - Four ports LOAD one empty register of the far slice; a single return
@@ -57,7 +57,7 @@ requirements. The state column says what has been run.
        stop inserts into every lane of the mask in one cycle.
      - Bench run ``latency``: four ports wait on one register of slice 7,
        ``fill_latency_cycles`` at most 7.
-     - open
+     - passed: fill latency 6
    * - O5 / L5
      - medium
      - A table write completes while its copy waits for credits behind full
@@ -67,7 +67,7 @@ requirements. The state column says what has been run.
        0, and the write completes only once every slice applied the copy.
      - Bench run ``desc_table``: FIFOs full of VGETs, table write, GET in the
        first cycle after ``HREADYOUT``.
-     - open
+     - passed in the bench
    * - L1
      - high
      - A GET with tag 0 is in flight, a core reset follows, a new GET reuses
@@ -76,7 +76,7 @@ requirements. The state column says what has been run.
        in the tag; stale and free-entry responses are dropped; a drain window
        after each core reset (see R3).
      - Message model; bench runs ``core_reset`` and ``reset_epoch``.
-     - open
+     - passed in the bench
    * - L2
      - high
      - Ports 1 and 2 each hold a DESC, slice 0 grants lane 1 and slice 1
@@ -85,7 +85,7 @@ requirements. The state column says what has been run.
      - Unit-wide DESC grant by one rotating pointer; the hub keeps returning
        credits until it holds all eight.
      - Message model (deadlock); bench run ``desc_table``.
-     - open
+     - passed in the bench
    * - L3
      - high
      - PUT r leaves r full, a GET r follows, and the PUT's error response
@@ -94,7 +94,7 @@ requirements. The state column says what has been run.
        sets full with the data unchanged.
      - Message model (one operation per register); bench run
        ``reset_epoch`` with the home failing the PUT.
-     - open
+     - passed in the bench
    * - L4
      - high
      - A re-synchronized ``hresetn`` made the AHB-Lite block ignore a write in
@@ -105,14 +105,14 @@ requirements. The state column says what has been run.
        and out as ``link_rst_n``.
      - Bench runs ``fabric_reset`` (transfer in the first cycle) and
        ``core_reset`` (credit counts after reset).
-     - open
+     - passed in the bench
    * - B1
      - high
      - A 90 by 90 um slice had 103% cell density outside a corridor that
        holds no cells.
      - No cells in the corridor; utilization 63% over the core outside it.
      - Slice floorplan and placement; the floorplan check.
-     - open
+     - placed slice: 65.0% outside the corridor, no cell in it
    * - B3
      - medium
      - A 10 um channel in the vertical arm holds 364 M4 and M6 tracks against
@@ -121,7 +121,7 @@ requirements. The state column says what has been run.
        the stop taps, repeater jogs and link fan-out.
      - Top pin placement and global route: no overflow in each vertical
        channel.
-     - open
+     - open: the top is placed but not routed
    * - B4
      - medium
      - A 30 um corridor gave 1,093 tracks for about 900 bits, over capacity
@@ -130,7 +130,7 @@ requirements. The state column says what has been run.
        M4 and count the insert gates.
      - Top global route per layer in each corridor; flat timing of the trunk
        segments.
-     - open
+     - open: a trial global route overflowed the corridors
    * - B5
      - medium
      - A repeater per bit in every channel plus a stop needs about 363 um2 in
@@ -138,7 +138,7 @@ requirements. The state column says what has been run.
      - Repeaters in every second channel; the stops' insert gates repeat the
        return lanes; each band at most 70% dense.
      - Top placement density map, global route, flat timing.
-     - open
+     - placed top: bands at most 35% dense; route and flat timing open
    * - R1
      - high
      - A LOAD waiting on a PUT gets the acknowledgement's empty data instead
@@ -147,7 +147,7 @@ requirements. The state column says what has been run.
        LOAD reads the macro with priority over the pipeline (up to 4 slice
        cycles, which still meets 7).
      - Pipeline model; bench run ``ordering`` (PUT then LOAD).
-     - open
+     - passed in the bench
    * - R2
      - high
      - Two waiting LOADs of one register from one port; the return channel
@@ -155,7 +155,7 @@ requirements. The state column says what has been run.
      - The fill's data is kept and the readers of one port are released one
        per cycle; later fills wait.
      - Pipeline model; bench run ``ordering``.
-     - open
+     - passed in the bench
    * - R3
      - high
      - ``hresetn`` alone clears the epoch, a core reset toggles it back, and a
@@ -164,7 +164,7 @@ requirements. The state column says what has been run.
        1,024 cycles, in which stale responses find free entries and are
        dropped.
      - Message model; bench run ``reset_epoch``.
-     - open
+     - passed in the bench
    * - R4
      - medium
      - A table write pending at a core reset either hangs the bus or is
@@ -172,7 +172,7 @@ requirements. The state column says what has been run.
      - A core reset ends a pending table write with ERROR and leaves the
        master entry unchanged; both handshakes restart before the full copy.
      - Bench run ``core_reset``.
-     - open
+     - passed in the bench
 
 The platform's simulation model of the register file has one address port
 and ORs write data into the row, so the project uses its own model written

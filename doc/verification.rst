@@ -29,7 +29,8 @@ Structure
    * - ``tb/eru_router.sv``
      - Router and home memory of one slice, instantiated eight times
    * - ``tb/eru_ahb_master.sv``
-     - AHB-Lite master for single transfers, with a check of every response
+     - AHB-Lite master for single transfers, and for a write followed by a
+       read in its data phase, with a check of every response
    * - ``tb/eru_tb.sv``
      - Clocks, resets, the unit, port drivers, monitors, assertions and the
        helper tasks
@@ -95,7 +96,7 @@ Checks in every run
   two-cycle ERROR response. HREADYOUT is high and HRESP low during the
   fabric reset.
 - A watchdog ends the run with an error after 40,000 cycles (60,000 for the
-  random run), and the run stops after 20 errors.
+  random and pressure runs), and the run stops after 20 errors.
 
 A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line, after a
 ``SUMMARY`` line and ``FIGURE cycles``.
@@ -153,6 +154,10 @@ Runs
        responses with a non-zero status, a response to a free entry and one
        with the wrong epoch, ``ERR_STATUS`` bits and their clearing, and
        AHB-Lite transfers of a byte, a halfword and to unmapped addresses.
+       Every clear is read back at once. Twelve more clears, each at another
+       phase of ``hclk`` against ``clk``, have a read of ``ERR_STATUS`` in
+       their data phase, as a pipelined master issues it, and the read must
+       show the bits clear.
      - Errors; AHB-Lite map
    * - ``ordering``
      - On every slice, a LOAD of r taken from 8 cycles before to 5 after the
@@ -185,11 +190,80 @@ Runs
    * - ``reset_epoch``
      - The cases of the next section: a GET in the network across an
        ``hresetn`` pulse and then a core reset, its response in the drain,
-       and a new GET on the same tag; GETs and FADDs outstanding at a core
-       reset whose responses arrive after the drain while new GETs hold
-       their entries; a PUT that the home fails, followed by GET, LOAD,
-       STORE and LOAD.
+       and a new GET on the same tag. Then all 128 entries of every slice
+       are in flight in epoch 1 across an ``hresetn`` pulse (epoch 0) and
+       must complete without an error bit, and all 128 again in epoch 0.
+       GETs and FADDs outstanding at a core reset (epoch 0 to 1) whose
+       responses arrive after the drain while new GETs hold their entries;
+       a PUT that the home fails, followed by GET, LOAD, STORE and LOAD.
      - L1; L3; third case below
+   * - ``pressure``
+     - Tables, banks and lanes at their limits, in every slice. See the
+       next section.
+     - Waiting readers; outstanding entries; bank ports; return lanes;
+       centrifuge
+
+The pressure run
+----------------
+
+Every part runs in all eight slices, so it reaches each slice of the unit
+and the slice that the slice-level checks look at.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - What it does, and what must hold
+   * - Centrifuge counts
+     - All 32 table entries valid. For every count from 0 to 16, a DESC with
+       that many low mask ones, then GETs whose indices fill all 40 offset
+       bits (all ones, and alternate bits both ways). Every index bit is
+       gathered once with every count of mask ones below it, and every
+       request must carry the node and offset of the model.
+   * - Waiting readers
+     - Four rounds. In each, one port fills the table of every slice, a
+       different port each round, so every entry holds every port: one
+       reader of register *lone*, seven of *first* and eight of *second*,
+       all waiting on held responses. When *lone* fills, entry 0 frees below
+       15 full ones. Of two LOADs that miss next, one takes it and the
+       other must wait and hold up the slice: a LOAD of a full register
+       behind it returns only after the held responses are released. Every
+       LOAD returns once, on its own port, with its register's data.
+   * - Entry pairs
+     - All 128 outstanding entries of every slice in flight. Then entries
+       *e*-1 and *e* are freed together, for every *e*, and two GETs back to
+       back take them again. No entry may be reused while its response is
+       out.
+   * - Lane pressure
+     - Fifteen readers in each slice, of port 0 in slices 0 to 3 and of
+       port 3 in slices 4 to 7, released by responses one a cycle. The far
+       slices fill the return lane, the nearer stops raise hold and the far
+       stops keep returns in their buffers. Every return must carry its own
+       data.
+   * - Acknowledgement streams
+     - For each bank, 21 PUT acknowledgements in the other three banks
+       reach every slice one a cycle. A LOAD of a full register in the
+       fourth bank, taken during the stream, has no other user of its bank
+       and must return within the LOAD bound of 10 cycles.
+   * - Bank hazards
+     - STORE *r*, PUT *r*, LOAD *r*, then six FADDs of *r*'s bank, STORE *r*
+       and LOAD *r* presented at offsets -14 to -4 cycles from the PUT's
+       response. At offsets -12 to -6 the FADDs' operand reads take the bank
+       when the acknowledgement arrives, so its read tries again. The first
+       LOAD must return *r*'s value from before the PUT, so the STORE must
+       wait for that read.
+   * - Held LOADs
+     - A full waiting-reader table holds LOAD *r* in D while *r* is empty.
+       Three FADDs of *r*'s bank wait for outstanding entries ahead of it,
+       and the three responses just before *r*'s free those entries, so
+       their operand reads take the bank as *r* fills with error. The LOAD
+       then completes in a later cycle and must return status 1. *r* takes
+       each of the eight places of its block.
+   * - Error fills
+     - A VGET of every block whose home words all fail, every register read
+       back (status 1); then a good VGET of every block and every register
+       read back.
 
 Cases from the second review of the plan
 ----------------------------------------
@@ -247,7 +321,7 @@ Results
 Measured with ``make bench`` (Verilator 5.046) and with the four-state
 simulator's target in ``tools/sim.mk``, on the RTL whose sources (the files
 of ``designs/eru_top.json`` in order, then ``sim/fakeregfile_128x64.sv``)
-hash to SHA-256 ``791baa85549ec1a2…``. Both simulators give the same figures.
+hash to SHA-256 ``aa178dd23ff9f2f7…``. Both simulators give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -293,63 +367,88 @@ measuring window, for use as the power window.
    :header-rows: 1
 
    * - Run
-     - Cycles
+     - Cycles (Verilator)
+     - Cycles (four-state)
      - Verilator (s)
      - Four-state (s)
    * - ``workload``
      - 7,417
-     - 1.32
-     - 1.74
+     - 7,120
+     - 1.34
+     - 1.56
    * - ``latency``
      - 5,267
-     - 0.83
-     - 0.57
+     - 5,267
+     - 0.86
+     - 0.74
    * - ``core_reset``
      - 2,745
+     - 2,745
+     - 0.72
      - 0.47
-     - 0.41
    * - ``fabric_reset``
      - 1,962
-     - 0.35
-     - 0.38
+     - 1,962
+     - 0.56
+     - 0.40
    * - ``errors``
-     - 2,892
-     - 0.49
-     - 0.64
+     - 3,760
+     - 3,760
+     - 0.76
+     - 0.53
    * - ``ordering``
      - 10,150
-     - 1.77
-     - 1.01
+     - 10,150
+     - 2.14
+     - 1.05
    * - ``desc_table``
      - 3,789
-     - 0.68
-     - 1.09
+     - 3,789
+     - 0.73
+     - 0.85
    * - ``tags``
      - 2,218
-     - 0.45
-     - 0.85
+     - 2,218
+     - 0.52
+     - 0.62
    * - ``random +seed=1``
      - 10,099
-     - 1.72
-     - 1.75
+     - 9,925
+     - 1.69
+     - 1.44
    * - ``random +seed=2``
      - 9,362
-     - 1.60
-     - 1.58
+     - 9,679
+     - 1.55
+     - 1.43
    * - ``reset_epoch``
-     - 4,233
-     - 0.83
-     - 0.52
+     - 5,518
+     - 5,518
+     - 0.93
+     - 0.92
+   * - ``pressure``
+     - 17,941
+     - 17,941
+     - 3.31
+     - 2.64
    * - All runs
      -
-     - 10.51
-     - 10.54
+     -
+     - 15.11
+     - about 14
+
+The workload and random runs end a few hundred cycles apart in the two
+simulators, while their figures agree. Their port feeders and the drivers
+run in the same time steps, and the two simulators order those processes
+differently; whether this was so before the pressure run was added was not
+checked. The four-state total is the wall time of the whole target, build
+included.
 
 The Verilator build takes about two minutes with three threads. Run times
-vary with the load on the machine; one earlier pass of all runs took 17.7 s
-in Verilator. The sign-off command's own bench check (``--only
-design,bench``) passed all 11 runs on the same sources and recorded the same
-figures. All runs also passed with the bench's variables started random and
+vary with the load on the machine; a second pass of all runs took 16.2 s in
+Verilator. The sign-off command's own bench check
+(``--only design,bench``) passed all 12 runs on the same sources and
+recorded the same figures. All runs also passed with the bench's variables started random and
 all ones, on a behavioural stand-in of the unit (see below); they were not
 yet run that way on the RTL, which sign-off's gate-level check does.
 
@@ -431,6 +530,91 @@ repository, with one fault planted at a time, in the four-state simulator
    * - Unknown response credit after reset
      - ``workload``
      - unknown control output
+
+Mutants answered
+----------------
+
+The sign-off command's mutant check left twelve mutants of the top-level
+draw and six of the slice-level draw (slice 0) alive. Each is answered by a
+check of behaviour that the Interface specification or the slice
+microarchitecture fixes. Every check was seen to fail on a copy of the RTL
+with that one mutation made by hand, built with this bench in Verilator and
+run with registers started random and assertions off, as the sign-off
+command runs mutants. The same copy without a mutation passes every run. A
+copy with the acknowledgement hazard of a STORE removed (the rule that a
+STORE waits while an acknowledgement read of its register is pending) was
+checked in the same way. No mutant turned out to be equivalent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Mutant
+     - Caught by
+     - First error on the mutated copy
+   * - Waiting-reader entry 10 port bit 1 stuck at 0 (slice 5)
+     - ``pressure``, waiting readers
+     - a LOAD returned the data of another register
+   * - Waiting-reader entry 14 port not written (slice 5)
+     - ``pressure``, waiting readers
+     - a LOAD returned the data of another register
+   * - Second free waiting-reader entry found where one is valid (slice 1)
+     - ``pressure``, waiting readers
+     - a LOAD never returned
+   * - Waiting-reader entry 7 register written when it is not allocated
+       (slice 1)
+     - ``pressure``, waiting readers
+     - a LOAD never returned
+   * - Release picks entry 12 of port 2 beside a lower one (slice 0)
+     - ``pressure``, waiting readers
+     - a LOAD never returned
+   * - Bank 3 marked busy by every acknowledgement read (slice 4)
+     - ``pressure``, acknowledgement streams
+     - a LOAD of bank 3 took 19 cycles, above 10
+   * - Centrifuge count 12 under index bit 39 stuck at 0 (slice 1)
+     - ``pressure``, centrifuge counts
+     - unexpected request, offset bit 27 missing
+   * - Centrifuge count 12 under index bit 36 compared with 13 (slice 0)
+     - ``pressure``, centrifuge counts
+     - unexpected request, offset bit 24 missing
+   * - Entry epoch of outstanding entries 36 and 49 written while the entry
+       is not taken (slice 5, two mutants)
+     - ``reset_epoch``
+     - response-error bit in ``ERR_STATUS`` after the responses in flight
+       across ``hresetn``
+   * - Entry epoch of outstanding entry 98 written every cycle (slice 0)
+     - ``reset_epoch``
+     - as above
+   * - Entry epoch of outstanding entries 24 and 26 never written (slice 0,
+       two mutants)
+     - ``reset_epoch``
+     - response-error bit in ``ERR_STATUS``
+   * - Second free outstanding entry not found in entries 64 to 67
+       (slice 0)
+     - ``pressure``, entry pairs
+     - a request reused entry 127 while it was in flight
+   * - Stop buffer data written only without an arrival (slice 7)
+     - ``pressure``, lane pressure
+     - a LOAD returned wrong data
+   * - Held block copy misses a fill's error bit at place 1 (slice 4)
+     - ``pressure``, held LOADs
+     - a LOAD returned status 0, expected 1
+   * - Fill of local register 196 does not write its error bit (slice 4)
+     - ``pressure``, error fills
+     - a LOAD returned status 0, expected 1
+   * - Copier's ``write_done`` inverted in every state
+     - ``errors``, clears with a read in their data phase
+     - ``ERR_STATUS`` read the bit right after its clear completed
+   * - STORE without the acknowledgement hazard (every slice)
+     - ``pressure``, bank hazards
+     - the LOAD after the PUT returned the STORE's data
+
+The inverted ``write_done`` lets the fabric side see a write as done before
+the core side has applied it. A table write still reaches every slice
+before any command taken after its completion can be translated, so only
+the ``ERR_STATUS`` clear shows it, and only to a read that follows the clear
+at once, as a pipelined master issues it. The bench's master now does this
+for the clears in the errors run.
 
 Points the specification leaves open
 ------------------------------------

@@ -63,8 +63,12 @@ module eru_ahb_master
   logic [2:0] request_size;
   logic [31:0] request_wdata;
   bit request_now;
+  bit request_pair = 1'b0;
+  logic [31:0] request_read_address;
   logic [31:0] reply_rdata;
   ahb_result_t reply_result;
+  logic [31:0] pair_rdata;
+  ahb_result_t pair_result;
   event start;
   event done;
 
@@ -85,6 +89,21 @@ module eru_ahb_master
     rdata = reply_rdata;
     result = reply_result;
     busy = 1'b0;
+  endtask
+
+  // A write and then a read of read_address, with the read's address phase
+  // in the write's data phase, as a pipelined master drives them
+  task automatic write_then_read(input logic [31:0] address, input logic [31:0] wdata,
+                                 input logic [31:0] read_address, output ahb_result_t result,
+                                 output logic [31:0] rdata, output ahb_result_t read_result);
+    logic [31:0] unused;
+    while (busy) @(posedge hclk);
+    request_pair = 1'b1;
+    request_read_address = read_address;
+    transfer(1'b1, address, 3'd2, wdata, unused, result);
+    request_pair = 1'b0;
+    rdata = pair_rdata;
+    read_result = pair_result;
   endtask
 
   initial begin
@@ -114,7 +133,8 @@ module eru_ahb_master
     address_phase(write, address, request_size);
     @(posedge hclk);
     #0.05;
-    go_idle();
+    if (request_pair) address_phase(1'b0, request_read_address, 3'd2);
+    else go_idle();
     hwdata = write ? request_wdata : 32'(noise64());
     in_data_phase = 1'b1;
     wait_states = 0;
@@ -157,6 +177,25 @@ module eru_ahb_master
     #0.05;
     hwdata = 32'(noise64());
     in_data_phase = 1'b0;
+    if (request_pair) begin
+      // The read's address was taken at the edge that ended the write
+      go_idle();
+      pair_result = AHB_TIMEOUT;
+      pair_rdata = 'x;
+      if (reply_result == AHB_OKAY) begin
+        waited = 0;
+        forever begin
+          @(posedge hclk);
+          if (hreadyout === 1'b1) begin
+            pair_result = hresp === 1'b0 ? AHB_OKAY : AHB_ERROR;
+            pair_rdata = hrdata;
+            break;
+          end
+          if (++waited > timeout_cycles) break;
+        end
+        #0.05;
+      end
+    end
   endtask
 
   // The slave must keep HREADYOUT high and HRESP low outside a data phase and in reset

@@ -147,7 +147,7 @@ module eru_router
       end else if (response_credits > 0) begin
         for (int i = 0; i < pending.size(); i++) begin
           if (pending[i].due > cycle) break;
-          if (router_hold[SLICE] == HOLD_NONE || (router_hold[SLICE] == HOLD_STALE && !pending[i].stale)) begin
+          if (released(pending[i])) begin
             present(pending[i]);
             pending.delete(i);
             break;
@@ -157,6 +157,17 @@ module eru_router
     end
   end
 
+  // HOLD_STALE holds the responses left from before a core reset, and
+  // HOLD_PICK presents only the picked entries
+  function automatic bit released(response_t response);
+    case (router_hold[SLICE])
+      HOLD_NONE: return 1'b1;
+      HOLD_STALE: return !response.stale;
+      HOLD_PICK: return !response.stale && router_pick[SLICE][response.data[30:24]];
+      default: return 1'b0;
+    endcase
+  endfunction
+
   task automatic present(response_t response);
     response_credits--;
     nrsp_valid <= 1'b1;
@@ -164,6 +175,7 @@ module eru_router
     responses_sent[SLICE]++;
     if (!response.stale) begin
       in_flight[response.data[30:24]] = 1'b0;
+      router_pick[SLICE][response.data[30:24]] = 1'b0;
       if (response.ereg >= 0) response_cycle[response.ereg] = cycle;
     end
   endtask

@@ -516,8 +516,24 @@ module eru_tb;
       expect_read(ADDR_ERR_STATUS, err_expected);
     endtask
 
+    // The clear completes once the bits are clear, so a read at once shows them
     static task clear_err_status(logic [31:0] bits = '1);
       expect_write(ADDR_ERR_STATUS, bits);
+      expect_read(ADDR_ERR_STATUS, err_expected, bits);
+    endtask
+
+    // A clear with the read of ERR_STATUS in its data phase: the bits are
+    // clear when the write completes, so the read already shows them clear
+    static task clear_then_read(logic [31:0] bits);
+      ahb_result_t result;
+      ahb_result_t read_result;
+      logic [31:0] rdata;
+      u_ahb.write_then_read(ADDR_ERR_STATUS, bits, ADDR_ERR_STATUS, result, rdata, read_result);
+      if (result != AHB_OKAY) bench_error($sformatf("ERR_STATUS clear of %h ended %s", bits, result.name()));
+      else err_expected &= ~bits;
+      if (read_result != AHB_OKAY) bench_error($sformatf("the read after the ERR_STATUS clear ended %s", read_result.name()));
+      else if ((rdata & bits) != (err_expected & bits))
+        bench_error($sformatf("ERR_STATUS read %h right after the clear of %h", rdata, bits));
     endtask
 
     // Power-up with both resets
@@ -602,6 +618,7 @@ module eru_tb;
       "tags": bench::test_tags();
       "random": bench::test_random();
       "reset_epoch": bench::test_reset_epoch();
+      "pressure": bench::test_pressure();
       default: bench_error($sformatf("no run named %s", name));
     endcase
     bench::wait_quiet();

@@ -571,6 +571,14 @@
     clear_err_status();
     check_err_status();
 
+    // Clears at many phases of hclk against clk, each with a read in its data phase
+    for (int i = 0; i < 12; i++) begin
+      send(i % PORTS, command(4'd10, 3'd0, 12'(ereg_at(i % SLICES, 30)), 6'd0, 32'd0, 64'd0));
+      check_err_status();
+      wait_cycles(i);
+      clear_then_read(32'd1 << (4 * (i % SLICES) + CLASS_COMMAND));
+    end
+
     // A DESC with 17 mask bits is a bad command in every slice
     write_descriptor(0, 2, 64'h0001_FFFF_0000_0000, 40'h0);
     for (int s = 0; s < SLICES; s++) send(s % PORTS, remote_command(OP_GET, 2, ereg_at(s, 21), narrow_index(0, 2, 64'h200 + 64'(s))));
@@ -990,7 +998,26 @@
     load_registers(registers);
     check_err_status();
 
-    // Epoch 1 to 0: a late response after the drain meets a new GET on its entry
+    // Every entry of every slice in flight across hresetn, epoch 1 to 0: the
+    // operations complete normally. Then every entry again in epoch 0.
+    every_entry(64'h10_0000, 128);
+    fabric_reset();
+    wait_ready();
+    expect_epoch(1'b0);
+    epoch_either = 1'b0;
+    table_write(0, table_word(1'b1, 16'h0040, 11'h7FF));
+    hold_all(HOLD_NONE);
+    wait_quiet();
+    check_err_status();
+    every_entry(64'h18_0000, 256);
+    hold_all(HOLD_NONE);
+    wait_quiet();
+    registers.delete();
+    for (int i = 0; i < ENTRIES; i++) for (int s = 0; s < SLICES; s++) registers.push_back(ereg_at(s, 128 + i));
+    load_registers(registers);
+    check_err_status();
+
+    // Epoch 0 to 1: a late response after the drain meets a new GET on its entry
     stale_tags.delete();
     registers.delete();
     router_hold[5] = HOLD_ALL;
@@ -1004,7 +1031,7 @@
     while (link_rst_n !== 1'b1) @(posedge clk);
     router_hold[5] = HOLD_STALE;
     wait_ready();
-    expect_epoch(1'b0);
+    expect_epoch(1'b1);
     for (int i = 0; i < 16; i++) begin
       send(i % 2, remote_command(i % 4 == 3 ? OP_FADD : OP_GET, 0, ereg_at(5, i), 64'hD_0000 + 64'(8 * i)));
       registers.push_back(ereg_at(5, i));
@@ -1038,6 +1065,18 @@
       bench_error("the failed PUT changed its home word");
   endtask
 
+  // GETs on registers first_local to first_local + 127 of every slice, with
+  // the responses held, so that every entry of every slice is in flight
+  static task every_entry(logic [63:0] base, int first_local);
+    hold_all(HOLD_ALL);
+    for (int i = 0; i < ENTRIES; i++)
+      for (int s = 0; s < SLICES; s++)
+        send(s % PORTS, remote_command(OP_GET, 0, ereg_at(s, first_local + i), base + 64'(8 * ereg_at(s, first_local + i))));
+    wait_quiet_requests(2000);
+    for (int s = 0; s < SLICES; s++)
+      if (router_in_flight[s] != ENTRIES) bench_error($sformatf("slice %0d: %0d entries in flight, expected all", s, router_in_flight[s]));
+  endtask
+
   static task wait_quiet_requests(int limit = 600);
     int waited = 0;
     while (requests_expected() != 0 || queued_commands() != 0) begin
@@ -1047,4 +1086,316 @@
         return;
       end
     end
+  endtask
+
+  // Pressure -------------------------------------------------------------------
+
+  localparam logic [63:0] PRESSURE_INDEX = 64'h0000_0000_0100_0000;
+
+  // Home index of a register in one section, distinct for every section and register
+  static function logic [63:0] pressure_index(int section, int ereg);
+    return PRESSURE_INDEX + 64'(section << 20) + 64'(8 * ereg);
+  endfunction
+
+  static task hold_all(int mode);
+    for (int s = 0; s < SLICES; s++) router_hold[s] = mode;
+  endtask
+
+  // Every table entry valid, with node ranges that never overlap
+  static task pressure_setup();
+    for (int i = 0; i < 32; i++) table_write(i, table_word(1'b1, 16'(i << 11), 11'h7FF));
+  endtask
+
+  // The gather of every index bit at every count of mask ones below it: masks
+  // of 0 to 16 low ones, and indices that leave all 40 offset bits in use
+  static task centrifuge_counts();
+    int registers [$];
+    for (int count = 0; count <= 16; count++) begin
+      int port = count % PORTS;
+      int desc = 4 + port;
+      logic [63:0] used = (64'd1 << (40 + count)) - 64'd1;
+      logic [63:0] patterns [3];
+      patterns[0] = used;
+      patterns[1] = used & 64'hAAAA_AAAA_AAAA_AAAA;
+      patterns[2] = used & 64'h5555_5555_5555_5555;
+      send(port, desc_command(desc, (64'd1 << count) - 64'd1, 40'h0));
+      for (int k = 0; k < 3; k++)
+        for (int s = 0; s < SLICES; s++) begin
+          int ereg = ereg_at(s, 448 + 3 * count + k);
+          send(port, remote_command(OP_GET, desc, ereg, patterns[k]));
+          registers.push_back(ereg);
+        end
+    end
+    wait_quiet();
+    load_registers(registers);
+  endtask
+
+  // The waiting-reader table of every slice filled from one port, another in
+  // each round, so that every entry holds every port. Register "lone" takes
+  // entry 0, "first" entries 1 to 7 and "second" entries 8 to 15. When lone
+  // fills, entry 0 frees below the full ones; of two LOADs that miss next, one
+  // takes it and the other must wait and hold up the slice.
+  static task fill_waiters();
+    for (int round = 0; round < PORTS; round++) begin
+      int base = 256 + 8 * round;
+      longint released;
+      return_t seen;
+      int behind_tag [SLICES];
+      hold_all(HOLD_ALL);
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < 5; k++)
+          send((s + round) % PORTS, remote_command(OP_GET, 0, ereg_at(s, base + k),
+                                                   pressure_index(1, ereg_at(s, base + k))));
+      wait_quiet_requests();
+      for (int s = 0; s < SLICES; s++) begin
+        int port = (s + round) % PORTS;
+        issue_load(port, ereg_at(s, base));
+        for (int k = 0; k < 7; k++) issue_load(port, ereg_at(s, base + 1));
+        for (int k = 0; k < 8; k++) issue_load(port, ereg_at(s, base + 2));
+      end
+      wait_sent();
+      wait_cycles(20);
+      for (int s = 0; s < SLICES; s++) router_pick[s][request_tag[ereg_at(s, base)][6:0]] = 1'b1;
+      hold_all(HOLD_PICK);
+      wait_cycles(30);
+      for (int s = 0; s < SLICES; s++) begin
+        int port = (s + round) % PORTS;
+        issue_load(port, ereg_at(s, base + 3));
+        issue_load(port, ereg_at(s, base + 4));
+        behind_tag[s] = next_tag[port];
+        issue_load(port, ereg_at(s, base + 5));
+      end
+      wait_cycles(40);
+      released = cycle;
+      hold_all(HOLD_NONE);
+      wait_quiet();
+      // The LOAD of a full register behind the one that waited for an entry
+      for (int s = 0; s < SLICES; s++) begin
+        if (!find_return((s + round) % PORTS, behind_tag[s], released - 100, seen))
+          bench_error($sformatf("slice %0d: the LOAD behind a full waiting-reader table never returned", s));
+        else if (seen.return_cycle <= released)
+          bench_error($sformatf("slice %0d: a LOAD passed one that waited for a waiting-reader entry", s));
+      end
+    end
+  endtask
+
+  // All entries of every slice in flight. Then two entries e-1 and e are
+  // freed together and two GETs back to back take them again, so that the
+  // second free entry is found at every e. A pass takes disjoint pairs, so
+  // that every entry freed still holds a response that is due.
+  static task pair_entries();
+    int next_local [SLICES];
+    hold_all(HOLD_ALL);
+    for (int i = 0; i < ENTRIES; i++)
+      for (int s = 0; s < SLICES; s++)
+        send(s % PORTS, remote_command(OP_GET, 0, ereg_at(s, i), pressure_index(2, ereg_at(s, i))));
+    wait_quiet_requests(2000);
+    for (int s = 0; s < SLICES; s++) begin
+      next_local[s] = ENTRIES;
+      if (router_in_flight[s] != ENTRIES) bench_error($sformatf("slice %0d: %0d entries in flight", s, router_in_flight[s]));
+    end
+    wait_cycles(ROUND_TRIP);
+    for (int pass = 0; pass < 2; pass++)
+      for (int entry = 1 + pass; entry < ENTRIES; entry += 2) begin
+        bit waiting;
+        for (int s = 0; s < SLICES; s++) begin
+          router_pick[s][entry - 1] = 1'b1;
+          router_pick[s][entry] = 1'b1;
+        end
+        hold_all(HOLD_PICK);
+        do begin
+          @(posedge clk);
+          waiting = 1'b0;
+          for (int s = 0; s < SLICES; s++) if (router_pick[s][entry - 1] || router_pick[s][entry]) waiting = 1'b1;
+        end while (waiting);
+        wait_cycles(4);
+        for (int s = 0; s < SLICES; s++)
+          for (int k = 0; k < 2; k++) begin
+            int ereg = ereg_at(s, next_local[s]++);
+            send(s % PORTS, remote_command(OP_GET, 0, ereg, pressure_index(2, ereg)));
+          end
+        wait_quiet_requests();
+      end
+    hold_all(HOLD_NONE);
+    wait_quiet();
+  endtask
+
+  // Returns of one port from the four slices of an arm at once. The far slices
+  // fill the lane, so the nearer stops wait for slots and raise hold, and the
+  // far stops keep returns in their buffers.
+  static task lane_pressure();
+    hold_all(HOLD_ALL);
+    for (int k = 0; k < 15; k++)
+      for (int s = 0; s < SLICES; s++)
+        send(s < 4 ? 0 : 3, remote_command(OP_GET, 0, ereg_at(s, 400 + k), pressure_index(3, ereg_at(s, 400 + k))));
+    wait_quiet_requests();
+    for (int k = 0; k < 15; k++)
+      for (int s = 0; s < SLICES; s++) issue_load(s < 4 ? 0 : 3, ereg_at(s, 400 + k));
+    wait_sent();
+    wait_cycles(110);
+    hold_all(HOLD_NONE);
+    wait_quiet();
+  endtask
+
+  // PUT acknowledgements stream through the fill stage, one a cycle, in three
+  // banks. Their reads take no port of the fourth bank, so a LOAD of that bank
+  // has no contention and must meet the LOAD bound.
+  static task acknowledgement_streams();
+    int latency;
+    for (int bank = 0; bank < 4; bank++) begin
+      longint release_cycle;
+      int tags [SLICES];
+      return_t seen;
+      hold_all(HOLD_ALL);
+      for (int row = 0; row < 7; row++)
+        for (int k = 1; k < 4; k++)
+          for (int s = 0; s < SLICES; s++) begin
+            int ereg = ereg_at(s, 4 * (32 + 8 * bank + row) + (bank + k) % 4);
+            send(s % PORTS, remote_command(OP_PUT, 0, ereg, pressure_index(4, ereg)));
+          end
+      wait_quiet_requests();
+      wait_cycles(ROUND_TRIP + 4);
+      release_cycle = cycle;
+      hold_all(HOLD_NONE);
+      for (int s = 0; s < SLICES; s++) begin
+        int port = (s + 1) % PORTS;
+        tags[s] = next_tag[port];
+        issue_load(port, ereg_at(s, 4 * (64 + bank) + bank), release_cycle + 6 + 3 * (s / 4));
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        wait_return((s + 1) % PORTS, tags[s], release_cycle, seen);
+        latency = int'(seen.return_cycle - seen.take_cycle);
+        if (seen.return_cycle >= 0 && latency > LOAD_BOUND)
+          bench_error($sformatf("slice %0d: a LOAD of bank %0d beside acknowledgements of the other banks took %0d cycles, above %0d",
+                                s, bank, latency, LOAD_BOUND));
+      end
+      wait_quiet();
+    end
+  endtask
+
+  // Operand reads of C2 take register r's bank in the cycles around the
+  // acknowledgement of a PUT r with a waiting LOAD, so that the
+  // acknowledgement's read tries again. A STORE r behind them must wait for
+  // that read. One trial for each offset of the burst from the response;
+  // offsets -12 to -6 make the read try again.
+  static task bank_hazard_trial(int slice, int port, int offset, int trial);
+    int bank = trial % 4;
+    int ereg = ereg_at(slice, 8 * (32 + trial) + trial % 8);
+    int first_tag = next_tag[port];
+    int second_tag;
+    longint response;
+    longint since = cycle;
+    return_t seen;
+    send(port, store_command(ereg, 64'hA5A5_0000_0000_0000 | 64'(ereg)));
+    send(port, remote_command(OP_PUT, 0, ereg, pressure_index(5, ereg)));
+    issue_load(port, ereg);
+    wait_request(ereg, since);
+    response = request_cycle[ereg] + ROUND_TRIP;
+    for (int k = 0; k < 6; k++) begin
+      int other = ereg_at(slice, 4 * (16 + 8 * (trial % 2) + k) + bank);
+      send(port, remote_command(OP_FADD, 0, other, pressure_index(6, other) + 64'(trial << 15)), response + offset);
+    end
+    send(port, store_command(ereg, 64'h5A5A_0000_0000_0000 | 64'(ereg)), response + offset);
+    second_tag = next_tag[port];
+    issue_load(port, ereg, response + offset);
+    wait_return(port, first_tag, since, seen);
+    wait_return(port, second_tag, since, seen);
+  endtask
+
+  static task bank_hazards();
+    for (int half = 0; half < 2; half++)
+      for (int offset = -14; offset <= -4; offset++)
+        fork
+          bank_hazard_trial(4 * half + 0, 0, offset, offset + 14);
+          bank_hazard_trial(4 * half + 1, 1, offset, offset + 14);
+          bank_hazard_trial(4 * half + 2, 2, offset, offset + 14);
+          bank_hazard_trial(4 * half + 3, 3, offset, offset + 14);
+        join
+    wait_quiet();
+  endtask
+
+  // A LOAD r of an empty register waits in D behind a full waiting-reader
+  // table while r fills with error. Three FADDs of r's bank wait for
+  // outstanding entries ahead of it, and the three responses just before r's
+  // free their entries, so their operand reads take the bank as r fills and
+  // the LOAD completes in a later cycle. It must see the error. Register r
+  // takes each place of its block in turn, in every slice.
+  static task held_load_error();
+    for (int half = 0; half < 2; half++) begin
+      int others [SLICES][$];
+      int failing [SLICES][8];
+      hold_all(HOLD_ALL);
+      for (int s = 4 * half; s < 4 * half + 4; s++) begin
+        int port = s % PORTS;
+        for (int i = 0; i < 119; i++) begin
+          int ereg = ereg_at(s, i);
+          others[s].push_back(ereg);
+          send(port, remote_command(OP_GET, 0, ereg, pressure_index(7, ereg)));
+        end
+        send(port, remote_command(OP_GET, 0, ereg_at(s, 500), pressure_index(7, ereg_at(s, 500))));
+        for (int place = 0; place < 8; place++) begin
+          logic [63:0] index;
+          failing[s][place] = ereg_at(s, 200 + place);
+          index = pressure_index(7, failing[s][place]);
+          fail_status[home_key(16'h0000, index[39:0])] = 8'h24;
+          send(port, remote_command(OP_GET, 0, failing[s][place], index));
+        end
+        for (int k = 0; k < 16; k++) issue_load(port, ereg_at(s, 500));
+        for (int place = 0; place < 8; place++) begin
+          for (int k = 0; k < 3; k++) begin
+            int other = ereg_at(s, 4 * (64 + 3 * place + k) + place % 4);
+            send(port, remote_command(OP_FADD, 0, other, pressure_index(7, other)));
+          end
+          issue_load(port, failing[s][place]);
+        end
+      end
+      wait_cycles(ROUND_TRIP + 200);
+      for (int place = 0; place < 8; place++) begin
+        for (int s = 4 * half; s < 4 * half + 4; s++) begin
+          for (int k = 0; k < 3; k++) router_pick[s][request_tag[others[s][3 * place + k]][6:0]] = 1'b1;
+          router_pick[s][request_tag[failing[s][place]][6:0]] = 1'b1;
+          router_hold[s] = HOLD_PICK;
+        end
+        wait_cycles(20);
+      end
+      hold_all(HOLD_NONE);
+      wait_quiet();
+      fail_status.delete();
+    end
+  endtask
+
+  // A fill with error in every register, read back, then a good fill in every
+  // register, read back
+  static task error_fills();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int block = 0; block < 512; block++) begin
+        logic [63:0] index = pressure_index(8 + pass, 8 * block);
+        if (pass == 0)
+          for (int k = 0; k < 8; k++) fail_status[home_key(16'h0000, index[39:0] + 40'(k))] = 8'h42;
+        send(block % PORTS, vector_command(OP_VGET, 0, 8 * block, index, 32'd1));
+      end
+      wait_quiet();
+      fail_status.delete();
+      load_all_registers();
+    end
+  endtask
+
+  static task test_pressure();
+    watchdog_cycles = 60000;
+    pressure_setup();
+    centrifuge_counts();
+    bench_note($sformatf("centrifuge counts done in cycle %0d", cycle));
+    fill_waiters();
+    bench_note($sformatf("waiting readers done in cycle %0d", cycle));
+    pair_entries();
+    bench_note($sformatf("entry pairs done in cycle %0d", cycle));
+    lane_pressure();
+    bench_note($sformatf("lane pressure done in cycle %0d", cycle));
+    acknowledgement_streams();
+    bench_note($sformatf("acknowledgement streams done in cycle %0d", cycle));
+    bank_hazards();
+    bench_note($sformatf("bank hazards done in cycle %0d", cycle));
+    held_load_error();
+    bench_note($sformatf("held LOADs done in cycle %0d", cycle));
+    error_fills();
   endtask
