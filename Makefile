@@ -180,5 +180,6 @@ clean-slice:
 
 include mk/top.mk
 include mk/bench.mk
+include mk/model.mk
 include tools/sim.mk
 include mk/check.mk

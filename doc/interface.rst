@@ -456,6 +456,7 @@ Core reset (``rst_n`` alone)
    take their reset synchronously, so ``nreq_valid`` and ``nrsp_credit`` may
    stay high for up to two cycles after ``rst_n`` falls; the router's link
    interfaces are then already in reset and ignore them.
+   ``rst_n`` must stay low for at least four ``hclk`` cycles.
    Registers, descriptors, the waiting-reader and outstanding tables and
    ``ERR_STATUS`` are cleared. The fabric domain toggles the epoch. An
    AHB-Lite table write or ``ERR_STATUS`` write that is pending when the
@@ -514,5 +515,8 @@ taken. The outcomes where requests meet on one register or resource are:
    * - Table write against commands
      - A command taken after the write completes uses the new entry; an
        earlier one may use either.
+   * - Fabric reset against commands taken before it
+     - A command taken before ``hresetn`` falls and translated after the
+       cleared table has been copied may use either table.
    * - A fill and a STORE to another register of the same bank
      - The fill goes first; the STORE takes effect a cycle later.

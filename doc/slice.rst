@@ -187,7 +187,8 @@ bit.
      - moves to X as a miss
    * - STORE
      - the register is full, F writes no row of its bank, F has no
-       acknowledgement read of it pending, and no CAS in the issue queue, V
+       acknowledgement read of it pending (counting the fill event's own
+       cycle, in which that read can lose its bank to C2), and no CAS in the issue queue, V
        or C1 still has to read it as ``ereg ^ 1``
      - writes the macro, sets full, clears error
    * - GET, PUT, FADD, SWAP

@@ -235,11 +235,17 @@ through two-stage synchronizers, carry everything across:
   domain applies it (a table copy of one entry on lane 0, then a wait until
   every slice has applied it, or a clear of the sticky bits) and raises
   ``write_done``. Only then does the fabric domain write its master entry and
-  complete the transfer.
+  complete the transfer. The fabric domain raises ``write_request`` only
+  while it sees ``write_done`` low, so that an acknowledge left high by a
+  reset can't complete the next write early.
 
 If the core domain enters reset while a write is pending, the fabric domain
 sees it through its synchronizer, ends the transfer with ERROR, leaves the
-master entry unchanged and drops the request. Both sides of both handshakes
+master entry unchanged and drops the request. The fabric domain sees
+``write_done`` and the core reset through separate synchronizers, and
+whichever it sees first decides the outcome. ``rst_n`` must stay low for at
+least four ``hclk`` cycles, so that the fabric domain sees every core reset
+and toggles the epoch before it grants the copy that follows. Both sides of both handshakes
 restart from idle before the copy that follows the reset.
 
 The sticky error bits are read from the fabric domain through one

@@ -1,6 +1,7 @@
 -- Hawkesbury-ERU message model: hub, two slices, router, home memory, fabric domain
 
 const
+  -- sizes
   PORTS : 2;
   REGISTERS : 2;
   ENTRIES : 2;
@@ -9,20 +10,30 @@ const
   REQUEST_BUFFERS : 1;
   RESPONSE_BUFFERS : 1;
   NETWORK_DEPTH : 3;
-  COMMANDS : 2;
-  CORE_RESETS : 2;
-  FABRIC_RESETS : 1;
-  TABLE_WRITES : 1;
   VALUES : 4;
   MEMORY_START : 3;
 
-  -- 0 lets a late response be dropped with the response-error bit instead of failing the check
+  -- what the environment may do
+  COMMANDS : 2;               -- port 0
+  SECOND_PORT_COMMANDS : 1;   -- port 1
+  CORE_RESETS : 1;
+  FABRIC_RESETS : 1;
+  TABLE_WRITES : 0;
+
+  -- 0 leaves translation faults out, so that every remote operation sends a request
+  TRANSLATION : 0;
+
+  -- 0 lets a late response be dropped with the response-error bit instead of failing the run
   CHECK_RESPONSE_ERROR : 1;
+
+  -- 0 lets a run pass without reaching every listed case
+  CHECK_COVERS : 1;
 
   -- Broken rules, all off when 0:
   --   1 the drain window ends at once, 2 each slice reserves its credit for a DESC of its own choice,
   --   3 a PUT leaves its register full, 4 the epoch is not compared,
-  --   5 a PUT acknowledgement writes its data, 6 the fabric raises a write while it still sees write_done
+  --   5 a PUT acknowledgement writes its data, 6 the fabric raises a write while it still sees write_done,
+  --   7 the table copy does not wait for the write handshake to come back to idle
   FAULT : 0;
 
 type
@@ -43,7 +54,7 @@ type
   desc_version_t : 0..PORTS;
   table_t : 0..3;   -- bit 1 valid, bit 0 node
 
-  opcode_t : enum { OP_LOAD, OP_STORE, OP_GET, OP_PUT, OP_FADD, OP_CAS, OP_DESC, OP_OTHER };
+  opcode_t : enum { OP_LOAD, OP_STORE, OP_GET, OP_PUT, OP_FADD, OP_CAS, OP_DESC, OP_SLICE_1 };
   phase_t : enum { COPY, DRAIN, READY };
   fabric_write_t : enum { W_IDLE, W_REQUEST, W_RELEASE };
   core_write_t : enum { C_IDLE, C_DONE };
@@ -104,7 +115,6 @@ var
   head : array [port_t] of command_t;
   head_valid : array [port_t] of boolean;
   credit : array [slice_t] of fifo_count_t;
-  credit_wire : array [slice_t] of fifo_count_t;
   desc_pointer : port_t;
   reserved : array [slice_t] of port_t;
   reserved_valid : array [slice_t] of boolean;
@@ -124,10 +134,8 @@ var
   outbound : message_t;
   outbound_valid : boolean;
   request_credit : 0..REQUEST_BUFFERS;
-  request_credit_wire : 0..REQUEST_BUFFERS;
   response_buffer : message_t;
   response_buffer_valid : boolean;
-  response_credit_wire : 0..RESPONSE_BUFFERS;
   serial_next : serial_t;
 
   -- router and home
@@ -153,6 +161,7 @@ var
   fabric_write : fabric_write_t;
   write_value : table_t;
   writes_left : 0..TABLE_WRITES;
+  awaiting_copy : boolean;
   core_write : core_write_t;
   request_seen : boolean;
   done_seen : boolean;
@@ -161,11 +170,6 @@ var
 function Other(r : reg_t) : reg_t;
 begin
   return (r + 1) % REGISTERS;
-end;
-
-function IsRemote(op : opcode_t) : boolean;
-begin
-  return op = OP_GET | op = OP_PUT | op = OP_FADD | op = OP_CAS;
 end;
 
 function WriteRequest() : boolean;
@@ -207,7 +211,7 @@ begin
     endfor;
   endfor;
   for s : slice_t do
-    if fifo[s].count != 0 | credit_wire[s] != 0 then return false; endif;
+    if fifo[s].count != 0 then return false; endif;
   endfor;
   for e : entry_t do
     if entry[e].busy then return false; endif;
@@ -216,7 +220,7 @@ begin
     if waiter[w].valid then return false; endif;
   endfor;
   return !outbound_valid & !router_request_valid & !response_buffer_valid
-       & NetworkCount() = 0 & request_credit_wire = 0 & response_credit_wire = 0
+       & NetworkCount() = 0
        & phase = READY & fabric_write = W_IDLE & core_write = C_IDLE
        & !request_seen & !done_seen & !fabric_saw_reset;
 end;
@@ -240,7 +244,8 @@ begin
   endfor;
   undefine fifo[s].slot[fifo[s].count - 1];
   fifo[s].count := fifo[s].count - 1;
-  credit_wire[s] := credit_wire[s] + 1;
+  assert credit[s] < FIFO_DEPTH "command credit beyond the FIFO depth";
+  credit[s] := credit[s] + 1;
 end;
 
 -- Keep the network packed and sorted, so that two orders of the same messages are one state.
@@ -309,7 +314,6 @@ begin
     fifo[s].count := 0;
     undefine fifo[s].slot;
     credit[s] := FIFO_DEPTH;
-    credit_wire[s] := 0;
     desc_version[s] := 0;
     slice_table[s] := 0;
     reserved_valid[s] := false;
@@ -357,7 +361,7 @@ ruleset start_epoch : epoch_t do
   begin
     undefine head; undefine reserved; undefine fifo; undefine outbound; undefine response_buffer;
     undefine router_request; undefine network; undefine write_value; undefine slice_epoch;
-    for p : port_t do budget[p] := COMMANDS; endfor;
+    for p : port_t do budget[p] := (p = 0) ? COMMANDS : SECOND_PORT_COMMANDS; endfor;
     desc_pointer := 0;
     serial_next := 0;
     for r : reg_t do regs[r].serial := 0; endfor;
@@ -379,15 +383,14 @@ ruleset start_epoch : epoch_t do
     epoch := start_epoch;
     fabric_write := W_IDLE;
     writes_left := TABLE_WRITES;
+    awaiting_copy := false;
     core_write := C_IDLE;
     request_seen := false;
     done_seen := false;
     for s : slice_t do slice_table[s] := master; endfor;
     slice_epoch := epoch;
     request_credit := REQUEST_BUFFERS;
-    request_credit_wire := 0;
     response_credit := RESPONSE_BUFFERS;
-    response_credit_wire := 0;
     phase := READY;
   end;
 end;
@@ -395,21 +398,26 @@ end;
 
 -- Ports take commands
 
+function Issued(p : port_t) : tag_t;
+begin
+  return ((p = 0) ? COMMANDS : SECOND_PORT_COMMANDS) - budget[p];
+end;
+
 ruleset p : port_t; op : opcode_t; r : reg_t do
   rule "take"
     phase = READY & !head_valid[p] & budget[p] > 0
-    & (op != OP_DESC | r = 0) & (op != OP_OTHER | r = 0)
+    & (op != OP_DESC | r = 0) & (op != OP_SLICE_1 | r = 0)
     & (op != OP_DESC | last_desc[p] = 0)
   ==>
   begin
     head[p].opcode := op;
     head[p].reg := r;
     head[p].port := p;
-    head[p].tag := COMMANDS - budget[p];
-    head[p].seq := COMMANDS - budget[p] + 1;
+    head[p].tag := Issued(p);
+    head[p].seq := Issued(p) + 1;
     head[p].desc_needed := last_desc[p];
     if op = OP_LOAD then
-      loads_open[p][COMMANDS - budget[p]] := true;
+      loads_open[p][Issued(p)] := true;
     endif;
     budget[p] := budget[p] - 1;
     head_valid[p] := true;
@@ -429,7 +437,7 @@ end;
 
 function SliceOf(c : command_t) : slice_t;
 begin
-  return c.opcode = OP_OTHER ? 1 : 0;
+  return c.opcode = OP_SLICE_1 ? 1 : 0;
 end;
 
 ruleset p : port_t do
@@ -458,6 +466,8 @@ ruleset p : port_t do
     & forall s : slice_t do credit[s] > 0 end
   ==>
   begin
+    cover "two DESCs wait at once"
+      CHECK_COVERS = 0 | COMMANDS < 2 | forall q : port_t do head_valid[q] & head[q].opcode = OP_DESC end;
     desc_issued := desc_issued + 1;
     head[p].desc_needed := desc_issued;
     for s : slice_t do
@@ -503,17 +513,6 @@ ruleset p : port_t do
   end;
 end;
 
-ruleset s : slice_t do
-  rule "command credit"
-    credit_wire[s] > 0
-  ==>
-  begin
-    assert credit[s] < FIFO_DEPTH "command credit beyond the FIFO depth";
-    credit[s] := credit[s] + 1;
-    credit_wire[s] := credit_wire[s] - 1;
-  end;
-end;
-
 
 -- Slice 1 stands for ordinary traffic elsewhere: it only drains its FIFO.
 
@@ -547,6 +546,11 @@ begin
   return exists e : entry_t do !entry[e].busy end;
 end;
 
+function TranslationFault() : boolean;
+begin
+  return TRANSLATION = 1 & slice_table[0] < 2;
+end;
+
 function CanExecute(c : command_t) : boolean;
 begin
   switch c.opcode
@@ -554,13 +558,13 @@ begin
     return regs[c.reg].full | FreeWaiter();
   case OP_STORE:
     return regs[c.reg].full;
-  case OP_DESC, OP_OTHER:
+  case OP_DESC, OP_SLICE_1:
     return true;
   case OP_GET, OP_PUT, OP_FADD:
-    return regs[c.reg].full & (slice_table[0] < 2 | (FreeEntry() & !outbound_valid));
+    return regs[c.reg].full & (TranslationFault() | (FreeEntry() & !outbound_valid));
   case OP_CAS:
     return regs[c.reg].full & regs[Other(c.reg)].full
-         & (slice_table[0] < 2 | (FreeEntry() & !outbound_valid));
+         & (TranslationFault() | (FreeEntry() & !outbound_valid));
   endswitch;
 end;
 
@@ -569,7 +573,7 @@ var e : entry_t;
 var found : boolean;
 begin
   -- translation fault: no request, full with the error bit
-  if slice_table[0] < 2 then
+  if TranslationFault() then
     regs[c.reg].error_bit := true;
     regs[c.reg].spec_error := true;
     return;
@@ -659,15 +663,6 @@ begin
   outbound_valid := false;
 end;
 
-rule "request credit"
-  request_credit_wire > 0
-==>
-begin
-  assert request_credit < REQUEST_BUFFERS "request credit beyond the router's buffers";
-  request_credit := request_credit + 1;
-  request_credit_wire := request_credit_wire - 1;
-end;
-
 
 -- Home memory: frees the router buffer and answers, with a good or a bad status
 
@@ -703,7 +698,8 @@ ruleset bad : boolean do
     NetworkAdd(m);
     undefine router_request;
     router_request_valid := false;
-    request_credit_wire := request_credit_wire + 1;
+    assert request_credit < REQUEST_BUFFERS "request credit beyond the router's buffers";
+    request_credit := request_credit + 1;
   end;
 end;
 
@@ -725,21 +721,13 @@ ruleset i : network_index_t do
   end;
 end;
 
-rule "response credit"
-  response_credit_wire > 0
-==>
-begin
-  assert response_credit < RESPONSE_BUFFERS "response credit beyond the slice's buffer";
-  response_credit := response_credit + 1;
-  response_credit_wire := response_credit_wire - 1;
-end;
-
 rule "fill"
   response_buffer_valid
 ==>
 var m : message_t;
 var e : entry_t;
 var r : reg_t;
+var released : array [port_t] of 0..WAITERS;
 begin
   m := response_buffer;
   e := m.entry;
@@ -768,8 +756,10 @@ begin
     undefine entry[e].kind;
     undefine entry[e].epoch;
 
+    for p : port_t do released[p] := 0; endfor;
     for w : waiter_t do
       if waiter[w].valid & waiter[w].reg = r then
+        released[waiter[w].port] := released[waiter[w].port] + 1;
         ReturnLoad(waiter[w].port, waiter[w].tag, r);
         waiter[w].valid := false;
         undefine waiter[w].reg;
@@ -777,7 +767,15 @@ begin
         undefine waiter[w].tag;
       endif;
     endfor;
+    cover "LOAD waits for a PUT acknowledgement"
+      CHECK_COVERS = 0 | TABLE_WRITES > 0 | (m.kind = OP_PUT & !m.bad & released[0] + released[1] > 0);
+    cover "PUT acknowledgement with a bad status"
+      CHECK_COVERS = 0 | TABLE_WRITES > 0 | (m.kind = OP_PUT & m.bad);
+    cover "two LOADs of one port wait for one fill"
+      CHECK_COVERS = 0 | TABLE_WRITES > 0 | released[0] = 2;
   else
+    cover "late response with the current epoch dropped in the drain window"
+      CHECK_COVERS = 0 | TABLE_WRITES > 0 | (phase = DRAIN & m.epoch = slice_epoch & fabric_resets_left = 0);
     -- dropped silently only in the drain window
     if !drain_needed then
       response_error := true;
@@ -785,7 +783,8 @@ begin
   endif;
   undefine response_buffer;
   response_buffer_valid := false;
-  response_credit_wire := response_credit_wire + 1;
+  assert response_credit < RESPONSE_BUFFERS "response credit beyond the slice's buffer";
+  response_credit := response_credit + 1;
 end;
 
 
@@ -800,10 +799,8 @@ begin
   ClearSlices();
 
   -- link_rst_n restarts both ends of both links; a request already in the router is answered
-  request_credit := 0;
-  request_credit_wire := router_request_valid ? 0 : REQUEST_BUFFERS;
-  response_credit := 0;
-  response_credit_wire := RESPONSE_BUFFERS;
+  request_credit := router_request_valid ? 0 : REQUEST_BUFFERS;
+  response_credit := RESPONSE_BUFFERS;
 
   core_write := C_IDLE;
   request_seen := false;
@@ -816,12 +813,14 @@ rule "fabric sees the core reset"
   fabric_saw_reset
 ==>
 begin
+  cover "table write ends with ERROR at a core reset"
+    CHECK_COVERS = 0 | TABLE_WRITES = 0 | fabric_write = W_REQUEST;
   fabric_saw_reset := false;
+  awaiting_copy := true;
   epoch := 1 - epoch;
   if fabric_write = W_REQUEST then
     -- the transfer ends with ERROR and the master entry keeps its value
     fabric_write := W_IDLE;
-    undefine write_value;
   endif;
 end;
 
@@ -833,16 +832,17 @@ begin
   master := 0;
   epoch := 0;
   fabric_write := W_IDLE;
-  undefine write_value;
+  write_value := 0;
   done_seen := false;
   phase := COPY;
 end;
 
 rule "table copy"
   phase = COPY & !fabric_saw_reset & fabric_write != W_REQUEST
-  & request_seen = WriteRequest() & core_write = C_IDLE
+  & (FAULT = 7 | (request_seen = WriteRequest() & core_write = C_IDLE))
 ==>
 begin
+  awaiting_copy := false;
   for s : slice_t do slice_table[s] := master; endfor;
   slice_epoch := epoch;
   phase := drain_needed ? DRAIN : READY;
@@ -862,11 +862,15 @@ end;
 ruleset v : table_t do
   rule "AHB table write"
     writes_left > 0 & fabric_write = W_IDLE & (FAULT = 6 | !done_seen)
+    & (v = 0 | v = 3)
   ==>
   begin
     writes_left := writes_left - 1;
-    fabric_write := W_REQUEST;
-    write_value := v;
+    -- between a core reset and its copy a write ends with ERROR at once
+    if !awaiting_copy then
+      fabric_write := W_REQUEST;
+      write_value := v;
+    endif;
   end;
 end;
 
@@ -884,8 +888,9 @@ begin
   done_seen := WriteDone();
 end;
 
+-- The core domain reads the fabric's held address and data, which may already be stale.
 rule "core applies the write"
-  request_seen & core_write = C_IDLE & WriteRequest()
+  request_seen & core_write = C_IDLE
 ==>
 begin
   for s : slice_t do slice_table[s] := write_value; endfor;
@@ -906,7 +911,6 @@ begin
   assert phase = COPY | forall s : slice_t do slice_table[s] = write_value end
     "table write completes before every slice holds it";
   master := write_value;
-  undefine write_value;
   fabric_write := W_RELEASE;
 end;
 
@@ -945,7 +949,7 @@ invariant "no response is dropped outside the drain window"
   CHECK_RESPONSE_ERROR = 0 | !response_error;
 
 invariant "command credits are conserved"
-  forall s : slice_t do credit[s] + credit_wire[s] + fifo[s].count = FIFO_DEPTH end;
+  forall s : slice_t do credit[s] + fifo[s].count = FIFO_DEPTH end;
 
 liveness "every operation completes"
   Quiescent();
