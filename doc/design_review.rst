@@ -37,7 +37,7 @@ requirements. The state column says what has been run.
      - Pipeline model; bench run ``ordering`` (LOAD swept from 3 cycles
        before to 3 after the response; STORE then LOAD with a fill to the
        same bank).
-     - passed in the bench
+     - passed in the pipeline model and the bench
    * - O3 / B2
      - high
      - With 64 outstanding entries and a 100-cycle round trip a slice issues
@@ -76,7 +76,7 @@ requirements. The state column says what has been run.
        in the tag; stale and free-entry responses are dropped; a drain window
        after each core reset (see R3).
      - Message model; bench runs ``core_reset`` and ``reset_epoch``.
-     - passed in the bench
+     - passed in the message model and the bench
    * - L2
      - high
      - Ports 1 and 2 each hold a DESC, slice 0 grants lane 1 and slice 1
@@ -85,7 +85,7 @@ requirements. The state column says what has been run.
      - Unit-wide DESC grant by one rotating pointer; the hub keeps returning
        credits until it holds all eight.
      - Message model (deadlock); bench run ``desc_table``.
-     - passed in the bench
+     - passed in the message model (no deadlock) and the bench
    * - L3
      - high
      - PUT r leaves r full, a GET r follows, and the PUT's error response
@@ -94,7 +94,7 @@ requirements. The state column says what has been run.
        sets full with the data unchanged.
      - Message model (one operation per register); bench run
        ``reset_epoch`` with the home failing the PUT.
-     - passed in the bench
+     - passed in the message model and the bench
    * - L4
      - high
      - A re-synchronized ``hresetn`` made the AHB-Lite block ignore a write in
@@ -147,7 +147,7 @@ requirements. The state column says what has been run.
        LOAD reads the macro with priority over the pipeline (up to 4 slice
        cycles, which still meets 7).
      - Pipeline model; bench run ``ordering`` (PUT then LOAD).
-     - passed in the bench
+     - passed in the pipeline model and the bench
    * - R2
      - high
      - Two waiting LOADs of one register from one port; the return channel
@@ -155,7 +155,7 @@ requirements. The state column says what has been run.
      - The fill's data is kept and the readers of one port are released one
        per cycle; later fills wait.
      - Pipeline model; bench run ``ordering``.
-     - passed in the bench
+     - passed in the pipeline model and the bench
    * - R3
      - high
      - ``hresetn`` alone clears the epoch, a core reset toggles it back, and a
@@ -164,7 +164,7 @@ requirements. The state column says what has been run.
        1,024 cycles, in which stale responses find free entries and are
        dropped.
      - Message model; bench run ``reset_epoch``.
-     - passed in the bench
+     - passed in the message model and the bench
    * - R4
      - medium
      - A table write pending at a core reset either hangs the bus or is
@@ -172,7 +172,7 @@ requirements. The state column says what has been run.
      - A core reset ends a pending table write with ERROR and leaves the
        master entry unchanged; both handshakes restart before the full copy.
      - Bench run ``core_reset``.
-     - passed in the bench
+     - passed in the message model (tables run) and the bench
 
 The platform's simulation model of the register file has one address port
 and ORs write data into the row, so the project uses its own model written
