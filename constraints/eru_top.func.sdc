@@ -78,16 +78,15 @@ set_input_delay {*}$core -max 345 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 345 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
-# The chains carry data only while scan_en is high, which this mode holds low, and their far
-# ends lie up to a millimetre from the west edge. Their paths are given four cycles, so that
-# they stay constrained without driving repair. The shift mode times them in full.
+# The chains carry data only while scan_en is high. This mode holds it low by the case
+# analysis above, so no scan flop ever captures what these paths carry. The vertical
+# arm's chains enter slice 4, up to a millimetre from the west edge, so their paths are
+# given four cycles, which keeps them constrained without driving repair. The shift mode
+# times them in full. The chain ends have no such exception: scan_out is tied low until
+# the chains are stitched, so no path reaches it.
 set_multicycle_path -setup 4 -from $scan_inputs
 # As above: hold stays at the launch edge.
 set_multicycle_path -hold 3 -from $scan_inputs
-# As above, for the chain ends.
-set_multicycle_path -setup 4 -to $scan_outputs
-# As above: hold stays at the launch edge.
-set_multicycle_path -hold 3 -to $scan_outputs
 
 # Core reset
 # rst_n is asserted without regard to clk. With test mode off it only clears the hub's
@@ -107,7 +106,8 @@ set_false_path -hold -from [get_ports rst_n]
 # The synchronized reset clears every reset stage of the unit at once, and only the hub's
 # first stage has a high input when the clear is released. Every other stage still sees
 # a low input at the first clock edge after the release, since it is fed from that first
-# stage or a stage behind it, so its release may land up to the second edge.
+# stage or a stage behind it, so its release may land up to the second edge. An assertion
+# in eru_reset_pipe checks that low input in every bench run.
 set clear_stages [inner get_cells {u_hub.u_hub_reset.chain* u_corner.u_reset_pipe.chain* g_slice*u_stop.u_reset_pipe.chain*}]
 set_multicycle_path -setup 2 -from $core_reset_sync -to $clear_stages
 # As above: removal is still checked at the edge of the release.

@@ -146,9 +146,13 @@ Pins
 Every port is placed by script. A near slice's link ports stand straight
 above the slice pins they feed, on the same layer, at the router's edge, so
 each link is a 5 um wire through the margin. A far slice's link ports spread
-evenly over the 50 um of router edge beside its channel and its corridor, in
-the order of the slice pins from west to east. The hub's ports go to its west
-edge, where the pin placer orders them against the hub's logic.
+evenly over the 10 um of router edge beside the channel below it, on every M4
+and M6 track, in the order of the slice pins from west to east. The link pins
+come down into that channel, so each link runs west along it to its port. The
+corridor above the channel has no vertical layer below M7, so an M4 port beside
+the corridor could only be reached along its own track from the outer channel,
+100 um away. The hub's ports go to its west edge, where the pin placer orders
+them against the hub's logic.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +175,9 @@ edge, where the pin placer orders them against the hub's logic.
      - one a slice pin
    * - link ports of slice ``s`` (4 to 7)
      - 295 each
-     - notch edge x = 498.528, channel and corridor (50 um)
+     - notch edge x = 498.528, beside the channel (10 um)
      - M4, M6
-     - 910 at two tracks
+     - 357 at one track
    * - ``link_rst_n``
      - 1
      - north edge above the hub
@@ -208,7 +212,8 @@ not across them, and the rails reach it through V2 alone.
      - 1.6 with 1.0 spacing for the 8 pairs below the trunk's band and the
        pair along each channel of the vertical arm, 0.9 with 0.5 spacing for
        the pair in the margin
-     - never over a slice, never in the trunk's band
+     - never over a slice, never in the trunk's band, and in the vertical
+       arm's channels only east of the link pins
    * - M9
      - VDD and VSS straps, the top's supply pins
      - 1.6, 21.6 a pair
@@ -221,9 +226,14 @@ for. Over a far slice each M9 strap's stacks block about 26 M7 tracks on the
 slice's body, and none over its corridor, where the slice has no supply.
 
 The drop limit is 1.5% at the top (9.45 mV at 0.63 V), 1.0% being the slice's
-share. The drop has not been analysed yet. The weakest part is the margin
+share. The drop has not been analysed yet. The weakest parts are the margin
 above a near slice's link pins, where the M3 straps must stay off the link
-wires: its rails are fed from the straps at both ends of a 65 um stretch.
+wires, and the west end of each channel of the vertical arm. The margin's rails
+are fed from the straps at both ends of a 65 um stretch. In a far channel the
+M8 pair stops about 4 um east of the slice's last link pin, 50 um from the
+router's edge, because its stacks would block M4 and M6 under the pair, where
+the link wires run west. The M3 straps stay, and the rails of that stretch,
+which holds the link buffers, are fed from its east end only.
 
 Bus plan
 --------
@@ -235,19 +245,23 @@ Bus plan
      - Route and layers
      - Stations
      - Repeaters
-   * - trunk, horizontal arm: 4 command lanes of 133 bits, 4 return lanes of 73
-       bits, 8 credit, 32 error and 4 hold lines (868 wires)
-     - hub to corner square through the corridors of slices 0 to 3, M4 and M6
+   * - trunk, horizontal arm: 4 command lanes of 128 data bits and 8 selects,
+       4 return lanes of 73 bits, 8 credit, 32 error and 4 hold lines (880
+       wires)
+     - hub to corner square through the corridors of slices 0 to 3, the lanes'
+       data on M6, the rest on M4
      - hub lane registers and the corner station
-     - command lanes: by script, in the trunk's band of the channels east of
-       slices 1 and 3 (220 um apart). Return lanes: the stops' insert gates.
-       Other lines: repair, at most 220 um of unbuffered wire
+     - command lanes: by script, a ``BUFx12f`` beside each lane register and
+       one in the trunk's band of the channels east of slices 1 and 3 (220 um
+       apart). Return lanes: the stops' insert gates, sized by repair. Other
+       lines: repair, at most 220 um of unbuffered wire
    * - trunk, vertical arm (the corner station's outputs and the far slices'
        returns)
      - corner north over slices 4 to 7, M7, taps down in each channel
      - corner station
-     - command lanes: by script, in the channels below slices 5, 6 and 7.
-       Return lanes: the stops' insert gates
+     - command lanes: by script, a ``BUFx12f`` beside each register of the
+       corner station and one in the east part of the channels below slices 5
+       and 6 (168 um apart). Return lanes: the stops' insert gates
    * - slice connection: command, returns, credits, errors (281 wires)
      - stop to the slice's east-edge pins, M2 to M6; far slices up the outer
        channel
@@ -255,7 +269,7 @@ Bus plan
      - none
    * - links (295 wires a slice)
      - near slices straight up through the margin on M3 and M5; far slices
-       along their channel and corridor on M4 and M6
+       west along their channel on M4 and M6
      - slice link registers
      - top port buffers
 
@@ -270,12 +284,13 @@ Tracks
      - Demand
    * - corridor, 40 um: M4 at 0.048, M6 at 0.064 um
      - 833 + 625 = 1,458
-     - 868 trunk wires (60%)
+     - 880 trunk wires (60%)
    * - over a far slice, 100 um of M7 at 0.064 um
      - 1,562, about 1,320 with the M9 stacks
-     - 868 trunk wires (66%)
+     - 864 trunk wires (65%)
    * - channel of the vertical arm, 10 um of M4 and M6
-     - 364, about 210 beside the M8 pair's stacks
+     - 364 in the west end, where the M8 pair has no stacks, about 210 east
+       of it
      - 295 link wires and the stop's taps, with the 1,458 corridor tracks
        above it, which the trunk leaves free in FS
    * - channel of the horizontal arm, 9.728 um of M3, M5 and M7
@@ -299,12 +314,13 @@ Segment delays
 
 The estimates use 40 ps per 100 um of repeated M6 or M7, 50 ps on M4, 75 ps
 from a register's clock to its first repeater, 40 ps for each insert gate and
-160 ps for a stop's lane decode and multiplexer. A slice's part of its own
-ports is the slice budget (doc/budgets.rst): the top has 517.5 ps of each
-command and return path and 414 ps of each other boundary path. The last
-column is the worst slack that placement reached on that segment (SS, ideal
-clocks, wires estimated with the values of M4 to M7, before clock tree and
-routing).
+60 ps for a stop's lane tap (the select's fan-out and the AND-OR). A slice's
+part of its own ports is the slice budget (doc/budgets.rst): the top has
+517.5 ps of each command and return path and 414 ps of each other boundary
+path. The last two columns are the worst slack that placement reached on that
+segment (SS, ideal clocks, before clock tree and routing), in the first run,
+when a stop still decoded the lane's destination, and in the latest (see
+Results).
 
 .. list-table::
    :header-rows: 1
@@ -313,42 +329,56 @@ routing).
      - Length
      - Estimate
      - Budget
-     - Placed
+     - First run
+     - Latest
    * - hub lane register to the farthest near slice's command pins (stop 3)
      - 495 um
-     - 460 ps
+     - 360 ps
      - 517.5 ps
      - -111 ps
+     - 21 ps
    * - hub lane register to the corner station
      - 470 um
      - 305 ps
      - 670 ps
      - 18 ps
+     - 136 ps
    * - corner station to the farthest far slice's command pins (stop 7)
      - 600 um
-     - 475 ps
+     - 375 ps
      - 517.5 ps
      - -189 ps
+     - 69 ps
    * - farthest far slice's returns through stops 7 to 4 to the corner station
      - 560 um, 4 gates
      - 405 ps
      - 517.5 ps
      - -101 ps
+     - 34 ps
    * - corner station through stops 3 to 0 to the hub's return register
      - 470 um, 4 gates
      - 465 ps
      - 670 ps
      - -133 ps
+     - 38 ps
    * - far slices' credit and error lines to the corner station
      - 600 um
      - 245 ps
      - 414 ps
      - 33 ps
+     - 96 ps
+   * - far slices' link outputs to their ports (240 ps outside)
+     - under 60 um
+     - 20 ps
+     - 414 ps
+     - -120 ps
+     - 187 ps
    * - hub's return register to the return ports (345 ps outside)
      - under 60 um
      - 100 ps
      - 325 ps
      - 85 ps
+     - 76 ps
 
 Placement
 ---------
@@ -368,19 +398,83 @@ placer keeps every other cell out of them.
 
 The trunk gets its repeaters by script. A net that carries a lane from the hub
 to the near stops and the corner station, or from the corner station to the
-far stops, gets a repeater in the trunk's band of the channels east of slices
-1 and 3 (about 220 um apart), or in each channel from slice 5 on, and each
-repeater drives the taps beyond it. The nets and repeaters are then kept from
-repair, which would otherwise build a tree of its own for each stop: without
-them the same flow reached -272 ps and -121 ns, against -189 ps and -77.9 ns
-with them. The return lanes have no repeaters of their own, since each stop's
-insert gate drives the next segment, but setup repair still buffers them (see
-Tracks).
+far stops, gets a ``BUFx12f`` beside its register and one at each station with
+loads at or beyond it: in the trunk's band of the channels east of slices 1
+and 3, filled from the band's bottom, next to the stops' taps, and in the east
+part of the channels below slices 5 and 6, next to the stops. Each repeater
+drives the taps beyond it. The repeaters and every net with more than one stop
+on it are kept from repair, which would otherwise build a tree of its own for
+each stop. The last stretch of a select, which serves one stop, is left to
+repair for its tree of 129 loads. The registers are weak and may stand
+anywhere in the hub or the corner station, so the repeater beside each one
+takes the long wire from it.
+
+The trunk's nets are given the layers they will be routed on, and the
+estimates follow them: the lanes' data bits M6 (M7 for their short vertical
+jogs), the selects and other lines of the horizontal arm M4 and M5, and the
+vertical arm M7 and M6. Every other net takes the average of M4 to M7.
+
+The spacing comes from a chain of twelve repeaters timed at SS with the same
+estimates, on straight wires with no taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repeater
+     - M6
+     - M7
+     - M4
+   * - ``BUFx4f`` (the first run's), 150 um
+     - 561 ps/mm
+     - 503 ps/mm
+     - 684 ps/mm
+   * - ``BUFx12f``, 150 um
+     - 417 ps/mm
+     - 385 ps/mm
+     - 561 ps/mm
+   * - ``BUFx12f``, 200 um
+     - 427 ps/mm
+     - 391 ps/mm
+     - 606 ps/mm
+   * - ``BUFx12f`` SLVT, 150 um
+     - 372 ps/mm
+     - 343 ps/mm
+     - 514 ps/mm
+   * - ``INVx13`` SLVT, 100 um
+     - 346 ps/mm
+     - 325 ps/mm
+     - 474 ps/mm
+
+The optimum is flat between 125 and 200 um, so the stations fall in channels
+that lie at that spacing. Inverters do better still, but a chain of them would
+invert every other tap. The repeaters are LVT to keep the SLVT share down.
+With the taps, the placed trunk measures about 560 ps/mm in the horizontal arm
+(each tap hangs 30 to 55 um below the corridor) and 450 ps/mm in the vertical
+arm, from the repeater beside the register to the last station, against about
+820 ps/mm in the first run. A repeater in every channel of the horizontal arm
+brought that arm to 460 ps/mm, but the return lanes lost 70 ps to the denser
+bands (61% east of slice 0), so the trunk keeps every second channel.
+
+The return lanes have no repeaters of their own. Each stop's insert gate
+drives the next stretch, and repair sizes it. A try with repeaters on the
+return lanes as well failed, because synthesis merges the insert gates of
+several stops into the hub's or the corner station's logic, so that a return
+net no longer follows the stops. It reached -484 ps, and the band east of
+slice 0 went to 89%.
+
+The far slices' link buffers are kept from the placer's buffering and from
+repair with their two short nets, and placed by hand after global placement,
+each beside its port in the west end of the channel below its slice. Left to
+the placer and repair, some went to the corner square, 200 um from their ports,
+and slices 5 and 6 missed by 120 ps on their link outputs.
 
 The channels' bands where the trunk crosses are held to 70% density during
 global placement. Every other net gets a buffer at least every 220 um, and
-setup repair follows. Estimates at placement take the wire values of M4 to M7,
-which carry the trunk and its taps, in place of the platform's average.
+setup repair follows. Repair may spend area at 10% of area for 1% of the
+period, since the top's rows are a quarter full, and goes on closing the paths
+within its reach while others miss. Without that, the first runs' repair
+stopped early on a path it could not mend and left chains of ``INVx1`` and
+``INVx2`` at about 850 ps/mm on the return lanes.
 
 Routing keep-outs stop the top's router from using a slice's layers: M1 to M6
 over its body and all but M4 and M6 over its corridor, 0.5 um in from its
@@ -390,38 +484,49 @@ slice has drawn nothing, and the first global route used it for 1,000 wires.
 Results
 -------
 
-One run, on the slice's views written from its placed database (the routed
-slice was not there yet), and the top netlist synthesized at the real clocks
-against them:
+The first run placed the top on the slice's views written from its placed
+database (the routed slice was not there yet). The latest run, after the
+changes above, used the views of the routed slice, which is 159.340 um tall, so
+the die grew to 608.526 x 841.860 um and the arm to 164.430 um. The sizes
+earlier in this document are still those of the first run's slice. Both
+netlists were synthesized at the real clocks against the views they were
+placed with.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Synthesis
-     - Placement
-   * - top's own cells
+     - First run
+     - Latest run
+   * - top's own cells after synthesis
      - 22,186 (5,750 registers)
+     - 22,708 (5,758 registers)
+   * - top's own cells after placement
      - 39,231 (3,328 port buffers, 2,619 trunk repeaters, 12,033 other
        added cells)
+     - 38,507 (3,236 trunk repeaters)
    * - WNS / TNS at SS, functional mode
-     - -169 ps / -143 ns (no wires)
      - -189 ps / -77.9 ns
+     - +3.3 ps / 0
    * - SLVT share of the top's cells
-     -
      - 23.4%
+     - 16.0%
    * - channel bands, horizontal arm (east of slices 0 to 3)
-     -
      - 29%, 35%, 17%, 26%
+     - 46%, 66%, 24%, 46%
    * - channels, vertical arm (below slices 4 to 7)
-     -
      - 11%, 17%, 16%, 18%
+     - 13%, 20%, 20%, 14%
 
-The worst paths are the segments of the table above: the corner station to
-the far slices' command pins, the returns from the far slices and from the corner
-station, and the hub's lanes to the near slices. Each of them runs through a
-stop's lane decode or insert gates as well as its 500 to 600 um of wire.
+The worst paths left are within 40 ps of failing: the hub's port count through
+the arbitration (3 ps), the far returns into the corner station (8 ps), the
+near returns into the hub's return registers (20 ps) and the lane selects to
+slice 3 (21 ps). Repair closes to the target and no further, so these small
+slacks say only that the target is met. The run record
+(runs/top_placed_timing.rst) gives the runs in between.
 
 Clock tree synthesis, routing and the timing repair after them have not been
 run on the top. The floorplan check fails on the slice pins that the mirrored
 slices leave off the top's tracks (see Slices), and passes every other item.
+The band east of slice 1 is at 66%, near its 70% limit, with the trunk's
+repeaters of that station.

@@ -179,10 +179,13 @@ Top: hub, lanes, stops and corner station
 The hub at the west end registers the four command ports, arbitrates each
 slice round-robin among the ports, keeps a credit counter for each slice
 (8 after reset, one per FIFO entry), and drives four command lanes
-``{valid, dest[3:0], data[127:0]}``. A lane carries only its own port's
-commands, so each port's order to each slice is kept. ``dest`` names a slice
-(0 to 7) or all of them (8). The hub grants at most one lane to a slice in a
-cycle, and a lane whose ``dest`` is 8 is the only valid lane in its cycle.
+``{select[7:0], data[127:0]}``. The select is one-hot per slice and
+registered with the data, so a stop takes its lane with a plain AND-OR and
+no compare. A lane carries only its own port's commands, so each port's
+order to each slice is kept. The hub grants at most one lane to a slice in a
+cycle, and a lane with every select bit set (a DESC or a table copy) is the
+only valid lane in its cycle. The corner station registers the selects of
+slices 4 to 7 again with the data.
 
 A DESC needs a credit in every slice at once. While any lane has a DESC at
 its head, the hub picks one DESC by a single rotating pointer, keeps each
@@ -198,7 +201,7 @@ stop that has waited 8 cycles raises ``hold`` for that lane. Hold runs
 against the lane's flow and keeps stops farther out from inserting. The hub
 registers each return lane onto its return port.
 
-The trunk passes every stop: 4 command lanes (532 bits), 4 return lanes
+The trunk passes every stop: 4 command lanes (544 bits), 4 return lanes
 (292), 8 command credits, 32 error lines and 4 hold lines. The corner station
 registers all of it once where it turns north.
 

@@ -33,7 +33,8 @@ partition. This document gives the cycle-level design of the top.
    * - ``eru_corner``
      - one register on every trunk line
    * - ``eru_reset_pipe``
-     - reset stages, cleared at once and released one a cycle
+     - reset stages, cleared at once and released one a cycle, with the
+       assertion behind the SDC's multicycle on the release
 
 Hub
 ---
@@ -62,18 +63,23 @@ granted twice in a cycle and each port keeps its order to each slice. A
 slice is granted at most one lane a cycle. The arbiter's pointer moves past
 the port it granted.
 
-A lane is ``{valid, dest[3:0], data[127:0]}``. The hub writes the issuing port
-into bits [97:96] of the data, which are reserved at the ports, because the
-slice sees one command input and needs the port for the return mask. A DESC
-keeps its own bits [97:96], which are bits 33:32 of its base; it makes no
-return, so the slice does not need its port.
+A lane is ``{select[SLICES-1:0], data[127:0]}``. The select is one-hot per
+slice and registered with the data, so a lane with no select bit set is empty
+and a DESC or table copy sets every bit. It takes the place of the
+specification's ``{valid, dest[3:0]}``, which a stop had to compare with its
+own number in the cycle of use (see Command tap). For example, port 2's LOAD to
+slice 5 leaves the hub with only ``select[5]`` set on lane 2. The hub writes
+the issuing port into bits [97:96] of the data, which are reserved at the
+ports, because the slice sees one command input and needs the port for the
+return mask. A DESC keeps its own bits [97:96], which are bits 33:32 of its
+base; it makes no return, so the slice does not need its port.
 
 A DESC needs a credit in every slice at once. While no DESC is selected, a
 single rotating pointer picks one of the port heads that hold a DESC. From
 then on, a slice is granted to other commands only while it holds two
 credits or more, so each slice keeps one credit as it comes back. When every
-slice holds a credit, the DESC goes out on its own lane with ``dest`` 8 as the
-only valid lane of the cycle, and every counter drops by one. A slice always
+slice holds a credit, the DESC goes out on its own lane with every select bit
+set, as the only valid lane of the cycle, and every counter drops by one. A slice always
 frees its FIFO in time, so the DESC cannot wait forever.
 
 Rejected commands
@@ -144,7 +150,7 @@ it when no write is waiting or in flight. The copier then reads entry ``i``
 and the epoch into its copy register in cycle ``i`` and sends it on lane 0 in
 the next, so the 32 words go out in 32 consecutive cycles. A copy word has
 opcode 15, the epoch in bit 123, the index in [36:32] and the entry in
-[27:0]; it goes to all slices (``dest`` 8), takes lane 0 ahead of every
+[27:0]; it goes to all slices (every select bit), takes lane 0 ahead of every
 command, needs no credit and is the only valid lane of its cycle. Its slice
 applies it at its input register, so three cycles after the last word sits
 in the copy register (lane register, corner station, far slice input) the
@@ -233,10 +239,13 @@ Bus stops
 Command tap
 ~~~~~~~~~~~
 
-A stop decodes the four lanes' ``dest`` against its slice number and 8, and
-passes the selected lane to the slice through an AND-OR, with no register.
-The hub sends at most one lane to a slice a cycle, which an assertion in the
-stop checks.
+A stop passes to the slice the lane whose select bit for its slice is set,
+through an AND-OR of the four lanes' data and selects, with no register. The
+selects come from registers (the hub's lane registers for slices 0 to 3, the
+corner station for the rest), so the only logic between the trunk and the slice
+pins is the select's fan-out to 129 gates and the AND-OR. The hub sends at most
+one lane to a slice a cycle, which assertions in the hub's dispatch and in the
+stop check.
 
 Return insert
 ~~~~~~~~~~~~~
@@ -278,10 +287,11 @@ Corner station
 --------------
 
 The corner station registers every line of the trunk once between the arms:
-the four command lanes and the hold lines outward, the four return lanes and
-the vertical slices' credit and error lines inward, and a reset stage. Its
-valid bits have no reset. Every source of the station is itself held in
-reset for longer than the cycle it takes to flush.
+the four command lanes with the far slices' select bits and the hold lines
+outward, the four return lanes and the vertical slices' credit and error lines
+inward, and a reset stage. Its select and valid bits have no reset. Every
+source of the station is itself held in reset for longer than the cycle it
+takes to flush.
 
 Resets
 ------
@@ -307,10 +317,14 @@ in the same cycle, five ``clk`` edges after ``rst_n`` rises.
    * - slices 4 and up and their stops
      - hub trunk stage, corner stage, stop stage
 
-Only the hub's trunk stage has a high input when the clear is released; a
+Only the hub's trunk stage has a high input when the clear is released. A
 later stage still has a low input then, so the clear net to the stops and the
-corner needs no recovery margin to work. In test mode ``eru_reset_sync``
-passes the pin through, so scan controls every reset.
+corner needs no recovery margin to work, and the SDC gives that release two
+cycles. An assertion in ``eru_reset_pipe`` checks the low input at the first
+edge after every release, in every stage but the trunk stage (parameter
+``INPUT_HIGH``), so each bench run proves the condition again. Set on the wrong
+stage, it fails at the first release in every run. In test mode
+``eru_reset_sync`` passes the pin through, so scan controls every reset.
 
 The slice registers its ``rst_n`` once more inside, so its own logic leaves
 reset one cycle after its pin and after ``link_rst_n``. Every slice does the
@@ -360,8 +374,8 @@ Timing
 The long segments are the lanes from the hub's lane registers to the slice
 input registers of slices 0 to 3 (and from the corner station to slices 4 and
 up), and the return lanes from the corner station through four stops to the
-hub's return registers. Their logic is kept to the stop's decode and AND-OR on
-the command side and one gate a stop on the return side. A first synthesis
+hub's return registers. Their logic is kept to the select's fan-out and the
+AND-OR on the command side and one gate a stop on the return side. A first synthesis
 of the top, with the slices as black boxes and RVT cells alone at SS, met
 690 ps with 20 ps uncertainty and a 5% late derate by its own wire estimate:
 
@@ -387,6 +401,11 @@ insert gates and the hub's return registers need LVT or SLVT cells to close
 that segment. The trunk repeaters are added in layout and are not in the
 count.
 
+The placed top, with the trunk's repeaters and the slices' routed views,
+meets 690 ps at SS with 3 ps to spare (doc/floorplan.rst, Results). Its worst
+segments are the return lanes into the corner station and the hub, and the
+lane selects to slice 3, each within 40 ps of failing.
+
 Scan
 ----
 
@@ -402,6 +421,9 @@ Decisions on the specification
 These points are not fixed by the interface or design specification, and the
 top is built as follows:
 
+- A lane carries a registered one-hot select per slice instead of ``valid``
+  and ``dest[3:0]``, so that no stop decodes a destination in the cycle in
+  which it uses the lane. The latencies are unchanged.
 - A DESC is not rejected for its ``ereg`` field, which it does not use.
 - The slave decodes the whole 32-bit address, and a write to STATUS or CONFIG
   is an ERROR.

@@ -266,7 +266,7 @@ def check(layout, masters, settings, slice_pins, slice_obstructions, tech_layers
     below = shape["arm"]
     for c in far:
         for name in link_bit_ports(slice_index(c["name"])):
-            router[name] = ("notch", below, c["y"] + settings["corridor_height"])
+            router[name] = ("notch", below, c["y"])
         below = c["y"] + height
     wrong = []
     west = 0

@@ -66,6 +66,23 @@ foreach inst $near {
         [expr {[tcl::mathfunc::max {*}$high] + [dbu $local_pitch]}] [dbu $core_top]]
 }
 
+# Link wires below the far slices
+# Their M4 and M6 wires run west along the channel to the router's edge, and the stacks
+# of the channel's M8 pair would block those layers on the pair's width. The pair
+# therefore stops short of the link pins' stretch, whose rails are fed from the M3 straps
+# east of it.
+foreach inst $far {
+    set high {}
+    foreach pin [$inst getITerms] {
+        if {![regexp {^(nreq|nrsp)_} [[$pin getMTerm] getName]]} continue
+        lappend high [[$pin getBBox] xMax]
+    }
+    set box [$inst getBBox]
+    lappend keep_off [odb::dbObstruction_create $block [$tech findLayer M8] \
+        [$box xMin] [expr {[$box yMin] - [dbu $channel_width]}] \
+        [expr {[tcl::mathfunc::max {*}$high] + [dbu $local_pitch]}] [$box yMin]]
+}
+
 # Core grid
 # M9 straps are the supply pins of the top.
 define_pdn_grid -name core -voltage_domains CORE -pins M9

@@ -58,16 +58,15 @@ foreach inst [lrange $slices 0 [expr {$near_slices - 1}]] {
 }
 
 # Far slices: west edge of the vertical arm
-# The ports spread evenly over the router's edge beside the slice's channel and its
-# corridor, in the order of the slice pins from west to east, so that the nearest pins
-# take the lowest slots. The pin placer leaves this inner edge of the L alone.
+# The ports spread evenly over the router's edge beside the slice's channel, in the order
+# of the slice pins from west to east, so that the nearest pins take the lowest slots. The
+# pin placer leaves this inner edge of the L alone.
 foreach inst [lrange $slices $near_slices end] {
-    set bottom [um [lindex [$inst getLocation] 1]]
-    set low [dict get $channel_bottoms [slice_index $inst]]
-    set high [expr {$bottom + $corridor_height}]
+    set low [expr {[dict get $channel_bottoms [slice_index $inst]] + $notch_margin}]
+    set high [expr {[um [lindex [$inst getLocation] 1]] - $notch_margin}]
     set slots {}
     foreach layer $notch_layers {
-        lappend slots {*}[track_slots $layer $low $high $pin_pitch_tracks]
+        lappend slots {*}[track_slots $layer $low $high $notch_pitch_tracks]
     }
     set slots [lsort -real -index 0 $slots]
     set pairs [lsort -real -index 0 [lmap pair [link_pairs $inst] {

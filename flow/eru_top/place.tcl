@@ -6,9 +6,15 @@ read_stage 2_pdn
 read_constraints
 
 # Wire estimates
-# The platform's average stands for the lower layers. The top's long nets are the trunk
-# and its taps, which run on M4 to M7, so the estimates take those layers' values.
+# Nets in general take the average of M4 to M7. The trunk's nets are given their own
+# layers further down, which the estimates follow.
 set_wire_rc -signal -layers $estimate_layers
+
+# Repair
+# Cell area counts for little in the top, whose rows are a quarter full, so repair may
+# spend more of it on speed. It also goes on closing the paths within reach while some
+# miss, since a few long trunk paths would else stop it early.
+set_opt_config -area_per_period $area_per_period -close_reachable $close_reachable
 
 set block [ord::get_db_block]
 set slices [slices_in_order]
@@ -21,6 +27,29 @@ set far [lrange $slices $near_slices end]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# The far slices' link buffers and their two short nets are kept as they are from here
+# on, and placed by hand after global placement. Left to the placer and to repair, some
+# went as far as the corner square, 200 um from their ports.
+set link_buffers {}
+foreach inst $far {
+    set rank 0
+    foreach pin [$inst getITerms] {
+        if {![regexp {^(nreq|nrsp)_} [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+        foreach other [[$pin getNet] getITerms] {
+            set buffer [$other getInst]
+            if {$buffer eq $inst} continue
+            set port_net [[$buffer findITerm [expr {[$other isInputSignal] ? "Y" : "A"}]] getNet]
+            set ports [$port_net getBTerms]
+            if {![llength $ports]} continue
+            lappend link_buffers [list $buffer [um [[[lindex $ports 0] getBBox] yMin]] $rank]
+            $buffer setDoNotTouch 1
+            $port_net setDoNotTouch 1
+            [$pin getNet] setDoNotTouch 1
+            incr rank
+        }
+    }
 }
 
 # Fences
@@ -157,37 +186,48 @@ dict for {name fence} $fences {
 }
 
 # Trunk nets
-# A net that carries a lane from the hub to the near stops and the corner station, or
-# from the corner station to two far stops or more, is a trunk bit: one wire along the
-# arm with a tap at each stop. Synthesis may have put an inverter between the lane's
-# register and the net. Repair would build a tree of its own for each stop, so these
-# nets are held until they get their repeaters below.
-set far_groups [lmap inst $far { string cat stop [slice_index $inst] }]
+# A net that leaves the hub for the near stops and the corner station, or leaves the
+# corner station for the far stops, is a trunk bit. A lane's data bit has a tap at every
+# stop of its arm, and a lane select runs to one stop. Synthesis may have put an inverter
+# between the lane's register and the net. Repair would build a tree of its own for each
+# stop, so these nets are held until they get their repeaters below. Each is routed on the
+# layers that the bus plan gives it, and the estimates follow: the data bits on M6 in the
+# corridors, the selects and other lines of the horizontal arm on M4, and the vertical
+# arm on M7, each with the neighbouring layer for its jogs. The return lanes are left to
+# repair, which sizes each stop's insert gate as the repeater of the next stretch.
+set order [concat hub [lmap inst $near { string cat stop [slice_index $inst] }] corner \
+    [lmap inst $far { string cat stop [slice_index $inst] }]]
+set corner_place [lsearch $order corner]
+
 set trunk {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    set source [group_of [$driver getInst]]
-    if {$source ni {hub corner}} continue
-    set reached {}
+    set source [lsearch $order [group_of [$driver getInst]]]
+    if {$source < 0} continue
+    set places {}
     foreach pin [$net getITerms] {
         if {![$pin isInputSignal]} continue
-        set name [load_group [$pin getInst] $glue_depth]
-        if {$name ne "" && $name ne $source} { dict set reached $name 1 }
+        set place [lsearch $order [load_group [$pin getInst] $glue_depth]]
+        if {$place >= 0 && $place != $source} { dict set places $place 1 }
     }
-    set reached [dict keys $reached]
-    set arm ""
-    if {$source eq "hub" && "corner" in $reached && [llength $reached] >= 2} {
+    set places [lsort -integer [dict keys $places]]
+    if {![llength $places]} continue
+    set first [lindex $places 0]
+    set last [lindex $places end]
+    if {$source == 0 && $last <= $corner_place} {
         set arm near
-    } elseif {$source eq "corner" && [llength $reached] >= 2
-              && ![llength [lmap name $reached { expr {$name in $far_groups ? [continue] : $name} }]]} {
+        set layer [expr {[llength $places] > 1 ? $trunk_data_layer : $trunk_other_layer}]
+    } elseif {$source == $corner_place && $first > $corner_place} {
         set arm far
+        set layer $trunk_vertical_layer
+    } else {
+        continue
     }
-    if {$arm ne ""} {
-        lappend trunk [list $net $arm]
-        $net setDoNotTouch 1
-    }
+    lappend trunk [list $net $arm [lindex $order $source]]
+    set_net_routing -layers $layer [get_nets [$net getName]]
+    $net setDoNotTouch 1
 }
 utl::report "Trunk: [llength $trunk] nets"
 
@@ -209,12 +249,24 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
 }
 
+# Link buffers of the far slices
+# Each goes beside its port, in the west end of the channel below its slice, where the
+# link pins come down.
+foreach entry $link_buffers {
+    lassign $entry buffer y rank
+    set x [expr {$corner_left + $link_buffer_offset + ($rank % $link_buffer_columns) * $link_buffer_step}]
+    $buffer setLocation [dbu $x] [dbu $y]
+}
+
 # Trunk repeaters
-# In the horizontal arm a trunk bit gets a repeater in every second channel, east of
-# slices 1 and 3 (220 um apart), in the trunk's band. In the vertical arm it gets one
-# in each channel from the second slice on. Each repeater drives the taps beyond it, so
-# the bit stays one wire with its stops hung on it. Repeaters and nets are kept from
-# repair.
+# Every trunk bit gets a repeater beside its register, which is weak and may stand
+# anywhere in the hub or the corner station, and then one at each station that has loads
+# at or beyond it. The stations are the trunk's bands east of slices 1 and 3, about 220 um
+# apart, and the channels below slices 5 and 6, 168 um apart, both near the best spacing
+# of the repeater on the trunk's layers. A repeater drives the taps beyond it, so a data
+# bit stays one wire with its stops hung on it. Repeaters and multi-stop nets are kept
+# from repair, while the last stretch of a net that serves one stop alone is left to it,
+# for the tree at that stop.
 proc loads_beyond {net axis edge} {
     set names {}
     foreach pin [$net getITerms] {
@@ -226,16 +278,51 @@ proc loads_beyond {net axis edge} {
     return $names
 }
 
-set bands [channel_bands]
-set near_stations {}
-foreach index {3 1} {
-    lappend near_stations [lindex $bands $index]
+proc remote_loads {net source} {
+    set names {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        if {[load_group [$pin getInst] $::glue_depth] ne $source} { lappend names [$pin getName] }
+    }
+    return $names
 }
-set far_stations [lreverse [lrange $bands [expr {$near_slices + 1}] end]]
+
+# The next slot of a station. A tall band, in the horizontal arm, fills its rows from the
+# bottom, next to the stops' taps beside the slices' pins below the corridor. A wide one,
+# a channel of the vertical arm, fills its columns from the east end, next to the stop.
+proc station_slot {station} {
+    lassign $station x1 y1 x2 y2
+    set rows [expr {max(1, int(($y2 - $y1) / $::row_height))}]
+    set columns [expr {max(1, int(($x2 - $x1) / $::repeater_pitch))}]
+    set rank [dict get $::slots $station]
+    dict incr ::slots $station
+    if {$y2 - $y1 > $x2 - $x1} {
+        set row [expr {($rank / $columns) % $rows}]
+        set column [expr {$rank % $columns}]
+    } else {
+        set row [expr {$rank % $rows}]
+        set column [expr {($rank / $rows) % $columns}]
+    }
+    list [expr {$x2 - ($column + 0.5) * $::repeater_pitch}] [expr {$y1 + ($row + 0.5) * $::row_height}]
+}
+
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set bands [channel_bands]
+set near_stations [lmap index $near_stations_at { lindex $bands $index }]
+# The far stations keep to the east part of their channel, near the stops' taps, and leave
+# the west end to the link buffers.
+set far_stations [lmap index $far_stations_at {
+    lassign [lindex $bands [expr {$near_slices + $index}]] x1 y1 x2 y2
+    list [expr {$x1 + $far_station_offset}] $y1 [expr {$x2 - $channel_margin}] $y2
+}]
+set slots {}
+foreach station [concat $near_stations $far_stations] {
+    dict set slots $station 0
+}
+
 set repeaters {}
-set rank 0
 foreach entry $trunk {
-    lassign $entry net arm
+    lassign $entry net arm source
     $net setDoNotTouch 0
     if {$arm eq "near"} {
         set stations $near_stations
@@ -244,29 +331,39 @@ foreach entry $trunk {
         set stations $far_stations
         set axis y
     }
-    foreach station $stations {
+    foreach station [lreverse $stations] {
         lassign $station x1 y1 x2 y2
-        set edge [dbu [expr {$axis eq "x" ? $x1 : $y1}]]
-        set loads [loads_beyond $net $axis $edge]
+        set loads [loads_beyond $net $axis [dbu [expr {$axis eq "x" ? $x1 : $y1}]]]
         if {![llength $loads]} continue
-        set column [expr {$rank % $repeater_columns}]
-        set row [expr {($rank / $repeater_columns) % $repeater_rows}]
-        set location [list [expr {$x1 + ($column + 0.5) * ($x2 - $x1) / $repeater_columns}] \
-            [expr {$y1 + ($row + 0.5) * ($y2 - $y1) / $repeater_rows}]]
-        set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins $loads -location $location \
-            -buffer_name trunk_repeater -net_name trunk]
+        set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins $loads \
+            -location [station_slot $station] -buffer_name trunk_repeater -net_name trunk]
         lappend repeaters [$block findInst [get_full_name $repeater]]
     }
-    incr rank
+    set loads [remote_loads $net $source]
+    if {[llength $loads]} {
+        set driver [[$net getFirstOutput] getInst]
+        set root [insert_buffer -buffer_cell $repeater_cell -load_pins $loads \
+            -location [lmap value [$driver getLocation] { um $value }] -buffer_name trunk_root -net_name trunk]
+        lappend repeaters [$block findInst [get_full_name $root]]
+    }
 }
+set kept {}
 foreach inst $repeaters {
     $inst setDoNotTouch 1
-    [[$inst findITerm Y] getNet] setDoNotTouch 1
+    set net [[$inst findITerm Y] getNet]
+    set groups {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set group [load_group [$pin getInst] $glue_depth]
+        if {[$pin getInst] in $repeaters} { set group repeater }
+        dict set groups $group 1
+    }
+    if {[dict size $groups] > 1 || [dict exists $groups repeater]} {
+        $net setDoNotTouch 1
+        lappend kept $net
+    }
 }
-foreach entry $trunk {
-    [lindex $entry 0] setDoNotTouch 1
-}
-utl::report "Trunk: [llength $repeaters] repeaters"
+utl::report "Trunk: [llength $repeaters] repeaters, [llength $kept] nets kept from repair"
 
 # Repeaters and legal places
 # Long nets get a repeater at least every repeater_reach. There are no rows under the

@@ -86,11 +86,15 @@ set tap_distance 25.0
 set macro_halo 0.27
 
 # Pins
-# West and notch edges take horizontal layers, the north edge a vertical one.
+# West and notch edges take horizontal layers, the north edge a vertical one. A far
+# slice's link ports take every track beside its channel, since the corridor above the
+# channel has no vertical layer below M7 to bring an M4 wire down.
 set west_layers {M4 M6}
 set notch_layers {M4 M6}
 set north_layer M5
 set pin_pitch_tracks 2
+set notch_pitch_tracks 1
+set notch_margin 0.1
 set pin_depth 0.5
 
 # Power grid
@@ -119,11 +123,31 @@ set place_density 0.60
 set band_density 70
 set repeater_reach 220.0
 set estimate_layers {M4 M5 M6 M7}
-set repeater_cell BUFx4f_ASAP7_75t_L
-set repeater_columns 4
-set repeater_rows 64
 set glue_fanout 24
 set glue_depth 3
+
+# Trunk repeaters
+# The stations are channel bands by index along each arm: the horizontal arm's bands east
+# of slices 1 and 3, the vertical arm's channels below its second and third slices. Each
+# station fills columns of the repeater's pitch from the east end of its band. In the
+# vertical arm the repeaters keep 40 um off the channel's west end, which takes the link
+# buffers.
+set repeater_cell BUFx12f_ASAP7_75t_L
+set repeater_pitch 1.2
+set near_stations_at {1 3}
+set far_stations_at {1 2}
+set far_station_offset 40.0
+set channel_margin 1.0
+set trunk_data_layer M6-M7
+set trunk_other_layer M4-M5
+set trunk_vertical_layer M6-M7
+set area_per_period 10
+set close_reachable 1
+
+# Link buffers of the far slices, in columns at the channel's west end
+set link_buffer_offset 1.0
+set link_buffer_columns 8
+set link_buffer_step 0.6
 
 # Reports list the registers within a tenth of the core cycle of failing (ps).
 set report_slack 69

@@ -59,9 +59,6 @@ package eru_pkg;
   localparam int FAULT_COMMAND     = 2;
   localparam int FAULT_RESPONSE    = 3;
 
-  // Lane destinations
-  localparam logic [3:0] DEST_ALL = 4'd8;
-
   // Sizes
   localparam int SLICE_SCAN_CHAINS = 24;
   localparam int TOP_SCAN_CHAINS   = 52;

@@ -1,4 +1,5 @@
-// Corner station: every trunk line is registered once where the trunk turns north
+// Corner station: every trunk line is registered once where the trunk turns north. Only the
+// far slices' lane selects go on.
 module eru_corner #(
   parameter int SLICES = 8
 ) (
@@ -7,11 +8,9 @@ module eru_corner #(
   input  logic                        reset_in_n,
   output logic                        reset_out_n,
 
-  input  logic [3:0]                  lane_valid_in,
-  input  logic [3:0][3:0]             lane_dest_in,
+  input  logic [3:0][SLICES-5:0]      lane_select_in,
   input  logic [3:0][127:0]           lane_data_in,
-  output logic [3:0]                  lane_valid_out,
-  output logic [3:0][3:0]             lane_dest_out,
+  output logic [3:0][SLICES-5:0]      lane_select_out,
   output logic [3:0][127:0]           lane_data_out,
 
   input  logic [3:0]                  hold_in,
@@ -37,11 +36,10 @@ module eru_corner #(
     .reset_out_n (reset_out_n)
   );
 
-  // The valid bits need no reset: every source of this station is held in reset for longer
-  // than the one cycle it takes to flush.
+  // The selects and valid bits need no reset: every source of this station is held in reset
+  // for longer than the one cycle it takes to flush.
   always_ff @(posedge clk) begin
-    lane_valid_out   <= lane_valid_in;
-    lane_dest_out    <= lane_dest_in;
+    lane_select_out  <= lane_select_in;
     lane_data_out    <= lane_data_in;
     hold_out         <= hold_in;
     return_valid_out <= return_valid_in;

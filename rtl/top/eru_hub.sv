@@ -19,8 +19,7 @@ module eru_hub
   output logic [3:0]            ret_valid,
   output logic [3:0][71:0]      ret_data,
 
-  output logic [3:0]            lane_valid,
-  output logic [3:0][3:0]       lane_dest,
+  output logic [3:0][SLICES-1:0] lane_select,
   output logic [3:0][127:0]     lane_data,
   input  logic [3:0]            return_valid,
   input  logic [3:0][71:0]      return_word,
@@ -56,7 +55,8 @@ module eru_hub
   );
 
   eru_reset_pipe #(
-    .STAGES (1)
+    .STAGES     (1),
+    .INPUT_HIGH (1'b1)
   ) u_trunk_reset (
     .clk         (clk),
     .clear_n     (reset_clear_n),
@@ -187,8 +187,7 @@ module eru_hub
     .reject_push  (reject_push),
     .reject_tag   (reject_tag),
     .reject_event (reject_event),
-    .lane_valid   (lane_valid),
-    .lane_dest    (lane_dest),
+    .lane_select  (lane_select),
     .lane_data    (lane_data)
   );
 

@@ -3,7 +3,8 @@
 // slice. A DESC goes to all slices at once: one pointer picks it, every slice then keeps back
 // its last credit until all of them hold one, and the DESC is sent as the only lane of its
 // cycle. Rejected commands leave their port here without a lane, and a table copy word takes
-// lane 0 ahead of everything else.
+// lane 0 ahead of everything else. Each lane register carries a one-hot select per slice in
+// place of a destination number, so that a stop taps its lane without decoding it.
 module eru_hub_dispatch
   import eru_pkg::*;
 #(
@@ -32,8 +33,7 @@ module eru_hub_dispatch
   output logic [3:0][5:0]          reject_tag,
   output logic [31:0]              reject_event,
 
-  output logic [3:0]               lane_valid,
-  output logic [3:0][3:0]          lane_dest,
+  output logic [3:0][SLICES-1:0]   lane_select,
   output logic [3:0][127:0]        lane_data
 );
 
@@ -193,19 +193,26 @@ module eru_hub_dispatch
 
   assign copy_bits = {copy_word[127:CMD_PORT_LSB+2], copy_word[CMD_PORT_LSB-1:0]};
 
+  // A DESC or a copy word goes to every slice
+  logic [3:0] to_all;
+
+  assign to_all = desc_go | {3'd0, copy_valid};
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      lane_valid <= 4'd0;
+      lane_select <= '0;
     end else begin
-      lane_valid <= lane_grant | desc_go | {3'd0, copy_valid};
+      for (int p = 0; p < 4; p++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          lane_select[p][s] <= grant[s][p] | to_all[p];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    lane_dest[0] <= (desc_go[0] | copy_valid) ? DEST_ALL : {1'b0, head_slice[0]};
     lane_word[0] <= copy_valid ? copy_bits : {head_data[0][127:CMD_PORT_LSB+2], head_data[0][CMD_PORT_LSB-1:0]};
     for (int p = 1; p < 4; p++) begin
-      lane_dest[p] <= desc_go[p] ? DEST_ALL : {1'b0, head_slice[p]};
       lane_word[p] <= {head_data[p][127:CMD_PORT_LSB+2], head_data[p][CMD_PORT_LSB-1:0]};
     end
     for (int p = 0; p < 4; p++) begin
@@ -222,15 +229,20 @@ module eru_hub_dispatch
     logic [3:0] to_slice;
 
     for (genvar p = 0; p < 4; p++) begin : g_lane
-      assign to_slice[p] = lane_valid[p] & (lane_dest[p] == 4'(s));
+      assign to_slice[p] = lane_select[p][s];
     end
 
     assert property (@(posedge clk) disable iff (!reset_n) $onehot0(to_slice));
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_alone
-    assert property (@(posedge clk) disable iff (!reset_n)
-                     (lane_valid[p] & (lane_dest[p] == DEST_ALL)) |-> (lane_valid == 4'(1 << p)));
+    logic [3:0] others;
+
+    for (genvar q = 0; q < 4; q++) begin : g_other
+      assign others[q] = (q != p) && (lane_select[q] != '0);
+    end
+
+    assert property (@(posedge clk) disable iff (!reset_n) (&lane_select[p]) |-> (others == 4'd0));
   end
 
 endmodule

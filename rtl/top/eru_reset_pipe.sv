@@ -1,6 +1,7 @@
 // Reset delay stages, cleared at once and released one stage a cycle
 module eru_reset_pipe #(
-  parameter int STAGES = 1
+  parameter int STAGES     = 1,
+  parameter bit INPUT_HIGH = 1'b0
 ) (
   input  logic clk,
   input  logic clear_n,
@@ -25,5 +26,16 @@ module eru_reset_pipe #(
   end
 
   assign reset_out_n = chain[STAGES];
+
+  // The SDC gives the clear's release two cycles into every stage but the hub's first
+  // (INPUT_HIGH), which holds only while each such stage sees a low input at the first
+  // edge after the release.
+  for (genvar i = 0; i < STAGES; i++) begin : g_check
+    if (i > 0 || !INPUT_HIGH) begin : g_low
+      /* verilator lint_off SYNCASYNCNET */
+      assert property (@(posedge clk) $rose(clear_n) |-> !chain[i]);
+      /* verilator lint_on SYNCASYNCNET */
+    end
+  end
 
 endmodule

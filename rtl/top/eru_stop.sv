@@ -1,12 +1,11 @@
-// Bus stop beside one slice. The command side hands the slice, unregistered, the lane addressed
-// to it or to all slices. The return side inserts the slice's returns into the free slots of the
-// return lanes of their ports, straight from the slice while its two-entry buffer is empty and
-// from the buffer otherwise. A return that has waited 8 cycles raises hold on the lanes it still
-// needs, which keeps the stops farther out from inserting there.
+// Bus stop beside one slice. The command side hands the slice, unregistered, the lane whose
+// registered select names this slice. The return side inserts the slice's returns into the
+// free slots of the return lanes of their ports, straight from the slice while its two-entry
+// buffer is empty and from the buffer otherwise. A return that has waited 8 cycles raises hold
+// on the lanes it still needs, which keeps the stops farther out from inserting there.
 module eru_stop
   import eru_pkg::*;
 #(
-  parameter int SLICE        = 0,
   parameter int RESET_STAGES = 1
 ) (
   input  logic             clk,
@@ -14,8 +13,7 @@ module eru_stop
   input  logic             reset_in_n,
   output logic             slice_reset_n,
 
-  input  logic [3:0]       lane_valid,
-  input  logic [3:0][3:0]  lane_dest,
+  input  logic [3:0]       lane_select,
   input  logic [3:0][127:0] lane_data,
 
   output logic             slice_cmd_valid,
@@ -46,17 +44,14 @@ module eru_stop
   );
 
   // Lane tap
-  logic [3:0] hit;
-
   always_comb begin
     slice_cmd_data = 128'd0;
     for (int l = 0; l < 4; l++) begin
-      hit[l] = lane_valid[l] & ((lane_dest[l] == 4'(SLICE)) | (lane_dest[l] == DEST_ALL));
-      slice_cmd_data = slice_cmd_data | ({128{hit[l]}} & lane_data[l]);
+      slice_cmd_data = slice_cmd_data | ({128{lane_select[l]}} & lane_data[l]);
     end
   end
 
-  assign slice_cmd_valid = |hit;
+  assign slice_cmd_valid = |lane_select;
 
   // Return buffer. The masks of the head entry and the entry behind it are kept in their own
   // registers, so that what the stop wants to insert is ready early in the cycle; the words
@@ -153,6 +148,6 @@ module eru_stop
   // Checks
   assert property (@(posedge clk) disable iff (!slice_reset_n) arrival |-> (second_mask_q == 4'd0));
   assert property (@(posedge clk) disable iff (!slice_reset_n) (empty & ~arrival) |-> (return_word_out == return_word_in));
-  assert property (@(posedge clk) disable iff (!slice_reset_n) $onehot0(hit));
+  assert property (@(posedge clk) disable iff (!slice_reset_n) $onehot0(lane_select));
 
 endmodule

@@ -69,8 +69,7 @@ module eru_top
   logic [3:0]          cmd_ready;
   logic [3:0]          ret_valid;
   logic [3:0][71:0]    ret_data;
-  logic [3:0]          lane_valid;
-  logic [3:0][3:0]     lane_dest;
+  logic [3:0][SLICES-1:0] lane_select;
   logic [3:0][127:0]   lane_data;
   logic [3:0]          hub_hold;
   logic [SLICES-1:0]   credit_line;
@@ -86,6 +85,7 @@ module eru_top
   logic [TOP_SCAN_CHAINS-1:2*SLICE_SCAN_CHAINS] top_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [SLICES-1:0][3:0]                   hold_in;
+  logic [SLICES-1:0][3:0]                   stop_select;
   logic [SLICES-1:0][3:0]                   return_valid_in;
   logic [SLICES-1:0][3:0][71:0]             return_word_in;
   logic [SLICES-1:0][3:0]                   return_valid_out;
@@ -116,8 +116,7 @@ module eru_top
     .cmd_ready     (cmd_ready),
     .ret_valid     (ret_valid),
     .ret_data      (ret_data),
-    .lane_valid    (lane_valid),
-    .lane_dest     (lane_dest),
+    .lane_select   (lane_select),
     .lane_data     (lane_data),
     .return_valid  (return_valid_out[0]),
     .return_word   (return_word_out[0]),
@@ -154,8 +153,8 @@ module eru_top
 
   // Corner station
   logic              corner_reset_n;
-  logic [3:0]        far_lane_valid;
-  logic [3:0][3:0]   far_lane_dest;
+  logic [3:0][FAR-1:0] far_select_in;
+  logic [3:0][FAR-1:0] far_lane_select;
   logic [3:0][127:0] far_lane_data;
   logic [3:0]        far_hold;
   logic [3:0]        corner_return_valid;
@@ -170,11 +169,9 @@ module eru_top
     .reset_clear_n    (reset_clear_n),
     .reset_in_n       (reset_trunk_n),
     .reset_out_n      (corner_reset_n),
-    .lane_valid_in    (lane_valid),
-    .lane_dest_in     (lane_dest),
+    .lane_select_in   (far_select_in),
     .lane_data_in     (lane_data),
-    .lane_valid_out   (far_lane_valid),
-    .lane_dest_out    (far_lane_dest),
+    .lane_select_out  (far_lane_select),
     .lane_data_out    (far_lane_data),
     .hold_in          (hold_out[NEAR-1]),
     .hold_out         (far_hold),
@@ -187,6 +184,10 @@ module eru_top
     .error_in         (slice_error[SLICES-1:NEAR]),
     .error_out        (far_error)
   );
+
+  for (genvar p = 0; p < 4; p++) begin : g_far_select
+    assign far_select_in[p] = lane_select[p][SLICES-1:NEAR];
+  end
 
   // Trunk lines back to the hub
   assign credit_line = {far_credit, cmd_credit[NEAR-1:0]};
@@ -230,18 +231,27 @@ module eru_top
   assign top_scan_in = scan_in[TOP_SCAN_CHAINS-1:2*SLICE_SCAN_CHAINS];
   assign scan_out    = '0;
 
+  // Each stop sees one select bit of every lane
+  for (genvar s = 0; s < SLICES; s++) begin : g_select
+    for (genvar p = 0; p < 4; p++) begin : g_lane
+      if (s < NEAR) begin : g_near
+        assign stop_select[s][p] = lane_select[p][s];
+      end else begin : g_far
+        assign stop_select[s][p] = far_lane_select[p][s-NEAR];
+      end
+    end
+  end
+
   // Stops and slices
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     eru_stop #(
-      .SLICE        (s),
       .RESET_STAGES ((s < NEAR) ? 2 : 1)
     ) u_stop (
       .clk              (clk),
       .reset_clear_n    (reset_clear_n),
       .reset_in_n       ((s < NEAR) ? reset_trunk_n : corner_reset_n),
       .slice_reset_n    (slice_reset_n[s]),
-      .lane_valid       ((s < NEAR) ? lane_valid : far_lane_valid),
-      .lane_dest        ((s < NEAR) ? lane_dest : far_lane_dest),
+      .lane_select      (stop_select[s]),
       .lane_data        ((s < NEAR) ? lane_data : far_lane_data),
       .slice_cmd_valid  (cmd_valid[s]),
       .slice_cmd_data   (cmd_data[s]),
