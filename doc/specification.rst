@@ -254,3 +254,36 @@ restart from idle before the copy that follows the reset.
 The sticky error bits are read from the fabric domain through one
 synchronizer per bit. Each bit is independent, so a read may see one fault
 and not another that happened in the same cycle.
+
+Size
+----
+
+The first synthesis at 690 ps set the number of slices. Each level was
+synthesized at full size with the project's script, and the counts include
+clock gates but not the buffers, repeaters and repair cells that layout adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Registers
+     - Placed cells
+   * - ``eru_slice``
+     - 31,617
+     - 10,104
+     - 36,216 (routed)
+   * - ``eru_top``, its own cells
+     - 22,186
+     - 5,750
+     - 38,507
+   * - Unit, eight slices
+     - 275,122
+     - 86,582
+     - 328,235
+
+The statement of work sizes the unit at about 308,000 cells with five to
+eight slices. Seven slices would give 243,505 synthesized cells and eight
+give 275,122, so ``SLICES`` stays at 8, the top of its range. The top's own
+count at placement includes 3,328 port buffers, 2,619 trunk repeaters and
+12,033 cells of timing repair.
