@@ -179,6 +179,7 @@ clean-slice:
 # Bench, models and checks
 
 include mk/top.mk
+include mk/flat.mk
 include mk/bench.mk
 include mk/model.mk
 include tools/sim.mk
