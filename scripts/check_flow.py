@@ -32,11 +32,11 @@ def read_checks(path):
 
 
 def read_pending(path, design):
-    """{ITEM pattern: reason} of the rows 'DESIGN:flow:ITEM reason'."""
+    """{ITEM pattern: reason} of the rows 'DESIGN.flow.ITEM reason'."""
     rows = {}
     if path is None or not Path(path).exists():
         return rows
-    prefix = f"{design}:flow:"
+    prefix = f"{design}.flow."
     for line in Path(path).read_text().splitlines():
         words = line.split(None, 1)
         if words and words[0].startswith(prefix):
@@ -53,7 +53,7 @@ def failing(item, value):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True)
-    parser.add_argument("--pending", help="pending list with rows DESIGN:flow:ITEM reason")
+    parser.add_argument("--pending", help="pending list with rows DESIGN.flow.ITEM reason")
     parser.add_argument("checks", nargs="+", help="checks files of the stages, in flow order")
     arguments = parser.parse_args()
 
@@ -106,7 +106,7 @@ def main():
         judge("route/report", False, "no stage reports routing")
     for pattern in sorted(set(pending) - used):
         failures += 1
-        print(f"FAIL     pending row {arguments.design}:flow:{pattern}: nothing under it fails; remove it")
+        print(f"FAIL     pending row {arguments.design}.flow.{pattern}: nothing under it fails; remove it")
 
     print(f"flow check: {'PASS' if not failures else 'FAIL'} ({failures} failed)")
     sys.exit(1 if failures else 0)

@@ -39,13 +39,13 @@ def test_negative_hold_fails(tmp_path):
 
 def test_pending_row_covers_an_item(tmp_path):
     result = run(tmp_path, clean().replace("drc_violations 0", "drc_violations 12"),
-                 "eru_slice:flow:drc_violations macro pin access\n")
+                 "eru_slice.flow.drc_violations macro pin access\n")
     assert result.returncode == 0, result.stdout
     assert "PENDING" in result.stdout
 
 
 def test_unused_pending_row_fails(tmp_path):
-    result = run(tmp_path, clean(), "eru_slice:flow:drc_violations macro pin access\n")
+    result = run(tmp_path, clean(), "eru_slice.flow.drc_violations macro pin access\n")
     assert result.returncode == 1
 
 
