@@ -525,8 +525,21 @@ slice 3 (21 ps). Repair closes to the target and no further, so these small
 slacks say only that the target is met. The run record
 (runs/top_placed_timing.rst) gives the runs in between.
 
-Clock tree synthesis, routing and the timing repair after them have not been
-run on the top. The floorplan check fails on the slice pins that the mirrored
+The clock tree and a global route have since run in the flow (run record
+runs/top_clock_route.rst), and neither is closed. The tree reaches the slices
+so that their flops land within 12 ps of the top's registers, but its
+insertion of about 780 ps at SS costs every port path some 80 ps under the 5%
+derates, and the hub's port paths miss by up to 185 ps once hold is repaired.
+The global route confirms the two places over capacity that are named under
+Tracks, and finds the cause: synthesis merges the stops' insert gates into the
+hub's and the corner station's logic, so each slice's return runs to the hub
+(or, in the vertical arm, to the corner station) on wires of its own. Slice 0's
+corridor then carries 118% of its M4 tracks and 156% of its M6 tracks, the
+margin up to 154%, and the outer channel 93% of M5 and 94% of M7 on average
+and many times its capacity beside slice 4's own pins. The channels of the
+horizontal arm have no overflow on any layer. A margin of 20 um and an outer
+channel of 25 um halved the overflow in a trial, but did not clear it. The top
+has not been routed in detail. The floorplan check fails on the slice pins that the mirrored
 slices leave off the top's tracks (see Slices), and passes every other item.
 The band east of slice 1 is at 66%, near its 70% limit, with the trunk's
 repeaters of that station.

@@ -13,25 +13,36 @@ TOP_NETLIST := $(TOP_DIR)/synth/eru_top.v
 TOP_FLOORPLAN := $(TOP_DIR)/1_floorplan/1_floorplan.odb
 TOP_PDN := $(TOP_DIR)/2_pdn/2_pdn.odb
 TOP_PLACE := $(TOP_DIR)/3_place/3_place.odb
+TOP_CTS := $(TOP_DIR)/4_cts/4_cts.odb
+TOP_GLOBAL_ROUTE := $(TOP_DIR)/5_global_route/5_global_route.odb
+TOP_FINAL := $(TOP_DIR)/6_final/6_final.odb
+TOP_GDS := $(TOP_DIR)/6_final/6_final.gds
+TOP_STAGES := 3_place 4_cts 5_global_route 6_final
 
 # Slice views
 # The slice flow writes them (views-slice): a LEF abstract with the corridor open, and one
 # Liberty a corner, each in a session of its own and without set_driving_cell.
 SLICE_LEF := $(SLICE_VIEWS)/eru_slice.lef
 SLICE_SLOW := $(SLICE_VIEWS)/eru_slice_SS.lib
+SLICE_FAST := $(SLICE_VIEWS)/eru_slice_FF.lib
 
-# Every top stage reads the slice's abstract and its slow view.
-top_views = SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_SLOW)
+# Every top stage reads the slice's abstract and its slow view. From the tree on, stages
+# time SS and FF together, with the fast view too.
+top_views = SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_SLOW) SLICE_FAST_LIB=$(SLICE_FAST)
 
 # A picture of a top DEF, with or without supply nets: $(call top_image,DEF,PNG,0|1)
 top_image = IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_SUPPLY=$(3) $(top_views) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -no_splash -exit $(TOP_IMAGE)
 
-.PHONY: synth-top floorplan-top place-top check-floorplan-top check-flow-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top check-floorplan-top \
+	check-flow-top clean-top
 
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_PDN)
 place-top: check-floorplan-top
+cts-top: $(TOP_CTS)
+global-route-top: $(TOP_GLOBAL_ROUTE)
+route-top: $(TOP_GDS)
 
 # Synthesis
 # The slices are instances of the slow view's cell, and their RTL stays out.
@@ -65,12 +76,41 @@ $(TOP_PLACE): $(TOP_DIR)/3_place/inputs.sha
 	$(top_views) $(call layout_stage,flow/eru_top/place.tcl,$(@D)) 2>&1 | tee $(@D)/place.log
 	$(call top_image,$(@D)/3_place.def,$(@D)/3_place.png,0) > $(@D)/image.log 2>&1
 
+# Clock tree
+$(TOP_DIR)/4_cts/inputs.sha: $(TOP_PLACE) FORCE
+	$(call content_stamp,$(TOP_PLACE) $(SLICE_SLOW) $(SLICE_FAST) flow/eru_top/clock.tcl $(TOP_SETUP),$(LAYPNR_VERSION) $(THREADS))
+
+$(TOP_CTS): $(TOP_DIR)/4_cts/inputs.sha
+	$(top_views) $(call layout_stage,flow/eru_top/clock.tcl,$(@D)) 2>&1 | tee $(@D)/clock.log
+
+# Global route
+$(TOP_DIR)/5_global_route/inputs.sha: $(TOP_CTS) FORCE
+	$(call content_stamp,$(TOP_CTS) $(SLICE_LEF) flow/eru_top/global_route.tcl $(TOP_SETUP),$(LAYPNR_VERSION) $(THREADS))
+
+$(TOP_GLOBAL_ROUTE): $(TOP_DIR)/5_global_route/inputs.sha
+	$(top_views) $(call layout_stage,flow/eru_top/global_route.tcl,$(@D)) 2>&1 | tee $(@D)/global_route.log
+
+# Detailed route and the final database
+$(TOP_DIR)/6_final/inputs.sha: $(TOP_GLOBAL_ROUTE) FORCE
+	$(call content_stamp,$(TOP_GLOBAL_ROUTE) flow/eru_top/route.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYPNR_VERSION) $(OPENROAD_VERSION) $(THREADS))
+
+$(TOP_FINAL): $(TOP_DIR)/6_final/inputs.sha
+	$(top_views) $(call layout_stage,flow/eru_top/route.tcl,$(@D)) 2>&1 | tee $(@D)/route.log
+	$(call top_image,$(@D)/6_final.def,$(@D)/6_final.png,0) > $(@D)/image.log 2>&1
+
+# The slices come in as the slice's own GDS.
+$(TOP_GDS): $(TOP_FINAL) $(SLICE_GDS) scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(TOP_DIR)/6_final/6_final.def --top eru_top \
+		--tech $(ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(ASAP7_LEFS) $(SLICE_LEF)) \
+		$(addprefix --gds ,$(ASAP7_GDS) $(SLICE_GDS)) --allow-empty 'fakeregfile_.*' --output $@ 2>&1 | tee $(@D)/gds.log
+
 check-floorplan-top: $(TOP_PLACE)
 	$(PYTHON) scripts/check_floorplan_top.py $(TOP_DIR)/3_place/3_place.def --slice-lef $(SLICE_LEF)
 
-# Flow gate: the placed top's checks, against signoff/pending
+# Flow gate: every top stage's checks, against signoff/pending
 check-flow-top:
-	$(PYTHON) scripts/check_flow.py --design eru_top --pending signoff/pending $(TOP_DIR)/3_place/3_place.checks
+	$(PYTHON) scripts/check_flow.py --design eru_top --pending signoff/pending \
+		$(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage)/$(stage).checks)
 
 clean-top:
 	rm -rf $(TOP_DIR)

@@ -151,3 +151,62 @@ set link_buffer_step 0.6
 
 # Reports list the registers within a tenth of the core cycle of failing (ps).
 set report_slack 69
+
+# Corners
+# From the tree on, every stage times SS and FF in one session, each with the slice's
+# own view of that corner.
+set slice_fast_liberty $::env(SLICE_FAST_LIB)
+
+proc read_top_stage {name} {
+    read_db [file dirname $::stage_dir]/$name/$name.odb
+    set ::corner_names {ss ff}
+    define_corners ss ff
+    foreach corner {SS FF} view [list $::macro_liberty $::slice_fast_liberty] {
+        foreach file [asap7_liberty $corner $::thresholds] {
+            read_liberty -corner [string tolower $corner] $file
+        }
+        read_liberty -corner [string tolower $corner] $view
+    }
+}
+
+# Constraints with the tree built and the wire models that every later stage uses
+proc read_built_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_wire_rc -signal -layers $::estimate_layers
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_propagated_clock [all_clocks]
+}
+
+# The port budgets' helper probes every register for a CLK pin whenever it measures the
+# mean, the slices' too, whose clock pin is named clk. Those probes are no constraints,
+# so they are left out of the unmatched queries before a stage writes its checks.
+proc drop_clock_probes {} {
+    set ::sdc_unmatched [lsearch -all -inline -not -glob $::sdc_unmatched {get_pins -quiet *u_slice/CLK*}]
+}
+
+# Clock tree
+# Clock wires are estimated on M5 rather than by the platform's 51 ohm/um. Without a
+# skew bound the tree builder spends skew on timing.
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_sink_slew 60
+set slice_clock_pin clk
+set slice_clock_masters {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Hold is repaired at FF to the SDC's 8 ps uncertainty and 5 ps more.
+set hold_margin 5
+
+# Global route
+# Signals use M2 to M7, as placement set them, and M8 and M9 carry the grid alone.
+set route_adjustment 0.25
+set trunk_route_adjustment 0.05
+# Rounds spent on overflow before the stage reports and goes on
+set route_iterations 5
+
+# Detailed route and extraction
+set route_setup_reach 30
+set filler_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R}
+set extraction_rules $platform_dir/rcx_patterns.rules

@@ -1,0 +1,51 @@
+# eru_top detailed route, fillers and the final database
+
+source flow/eru_top/setup.tcl
+
+# Entry condition
+# Detailed routing takes the better part of an hour at this size, so it starts only
+# from a global route without overflow and with setup at SS within reach of repair.
+set checks [open [file dirname $stage_dir]/5_global_route/5_global_route.checks]
+set found [dict create]
+foreach line [split [read $checks] \n] {
+    if {[regexp {^(\S+) (\S+)$} $line -> item value]} { dict set found $item $value }
+}
+close $checks
+if {[dict get $found global_route_overflow] > 0 || [dict get $found setup_wns_ss] < -$route_setup_reach} {
+    error "global route not ready for detailed route: overflow [dict get $found global_route_overflow],\
+        setup [dict get $found setup_wns_ss] ps at SS"
+}
+
+read_top_stage 5_global_route
+read_built_constraints
+
+# Detailed route
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+set violations [drc_count $stage_dir/drc.rpt]
+utl::report "Detailed route: $violations violations"
+
+# Fillers
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Final database, written before extraction, which drops the router's patches
+set unrouted [unrouted_nets]
+set wiring [check_wiring]
+save_stage 6_final
+write_verilog $stage_dir/6_final.v
+
+# Timing on extracted wires
+# M8 and M9 have no resistance in the platform. They carry only the grid, but the
+# extraction and later reports read them, so they get the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $stage_dir/6_final.spef
+read_spef $stage_dir/6_final.spef
+read_built_constraints
+read_spef $stage_dir/6_final.spef
+report_clock_tree $stage_dir/clock.rpt
+report_stage
+drop_clock_probes
+write_flow_checks drc_violations $violations unrouted_nets $unrouted wiring_faults $wiring
