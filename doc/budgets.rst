@@ -151,6 +151,60 @@ well over the 125 ps that an output needs, and the top has 48 ps of margin
 on the command inputs and 63 ps on the return outputs at the first
 synthesis's size (97 and 112 ps at the plan's).
 
+The 172 ps are not all the slice's to spend on the command inputs, because
+their delays count from the mean clock arrival and the 5% derates act on the
+whole tree. Both the reference register's late arrival and the capture
+register's early one lie about 8% of the latency from the mean, which is some
+35 ps at SS (latency 214 ps) and 21 ps at FF (131 ps). A port with a minimum
+delay of 0 also needs hold at FF. One register after the clock tree
+(``in_entry[61]``, placement estimates), with its clock near the mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup at SS
+     - ps
+     - Hold at FF
+     - ps
+   * - cycle less top share
+     - 172.5
+     - earliest input change
+     - 0
+   * - uncertainty
+     - -20.0
+     - uncertainty
+     - -8.0
+   * - reference late, capture early
+     - -26.5
+     - reference early, capture late
+     - -26.7
+   * - setup (``SDFHx1`` RVT)
+     - -28.1
+     - hold
+     - -6.6
+   * - port buffer and wire
+     - -34.3
+     - port buffer and wire
+     - +15.3
+   * - left for hold buffers
+     - 63.6
+     - hold buffers needed
+     - 26.0
+
+A hold buffer costs about twice its FF delay at SS (62.7 ps for 29.2 ps
+here), so the 26 ps of hold take about 56 ps of the 63.6, and such a register
+keeps about 8 ps between its two checks. Registers nearer the port have less
+wire and keep less, and some keep nothing. The flow
+therefore places these registers' clock taps and their hold buffers by
+measurement at both corners (see the flow document), and sizes each register
+and the buffers in front of it so that its two margins come out even. On the
+last layout sign-off read +3.5 ps of setup at SS and +0.2 ps of hold at FF on
+the worst of them. One buffer step (about 7 ps at FF for 14 ps at SS) is
+coarser than that, so the register's own size and threshold give the last ps.
+A larger slice share on these ports would widen the window one
+for one, but the top's own part leaves it only 48 ps of margin at the first
+synthesis's size.
+
 The other ports keep the 60% split. Their worst top part is 365 ps (the links)
 against 414 ps, a margin of 49 ps, and the credit and error outputs reach
 354 ps at the first synthesis's size.

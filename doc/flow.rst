@@ -93,15 +93,28 @@ Floorplan
 
    Pins are placed by query: every ``nreq_*`` and ``nrsp_*`` port on the north
    edge, west half, on M3 and M5, which may cross the corridor; every other
-   port on the east edge in the 30 um below the corridor, on M4 and M6. The
-   clock pin sits in the middle of that band on M6, next to the bus stop,
-   where the top's clock tree already runs in both arms.
+   port on the east edge in the 30 um below the corridor, on M4 alone, every
+   other track (281 pins take about 27 um). The clock pin sits in the middle
+   of that band, also on M4, next to the bus stop, where the top's clock tree
+   already runs in both arms. The slices of the vertical arm are mirrored
+   (FS), and a mirrored copy can bring the pins of only one horizontal layer
+   onto the top's tracks, because the M4 tracks (offset 12 nm, pitch 48 nm)
+   and the M6 tracks (16 nm, 64 nm) don't line up once the slice is flipped.
+   With M4 alone, the top moves each copy by less than a pitch until every
+   east pin is on a track, in N and in FS. The north pins are vertical and
+   keep their x in both orientations.
 
 Power grid
-   M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and the M6 straps as
-   the slice's supply pins. The grid stays inside the core, so the corridor
-   gets no supply metal. The register files' M4 supply bars connect to the M5
-   straps that cross them.
+   M1 and M2 rails, M5 straps at a 2.7 um pitch and M6 straps at 5.4 um, and
+   the M6 straps as the slice's supply pins. The grid stays inside the core,
+   so the corridor gets no supply metal. The register files' M4 supply bars
+   connect to the M5 straps that cross them. The register files draw most of
+   the current. With M5 at 5.4 um as well, sign-off's static analysis put
+   1.86% of drop on VSS (limit 1%), at the row ends beside bank 2, and most of
+   it in the M5 to M6 vias that carry the banks' current. Halving the M5 pitch
+   doubles those vias: with the banks alone drawing current, the drop fell
+   from 1.31% to 0.50% on VSS and from 1.33% to 0.48% on VDD. More M5 straps
+   over the banks alone (1.35 um, in the macro grid) gave 1.26% and 1.42%.
 
    Those bars end 24 nm short of the pins, and the bars are wide metal, which
    needs 72 nm to anything on M4. A via dropped onto a pin has an M4 pad of
@@ -151,22 +164,55 @@ Clock tree
 
    The command input registers, found from ``cmd_valid`` and ``cmd_data``
    through buffers and gates that feed one pin each (``in_valid_q`` sits
-   behind its reset gate), get leaf buffers of their own beside their leaf
-   buffer, at most 16 registers each. Lightly loaded, these clock them a few
-   ps early. Their inputs arrive at 75% of the cycle with a minimum delay of
-   0, so a late leaf left no room between hold at FF and setup at SS. A whole
-   level earlier (``early_levels`` 2) served the first trees, but once the
-   tree grew a level it put them 56 ps early at SS and still late at FF,
-   because gated branches, which set the mean arrival, slow down more than
-   plain buffers from FF to SS. The right tap depends on the tree's shape,
-   and on the last netlist one level put them 36 ps late at FF, so this step
-   still needs to measure their arrival and choose the tap.
+   behind its reset gate), get leaf buffers of their own, at most 16
+   registers each, first beside their leaf buffer. Their inputs arrive at 75%
+   of the cycle with a minimum delay of 0, both counted from the mean clock
+   arrival, so their window between setup at SS and hold at FF is narrow.
+   With the 5% derates the early and late clock arrivals lie about 8% either
+   side of the mean, which alone takes some 55 ps at SS and 23 ps at FF, and
+   a hold buffer costs twice its FF delay at SS. Which tap fits depends on the
+   shape of each new tree: one level up served one netlist and put them 36 ps
+   late at FF on the next, where their own buffers hung at the far end of a
+   heavily loaded leaf net. Wire delay is the same at both corners, while the
+   mean slows down by 1.6 times from FF to SS.
 
-   The SDC is then read again with ``clock_tree_built`` set, so that the port
-   delays count from the mean arrival, and setup is repaired, then hold, to
-   the SDC's 8 ps uncertainty and a margin of 5 ps for flat timing at the top.
-   ``clock.rpt`` gives skew and latency at each corner and the count of tree
-   and hold cells.
+   The SDC is read again with ``clock_tree_built`` set, so that the port
+   delays count from the mean arrival, and each of these buffers is then
+   placed by measurement (``place_clock_taps``). For each buffer the flow
+   takes the registers' mean clock arrival against the mean of all registers
+   at SS and FF (as sign-off counts, not against the flow's reference pin),
+   and their worst setup slack at SS and hold slack at FF. It then tries the
+   tree nets whose driver stands within 40 um, six of them in the order that
+   the buffer's last measured delay predicts, each with ``BUFx16f`` down to
+   ``BUFx4f`` in LVT and RVT, and keeps the choice that leaves the most setup
+   slack once hold at FF is met with 3 ps to spare, counting a hold buffer's
+   SS delay as twice its FF delay. Every choice stays within 20 ps of the
+   mean at both corners, 10 ps inside sign-off's bound for port registers. RVT
+   buffers usually win, because they slow down more from FF to SS than the
+   tree does, which makes the registers early at FF and not at SS.
+   ``clock.rpt`` lists each buffer's tap, size, slacks and offsets before and
+   after.
+
+   Setup is then repaired, then hold. The command input registers get their
+   own hold pass first (``pad_port_holds``): a register under its hold target
+   gets a buffer in front of its data pin, whose size and threshold
+   (``BUFx2`` in SLVT, LVT or RVT, or ``BUFx4f`` RVT) are chosen by measuring
+   both corners, so that the smaller of its hold and setup margins is as large
+   as it can be, and a second one where that margin grows again. The general
+   repair then brings every path to the SDC's 8 ps uncertainty and a margin of
+   5 ps for flat timing at the top.
+
+   The flow times SS and FF in one session, where the port delays count from
+   one reference register, the one nearest both means. It can stand several ps
+   from the mean at one corner, while sign-off, one corner a session, counts
+   from each corner's own mean. The command input registers therefore get a
+   clock uncertainty of their own during repair (``set_port_margins``): the
+   SDC's value, plus the reference's offset at the corner where it makes the
+   flow optimistic, plus 3 ps for the difference between the flow's extraction
+   and sign-off's (measured at 0.7 ps for hold and 2 ps, pessimistic, for
+   setup on the same layout). Their hold target drops the 5 ps margin for flat
+   timing, because the top holds these inputs to its own budget. Reports are
+   made with the SDC's values alone.
 
 Global route
    ``global_route.tcl`` routes signals on M2 to M6 with the capacity of M2,
@@ -178,8 +224,10 @@ Global route
    one such edge was still over on the newest netlist. M3 takes the port nets down
    the die's narrow last gcell column below the east pin band, where one edge
    stayed over by a track. The corridor's M4 and M6 blockages stay in the
-   database. Setup and hold are repaired on the global routes, and the
-   routes are updated. The log gives the overflow by layer, and
+   database. The SDC is read again on the global routes, so that the
+   reference register is chosen on them. Setup and hold are then repaired,
+   with the command input registers' margins, and the routes are updated.
+   The log gives the overflow by layer, and
    ``congestion.rpt`` the places.
 
    M1 is left to the cells. Every ASAP7 cell has its pins on M1, on the same
@@ -191,19 +239,32 @@ Global route
 Detailed route
    ``route.tcl`` routes in detail from the global routes, writes the router's
    markers to ``drc.rpt`` and saves ``5_route``. It then extracts the wires
-   with the platform's rules and reports timing at SS and FF, which the ECO
-   starts from.
+   with the platform's rules, reads the SDC again on them (and the SPEF after
+   it, since a load set later is timed wrongly until then) and reports timing
+   at SS and FF, which the ECO starts from.
 
 ECO
    ``eco.tcl`` works on the routed database. It extracts the wires with the
-   platform's rules, repairs hold at SS and FF to the SDC's 8 ps uncertainty
-   and the 5 ps margin that flat timing at the top takes back, and then
-   repairs setup. New and resized cells are legalized, every net whose pins
+   platform's rules and reads the SDC again on them, as sign-off does. The
+   command input registers get their margins and their own hold pass, as
+   after the tree, and hold is then repaired at SS and FF to the SDC's 8 ps
+   uncertainty and the 5 ps margin that flat timing at the top takes back,
+   and then setup. Hold buffers sized on placement estimates, and the
+   repairs' own resizing, can leave a command input path with hold to spare
+   and setup short, or the other way round, once the wires are extracted.
+   The register and every buffer between it and its port (the port buffer
+   included) are therefore sized again, in turn, to the size and threshold
+   (``SDFHx1`` to ``SDFHx4``, and ``BUFx2``, ``BUFx3`` or ``BUFx4f``, each in
+   SLVT, LVT or RVT) that gives the largest of the smaller of its two margins,
+   measured at both corners. A faster register gains on both checks, since an
+   SLVT flop has a shorter setup time and a shorter hold time than an RVT
+   one. New and resized cells are legalized, every net whose pins
    were added, resized or moved loses its wires, and the global routes are
    updated incrementally. The router then draws those nets anew, the rows are
    filled with filler cells of every threshold, and ``6_final.odb``,
    ``6_final.def`` and ``6_final.v`` are written before a last extraction,
-   which gives ``6_final.spef`` and the timing of ``6_final.rpt``.
+   which gives ``6_final.spef`` and the timing of ``6_final.rpt``, with the
+   SDC read again on it and its margins alone.
    ``scripts/merge_gds.py`` streams the DEF to ``6_final.gds`` with KLayout
    and the cells' GDS. The register file has no layout, so its LEF view (pins
    and obstructions) stands in for it. ``6_final.png`` is the picture of the
@@ -226,7 +287,7 @@ Checks
    router's violations, unrouted nets and wiring faults.
    ``make check-flow-slice`` runs ``scripts/check_flow.py`` on them, which
    fails on any count above zero or on negative slack at the last stage,
-   unless ``signoff/pending`` has a row ``eru_slice:flow:ITEM``. A row that
+   unless ``signoff/pending`` has a row ``eru_slice.flow.ITEM``. A row that
    covers nothing fails too. ``make check-slvt-slice`` holds the SLVT share of
    cells to 28%.
 
@@ -245,3 +306,66 @@ For later stages
 - The flow times the functional mode only. The shift mode's hold (flop to
   flop along the chains) needs its own repair pass with
   ``constraints/eru_slice.shift.sdc``.
+
+Top flow
+--------
+
+The top (``mk/top.mk``) runs the same way on the slice's abstract and views,
+from ``flow/eru_top/``. Its stages up to placement read the slice's SS view
+alone. From the clock tree on, each stage times SS and FF in one session, each
+corner with the slice's own view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+     - Output in ``$(BUILD_DIR)/eru_top/``
+   * - ``make synth-top``
+     - synthesis against the slice's SS view
+     - ``synth/eru_top.v``
+   * - ``make floorplan-top``
+     - floorplan and pins, then power grid
+     - ``1_floorplan/``, ``2_pdn/``
+   * - ``make place-top``
+     - placement, trunk repeaters, then the floorplan check
+     - ``3_place/`` with ``3_place.rpt``, ``3_place.checks``
+   * - ``make cts-top``
+     - clock tree, slice clock buffers, setup repair at SS and hold repair
+       at FF (``clock.tcl``)
+     - ``4_cts/`` with ``clock.rpt``, ``alignment.rpt``, ``4_cts.checks``
+   * - ``make global-route-top``
+     - global route on M2 to M7, congestion by region and layer, timing on
+       the routes, repair only where the route has no overflow
+       (``global_route.tcl``)
+     - ``5_global_route/`` with ``congestion.rpt``,
+       ``congestion_regions.rpt``, ``5_global_route.checks``
+   * - ``make route-top``
+     - detailed route, fillers, extraction (``route.tcl``), picture, GDS
+     - ``6_final/`` with ``6_final.def``, ``.odb``, ``.v``, ``.spef``,
+       ``.png``, ``.gds``, ``drc.rpt``
+
+Clock tree
+   The tree builder takes the slices' insertion delay from the
+   ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of their views.
+   Each slice clock pin then gets a buffer of its own, whose size is chosen by
+   measurement so that the slice's flops land nearest the mean arrival of the
+   top's registers at both corners. ``alignment.rpt`` lists, for each corner,
+   each slice's pin arrival, the view's insertion delay at the pin's slew and
+   the flops' offset from the mean, and the spread of the registers on port
+   paths around the mean.
+
+Global route
+   ``congestion_regions.rpt`` gives, for the hub, each corridor and channel,
+   the margin above the horizontal arm and the outer channel, the tracks that
+   the router found lacking in each direction and the use of each layer's
+   tracks by the route guides. ``global_route_overflow`` in the checks file
+   is the total of tracks lacking. A route with overflow is timed but not
+   repaired. Detailed routing starts only from a global route without
+   overflow and with setup at SS no worse than -30 ps; ``route.tcl`` stops
+   with an error otherwise.
+
+Checks
+   ``make check-flow-top`` reads the checks file of every top stage
+   (``3_place``, ``4_cts``, ``5_global_route``, ``6_final``), as the slice's
+   gate does.

@@ -90,3 +90,86 @@ outside the corridor.
      - -
      - 0
      - 66.6%
+   * - `slice_port_timing <slice_port_timing.rst>`_ (first, ECO)
+     - ECO, GDS
+     - +0.4
+     - 0.0
+     - 0.0 (FF), 0.0 (SS)
+     - 0
+     - 0
+     - 67.0%
+   * - `slice_port_timing <slice_port_timing.rst>`_ (final, global route)
+     - global route
+     - 0.0
+     - 0.0
+     - -9.1 (FF), -5.2 (SS)
+     - 1 (M3)
+     - -
+     - 66.7%
+   * - `slice_port_timing <slice_port_timing.rst>`_ (final, ECO)
+     - ECO, GDS, views, equivalence
+     - +2.7
+     - 0.0
+     - +0.5 (FF), +2.5 (SS)
+     - -
+     - 0
+     - 67.2%
+
+Top runs
+--------
+
+Top runs are on 6 threads, with slacks at SS. Placement runs use placement
+estimates and ideal clocks, tree runs propagated clocks, and the global route
+its routes. Cells are the top's own, without the slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - SLVT
+     - Cells
+   * - `top_placed_timing <top_placed_timing.rst>`_ (first)
+     - placement
+     - -188.8
+     - -77,864
+     - 23.4%
+     - 39,231
+   * - `top_placed_timing <top_placed_timing.rst>`_ (run 5)
+     - placement
+     - +17.0
+     - 0.0
+     - 19.0%
+     - 38,692
+   * - `top_placed_timing <top_placed_timing.rst>`_ (run 8, routed slice)
+     - placement
+     - +3.3
+     - 0.0
+     - 16.0%
+     - 38,507
+   * - `top_clock_route <top_clock_route.rst>`_ (tree 1)
+     - clock tree
+     - -107.0
+     - -18,126
+     - 29.1%
+     - 42,195
+   * - `top_clock_route <top_clock_route.rst>`_ (tree 2, slice clock buffers)
+     - clock tree
+     - -185.0
+     - -27,778
+     - 26.6%
+     - 41,484
+   * - `top_clock_route <top_clock_route.rst>`_ (tree 2)
+     - global route, 204,484 tracks lacking
+     - -894.9
+     - -869,842
+     - 26.6%
+     - 41,484
+   * - `top_clock_route <top_clock_route.rst>`_ (M4 and M6 at 95%)
+     - global route, 173,424 tracks lacking
+     - -1,139.8
+     - -852,850
+     - 26.6%
+     - 41,484

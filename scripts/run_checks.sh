@@ -40,6 +40,7 @@ step equiv-slice make equiv-slice BUILD_DIR="$build"
 step views-slice make views-slice BUILD_DIR="$build"
 step place-top make place-top BUILD_DIR="$build"
 step early-top make check-early-top BUILD_DIR="$build"
+step global-route-top make global-route-top BUILD_DIR="$build"
 step flow-top make check-flow-top BUILD_DIR="$build"
 
 wait $function_lane

@@ -23,10 +23,8 @@ attach_macro_clocks $clock_port $macro_clock_pins $macro_clock_buffer
 # Command input registers
 # The command inputs arrive late (75% of the cycle) but may change right after the edge,
 # so their registers can't take the hold buffers that a late leaf needs. They get leaf
-# buffers of their own beside their leaf, which clock them a little early. A whole level
-# earlier was too much once the tree grew a level: they came 56 ps early at SS and
-# still late at FF.
-advance_input_registers $early_ports $macro_clock_buffer $early_levels
+# buffers of their own, first beside their leaf.
+set tap_buffers [advance_input_registers $early_ports $macro_clock_buffer $early_levels]
 global_connect
 
 # Port budgets
@@ -38,6 +36,19 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Command input taps
+# Which tap clocks these registers right depends on the shape of each new tree, so each
+# of their buffers is moved by measurement to the tree net and size that leave its
+# registers the most setup slack at SS once hold at FF is met, within the bound of the
+# mean at both corners. Their own hold pass then adds the data delay.
+set taps [place_clock_taps clk $tap_buffers ss ff $port_allowance \
+    $port_register_bound $tap_reach $tap_masters]
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set_port_margins clk $early_ports ss ff $port_allowance $hold_margin
+
 set clock_file $stage_dir/clock.rpt
 report_clock_tree $clock_file
 utl::report "Clock tree: $clock_cells cells"
@@ -47,6 +58,8 @@ puts [exec cat $clock_file]
 repair_design
 repair_timing -setup
 set instances_before [llength [[ord::get_db_block] getInsts]]
+set port_holds [pad_port_holds $early_ports $port_hold_masters $hold_margin $port_allowance 1]
+utl::report "Port hold buffers: $port_holds"
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $instances_before}]
 utl::report "Hold repair: $hold_cells cells"
@@ -56,6 +69,9 @@ estimate_parasitics -placement
 check_placement
 
 set file [open $clock_file a]
+puts $file "Command input taps: buffer, tap and size before and after; setup slack at SS and hold slack at FF"
+puts $file "on the first tap; SS and FF offsets from the mean before and after; setup left once hold is met (ps)"
+puts $file [join $taps \n]
 puts $file "clock tree cells $clock_cells"
 puts $file "hold cells $hold_cells"
 close $file

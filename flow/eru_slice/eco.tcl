@@ -10,11 +10,18 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Extracted wires
+# The SDC is read again on them, as sign-off does, so that the port budgets count from
+# the register nearest the mean of the extracted tree. The SPEF is read again after it,
+# since a load set later is timed wrongly until then.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $stage_dir/eco_start.spef
 read_spef $stage_dir/eco_start.spef
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $stage_dir/eco_start.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+set_port_margins clk $early_ports ss ff $port_allowance $hold_margin
 
 # Cells as routed
 set routed [dict create]
@@ -25,8 +32,73 @@ foreach inst [$block getInsts] {
 # Repair: hold at both corners to the flow's margin, then setup
 global_route -start_incremental
 set instances_before [llength [$block getInsts]]
+set port_holds [pad_port_holds $early_ports $port_hold_masters $hold_margin $port_allowance 0]
+utl::report "Port hold buffers: $port_holds"
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
+
+# Command input paths
+# Hold buffers sized on placement estimates and the repairs' own resizing can leave
+# these paths with hold to spare and setup short, or the other way round. The register
+# and every buffer between it and its port are sized again, each in turn, to the size
+# and threshold that gives the largest of the smaller of its two margins, as measured
+# at both corners. A faster register gains on both: an SLVT flop has a shorter setup
+# and a shorter hold time. The hold of its scan input, from the flop before it in the
+# chain, counts too.
+proc path_margin {data scan hold_target setup_target} {
+    expr {min([port_slack $data min] - $hold_target, [port_slack $data max] - $setup_target,
+        [port_slack $scan min] - $hold_target)}
+}
+
+proc balance_port_path {pin flop_masters buffer_masters hold_target setup_target} {
+    set db [ord::get_db]
+    set data [get_pins [$pin getName]]
+    set scan [get_pins [[[$pin getInst] findITerm SI] getName]]
+    set choices [list [list [$pin getInst] $flop_masters]]
+    set net [$pin getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        lappend choices [list [$driver getInst] $buffer_masters]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set resized 0
+    foreach pass {1 2} {
+        foreach choice $choices {
+            lassign $choice inst masters
+            set before [$inst getMaster]
+            set best $before
+            set margin [path_margin $data $scan $hold_target $setup_target]
+            if {$margin >= 0} { return $resized }
+            foreach name $masters {
+                $inst swapMaster [$db findMaster $name]
+                set trial [path_margin $data $scan $hold_target $setup_target]
+                if {$trial > $margin + 0.05} {
+                    set margin $trial
+                    set best [$inst getMaster]
+                }
+            }
+            if {$best ne $before} { incr resized }
+            $inst swapMaster $best
+        }
+    }
+    return $resized
+}
+set flop_masters {}
+set buffer_masters {}
+foreach vt {SL L R} {
+    foreach size {1 2 3 4} { lappend flop_masters SDFHx${size}_ASAP7_75t_$vt }
+    foreach size {2 3 4f} { lappend buffer_masters BUFx${size}_ASAP7_75t_$vt }
+}
+set resized 0
+dict for {net flops} [port_flops $early_ports] {
+    dict for {name clock} $flops {
+        set flop [$block findInst $name]
+        if {![string match SDFH* [[$flop getMaster] getName]]} continue
+        incr resized [balance_port_path [$flop findITerm D] $flop_masters $buffer_masters $hold_margin $port_allowance]
+    }
+}
+utl::report "Command input paths: $resized cells sized again"
 set eco_cells [expr {[llength [$block getInsts]] - $instances_before}]
 detailed_placement
 check_placement
@@ -68,9 +140,13 @@ set wiring [check_wiring]
 save_stage 6_final
 write_verilog $stage_dir/6_final.v
 
-# Timing on extracted wires
+# Timing on extracted wires, with the SDC's margins alone
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $stage_dir/6_final.spef
+read_spef $stage_dir/6_final.spef
+unset_port_margins
+read_constraints
+set_propagated_clock [all_clocks]
 read_spef $stage_dir/6_final.spef
 report_clock_tree $stage_dir/clock.rpt
 report_stage

@@ -121,8 +121,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Pins
 # Link pins face the router on the north edge, west half. The command, return, error,
 # reset and scan pins sit on the east edge just below the corridor, where the bus stop
-# is in both arms. The clock pin sits among them, on M6, since the top's tree reaches
-# the stops there too.
+# is in both arms. The clock pin sits among them, since the top's tree reaches the
+# stops there too.
 set link_ports {}
 set own_ports {}
 foreach port [$block getBTerms] {

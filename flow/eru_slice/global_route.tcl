@@ -15,11 +15,15 @@ set_global_routing_layer_adjustment M6 $top_route_adjustment
 set_global_routing_layer_adjustment M3 $port_route_adjustment
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 report_worst_slack -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Repair on global routes
+set_port_margins clk $early_ports ss ff $port_allowance $hold_margin
 global_route -start_incremental
 repair_design
 repair_timing -setup
@@ -28,6 +32,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 check_placement
+unset_port_margins
 
 report_stage
 write_flow_checks

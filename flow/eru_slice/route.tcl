@@ -21,6 +21,9 @@ save_stage 5_route
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $stage_dir/5_route.spef
 read_spef $stage_dir/5_route.spef
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $stage_dir/5_route.spef
 report_clock_tree $stage_dir/clock.rpt
 report_stage
 write_flow_checks drc_violations $violations unrouted_nets $unrouted wiring_faults $wiring

@@ -37,11 +37,14 @@ set macro_channel 20.0
 set macro_pin_strip 0.1
 
 # Pins
+# A mirrored copy (FS) can put pins of only one horizontal layer on the top's tracks,
+# since the M4 and M6 tracks are offset by a quarter pitch. The east-edge pins and the
+# clock are all on M4, every other track.
 set link_pins {nreq_* nrsp_*}
 set link_layers {M3 M5}
-set own_layers {M4 M6}
+set own_layers {M4}
 set own_band 30.0
-set clock_layer M6
+set clock_layer M4
 
 # Routing
 # M1 holds the cells' pins and rails, so signals start on M2, as in the platform.
@@ -78,10 +81,27 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set early_ports {cmd_valid cmd_data[*]}
 set early_levels 1
 
+# The command input registers' taps are chosen within 20 ps of the mean clock arrival
+# at SS and FF, 10 ps inside sign-off's bound for port registers, from tree nets whose
+# driver stands within 40 um. Their buffers may be RVT, which slows down more from FF to
+# SS than the tree does and so gives these registers hold at FF for less setup at SS.
+set port_register_bound 20
+set tap_reach 40
+set tap_masters {}
+foreach size {16f 12f 8 6f 4f} {
+    foreach vt {L R} { lappend tap_masters BUFx${size}_ASAP7_75t_$vt }
+}
+
 # Hold is repaired at FF to the SDC's 8 ps uncertainty and 5 ps more, which flat timing
 # at the top takes back.
 set timing_corners {SS FF}
 set hold_margin 5
+
+# The command input registers' hold is repaired to the SDC's uncertainty and 3 ps more,
+# in place of that margin, for the difference between the flow's extraction and
+# sign-off's on their paths.
+set port_allowance 3
+set port_hold_masters {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 
 # Scan
 # 24 chains a slice, concatenated over four slices along an arm, stay within 2,000 flops.

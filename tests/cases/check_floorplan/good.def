@@ -29,16 +29,16 @@ PINS 6 ;
         + FIXED ( 50000 50000 ) N ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
-        + LAYER M6 ( -35 -16 ) ( 35 16 )
-        + FIXED ( 99965 85000 ) N ;
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 99958 85000 ) N ;
     - cmd_valid + NET cmd_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
         + PLACED ( 99958 90000 ) N ;
     - ret_data[0] + NET ret_data[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
-        + LAYER M6 ( -35 -16 ) ( 35 16 )
-        + PLACED ( 99965 95000 ) N ;
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 99958 95000 ) N ;
     - nreq_valid + NET nreq_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
