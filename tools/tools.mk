@@ -6,14 +6,17 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
+
+# Names the other make files use
+LAYOUT_TOOL = $(LAYPNR)
 OPENROAD ?= openroad
 PYTHON ?= python3
 
 # Versions join every stage's content stamp, so a new tool redoes the stages it runs.
-GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
-LAYPNR_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
+SYNTH_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+LAYOUT_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
-EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
+EQUIV_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
 # Synthesis by tools/synth.tcl: $(call synthesize,TOP,FILES,SDC,FOLDER)
 synthesize = SYNTH_TOP=$(1) SYNTH_FILES='$(2)' SYNTH_INCLUDE=rtl/common SYNTH_SDC=$(3) \
