@@ -65,26 +65,26 @@ floorplan-slice: $(SLICE_PDN)
 place-slice: check-floorplan-slice
 
 $(SLICE_DIR)/synth/inputs.sha: FORCE
-	$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl flow/lib/asap7.tcl,$(GATESYN_VERSION) $(THREADS) $(SLICE_RTL))
+	$(call content_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl flow/lib/asap7.tcl,$(SYNTH_VERSION) $(THREADS) $(SLICE_RTL))
 
 $(SLICE_NETLIST): $(SLICE_DIR)/synth/inputs.sha
 	$(call synthesize,eru_slice,$(SLICE_RTL),$(SLICE_SDC),$(@D)) 2>&1 | tee $(@D)/synth.log
 
 $(SLICE_DIR)/1_floorplan/inputs.sha: $(SLICE_NETLIST) FORCE
-	$(call content_stamp,$(SLICE_NETLIST) flow/eru_slice/floorplan.tcl $(SLICE_SETUP),$(LAYPNR_VERSION) $(THREADS))
+	$(call content_stamp,$(SLICE_NETLIST) flow/eru_slice/floorplan.tcl $(SLICE_SETUP),$(LAYOUT_VERSION) $(THREADS))
 
 $(SLICE_FLOORPLAN): $(SLICE_DIR)/1_floorplan/inputs.sha
 	$(call layout_stage,flow/eru_slice/floorplan.tcl,$(@D),$(SLICE_NETLIST)) 2>&1 | tee $(@D)/floorplan.log
 
 $(SLICE_DIR)/2_pdn/inputs.sha: $(SLICE_FLOORPLAN) FORCE
-	$(call content_stamp,$(SLICE_FLOORPLAN) flow/eru_slice/pdn.tcl $(SLICE_SETUP) $(IMAGE_SCRIPT),$(LAYPNR_VERSION) $(OPENROAD_VERSION) $(THREADS))
+	$(call content_stamp,$(SLICE_FLOORPLAN) flow/eru_slice/pdn.tcl $(SLICE_SETUP) $(IMAGE_SCRIPT),$(LAYOUT_VERSION) $(OPENROAD_VERSION) $(THREADS))
 
 $(SLICE_PDN): $(SLICE_DIR)/2_pdn/inputs.sha
 	$(call layout_stage,flow/eru_slice/pdn.tcl,$(@D)) 2>&1 | tee $(@D)/pdn.log
 	$(call layout_image,$(@D)/2_pdn.def,$(@D)/2_pdn.png,1) > $(@D)/image.log 2>&1
 
 $(SLICE_DIR)/3_place/inputs.sha: $(SLICE_PDN) FORCE
-	$(call content_stamp,$(SLICE_PDN) flow/eru_slice/place.tcl $(SLICE_SETUP) $(IMAGE_SCRIPT),$(LAYPNR_VERSION) $(OPENROAD_VERSION) $(THREADS))
+	$(call content_stamp,$(SLICE_PDN) flow/eru_slice/place.tcl $(SLICE_SETUP) $(IMAGE_SCRIPT),$(LAYOUT_VERSION) $(OPENROAD_VERSION) $(THREADS))
 
 $(SLICE_PLACE): $(SLICE_DIR)/3_place/inputs.sha
 	$(call layout_stage,flow/eru_slice/place.tcl,$(@D)) 2>&1 | tee $(@D)/place.log
@@ -100,25 +100,25 @@ route-slice: $(SLICE_ROUTE)
 eco-slice: $(SLICE_GDS) $(SLICE_DIR)/6_final/6_final.png
 
 $(SLICE_DIR)/4_cts/inputs.sha: $(SLICE_PLACE) FORCE
-	$(call content_stamp,$(SLICE_PLACE) flow/eru_slice/clock.tcl $(SLICE_SETUP),$(LAYPNR_VERSION) $(THREADS))
+	$(call content_stamp,$(SLICE_PLACE) flow/eru_slice/clock.tcl $(SLICE_SETUP),$(LAYOUT_VERSION) $(THREADS))
 
 $(SLICE_CTS): $(SLICE_DIR)/4_cts/inputs.sha
 	$(call layout_stage,flow/eru_slice/clock.tcl,$(@D)) 2>&1 | tee $(@D)/clock.log
 
 $(SLICE_DIR)/5_global_route/inputs.sha: $(SLICE_CTS) FORCE
-	$(call content_stamp,$(SLICE_CTS) flow/eru_slice/global_route.tcl $(SLICE_SETUP),$(LAYPNR_VERSION) $(THREADS))
+	$(call content_stamp,$(SLICE_CTS) flow/eru_slice/global_route.tcl $(SLICE_SETUP),$(LAYOUT_VERSION) $(THREADS))
 
 $(SLICE_GLOBAL_ROUTE): $(SLICE_DIR)/5_global_route/inputs.sha
 	$(call layout_stage,flow/eru_slice/global_route.tcl,$(@D)) 2>&1 | tee $(@D)/global_route.log
 
 $(SLICE_DIR)/5_route/inputs.sha: $(SLICE_GLOBAL_ROUTE) FORCE
-	$(call content_stamp,$(SLICE_GLOBAL_ROUTE) flow/eru_slice/route.tcl $(SLICE_SETUP),$(LAYPNR_VERSION) $(THREADS))
+	$(call content_stamp,$(SLICE_GLOBAL_ROUTE) flow/eru_slice/route.tcl $(SLICE_SETUP),$(LAYOUT_VERSION) $(THREADS))
 
 $(SLICE_ROUTE): $(SLICE_DIR)/5_route/inputs.sha
 	$(call layout_stage,flow/eru_slice/route.tcl,$(@D)) 2>&1 | tee $(@D)/route.log
 
 $(SLICE_DIR)/6_final/inputs.sha: $(SLICE_ROUTE) FORCE
-	$(call content_stamp,$(SLICE_ROUTE) flow/eru_slice/eco.tcl $(SLICE_SETUP),$(LAYPNR_VERSION) $(THREADS))
+	$(call content_stamp,$(SLICE_ROUTE) flow/eru_slice/eco.tcl $(SLICE_SETUP),$(LAYOUT_VERSION) $(THREADS))
 
 $(SLICE_FINAL): $(SLICE_DIR)/6_final/inputs.sha
 	$(call layout_stage,flow/eru_slice/eco.tcl,$(@D)) 2>&1 | tee $(@D)/eco.log
@@ -136,7 +136,7 @@ $(SLICE_DIR)/6_final/6_final.png: $(SLICE_FINAL) $(IMAGE_SCRIPT)
 views-slice: $(SLICE_VIEWS)/eru_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/eru_slice_$(corner).lib)
 
 $(SLICE_VIEWS)/inputs.sha: $(SLICE_FINAL) FORCE
-	$(call content_stamp,$(SLICE_FINAL) $(SLICE_DIR)/6_final/6_final.spef flow/eru_slice/views.tcl $(SLICE_SETUP),$(LAYPNR_VERSION))
+	$(call content_stamp,$(SLICE_FINAL) $(SLICE_DIR)/6_final/6_final.spef flow/eru_slice/views.tcl $(SLICE_SETUP),$(LAYOUT_VERSION))
 
 # The views' SDC has no set_driving_cell, which the timing model would add to every arc.
 $(SLICE_VIEWS)/views.sdc: $(SLICE_VIEWS)/inputs.sha
@@ -155,7 +155,7 @@ equiv-slice: $(SLICE_EQUIV)/passed
 
 $(SLICE_EQUIV)/inputs.sha: $(SLICE_FINAL) $(SLICE_NETLIST) FORCE
 	$(call content_stamp,$(SLICE_FINAL) $(SLICE_RTL) $(sort $(wildcard $(SLICE_DIR)/synth/stages/*)) \
-		tools/equiv.sh tools/equiv_job.yaml scripts/remove_ports.py flow/lib/netlist.tcl,$(EQCHECK_VERSION) $(GATESYN_VERSION) $(THREADS))
+		tools/equiv.sh tools/equiv_job.yaml scripts/remove_ports.py flow/lib/netlist.tcl,$(EQUIV_VERSION) $(SYNTH_VERSION) $(THREADS))
 
 $(SLICE_EQUIV)/passed: $(SLICE_EQUIV)/inputs.sha
 	rm -f $@

@@ -14,7 +14,7 @@ flat_session = FLAT_STEP=$(1) FLAT_DIR=$(FLAT_DIR) FLAT_THREADS=$(THREADS) \
 	FLAT_TOP_DB=$(FLAT_TOP_DB) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_TOP_CLOCK=$(FLAT_TOP_CLOCK) \
 	FLAT_SLICE_SS_LIB=$(SLICE_SLOW) FLAT_SLICE_NETLIST=$(SLICE_DIR)/6_final/6_final.v \
 	FLAT_SLICE_SPEF=$(SLICE_DIR)/6_final/6_final.spef FLAT_SDC=$(TOP_SDC) \
-	$(LAYPNR) -exit $(FLAT_SCRIPT) > $(FLAT_DIR)/$(1).log 2>&1 || { tail -n 4 $(FLAT_DIR)/$(1).log; exit 1; }
+	$(LAYOUT_TOOL) -exit $(FLAT_SCRIPT) > $(FLAT_DIR)/$(1).log 2>&1 || { tail -n 4 $(FLAT_DIR)/$(1).log; exit 1; }
 
 .PHONY: flat-timing clean-flat
 

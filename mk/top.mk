@@ -47,7 +47,7 @@ route-top: $(TOP_GDS)
 # Synthesis
 # The slices are instances of the slow view's cell, and their RTL stays out.
 $(TOP_DIR)/synth/inputs.sha: $(SLICE_SLOW) FORCE
-	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(SLICE_SLOW) tools/synth.tcl flow/lib/asap7.tcl,$(GATESYN_VERSION) $(TOP_RTL))
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(SLICE_SLOW) tools/synth.tcl flow/lib/asap7.tcl,$(SYNTH_VERSION) $(TOP_RTL))
 
 $(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
 	SYNTH_LIBERTY=$(SLICE_SLOW) $(call synthesize,eru_top,$(TOP_RTL),$(TOP_SDC),$(@D)) 2>&1 \
@@ -55,14 +55,14 @@ $(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
 
 # Floorplan and power grid
 $(TOP_DIR)/1_floorplan/inputs.sha: $(TOP_NETLIST) $(SLICE_LEF) FORCE
-	$(call content_stamp,$(TOP_NETLIST) $(SLICE_LEF) $(SLICE_SLOW) flow/eru_top/floorplan.tcl flow/eru_top/pins.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYPNR_VERSION) $(OPENROAD_VERSION))
+	$(call content_stamp,$(TOP_NETLIST) $(SLICE_LEF) $(SLICE_SLOW) flow/eru_top/floorplan.tcl flow/eru_top/pins.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYOUT_VERSION) $(OPENROAD_VERSION))
 
 $(TOP_FLOORPLAN): $(TOP_DIR)/1_floorplan/inputs.sha
 	$(top_views) $(call layout_stage,flow/eru_top/floorplan.tcl,$(@D),$(TOP_NETLIST)) 2>&1 | tee $(@D)/floorplan.log
 	$(call top_image,$(@D)/1_floorplan.def,$(@D)/1_floorplan.png,0) > $(@D)/image.log 2>&1
 
 $(TOP_DIR)/2_pdn/inputs.sha: $(TOP_FLOORPLAN) FORCE
-	$(call content_stamp,$(TOP_FLOORPLAN) flow/eru_top/pdn.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYPNR_VERSION) $(OPENROAD_VERSION))
+	$(call content_stamp,$(TOP_FLOORPLAN) flow/eru_top/pdn.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYOUT_VERSION) $(OPENROAD_VERSION))
 
 $(TOP_PDN): $(TOP_DIR)/2_pdn/inputs.sha
 	$(top_views) $(call layout_stage,flow/eru_top/pdn.tcl,$(@D)) 2>&1 | tee $(@D)/pdn.log
@@ -70,7 +70,7 @@ $(TOP_PDN): $(TOP_DIR)/2_pdn/inputs.sha
 
 # Placement
 $(TOP_DIR)/3_place/inputs.sha: $(TOP_PDN) FORCE
-	$(call content_stamp,$(TOP_PDN) $(SLICE_SLOW) flow/eru_top/place.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYPNR_VERSION) $(OPENROAD_VERSION))
+	$(call content_stamp,$(TOP_PDN) $(SLICE_SLOW) flow/eru_top/place.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYOUT_VERSION) $(OPENROAD_VERSION))
 
 $(TOP_PLACE): $(TOP_DIR)/3_place/inputs.sha
 	$(top_views) $(call layout_stage,flow/eru_top/place.tcl,$(@D)) 2>&1 | tee $(@D)/place.log
@@ -78,21 +78,21 @@ $(TOP_PLACE): $(TOP_DIR)/3_place/inputs.sha
 
 # Clock tree
 $(TOP_DIR)/4_cts/inputs.sha: $(TOP_PLACE) FORCE
-	$(call content_stamp,$(TOP_PLACE) $(SLICE_SLOW) $(SLICE_FAST) flow/eru_top/clock.tcl $(TOP_SETUP),$(LAYPNR_VERSION) $(THREADS))
+	$(call content_stamp,$(TOP_PLACE) $(SLICE_SLOW) $(SLICE_FAST) flow/eru_top/clock.tcl $(TOP_SETUP),$(LAYOUT_VERSION) $(THREADS))
 
 $(TOP_CTS): $(TOP_DIR)/4_cts/inputs.sha
 	$(top_views) $(call layout_stage,flow/eru_top/clock.tcl,$(@D)) 2>&1 | tee $(@D)/clock.log
 
 # Global route
 $(TOP_DIR)/5_global_route/inputs.sha: $(TOP_CTS) FORCE
-	$(call content_stamp,$(TOP_CTS) $(SLICE_LEF) flow/eru_top/global_route.tcl $(TOP_SETUP),$(LAYPNR_VERSION) $(THREADS))
+	$(call content_stamp,$(TOP_CTS) $(SLICE_LEF) flow/eru_top/global_route.tcl $(TOP_SETUP),$(LAYOUT_VERSION) $(THREADS))
 
 $(TOP_GLOBAL_ROUTE): $(TOP_DIR)/5_global_route/inputs.sha
 	$(top_views) $(call layout_stage,flow/eru_top/global_route.tcl,$(@D)) 2>&1 | tee $(@D)/global_route.log
 
 # Detailed route and the final database
 $(TOP_DIR)/6_final/inputs.sha: $(TOP_GLOBAL_ROUTE) FORCE
-	$(call content_stamp,$(TOP_GLOBAL_ROUTE) flow/eru_top/route.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYPNR_VERSION) $(OPENROAD_VERSION) $(THREADS))
+	$(call content_stamp,$(TOP_GLOBAL_ROUTE) flow/eru_top/route.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYOUT_VERSION) $(OPENROAD_VERSION) $(THREADS))
 
 $(TOP_FINAL): $(TOP_DIR)/6_final/inputs.sha
 	$(top_views) $(call layout_stage,flow/eru_top/route.tcl,$(@D)) 2>&1 | tee $(@D)/route.log
