@@ -2,58 +2,83 @@
 
 Hawkesbury-ERU is the E-register remote access unit of a shared-memory node
 processor. Four core clusters write commands into 4,096 memory-mapped
-E-registers, each 64 bits with a full/empty bit; the unit turns them into
+E-registers, each 64 bits with a full/empty bit, and the unit turns them into
 single-word remote requests on eight network links and fills the registers
 from the responses. It is built in ASAP7 at 690 ps as eight copies of one
 hardened slice (`eru_slice`) placed in an L around the router tile, and a top
 level (`eru_top`) that holds the crossbars, the AHB-Lite register block and
 the long buses.
 
-![placed top level](doc/images/eru_top_place.png)
+<img src="doc/images/eru_top_place.png" alt="placed top level" width="300"> <img src="doc/images/eru_slice_route.png" alt="routed slice" width="180">
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size on their floorplans; the slice is also routed. The open items are listed
-below and in `signoff/pending`.
+The placed top (left) and the routed slice (right), from the `make check`
+run of commit fb1e6a5.
+
+**Status: not signed off.** The slice is routed with no router violation and
+meets timing at every corner, but sign-off still fails it on DRC spacing at
+the register files' pin edge and on the record of its figures. The top is
+placed and meets timing there; its clock tree and global route exist, but it
+does not route yet. Every open item stands in `signoff/pending` and in the
+table below.
 
 ## Targets and results
 
-Figures come from commit `PENDING` (see runs/README.rst for each run).
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| VGETs accepted per cycle | >= 1.0 | 1.000 | bench, workload run | met |
+| Requests per slice per cycle | >= 1.0 | 1.000 | bench, workload run | met |
+| Responses per slice per cycle | >= 1.0 | 1.000 | bench, workload run | met |
+| LOAD latency, command to return | <= 10 cycles | 9 | bench, latency run | met |
+| Fill latency, response to return | <= 7 cycles | 6 | bench, latency run | met |
+| Coverage, lines and branches | 90% | 100%, 99.6% | sign-off, slice | met |
+| Mutants caught, all and control | 26/30, 14/20 | 100%, 100% (slice); passed (top) | sign-off | met |
+| Slice setup at SS, 690 ps | >= 0 | +3.5 ps | sign-off slack, routed slice | met |
+| Slice hold at FF / TT | >= 0 | +0.2 / +0.8 ps | sign-off slack, routed slice | met |
+| Slice router violations | 0 | 0 | sign-off routing | met |
+| Slice DRC | none beyond a stock block's | 62 M4.S.2 markers at the register-file pin edge | sign-off drc | open |
+| Slice static IR drop | 1.0% | 1.86% (VSS) before the grid change; see runs | sign-off ir | open |
+| Slice utilization outside the corridor | 63% | 67.2% after the ECO (65.0% placed) | floorplan check | met at placement |
+| SLVT share | <= 28% | 17.0% (slice), 16.0% (top, placed) | scripts/check_slvt.py | met |
+| Top setup at SS | >= 0 | +3.3 ps placed; -185 ps after the clock tree | top flow | open |
+| Top routing | routed, clean | global route overflows | top flow | open |
+| Flat timing of the bus segments | >= 0 | 43 of 45 segments met, worst -22.7 ps | scripts/flat_timing.tcl | open |
+| Top static IR drop | 1.5% | not run | | open |
 
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 690 ps | see runs | open |
-| VGETs accepted per cycle | >= 1.0 | 1.000 | met (bench) |
-| Requests per slice per cycle | >= 1.0 | 1.000 | met (bench) |
-| Responses per slice per cycle | >= 1.0 | 1.000 | met (bench) |
-| LOAD latency, command to return | <= 10 cycles | 9 | met (bench) |
-| Fill latency, response to return | <= 7 cycles | 6 | met (bench) |
+The bench figures come from commit 20cc877 and later, the slice figures from
+the flow run recorded in runs/slice_port_timing.rst, and the top's from
+runs/top_placed_timing.rst and runs/top_clock_route.rst. runs/README.rst
+holds the table of every run.
 
-## Layout of the repository
+## Where things are
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`specification.rst`), ports and registers (`interface.rst`), slice and top microarchitecture, floorplan and bus plan, budgets, flow, verification plan, protocol models, design review |
+| `doc/` | the specification (`specification.rst`), ports and registers (`interface.rst`), slice and top microarchitecture, floorplan and bus plan, budgets, flow, flat timing, verification plan, protocol models, reference model, design review |
 | `rtl/` | SystemVerilog RTL: `common/` (package and wrappers), `slice/`, `top/` |
 | `sim/` | simulation model of the register-file macro |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench (twelve runs) |
 | `model/` | Python reference model of the command semantics, and the Murphi protocol models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout scripts by level and stage, and the shared Tcl library |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, their versions and which runs each step |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
-| `scripts/` | the project's own checks (floorplan, flow gate, SLVT share) |
+| `scripts/` | the project's own checks: floorplan, flow gate, SLVT share, flat timing |
 
 ## Building and testing
 
 The project needs the tools listed in `tools/README.rst`, OpenROAD, KLayout,
-Verilator, Python 3 with pytest, and the installed `signoff` command, which is
-the project's sign-off.
+Verilator, Python 3 with pytest, and the installed `signoff` command, which
+is the project's sign-off. `build/` holds every result, and make rebuilds
+each of them from the committed files.
 
+    make check            # the test command: everything CI runs
     make bench            # the testbench, every run, in Verilator
-    make place-slice      # slice: synthesis, floorplan, power grid, placement
-    make place-top        # top: slice views, synthesis, floorplan, placement
+    make bench-poppy      # the same runs in the four-state simulator
+    make eco-slice        # slice: synthesis to routed GDS with the ECO stage
+    make views-slice      # slice LEF and Liberty for the top
+    make place-top        # top: synthesis, floorplan, power grid, placement
+    make global-route-top # top: clock tree and global route
+    make flat-timing      # both levels timed flat, with the bus segments
     make model            # Murphi protocol models (outside CI)
-    make check            # the CI checks; this is the test command
-
-`build/` holds every result and is rebuilt by make from committed files.
+    signoff run signoff/eru_slice.toml    # sign-off of a level
