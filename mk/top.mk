@@ -105,7 +105,8 @@ $(TOP_GDS): $(TOP_FINAL) $(SLICE_GDS) scripts/merge_gds.py
 		$(addprefix --gds ,$(ASAP7_GDS) $(SLICE_GDS)) --allow-empty 'fakeregfile_.*' --output $@ 2>&1 | tee $(@D)/gds.log
 
 check-floorplan-top: $(TOP_PLACE)
-	$(PYTHON) scripts/check_floorplan_top.py $(TOP_DIR)/3_place/3_place.def --slice-lef $(SLICE_LEF)
+	$(PYTHON) scripts/check_floorplan_top.py $(TOP_DIR)/3_place/3_place.def --slice-lef $(SLICE_LEF) \
+		--pending signoff/pending
 
 # Flow gate: every top stage's checks, against signoff/pending
 check-flow-top:

@@ -343,6 +343,19 @@ def check(layout, masters, settings, slice_pins, slice_obstructions, tech_layers
            else "; ".join(dense))
 
 
+def read_pending(path):
+    """{item: reason} of the rows 'eru_top.floorplan.ITEM reason', where ITEM may hold spaces."""
+    rows = {}
+    if path is None or not Path(path).exists():
+        return rows
+    prefix = "eru_top.floorplan."
+    for line in Path(path).read_text().splitlines():
+        if line.startswith(prefix):
+            item, _, reason = line[len(prefix):].partition("  ")
+            rows[item.strip()] = reason.strip()
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
@@ -350,17 +363,27 @@ def main():
     parser.add_argument("--setup", default="flow/eru_top/setup.tcl")
     parser.add_argument("--tech-lef", default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
                         / "platforms" / "asap7" / "lef" / "asap7_tech_1x_201209.lef")
+    parser.add_argument("--pending", help="open items, rows 'eru_top.floorplan.ITEM reason'")
     args = parser.parse_args()
+    pending = read_pending(args.pending)
 
     settings = read_settings(args.setup)
     masters = read_masters(default_lefs(args.slice_lef))
     slice_pins, slice_obstructions = read_slice_lef(args.slice_lef)
     layout = read_def(args.def_file)
     failed = 0
+    used = set()
     for name, passed, text in check(layout, masters, settings, slice_pins, slice_obstructions,
                                     read_lef_layers(args.tech_lef)):
+        if not passed and name in pending:
+            used.add(name)
+            print(f"PENDING  {name}: {text} ({pending[name]})")
+            continue
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {text}")
         failed += not passed
+    for name in sorted(set(pending) - used):
+        print(f"FAIL  pending row eru_top.floorplan.{name}: nothing under it fails; remove it")
+        failed += 1
     print(f"top floorplan check: {'FAIL' if failed else 'PASS'} ({failed} failed) {args.def_file}")
     return 1 if failed else 0
 
