@@ -179,10 +179,12 @@ proc read_built_constraints {} {
 }
 
 # The port budgets' helper probes every register for a CLK pin whenever it measures the
-# mean, the slices' too, whose clock pin is named clk. Those probes are no constraints,
-# so they are left out of the unmatched queries before a stage writes its checks.
+# mean, with -quiet: the slices, whose clock pin is named clk, and the hub's
+# asynchronously cleared port flops, whose pin is not found that way. Those probes are
+# no constraints, so they are left out of the unmatched queries before a stage writes
+# its checks. The SDC asks for no clock pins, so its own queries still count.
 proc drop_clock_probes {} {
-    set ::sdc_unmatched [lsearch -all -inline -not -glob $::sdc_unmatched {get_pins -quiet *u_slice/CLK*}]
+    set ::sdc_unmatched [lsearch -all -inline -not -glob $::sdc_unmatched {get_pins -quiet */CLK*}]
 }
 
 # Clock tree
