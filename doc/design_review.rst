@@ -121,7 +121,8 @@ requirements. The state column says what has been run.
        the stop taps, repeater jogs and link fan-out.
      - Top pin placement and global route: no overflow in each vertical
        channel.
-     - open: the top is placed but not routed
+     - open: the top's global route overflows, most in the outer channel of
+       the vertical arm (94,410 tracks short)
    * - B4
      - medium
      - A 30 um corridor gave 1,093 tracks for about 900 bits, over capacity
@@ -130,7 +131,8 @@ requirements. The state column says what has been run.
        M4 and count the insert gates.
      - Top global route per layer in each corridor; flat timing of the trunk
        segments.
-     - open: a trial global route overflowed the corridors
+     - open: the top's global route uses 118% of corridor 0's M4 and 156% of
+       its M6, because synthesis merged the stops' insert gates
    * - B5
      - medium
      - A repeater per bit in every channel plus a stop needs about 363 um2 in
@@ -138,7 +140,9 @@ requirements. The state column says what has been run.
      - Repeaters in every second channel; the stops' insert gates repeat the
        return lanes; each band at most 70% dense.
      - Top placement density map, global route, flat timing.
-     - placed top: bands at most 35% dense; route and flat timing open
+     - open: the bands east of slices 1 and 3 reach 87.3% and 80.3% since the
+       slice's pins moved to M4; flat timing of the placed top misses two
+       return segments by 22.7 and 8.8 ps
    * - R1
      - high
      - A LOAD waiting on a PUT gets the acknowledgement's empty data instead
