@@ -173,3 +173,36 @@ its routes. Cells are the top's own, without the slices.
      - -852,850
      - 26.6%
      - 41,484
+   * - make check at 8f76c06 (8 threads, slice pins on M4)
+     - placement
+     - +8.9
+     - 0.0
+     - 17.3%
+     - 40,209
+   * - make check at 8f76c06
+     - clock tree
+     - -75.9
+     - -76,420
+     - 21.8%
+     - 44,336
+   * - make check at 8f76c06
+     - global route, 211,701 tracks lacking
+     - -1,167.6
+     - -965,443
+     - 21.8%
+     - 44,336
+
+Whole sign-off runs of the slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks passed
+     - Failed
+   * - `slice_signoff_1 <slice_signoff_1.rst>`_
+     - 23
+     - structure, ir, drc, slack, record
+   * - `slice_signoff_2 <slice_signoff_2.rst>`_
+     - 26
+     - drc

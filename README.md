@@ -12,11 +12,11 @@ the long buses.
 <img src="doc/images/eru_top_place.png" alt="placed top level" width="300"> <img src="doc/images/eru_slice_route.png" alt="routed slice" width="180">
 
 The placed top (left) and the routed slice (right), from the `make check`
-run of commit fb1e6a5.
+runs of commits 8f76c06 (top) and 3938c7f (slice, unchanged since).
 
-**Status: not signed off.** The slice is routed with no router violation and
-meets timing at every corner, but sign-off still fails it on DRC spacing at
-the register files' pin edge and on the record of its figures. The top is
+**Status: not signed off.** The slice is routed with no router violation,
+meets timing at every corner and its drop limit, and passes every sign-off
+check but DRC, which finds M4 spacing markers at a register file's pin edge. The top is
 placed and meets timing there; its clock tree and global route exist, but it
 does not route yet. Every open item stands in `signoff/pending` and in the
 table below.
@@ -35,19 +35,21 @@ table below.
 | Slice setup at SS, 690 ps | >= 0 | +3.5 ps | sign-off slack, routed slice | met |
 | Slice hold at FF / TT | >= 0 | +0.2 / +0.8 ps | sign-off slack, routed slice | met |
 | Slice router violations | 0 | 0 | sign-off routing | met |
-| Slice DRC | none beyond a stock block's | 62 M4.S.2 markers at the register-file pin edge | sign-off drc | open |
-| Slice static IR drop | 1.0% | 1.86% (VSS) before the grid change; see runs | sign-off ir | open |
+| Slice DRC | none beyond a stock block's | 28 M4.S.2 markers at a register-file pin edge | sign-off drc | open |
+| Slice static IR drop | 1.0% | within 1.0% on both rails | sign-off ir | met |
 | Slice utilization outside the corridor | 63% | 67.2% after the ECO (65.0% placed) | floorplan check | met at placement |
-| SLVT share | <= 28% | 17.0% (slice), 16.0% (top, placed) | scripts/check_slvt.py | met |
-| Top setup at SS | >= 0 | +3.3 ps placed; -185 ps after the clock tree | top flow | open |
-| Top routing | routed, clean | global route overflows | top flow | open |
+| SLVT share | <= 28% | 17.0% (slice), 17.3% (top, placed) | scripts/check_slvt.py | met |
+| Top setup at SS | >= 0 | +8.9 ps placed; -75.9 ps after the clock tree | top flow | open |
+| Top hold at FF | >= 0 | -51.6 ps after the clock tree | top flow | open |
+| Top routing | routed, clean | global route overflows by 211,701 tracks | top flow | open |
+| Top channel bands | <= 70% | 87.3% and 80.3% east of slices 1 and 3 | floorplan check | open |
 | Flat timing of the bus segments | >= 0 | 43 of 45 segments met, worst -22.7 ps | scripts/flat_timing.tcl | open |
 | Top static IR drop | 1.5% | not run | | open |
 
-The bench figures come from commit 20cc877 and later, the slice figures from
-the flow run recorded in runs/slice_port_timing.rst, and the top's from
-runs/top_placed_timing.rst and runs/top_clock_route.rst. runs/README.rst
-holds the table of every run.
+The bench figures come from commit 20cc877 and every later one. The slice's
+come from its second whole sign-off run (runs/slice_signoff_2.rst), on the
+layout that `make check` rebuilds at commit 8f76c06, and the top's from that
+`make check` run. runs/README.rst holds the table of every run.
 
 ## Where things are
 
