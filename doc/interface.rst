@@ -426,7 +426,9 @@ synchronizers, so a fault shows there within 4 ``hclk`` cycles and 8 ``clk``
 cycles of its cause. A write of ones clears those bits and completes once
 they are cleared.
 
-All table entries are invalid (zero) after a fabric reset.
+All table entries are invalid (zero) after a fabric reset. The master table is
+cleared on an ``hclk`` edge while ``hresetn`` is low, so ``hclk`` must run for at
+least one cycle of the reset, as AHB-Lite systems do.
 
 Errors
 ------

@@ -196,8 +196,9 @@ module eru_ahb_regs
     end
   end
 
-  // Master table, cleared by the fabric reset
-  always_ff @(posedge hclk or negedge hresetn) begin
+  // Master table, cleared by the fabric reset. The clear is synchronous to hclk, which runs
+  // through the bus reset, because scan flops have no asynchronous reset.
+  always_ff @(posedge hclk) begin
     if (!hresetn) begin
       table_entry <= '0;
     end else if (commit & ~write_clear) begin
