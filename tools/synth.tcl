@@ -35,7 +35,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DHLx* DLLx*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Sources
-set_keep_hierarchy -all -across
+# Modules named in SYNTH_KEEP keep their borders. At the top these are the bus stops, so
+# that each return lane runs through the stops in turn instead of as a star to the hub.
+set kept {}
+if {[info exists ::env(SYNTH_KEEP)]} {
+    set kept $::env(SYNTH_KEEP)
+}
+set_keep_hierarchy -all -across {*}$kept
 read_rtl -top $top -include $::env(SYNTH_INCLUDE) {*}$::env(SYNTH_FILES)
 
 # Registers
