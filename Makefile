@@ -57,7 +57,7 @@ MACRO_LIBERTY := $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
 # KLayout's Python module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth-slice floorplan-slice place-slice check-floorplan-slice clean-slice \
+.PHONY: synth-slice floorplan-slice place-slice check-floorplan-slice check-scan-slice clean-slice \
 	cts-slice global-route-slice route-slice eco-slice views-slice equiv-slice check-flow-slice check-slvt-slice
 
 synth-slice: $(SLICE_NETLIST)
@@ -92,6 +92,10 @@ $(SLICE_PLACE): $(SLICE_DIR)/3_place/inputs.sha
 
 check-floorplan-slice: $(SLICE_PLACE)
 	$(PYTHON) scripts/check_floorplan.py $(SLICE_DIR)/3_place/3_place.def
+
+# Scan chains of the placed slice: ports, lengths, clocks and ends
+check-scan-slice: $(SLICE_PLACE)
+	$(PYTHON) scripts/check_scan.py $(SLICE_DIR)/3_place/3_place.def --chains 24 --limit 500 --pending signoff/pending
 
 # Clock tree, global route, detailed route, ECO
 cts-slice: $(SLICE_CTS)
@@ -179,6 +183,7 @@ clean-slice:
 # Bench, models and checks
 
 include mk/top.mk
+include mk/scan.mk
 include mk/flat.mk
 include mk/bench.mk
 include mk/model.mk

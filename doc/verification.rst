@@ -636,3 +636,301 @@ Points the specification leaves open
   that bit is also not given.
 - Ports may be held for a table copy (``STATUS`` bit 1), so the bench does not
   require a port to be ready in the first cycle after a table write ends.
+Scan shift and four-state reset checks
+--------------------------------------
+
+Two short gate-level checks of the layout netlists. Their files are in
+``tb/scan/``, their targets in ``mk/scan.mk``, and the simulator command lines
+in ``tools/scan_sim.mk``. Each target writes ``$(BUILD_DIR)/scan/NAME/passed``
+only when it passes, and runs again only when the content stamp of its inputs
+changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Checks
+   * - ``scan-slice``
+     - scan shift of the netlist of ``eru_slice/6_final/6_final.odb`` against
+       ``eru_slice/3_place/scan_chains.txt``
+   * - ``scan-top``
+     - scan shift of the top's final netlist, with the slice netlist for the
+       eight slices
+   * - ``scan-selftest``
+     - the scan check on eight small netlists and chain files, good and bad
+   * - ``xcheck-slice``
+     - four-state reset of the slice's final netlist
+   * - ``xcheck-slice-rtl``
+     - the same bench on the slice RTL
+   * - ``xcheck-top``
+     - four-state reset of the top RTL
+   * - ``xcheck-top-netlist``
+     - the same bench on the top's final netlist with the slice netlist
+
+Cell models
+~~~~~~~~~~~
+
+``tb/scan/liberty_models.py`` writes a Verilog model of every cell that the
+netlists use, from the installed Liberty files that synthesis reads
+(``ASAP7_SS_LIBERTY``). It reads them when the check runs, so no file of the
+kit is copied into the repository. Each pin's ``function`` becomes an
+assignment and each ``ff`` group a register with its ``next_state``, and
+``clear`` and ``preset`` become asynchronous overrides. The clock gate
+(``ICGx1``, ``latch_posedge_precontrol``) gets the project's own model, a
+latch that is open while CLK is low on ``ENA | SE``, with
+``GCLK = CLK & latch``. The script first checks that model against the cell's
+statetable. A cell that it cannot model stops the run.
+
+The script also writes, for each scan register, its output pin and whether
+that pin shows SI inverted after an edge with SE high. It takes this from
+``next_state``. Every ``SDFHx*`` inverts, since it has QN only. The register
+file runs on ``sim/fakeregfile_128x64.sv``.
+
+The 169 combinational cells of the RVT groups were compared with the
+platform's own Verilog models over every input combination, with no
+difference. That comparison was run once by hand and is not a target.
+
+Scan shift
+~~~~~~~~~~
+
+``tb/scan/scan_shift.py`` works in three steps.
+
+``prepare``
+   Reads the netlists and the chain file, and finds every chain flop in the
+   netlist. It stops with an error if a flop is missing, is no scan register,
+   or sits in two chains, or if the chain file does not parse or a line's
+   count differs from its names. It writes a bench that holds the shift mode
+   of ``constraints/*.shift.sdc``: ``scan_en`` and ``test_mode`` at 1, resets
+   held still and inactive (``rst_n``, and ``hresetn`` in the top), all other
+   inputs at 0, and every clock from one 10 ns shift clock. Each
+   ``scan_in[i]`` gets its own pseudo-random stream for
+   2 × longest chain + 64 cycles, so every chain fills and then unloads
+   completely.
+
+simulation
+   Runs in the four-state simulator by default, or in Verilator two-state with
+   ``SCAN_SIM=verilator``. After every edge the bench records ``scan_out``.
+   At 16 cycles after the longest chain has filled, it also records the state
+   of every chain flop in chain order.
+
+``check``
+   Reads the records. Once chain i has filled, ``scan_out[i]`` must equal its
+   stream delayed by the chain's length, inverted once for each inverting
+   stage listed in the chain file. An X or Z counts as wrong. The script
+   finds the length it actually sees by searching for the delay and polarity
+   that match. If the output carries another chain's stream, it names that
+   ``scan_in``. Each flop must also hold the bit that its place in the chain
+   gives, so two flops in the wrong order fail even when the length is right.
+   Scan registers that are in no chain also fail the check.
+
+The script prints, for each chain, the expected and seen length, the
+expected and seen inversion, the flops in place, and PASS or FAIL, followed
+by ``scan-shift: N passed, N failed`` and ``SCAN PASS`` or ``SCAN FAIL``.
+For a failing chain it names the flops out of place and the place whose bit
+each one holds. The exit code is 0 only on a pass, and 2 on anything it
+cannot read or find.
+
+For the top, ``compose`` builds the expected chains from the slice's chain
+file. Top chain ``i`` (0 to 23) runs through chain ``i`` of
+``g_slice[0].u_slice``, then ``[1]``, ``[2]`` and ``[3]``. Chain ``24 + i``
+runs through slices 4 to 7 in the same way (``SCAN_TOP_ARMS``). Chains 48 to
+51 come from the top's own chain file, by default
+``eru_top/3_place/scan_chains.txt`` in the slice's format. Its indices are the
+port indices, or set ``SCAN_TOP_CHAIN_BASE=48`` for a file that numbers them
+from 0. The top flow also writes a line ``N slices through INSTANCE
+scan_out[i]`` in that file for each arm chain. Each such line must name the
+arm's last slice and the right slice chain, or compose stops. A flop name is a Tcl list element. Read as a list, it gives the
+instance names from the top down, so a slice flop is
+``{g_slice[0].u_slice} {name}``. A name with ``/`` that is no instance is
+tried as a path through the netlist's modules. If the top's file lists a
+chain that runs through the slices, compose stops, because it cannot tell
+where the top's flops sit in that chain. A ``scan_out`` with no chain fails.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``tb/scan/xcheck_slice_tb.sv`` and ``tb/scan/xcheck_top_tb.sv`` work on the
+RTL and on a netlist alike, in the four-state simulator, with every register and the register
+file starting unknown.
+
+Slice
+   ``rst_n`` is low for 16 ``clk`` edges (0.690 ns), then released between
+   two edges. The run then continues for 400 cycles with idle inputs: no
+   command, no return or link credit, no response, and ``scan_en`` and
+   ``test_mode`` low.
+
+Top
+   Power-up follows ``tb/eru_tb.sv``. ``clk`` runs at 0.690 ns and ``hclk`` at
+   1.667 ns with a 0.237 ns offset. Both resets go low together.
+   ``hresetn`` is released just after the 10th ``hclk`` edge, and ``rst_n``
+   four ``clk`` edges later, between two edges. The run then continues for
+   1,300 cycles with idle inputs: no command, no link credit or response, and
+   no AHB transfer (HSEL low, HTRANS IDLE, HREADY high). The run passes the
+   1,024-cycle drain window and the table copy, so the ports open during it.
+
+Each control output is sampled at every falling edge of its clock from the
+rise of its reset pin onward, and must be 0 or 1. A control output is one
+that a receiver acts on in every cycle without a qualifier:
+
+- Slice: ``cmd_credit`` and ``nrsp_credit``, whose pulses are counted;
+  ``ret_valid`` and ``nreq_valid``, which qualify the return and request
+  data; and ``err_event``, whose pulses are counted in ``ERR_STATUS``.
+- Top: ``cmd0..3_ready``, ``ret0..3_valid``, ``nreq_valid[7:0]``,
+  ``nrsp_credit[7:0]`` and ``link_rst_n`` on ``clk``, and ``ahb_hreadyout``
+  and ``ahb_hresp`` on ``hclk``. This is the same set that the bench checks
+  for unknowns.
+
+Data outputs (``ret_tag``, ``ret_status``, ``ret_data``, ``ret*_data``,
+``nreq_op``, ``nreq_data``, ``ahb_hrdata``) are read only under their valid
+or after a completed read, and ``scan_out`` only in shift. Their unknown bits
+are counted and reported, but they do not fail the check.
+
+The bench prints one line per control bit: when it was first known, how
+many samples after the release were unknown (with the first unknown value
+and its time), and how often it was high. It ends with
+``xcheck: N passed, N failed`` and ``XCHECK PASS`` or ``XCHECK FAIL``.
+
+Results
+~~~~~~~
+
+These runs used a clean trial build of commit ``fbc31aa``: the slice's
+``6_final.odb`` (SHA-256 ``ffae3704d4073689…``) and ``scan_chains.txt``
+(``325b943f30f75546…``), with the simulator of tools/README.rst and 243 cell models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 58 12
+
+   * - Run
+     - Result
+     - Time
+   * - ``scan-slice``
+     - 24 chains of 421 flops (10,104 scan registers, none unchained), each
+       of length 421, odd inversion, all flops in place. 906 cycles.
+       ``SCAN PASS``
+     - 24 s
+   * - ``scan-slice`` with ``SCAN_SIM=verilator``
+     - the same, two-state. ``SCAN PASS``
+     - 107 s
+   * - slice shift with ``rst_n`` held low (by hand)
+     - ``SCAN PASS``
+     - 6 s
+   * - ``scan-selftest``
+     - 8 cases, each with the expected verdict
+     - 8 s
+   * - ``xcheck-slice``
+     - 11 control bits known from the second edge of the reset and never
+       unknown afterwards. ``nrsp_credit`` pulses 8 times, as
+       the slice description says. 299 of 310 data bits are still unknown at the end.
+       ``XCHECK PASS``
+     - 15 s
+   * - ``xcheck-slice-rtl``
+     - the same control outputs and pulses. ``XCHECK PASS``
+     - 1 s
+   * - ``xcheck-top``
+     - 27 control bits never unknown after the release. The ports opened
+       1,030 ``clk`` edges after ``rst_n`` rose, and each ``nrsp_credit``
+       pulsed 8 times. ``XCHECK PASS``
+     - 2 s
+   * - top bench on the top RTL with the eight slices as the final slice
+       netlist (by hand)
+     - the same figures as the RTL. ``XCHECK PASS``
+     - 59 s
+   * - ``scan-top`` on a hand-made ``eru_top`` netlist (by hand)
+     - Described below. ``SCAN PASS``
+     - 108 s
+
+The hand-made ``eru_top`` netlist has eight instances of the final slice
+netlist, chained as the top description says (Scan), with a repeater buffer between slices
+and a buffer at each ``scan_out``. Each slice has a ``DFFASRHQNx1`` reset
+stage that stays out of the chains. Ten top flops form chains 48 to 51, on
+``clk``, on a clock gated by an ``ICGx1`` that only ``scan_en`` opens, and on
+``hclk``. The top chain file uses odb-style names, some with ``/``. In total
+that is 80,842 chain flops, 3,432 cycles, chains 0 to 47 of length 1,684
+(4 × 421), and chains 48 to 51 of lengths 3, 2, 4 and 1. The run took 108 s
+on an idle machine and about 10 minutes while the top's layout ran alongside.
+``SCAN_SIM_THREADS=8`` shortens the simulation to about 90 s.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Bad inputs came from ``tb/scan/mutate.py`` and were run through the make
+targets with ``SCAN_SLICE_NETLIST``, ``SCAN_SLICE_CHAINS``,
+``SCAN_TOP_NETLIST``, ``SCAN_TOP_CHAINS`` or ``SCAN_TOP_ARMS`` set. Each one
+ended in ``SCAN FAIL`` or ``XCHECK FAIL`` and a make error:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Report
+   * - Chain file with one flop dropped from chain 5 (place 100)
+     - Chain 5 expects 420 flops and sees 421, with even/odd inversion. Flops
+       after place 99 hold the bit of the next place. One scan register is in
+       no chain.
+   * - Netlist with two flops of chain 3 trading names (places 10 and 200)
+     - Chain 3 shows the right length and inversion, 419/421 flops in place.
+       Place 10 holds the bit of place 200, and place 200 that of place 10.
+   * - Netlist with a flop of chain 3 and one of chain 7 trading names
+     - Chains 3 and 7 each have 420/421 flops in place.
+   * - Netlist with the SI nets of a chain-2 flop and a chain-9 flop swapped
+     - Chain 2 sees 621 and carries the stream of ``scan_in[9]``. Chain 9
+       sees 221 and carries that of ``scan_in[2]``.
+   * - ``scan-top`` with no top chain file
+     - ``scan_out[48..51]`` have no chain, and 10 scan registers are in no
+       chain.
+   * - ``scan-top`` with slices 1 and 2 listed in the wrong order
+     - Chains 0 to 23 have 842/1,684 flops in place.
+   * - Top chain file whose line for chain 30 names ``g_slice[6].u_slice``
+     - compose stops: chain 30 leaves through ``g_slice[6].u_slice
+       scan_out[6]``, and the arms give ``g_slice[7].u_slice scan_out[6]``.
+   * - Slice netlist with ``nrsp_credit``'s output buffer disconnected
+     - ``nrsp_credit`` is never known: 400 of 400 samples unknown, first
+       ``z`` at 11.040 ns.
+   * - Slice netlist with the D pin of ``u_command.cmd_credit`` open
+     - ``cmd_credit`` is never known: 400 of 400 samples unknown, first
+       ``x`` at 11.040 ns.
+
+``scan-selftest`` repeats the scan cases on a small netlist every time it
+runs: flops in the wrong order, a short chain, crossed chains, an inverter
+in place of a hold buffer, a clock gate that ``scan_en`` does not open, a
+missing flop, and a wrong count.
+
+Not covered
+~~~~~~~~~~~
+
+- The top's real final netlist does not exist yet, so ``scan-top`` and
+  ``xcheck-top-netlist`` have not run on it. ``scan-top`` ran only on the
+  hand-made netlist above. The top bench ran on the top RTL, both with RTL
+  slices and with netlist slices, but not on a top netlist.
+- The targets assume that the slices are the instances
+  ``g_slice[N].u_slice`` in the top netlist, and that the top's chain file is
+  at ``eru_top/3_place/scan_chains.txt`` with chains 48 to 51. They also
+  assume that between the slices of an arm there are only non-inverting
+  buffers. A lock-up latch, an inverter or a top flop in chains 0 to 47 would
+  need a new composition.
+- Both checks simulate without delays. Shift hold timing belongs to timing
+  analysis with ``constraints/*.shift.sdc``.
+- Only shift is simulated. Capture (``scan_en`` low with ``test_mode``
+  high) and the reset bypass in test mode are not exercised.
+
+Scan chain structure
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_scan.py`` follows every chain by connectivity in a placed DEF,
+from ``scan_in[i]`` through buffers and inverters to each flop's SI and from
+its QN to the next, until ``scan_out[i]``. It fails on a chain that ends at
+another port or is cut, on a chain longer than the limit (500 flops in the
+slice, 2,000 at the top), on a scan flop in no chain or in two, on a flop left
+out of scan other than the asynchronously cleared ones, on a chain whose
+flops change clock without a lockup latch, and on a chain whose last flop
+feeds a synchronizer's first stage. At the top it also checks that chains 0
+to 23 pass slices 0 to 3 and chains 24 to 47 slices 4 to 7 in order. CI runs
+it on both placed DEFs (``check-scan-slice``, ``check-scan-top``).
+
+It was seen to fail on copies of the placed DEFs with the SI pins of two
+chains swapped, a chain cut, two chains of different clocks crossed, two
+slices of an arm swapped on one chain, and a chain end moved onto a
+synchronizer's first stage, and on a truncated DEF.

@@ -27,19 +27,24 @@ step() {
     step model make check-model
     step function-slice make check-function-slice BUILD_DIR="$build"
     step function-top make check-function-top BUILD_DIR="$build"
+    step xcheck-top make xcheck-top BUILD_DIR="$build"
 ) >"$logs/function_lane.out" 2>&1 &
 function_lane=$!
 
 # Layout flow, slice first since the top needs its views
 step slice-to-gds make eco-slice BUILD_DIR="$build"
 step floorplan-slice make check-floorplan-slice BUILD_DIR="$build"
+step scan-chains-slice make check-scan-slice BUILD_DIR="$build"
 step slvt-slice make check-slvt-slice BUILD_DIR="$build"
 step early-slice make check-early-slice BUILD_DIR="$build"
 step flow-slice make check-flow-slice BUILD_DIR="$build"
 step equiv-slice make equiv-slice BUILD_DIR="$build"
+step scan-shift-slice make scan-slice BUILD_DIR="$build"
+step xcheck-slice make xcheck-slice BUILD_DIR="$build"
 step views-slice make views-slice BUILD_DIR="$build"
 step place-top make place-top BUILD_DIR="$build"
 step early-top make check-early-top BUILD_DIR="$build"
+step scan-chains-top make check-scan-top BUILD_DIR="$build"
 step global-route-top make global-route-top BUILD_DIR="$build"
 step flow-top make check-flow-top BUILD_DIR="$build"
 
