@@ -127,7 +127,7 @@ $(SLICE_DIR)/6_final/inputs.sha: $(SLICE_ROUTE) FORCE
 $(SLICE_FINAL): $(SLICE_DIR)/6_final/inputs.sha
 	$(call layout_stage,flow/eru_slice/eco.tcl,$(@D)) 2>&1 | tee $(@D)/eco.log
 
-# The register file has no layout: its LEF view stands in, pins included.
+# The register file has no layout, so its cell stays empty, as in the stock flow.
 $(SLICE_GDS): $(SLICE_FINAL) scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(SLICE_DIR)/6_final/6_final.def --top eru_slice \
 		--tech $(ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(ASAP7_LEFS)) $(addprefix --gds ,$(ASAP7_GDS)) \

@@ -266,9 +266,10 @@ ECO
    which gives ``6_final.spef`` and the timing of ``6_final.rpt``, with the
    SDC read again on it and its margins alone.
    ``scripts/merge_gds.py`` streams the DEF to ``6_final.gds`` with KLayout
-   and the cells' GDS. The register file has no layout, so its LEF view (pins
-   and obstructions) stands in for it. ``6_final.png`` is the picture of the
-   routed slice.
+   and the cells' GDS. The register file has no layout, so its cell stays
+   empty, as in the stock flow, and sign-off takes it as a black box with its
+   LEF pins. Drawn from its LEF, its own pins end 24 nm from its own supply
+   bars and break M4.S.2. ``6_final.png`` is the picture of the routed slice.
 
 Views
    ``make views-slice`` writes ``views/eru_slice.lef`` and one Liberty view a

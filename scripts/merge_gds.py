@@ -15,19 +15,10 @@ def parse_arguments():
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first")
     parser.add_argument("--gds", action="append", default=[])
     parser.add_argument("--allow-empty", default="",
-                        help="cells that may have no layout; they get their LEF pins and obstructions")
+                        help="cells that have no layout; they stay empty in the GDS")
     parser.add_argument("--top", required=True)
     parser.add_argument("--output", required=True)
     return parser.parse_args()
-
-
-def lef_options(tech, lefs, produce_geometry):
-    options = tech.load_layout_options.dup()
-    config = options.lefdef_config
-    config.lef_files = lefs
-    config.read_lef_with_def = False
-    config.macro_resolution_mode = 1 if produce_geometry else 0
-    return options
 
 
 def main():
@@ -35,8 +26,12 @@ def main():
     tech = kdb.Technology()
     tech.load(arguments.tech)
 
+    options = tech.load_layout_options.dup()
+    options.lefdef_config.lef_files = arguments.lef
+    options.lefdef_config.read_lef_with_def = False
+    options.lefdef_config.macro_resolution_mode = 0
     layout = kdb.Layout()
-    layout.read(arguments.def_file, lef_options(tech, arguments.lef, False))
+    layout.read(arguments.def_file, options)
     top = layout.cell(arguments.top)
     if top is None:
         sys.exit(f"merge_gds: no cell {arguments.top} in {arguments.def_file}")
@@ -52,21 +47,15 @@ def main():
             if target is not None:
                 target.copy_tree(cell)
 
-    # Cells without a layout keep the LEF's pins and obstructions, so the wires that end
-    # on their pins stay connected in the GDS.
+    # Cells without a layout stay empty, and sign-off takes them as black boxes with
+    # their LEF pins. Drawn here from the LEF, such a cell counts as our own layout, and
+    # the register file's pins, 24 nm from its own supply bars, then break M4.S.2.
     allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
     blank = [name for name in missing if not (allowed and allowed.fullmatch(name))]
     if blank:
         sys.exit(f"merge_gds: no layout for {len(blank)} cells: {' '.join(sorted(blank)[:10])}")
-    if missing:
-        views = kdb.Layout()
-        views.read(arguments.def_file, lef_options(tech, arguments.lef, True))
-        for name, target in missing.items():
-            source = views.cell(name)
-            if source is None or source.is_empty():
-                sys.exit(f"merge_gds: no LEF view of {name}")
-            target.copy_tree(source)
-            print(f"merge_gds: {name} has no layout; its LEF view stands in")
+    for name in sorted(missing):
+        print(f"merge_gds: {name} has no layout and stays empty")
 
     layout.write(arguments.output)
     print(f"merge_gds: wrote {arguments.output} ({layout.cells()} cells)")
