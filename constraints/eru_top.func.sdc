@@ -72,21 +72,37 @@ set_output_delay {*}$fabric -max 750 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Scan ports
+# Chain 51 holds the hclk flops of the AHB-Lite block, and the others clk flops, so the
+# ends of chain 51 count from hclk.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core -max 345 $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 345 $scan_outputs
-set_output_delay {*}$core -min 0 $scan_outputs
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 51} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 345 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max 345 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$fabric -max 345 [get_ports {scan_in[51]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[51]}]
+set_output_delay {*}$fabric -max 345 [get_ports {scan_out[51]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[51]}]
 # The chains carry data only while scan_en is high. This mode holds it low by the case
 # analysis above, so no scan flop ever captures what these paths carry. The vertical
 # arm's chains enter slice 4, up to a millimetre from the west edge, so their paths are
 # given four cycles, which keeps them constrained without driving repair. The shift mode
-# times them in full. The chain ends have no such exception: scan_out is tied low until
-# the chains are stitched, so no path reaches it.
+# times them in full.
 set_multicycle_path -setup 4 -from $scan_inputs
 # As above: hold stays at the launch edge.
 set_multicycle_path -hold 3 -from $scan_inputs
+# The chain ends are read only in shift mode (interface specification, Top-level
+# ports), and the vertical arm's end is slice 7, 1.2 mm from the west edge. They get the
+# same four cycles.
+set_multicycle_path -setup 4 -to $scan_outputs
+set_multicycle_path -hold 3 -to $scan_outputs
 
 # Core reset
 # rst_n is asserted without regard to clk. With test mode off it only clears the hub's

@@ -41,14 +41,24 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Scan ports
-# The tester gets 40% of the shift cycle on each side of a chain.
+# The tester gets 40% of the shift cycle on each side of a chain. Chain 51 holds the
+# hclk flops of the AHB-Lite block, so its ends count from hclk.
 set core [at_mean_arrival clk]
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core -max 4000 $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 4000 $scan_outputs
-set_output_delay {*}$core -min 0 $scan_outputs
+set fabric [at_mean_arrival hclk]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 51} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 4000 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max 4000 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$fabric -max 4000 [get_ports {scan_in[51]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[51]}]
+set_output_delay {*}$fabric -max 4000 [get_ports {scan_out[51]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[51]}]
 
 # Core ports (west edge of the hub)
 # The functional budgets stand, so that every port keeps a setup and a hold check.

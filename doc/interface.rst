@@ -119,7 +119,7 @@ width ``W`` per slice.
      - in, out
      - 52, 52
      -
-     - Scan chains; ``scan_out`` is low until the chains are stitched
+     - Scan chains, stitched in layout; ``scan_out`` is defined only in shift mode (``scan_en`` high) and is not read in functional operation
 
 Command word
 ------------

@@ -6,7 +6,7 @@ TOP_RTL := rtl/common/eru_pkg.sv \
 	$(filter-out rtl/common/eru_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
 	$(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/eru_top.func.sdc
-TOP_SETUP := flow/eru_top/setup.tcl $(LAYOUT_LIBRARY) $(TOP_SDC)
+TOP_SETUP := flow/eru_top/setup.tcl flow/eru_top/scan.tcl $(LAYOUT_LIBRARY) $(TOP_SDC)
 TOP_IMAGE := flow/eru_top/image.tcl
 
 TOP_NETLIST := $(TOP_DIR)/synth/eru_top.v
@@ -34,7 +34,7 @@ top_views = SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_SLOW) SLICE_FAST_LIB=$(SLIC
 top_image = IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_SUPPLY=$(3) $(top_views) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -no_splash -exit $(TOP_IMAGE)
 
-.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top check-floorplan-top \
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top check-floorplan-top check-scan-top \
 	check-flow-top clean-top
 
 synth-top: $(TOP_NETLIST)
@@ -46,11 +46,13 @@ route-top: $(TOP_GDS)
 
 # Synthesis
 # The slices are instances of the slow view's cell, and their RTL stays out.
+# The bus stops keep their borders, so that the return lanes pass through them.
+TOP_KEEP := eru_stop
 $(TOP_DIR)/synth/inputs.sha: $(SLICE_SLOW) FORCE
-	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(SLICE_SLOW) tools/synth.tcl flow/lib/asap7.tcl,$(SYNTH_VERSION) $(TOP_RTL))
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(SLICE_SLOW) tools/synth.tcl flow/lib/asap7.tcl,$(SYNTH_VERSION) $(TOP_RTL) $(TOP_KEEP))
 
 $(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
-	SYNTH_LIBERTY=$(SLICE_SLOW) $(call synthesize,eru_top,$(TOP_RTL),$(TOP_SDC),$(@D)) 2>&1 \
+	SYNTH_KEEP='$(TOP_KEEP)' SYNTH_LIBERTY=$(SLICE_SLOW) $(call synthesize,eru_top,$(TOP_RTL),$(TOP_SDC),$(@D)) 2>&1 \
 		| tee $(@D)/synth.log
 
 # Floorplan and power grid
@@ -107,6 +109,11 @@ $(TOP_GDS): $(TOP_FINAL) $(SLICE_GDS) scripts/merge_gds.py
 check-floorplan-top: $(TOP_PLACE)
 	$(PYTHON) scripts/check_floorplan_top.py $(TOP_DIR)/3_place/3_place.def --slice-lef $(SLICE_LEF) \
 		--pending signoff/pending
+
+# Scan chains of the placed top, through the slices of each arm and the top's own four
+check-scan-top: $(TOP_PLACE)
+	$(PYTHON) scripts/check_scan.py $(TOP_DIR)/3_place/3_place.def --chains 52 --limit 2000 --slice-chains 24 \
+		--slice-master eru_slice $(foreach arm,$(SCAN_TOP_ARMS),--arm '$(arm)') --pending signoff/pending
 
 # Flow gate: every top stage's checks, against signoff/pending
 check-flow-top:

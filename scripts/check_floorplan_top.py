@@ -23,7 +23,7 @@ SLICE_MASTER = "eru_slice"
 LINK_PORTS = ("nreq_valid", "nreq_op", "nreq_data", "nreq_credit",
               "nrsp_valid", "nrsp_data", "nrsp_credit")
 LINK_WIDTHS = {"nreq_op": 3, "nreq_data": 192, "nrsp_data": 96}
-WEST_PREFIXES = ("cmd", "ret", "ahb_", "clk", "hclk", "rst_n", "hresetn", "scan_", "test_mode")
+WEST_PREFIXES = ("cmd", "ret", "ahb_", "hclk", "rst_n", "hresetn", "scan_", "test_mode")
 
 # DEF orientations: a mirror about the x axis is FS, rotations are the others.
 MIRRORED_X = {"N": "FS", "FS": "N"}
@@ -284,7 +284,7 @@ def check(layout, masters, settings, slice_pins, slice_obstructions, tech_layers
                 good = abs(y - shape["arm"]) <= settings["pin_depth"] and low <= x <= high_edge
             else:
                 good = abs(x - shape["corner"]) <= settings["pin_depth"] and low <= y <= high_edge
-        elif name == "link_rst_n":
+        elif name in ("link_rst_n", "clk"):
             good = abs(y - shape["arm"]) <= settings["pin_depth"] and x <= shape["corner"]
         elif name.startswith(WEST_PREFIXES):
             good = x <= settings["pin_depth"] and 0 <= y <= shape["arm"]
@@ -294,7 +294,7 @@ def check(layout, masters, settings, slice_pins, slice_obstructions, tech_layers
         if not good:
             wrong.append(f"{name} at ({x:.2f}, {y:.2f})")
     yield ("pin sides", not wrong,
-           f"{len(router) + 1} link ports on the router's edge beside their slices, {west} on the hub's west edge"
+           f"{len(router) + 1} link ports and clk on the router's edges, {west} on the hub's west edge"
            if not wrong else f"{len(wrong)} pins off their side, such as {wrong[0]}")
 
     # Layers: signals up to the top routing layer, supply only on the rails, the local

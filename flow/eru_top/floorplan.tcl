@@ -8,6 +8,9 @@ read_verilog $::env(NETLIST)
 link_design $design
 read_constraints
 
+# Scan flops
+swap_top_scan_flops scan_en
+
 set block [ord::get_db_block]
 set slices [slices_in_order]
 if {[llength $slices] != 2 * $near_slices} {
@@ -145,6 +148,25 @@ foreach inst $slices {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
+
+# Outer channel
+# Beside a far slice the outer channel carries the slice's own pins up from its stop, on
+# M3, M5 and M7 only. Its rows are taken out, so that no cell lands there: timing repair
+# had rebuilt the stops' return logic beside the pins and left the channel short of
+# vertical tracks. A row under a far slice serves nothing, so whole rows go.
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach inst [lrange $slices $near_slices end] {
+        set slice [$inst getBBox]
+        if {[$box yMin] >= [$slice yMin] && [$box yMax] <= [$slice yMax] && [$box xMax] > [$slice xMax]} {
+            odb::dbRow_destroy $row
+            incr removed
+            break
+        }
+    }
+}
+utl::report "Floorplan: $removed rows beside the far slices taken out"
 
 # Taps
 # Rows in the horizontal arm's channels are shorter than the tap distance, so every

@@ -95,6 +95,15 @@ place_pin -pin_name link_rst_n -layer $north_layer \
     -pin_size [list $width $pin_depth]
 lappend link_ports link_rst_n
 
+# Core clock: router edge at the inner corner of the L
+# The router shares clk and the corner is the middle of the tree's reach, about 700 um
+# from the hub's west end and from the top of the vertical arm. From the hub's west edge
+# the far slices were 1.4 mm away, and the tree's insertion was near 780 ps at SS.
+place_pin -pin_name clk -layer $north_layer \
+    -location [list [expr {$corner_left - $clock_pin_offset}] [expr {$arm_top - $pin_depth / 2}]] \
+    -pin_size [list $width $pin_depth]
+lappend link_ports clk
+
 # Hub ports: west edge
 # Core ports, AHB-Lite, clocks, resets and scan. The placer orders them against the
 # hub's logic.

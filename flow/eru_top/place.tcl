@@ -85,13 +85,15 @@ foreach inst $near right [concat [lrange $near 1 end] [list [lindex $far 0]]] {
         [list [um [[$inst getBBox] xMax]] [expr {[lindex [own_pins $inst] 0] - $channel_width}] \
             [um [[$right getBBox] xMin]] $slice_top]]]
 }
+# A far stop keeps to the channel below its slice. Let into the outer channel beside the
+# slice's pins, the stops went there, and every lane bit of the arm came down the outer
+# channel to them.
 set below [arm_top]
 foreach inst $far {
     set index [slice_index $inst]
     set box [$inst getBBox]
     dict set fences stop$index [list [format {^g_slice\\?\[%d\\?\]\.u_stop\.} $index] [list \
-        [list $corner_left $below $die_right [um [$box yMin]]] \
-        [list [um [$box xMax]] [um [$box yMin]] $die_right [lindex [own_pins $inst] 1]]]]
+        [list $corner_left $below $die_right [um [$box yMin]]]]]
     set below [um [$box yMax]]
 }
 
@@ -191,15 +193,19 @@ dict for {name fence} $fences {
 # stop of its arm, and a lane select runs to one stop. Synthesis may have put an inverter
 # between the lane's register and the net. Repair would build a tree of its own for each
 # stop, so these nets are held until they get their repeaters below. Each is routed on the
-# layers that the bus plan gives it, and the estimates follow: the data bits on M6 in the
-# corridors, the selects and other lines of the horizontal arm on M4, and the vertical
-# arm on M7, each with the neighbouring layer for its jogs. The return lanes are left to
-# repair, which sizes each stop's insert gate as the repeater of the next stretch.
+# layers that the bus plan gives it, and the estimates follow: in the corridors the lanes
+# and other lines on M4 and the return lanes on M6, and in the vertical arm all of them
+# on M7, each with the neighbouring layer for its jogs. With the lanes on M6 as well, the
+# corridors' M6 had 804 bits for its 625 tracks. A return lane runs from each station to
+# the next one toward the hub. Its stretches are left to repair, which sizes each stop's
+# insert gate as the repeater
+# of the next stretch.
 set order [concat hub [lmap inst $near { string cat stop [slice_index $inst] }] corner \
     [lmap inst $far { string cat stop [slice_index $inst] }]]
 set corner_place [lsearch $order corner]
 
 set trunk {}
+set returns {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set driver [$net getFirstOutput]
@@ -222,14 +228,45 @@ foreach net [$block getNets] {
     } elseif {$source == $corner_place && $first > $corner_place} {
         set arm far
         set layer $trunk_vertical_layer
+    } elseif {$source > 0 && $places eq [list [expr {$source - 1}]]} {
+        set layer [expr {$source <= $corner_place ? $trunk_return_layer : $trunk_vertical_layer}]
+        set_net_routing -layers $layer [get_nets [$net getName]]
+        lappend returns [list $net [lindex $order $source]]
+        continue
     } else {
         continue
     }
-    lappend trunk [list $net $arm [lindex $order $source]]
+    lappend trunk [list $net $arm [lindex $order $source] $layer]
     set_net_routing -layers $layer [get_nets [$net getName]]
     $net setDoNotTouch 1
 }
-utl::report "Trunk: [llength $trunk] nets"
+utl::report "Trunk: [llength $trunk] nets, and [llength $returns] return stretches between stations"
+
+# Near stops' taps and insert gates
+# In the horizontal arm a stop's channel is 10 um wide, and its lanes and return lanes
+# pass at the corridor's height, in the channel's band. A stop's cells on those bits go
+# into the band: placed below it, by the slice's pins, the 512 lane bits and the return
+# lanes had to come down into the channel and back, which it has no vertical tracks for.
+set bands [channel_bands]
+foreach inst $near {
+    set name stop[slice_index $inst]_band
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value [lindex $bands [slice_index $inst]] { dbu $value }]
+    odb::dbGroup_create $region $name
+}
+set banded 0
+foreach entry [concat $trunk $returns] {
+    foreach pin [[lindex $entry 0] getITerms] {
+        set cell [$pin getInst]
+        set group [$cell getGroup]
+        if {$group eq "NULL" || ![regexp {^stop(\d+)$} [$group getName] -> index] || $index >= $near_slices} continue
+        $group removeInst $cell
+        [$block findGroup stop${index}_band] addInst $cell
+        incr banded
+    }
+}
+utl::report "Fences: $banded cells of the near stops in their bands"
 
 # Channel bands
 # Where the trunk crosses a channel, its repeaters and the stop share the rows with the
@@ -249,6 +286,14 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
 }
 
+# Scan chains
+# The top's own flops are stitched by where global placement put them, and the last
+# slice of each arm drives its share of the scan outputs.
+set chain_file $stage_dir/scan_chains.txt
+stitch_top_chains scan_in scan_out $top_scan_first $top_scan_chains $scan_chain_limit $scan_band $corner_left $chain_file
+stitch_slice_chains scan_out [lindex $near end] 0 $slice_scan_chains $chain_file
+stitch_slice_chains scan_out [lindex $far end] $slice_scan_chains $slice_scan_chains $chain_file
+
 # Link buffers of the far slices
 # Each goes beside its port, in the west end of the channel below its slice, where the
 # link pins come down.
@@ -262,11 +307,18 @@ foreach entry $link_buffers {
 # Every trunk bit gets a repeater beside its register, which is weak and may stand
 # anywhere in the hub or the corner station, and then one at each station that has loads
 # at or beyond it. The stations are the trunk's bands east of slices 1 and 3, about 220 um
-# apart, and the channels below slices 5 and 6, 168 um apart, both near the best spacing
+# apart, and every channel of the vertical arm, 170 um apart, both near the best spacing
 # of the repeater on the trunk's layers. A repeater drives the taps beyond it, so a data
 # bit stays one wire with its stops hung on it. Repeaters and multi-stop nets are kept
 # from repair, while the last stretch of a net that serves one stop alone is left to it,
 # for the tree at that stop.
+# The wire that a new repeater drives keeps to the layers of the net it was cut from
+proc routed_like {buffer layer} {
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    set_net_routing -layers $layer [get_nets [[[$inst findITerm Y] getNet] getName]]
+    return $inst
+}
+
 proc loads_beyond {net axis edge} {
     set names {}
     foreach pin [$net getITerms] {
@@ -287,9 +339,11 @@ proc remote_loads {net source} {
     return $names
 }
 
-# The next slot of a station. A tall band, in the horizontal arm, fills its rows from the
-# bottom, next to the stops' taps beside the slices' pins below the corridor. A wide one,
-# a channel of the vertical arm, fills its columns from the east end, next to the stop.
+# The next slot of a station. Successive repeaters go across the trunk's direction, so
+# that the bits leave the station on tracks spread over its whole length: a tall band, in
+# the horizontal arm, fills one column over all its rows before the next, and a wide one,
+# a channel of the vertical arm, one row over all its columns. Filled from one end, the
+# vertical arm's repeaters had put its trunk on the east 40 um of M7 over the slices.
 proc station_slot {station} {
     lassign $station x1 y1 x2 y2
     set rows [expr {max(1, int(($y2 - $y1) / $::row_height))}]
@@ -297,11 +351,11 @@ proc station_slot {station} {
     set rank [dict get $::slots $station]
     dict incr ::slots $station
     if {$y2 - $y1 > $x2 - $x1} {
-        set row [expr {($rank / $columns) % $rows}]
-        set column [expr {$rank % $columns}]
-    } else {
         set row [expr {$rank % $rows}]
         set column [expr {($rank / $rows) % $columns}]
+    } else {
+        set row [expr {($rank / $columns) % $rows}]
+        set column [expr {$rank % $columns}]
     }
     list [expr {$x2 - ($column + 0.5) * $::repeater_pitch}] [expr {$y1 + ($row + 0.5) * $::row_height}]
 }
@@ -309,8 +363,7 @@ proc station_slot {station} {
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set bands [channel_bands]
 set near_stations [lmap index $near_stations_at { lindex $bands $index }]
-# The far stations keep to the east part of their channel, near the stops' taps, and leave
-# the west end to the link buffers.
+# The far stations leave the west end of their channel to the link buffers.
 set far_stations [lmap index $far_stations_at {
     lassign [lindex $bands [expr {$near_slices + $index}]] x1 y1 x2 y2
     list [expr {$x1 + $far_station_offset}] $y1 [expr {$x2 - $channel_margin}] $y2
@@ -322,7 +375,7 @@ foreach station [concat $near_stations $far_stations] {
 
 set repeaters {}
 foreach entry $trunk {
-    lassign $entry net arm source
+    lassign $entry net arm source layer
     $net setDoNotTouch 0
     if {$arm eq "near"} {
         set stations $near_stations
@@ -337,16 +390,38 @@ foreach entry $trunk {
         if {![llength $loads]} continue
         set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins $loads \
             -location [station_slot $station] -buffer_name trunk_repeater -net_name trunk]
-        lappend repeaters [$block findInst [get_full_name $repeater]]
+        lappend repeaters [routed_like $repeater $layer]
     }
     set loads [remote_loads $net $source]
     if {[llength $loads]} {
         set driver [[$net getFirstOutput] getInst]
         set root [insert_buffer -buffer_cell $repeater_cell -load_pins $loads \
             -location [lmap value [$driver getLocation] { um $value }] -buffer_name trunk_root -net_name trunk]
-        lappend repeaters [$block findInst [get_full_name $root]]
+        lappend repeaters [routed_like $root $layer]
     }
 }
+# Return repeaters of the vertical arm
+# A far stop's insert gates stand at the east end of its channel, by the slice's pins, and
+# left alone every return stretch ran north and south along the outer channel and the
+# east edge of M7. Each stretch gets a repeater at a slot of the stop's own station, so
+# that the return lanes, too, are spread over the slices' width. The repeater and the wire
+# it drives are held: with that wire left to repair, the repeaters ended up back near the
+# east edge.
+set return_repeaters 0
+foreach entry $returns {
+    lassign $entry net source
+    if {![regexp {^stop(\d+)$} $source -> index] || $index < $near_slices} continue
+    set station [lindex $far_stations [expr {$index - $near_slices}]]
+    set loads [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? [$pin getName] : [continue]} }]
+    set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins $loads \
+        -location [station_slot $station] -buffer_name return_repeater -net_name return]
+    set repeater [routed_like $repeater $trunk_vertical_layer]
+    $repeater setDoNotTouch 1
+    [[$repeater findITerm Y] getNet] setDoNotTouch 1
+    incr return_repeaters
+}
+utl::report "Returns: $return_repeaters repeaters in the vertical arm"
+
 set kept {}
 foreach inst $repeaters {
     $inst setDoNotTouch 1

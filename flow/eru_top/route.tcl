@@ -3,24 +3,28 @@
 source flow/eru_top/setup.tcl
 
 # Entry condition
-# Detailed routing takes the better part of an hour at this size, so it starts only
-# from a global route without overflow and with setup at SS within reach of repair.
+# A global route that is not ready (overflow, or setup at SS beyond the reach of repair)
+# is still routed, for a first layout and sign-off run, but in a bounded number of
+# rounds, since the router would else go on for hours on what cannot close.
+set route_rounds_not_ready 8
 set checks [open [file dirname $stage_dir]/5_global_route/5_global_route.checks]
 set found [dict create]
 foreach line [split [read $checks] \n] {
     if {[regexp {^(\S+) (\S+)$} $line -> item value]} { dict set found $item $value }
 }
 close $checks
+set rounds {}
 if {[dict get $found global_route_overflow] > 0 || [dict get $found setup_wns_ss] < -$route_setup_reach} {
-    error "global route not ready for detailed route: overflow [dict get $found global_route_overflow],\
-        setup [dict get $found setup_wns_ss] ps at SS"
+    utl::warn FLW 2 "global route not ready: overflow [dict get $found global_route_overflow],\
+        setup [dict get $found setup_wns_ss] ps at SS; routing in at most $route_rounds_not_ready rounds"
+    set rounds [list -droute_end_iter $route_rounds_not_ready]
 }
 
 read_top_stage 5_global_route
 read_built_constraints
 
 # Detailed route
-detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 {*}$rounds
 set violations [drc_count $stage_dir/drc.rpt]
 utl::report "Detailed route: $violations violations"
 

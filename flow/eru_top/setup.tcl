@@ -3,6 +3,7 @@
 source flow/lib/asap7.tcl
 source flow/lib/layout.tcl
 source flow/lib/scan.tcl
+source flow/eru_top/scan.tcl
 
 set design eru_top
 set stage_dir $::env(STAGE_DIR)
@@ -96,6 +97,16 @@ set pin_pitch_tracks 2
 set notch_pitch_tracks 1
 set notch_margin 0.1
 set pin_depth 0.5
+set clock_pin_offset 20.0
+
+# Scan
+# Chains 0 to 47 run through the slices of each arm, and the top's own flops take the
+# last four.
+set slice_scan_chains 24
+set top_scan_first 48
+set top_scan_chains 4
+set scan_chain_limit 2000
+set scan_band 10.0
 
 # Power grid
 # The cut pitch keeps the stacked vias apart as the V6 and V8 spacing rules ask.
@@ -128,18 +139,20 @@ set glue_depth 3
 
 # Trunk repeaters
 # The stations are channel bands by index along each arm: the horizontal arm's bands east
-# of slices 1 and 3, the vertical arm's channels below its second and third slices. Each
-# station fills columns of the repeater's pitch from the east end of its band. In the
-# vertical arm the repeaters keep 40 um off the channel's west end, which takes the link
+# of slices 1 and 3, about 220 um apart, and every channel of the vertical arm, 170 um
+# apart, where the repeaters also decide which M7 tracks over the slices the bits take. Each
+# station spreads its repeaters over its band, in columns of the repeater's pitch. In the
+# vertical arm the repeaters keep 8 um off the channel's west end, which takes the link
 # buffers.
 set repeater_cell BUFx12f_ASAP7_75t_L
 set repeater_pitch 1.2
 set near_stations_at {1 3}
-set far_stations_at {1 2}
-set far_station_offset 40.0
+set far_stations_at {0 1 2 3}
+set far_station_offset 8.0
 set channel_margin 1.0
-set trunk_data_layer M6-M7
+set trunk_data_layer M4-M5
 set trunk_other_layer M4-M5
+set trunk_return_layer M6-M7
 set trunk_vertical_layer M6-M7
 set area_per_period 10
 set close_reachable 1
