@@ -121,8 +121,10 @@ requirements. The state column says what has been run.
        the stop taps, repeater jogs and link fan-out.
      - Top pin placement and global route: no overflow in each vertical
        channel.
-     - open: the top's global route overflows, most in the outer channel of
-       the vertical arm (94,410 tracks short)
+     - open: with the far stops kept in their channel, no rows beside the far
+       slices and the trunk spread over M7, the outer channel is 1,803 tracks
+       short and the far corridors about 1,000 each (runs/top_congestion.rst,
+       run 8); the whole global route is 21,403 short
    * - B4
      - medium
      - A 30 um corridor gave 1,093 tracks for about 900 bits, over capacity
@@ -131,8 +133,10 @@ requirements. The state column says what has been run.
        M4 and count the insert gates.
      - Top global route per layer in each corridor; flat timing of the trunk
        segments.
-     - open: the top's global route uses 118% of corridor 0's M4 and 156% of
-       its M6, because synthesis merged the stops' insert gates
+     - open: with the stops kept as modules, the lanes on M4 and the returns on
+       M6, the corridors are 770 to 835 tracks short horizontally and the near
+       channels' mouths short vertically, where the stops' band cells meet the
+       slices' pins (runs/top_congestion.rst, run 8)
    * - B5
      - medium
      - A repeater per bit in every channel plus a stop needs about 363 um2 in
@@ -140,9 +144,10 @@ requirements. The state column says what has been run.
      - Repeaters in every second channel; the stops' insert gates repeat the
        return lanes; each band at most 70% dense.
      - Top placement density map, global route, flat timing.
-     - open: the bands east of slices 1 and 3 reach 87.3% and 80.3% since the
-       slice's pins moved to M4; flat timing of the placed top misses two
-       return segments by 22.7 and 8.8 ps
+     - open: with the near stops' lane taps and insert gates fenced into their
+       bands, the bands east of slices 1 and 3 reach 83.7% and 81.2%; flat
+       timing of the placed top missed two return segments by 22.7 and 8.8 ps
+       before these changes
    * - R1
      - high
      - A LOAD waiting on a PUT gets the acknowledgement's empty data instead

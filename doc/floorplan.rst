@@ -12,7 +12,7 @@ M6, is registered once by the corner station, and turns north over slices 4 to
 7 on M7.
 
 All sizes below follow from the slice's real size, which the slice flow sets:
-100.000 um wide (fixed by this plan) and 158.260 um tall, of which the top
+100.000 um wide (fixed by this plan) and 159.340 um tall, of which the top
 40 um in N are the corridor. The flow scripts (``flow/eru_top/``) compute every
 place from the slice's LEF, so a new slice size moves the whole floorplan.
 ``make place-top`` writes the picture of the placed top to
@@ -22,14 +22,13 @@ power grid's to ``2_pdn/2_pdn.png``.
 Outline
 -------
 
-The die is an L-shaped polygon, 608.526 um wide and 836.460 um tall. The
+The die is an L-shaped polygon, 608.526 um wide and 841.860 um tall. The
 place-and-route tool takes polygon die and core areas in
 ``initialize_floorplan`` and makes its rows inside the polygon, the power grid
 and the placer keep to it, and OpenROAD reads the polygon back from the DEF for
 the pictures, so no rectangle with a blocked notch is needed. The pin placer
 leaves the notch's edges alone, so the router-edge pins are placed one by one.
-Global routing has run on the polygon once (see Tracks); detailed routing has
-not.
+Global and detailed routing run on the polygon (runs/top_first_route.rst).
 
 .. list-table::
    :header-rows: 1
@@ -40,46 +39,47 @@ not.
      - Holds
    * - hub
      - 0 to 59.616
-     - 0 to 163.350
+     - 0 to 164.430
      - port registers, dispatch, return ports, AHB-Lite block, resets
    * - slice ``s`` (0 to 3), N
      - 59.616 + 109.728 ``s``, 100 wide
-     - 0 to 158.260
-     - slice, with its corridor from 118.260 to 158.260
+     - 0 to 159.340
+     - slice, with its corridor from 119.340 to 159.340
    * - channel east of slice ``s``
      - 9.728 wide
-     - 0 to 158.260
-     - bus stop ``s``, trunk repeaters
+     - 0 to 159.340
+     - bus stop ``s``, with its lane taps and insert gates in the trunk's
+       band; trunk repeaters east of slices 1 and 3
    * - port-buffer margin
      - 0 to 498.528
-     - 158.260 to 163.350
-     - link port buffers of slices 0 to 3
+     - 159.340 to 164.430
+     - link port buffers of slices 0 to 3, and ``clk``'s port at its east end
    * - corner square
      - 498.528 to 608.526
-     - 0 to 163.350
+     - 0 to 164.430
      - corner station, trunk turn
    * - slice ``s`` (4 to 7), FS
      - 498.528 to 598.528
-     - 173.348, 341.588, 509.828, 678.068, each 158.260 tall
+     - 174.428, 343.724, 513.020, 682.316, each 159.340 tall
      - slice, with its corridor in the bottom 40 um
    * - channel below slice ``s`` (4 to 7)
      - 498.528 to 608.526
-     - 9.98 to 9.998 tall
-     - bus stop ``s``, link fan-out
+     - 9.956 to 9.998 tall
+     - bus stop ``s``, link fan-out, trunk and return repeaters
    * - outer channel
      - 598.528 to 608.526
-     - 163.350 to 836.460
-     - wires to the far slices' own pins
+     - 164.430 to 841.860
+     - wires to the far slices' own pins; no rows beside the slices
    * - router tile (outside the die)
      - 0 to 498.528
-     - 163.350 to 836.460
+     - 164.430 to 841.860
      -
 
 Sizes
 -----
 
 The arm is one slice tall plus the 5 um port-buffer margin, rounded up to a
-whole row: 158.260 + 5.090 = 163.350 um (605 rows). The width is the hub, four
+whole row: 159.340 + 5.090 = 164.430 um (609 rows). The width is the hub, four
 slices with their channels, the corner square and the outer channel:
 
     59.616 + 4 (100.000 + 9.728) + 100.000 + 9.998 = 608.526 um
@@ -87,12 +87,12 @@ slices with their channels, the corner square and the outer channel:
 The vertical arm adds four channels and four slices, and the die's top is
 rounded up to a row:
 
-    163.350 + 9.998 + 3 x 9.980 + 4 x 158.260 = 836.328 um, so 836.460 um
+    164.430 + 9.998 + 3 x 9.956 + 4 x 159.340 = 841.656 um, so 841.860 um
 
 Every slice origin lies on the site grid and puts the slice's pins on the top's
 tracks. In x that is a 0.432 um grid (M3 and M5 pitches and the site width),
 and the flow moves each place down to it, never up, so a channel comes out at
-most 10 um: 9.728 um in the horizontal arm, 9.98 to 9.998 um in the vertical
+most 10 um: 9.728 um in the horizontal arm, 9.956 to 9.998 um in the vertical
 arm, 9.998 um for the outer channel.
 
 .. list-table::
@@ -101,20 +101,21 @@ arm, 9.998 um for the outer channel.
    * - Area
      - um2
    * - die (L)
-     - 173,444
+     - 174,576
    * - eight slices
-     - 126,608 (73%)
-   * - top's own rows (hub, channels, margin, corner square)
-     - 46,835
+     - 127,472 (73%)
+   * - top's own area (hub, channels, margin, corner square, outer channel)
+     - 47,104
    * - hub
-     - 9,738
-   * - top's cells after synthesis (22,186)
-     - 3,393
-   * - top's cells after placement (39,231, with port buffers, trunk
-       repeaters and repair buffers)
-     - 5,303
+     - 9,802
+   * - top's cells after synthesis (23,743)
+     - 3,376
+   * - top's cells after placement (37,319, with port buffers, trunk and
+       return repeaters and repair buffers)
+     - 5,980
 
-The top's rows are therefore 11% full after placement. The room is in the
+The top's rows are therefore about 13% full after placement on average, but
+the channels' trunk bands are 60% to 84% full (see Placement). The room is in the
 corner square and the hub, and the channels are what limits the trunk.
 
 Slices
@@ -162,7 +163,7 @@ them against the hub's logic.
      - Edge
      - Layers
      - Slots
-   * - ``cmd*``, ``ret*``, ``ahb_*``, clocks, resets, ``scan_*``,
+   * - ``cmd*``, ``ret*``, ``ahb_*``, ``hclk``, resets, ``scan_*``,
        ``test_mode``
      - 1,028
      - west edge of the hub, 0 to 163.350 um
@@ -181,6 +182,12 @@ them against the hub's logic.
    * - ``link_rst_n``
      - 1
      - north edge above the hub
+     - M5
+     -
+   * - ``clk``
+     - 1
+     - north edge, 20 um west of the L's inner corner, the middle of the
+       tree's reach (about 700 um to the hub's west end and to slice 7)
      - M5
      -
 
@@ -248,20 +255,22 @@ Bus plan
    * - trunk, horizontal arm: 4 command lanes of 128 data bits and 8 selects,
        4 return lanes of 73 bits, 8 credit, 32 error and 4 hold lines (880
        wires)
-     - hub to corner square through the corridors of slices 0 to 3, the lanes'
-       data on M6, the rest on M4
+     - hub to corner square through the corridors of slices 0 to 3: the lanes
+       and other lines on M4 (M5 for jogs), the return lanes on M6 (M7)
      - hub lane registers and the corner station
      - command lanes: by script, a ``BUFx12f`` beside each lane register and
        one in the trunk's band of the channels east of slices 1 and 3 (220 um
-       apart). Return lanes: the stops' insert gates, sized by repair. Other
-       lines: repair, at most 220 um of unbuffered wire
+       apart), spread over the band's height. Return lanes: the stops' insert
+       gates, fenced into each stop's band and sized by repair. Other lines:
+       repair, at most 220 um of unbuffered wire
    * - trunk, vertical arm (the corner station's outputs and the far slices'
        returns)
-     - corner north over slices 4 to 7, M7, taps down in each channel
+     - corner north over slices 4 to 7 on M7, taps in each channel on M6
      - corner station
      - command lanes: by script, a ``BUFx12f`` beside each register of the
-       corner station and one in the east part of the channels below slices 5
-       and 6 (168 um apart). Return lanes: the stops' insert gates
+       corner station and one in every channel below slices 4 to 7 (170 um
+       apart), spread over the channel's width. Return lanes: the stops' insert
+       gates and a ``BUFx12f`` for each stretch in the same rows of slots
    * - slice connection: command, returns, credits, errors (281 wires)
      - stop to the slice's east-edge pins, M2 to M6; far slices up the outer
        channel
@@ -272,6 +281,16 @@ Bus plan
        west along their channel on M4 and M6
      - slice link registers
      - top port buffers
+
+The bus plan above is what the flow builds (``flow/eru_top/place.tcl``,
+Trunk nets and Trunk repeaters). The first detailed route of the top
+(runs/top_first_route.rst) followed it but is not clean: its global route was
+21,403 tracks short, most at the near channels' mouths, where the stops'
+band cells meet the slices' pins, in the port-buffer margin, and in the
+channel above the corner square, where every lane bit of the vertical arm
+leaves the corner station, and the detailed route left 184,858 violations,
+102,394 of them shorts. runs/top_congestion.rst follows the overflow from
+211,701 tracks down to that figure.
 
 Tracks
 ~~~~~~
@@ -297,17 +316,13 @@ Tracks
      - 270 + 202 + 152
      - the stop's taps down to the slice pins
 
-A global route of the placed top (run by hand, outside the flow, with a 20%
-adjustment on M2 to M7) kept out of the notch and off the slices' keep-outs,
-but left 13.6% of the die over capacity. At the middle of slice 0, 1,655 routes
-crossed its corridor on M4 and M6 (1,458 tracks) and 460 more went through the
-margin above it, against 868 trunk wires. Most of the extra routes are driven
-by buffers that setup repair added to the return lanes and the ports' paths,
-so they are one wire per bit no longer. The outer channel is the other place
-over capacity: it takes the far slices' own connections and the vertical
-wires that the M7 trunk over the slices leaves to it. Over slice 4, 996 routes
-use M7. The plan's margins do not hold for these two places yet, and the
-return lanes need to be kept from repair as the command lanes are.
+The corridor's split between M4 and M6 matters: with the lanes and the return
+lanes both on M6, the corridor's M6 had 804 bits for its 625 tracks, so the
+lanes moved to M4 (612 bits with the other lines, of 833 tracks) and the return
+lanes keep M6 (292 of 625). The horizontal arm's channel is the tightest
+place: its 624 vertical tracks must take the stop's connections down to the
+slice's pins and every cell pin of the stop's band, and global routing still
+found it short (runs/top_congestion.rst, run 8).
 
 Segment delays
 ~~~~~~~~~~~~~~
@@ -385,9 +400,13 @@ Placement
 
 While global placement runs, the hub, each stop and the corner station are
 fenced to their part of the floorplan: the hub to its 60 um, each near stop
-to its channel from below its slice's own pins to the slice's top, each far
-stop to its channel and the outer channel beside its slice's own pins, and
-the corner station to the upper half of the corner square. Synthesis moves
+to its channel from below its slice's own pins to the slice's top, with its
+cells on lane and return bits (taps and insert gates) in the channel's
+trunk band, each far stop to the channel below its slice, and the corner
+station to the upper half of the corner square. The outer channel has no rows
+beside the far slices, so it takes wires only: when it had rows, the far
+stops and then timing repair's rebuilt return logic went there, beside the
+slices' pins, and every lane bit of the arm followed them (runs/top_congestion.rst). Synthesis moves
 some of each module's logic up to the top level (the stops' lane multiplexers,
 for example), so a top-level cell joins a stop when its output reaches that
 stop or its slice within three gates, and an inverter behind the hub or the
@@ -400,8 +419,12 @@ The trunk gets its repeaters by script. A net that carries a lane from the hub
 to the near stops and the corner station, or from the corner station to the
 far stops, gets a ``BUFx12f`` beside its register and one at each station with
 loads at or beyond it: in the trunk's band of the channels east of slices 1
-and 3, filled from the band's bottom, next to the stops' taps, and in the east
-part of the channels below slices 5 and 6, next to the stops. Each repeater
+and 3 and in every channel of the vertical arm. Successive repeaters go
+across the trunk's direction (a column over the band's whole height, or a row
+over the channel's whole width), so that the bits leave a station on tracks
+spread over its length; filled from the east end, the vertical arm's trunk
+took only the east 40 um of M7 over the slices. Each far return stretch gets a
+repeater in the same rows, held with its wire. Each repeater
 drives the taps beyond it. The repeaters and every net with more than one stop
 on it are kept from repair, which would otherwise build a tree of its own for
 each stop. The last stretch of a select, which serves one stop, is left to
@@ -410,9 +433,10 @@ anywhere in the hub or the corner station, so the repeater beside each one
 takes the long wire from it.
 
 The trunk's nets are given the layers they will be routed on, and the
-estimates follow them: the lanes' data bits M6 (M7 for their short vertical
-jogs), the selects and other lines of the horizontal arm M4 and M5, and the
-vertical arm M7 and M6. Every other net takes the average of M4 to M7.
+estimates follow them: in the horizontal arm the lanes and other lines M4
+and M5 and the return lanes M6 and M7, and in the vertical arm M7 and M6 for
+all of them. A repeater's own wire keeps the layers of the net it was cut
+from. Every other net takes the average of M4 to M7.
 
 The spacing comes from a chain of twelve repeaters timed at SS with the same
 estimates, on straight wires with no taps:

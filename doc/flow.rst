@@ -343,11 +343,14 @@ corner with the slice's own view.
        ``congestion_regions.rpt``, ``5_global_route.checks``
    * - ``make route-top``
      - detailed route, fillers, extraction (``route.tcl``), picture, GDS
-     - ``6_final/`` with ``6_final.def``, ``.odb``, ``.v``, ``.spef``,
-       ``.png``, ``.gds``, ``drc.rpt``
+     - ``6_final/`` with ``6_final.def``, ``.odb``, ``.v``, ``.spef`` (when
+       extraction runs), ``.png``, ``.gds``, ``drc.rpt``
 
 Clock tree
-   The tree builder takes the slices' insertion delay from the
+   ``clk`` enters on the router's edge at the inner corner of the L, the
+   middle of the tree's reach, which brought the mean arrival at SS from
+   777 ps (entry on the hub's west edge) to about 540 ps. The tree builder
+   takes the slices' insertion delay from the
    ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of their views.
    Each slice clock pin then gets a buffer of its own, whose size is chosen by
    measurement so that the slice's flops land nearest the mean arrival of the
@@ -362,9 +365,18 @@ Global route
    the router found lacking in each direction and the use of each layer's
    tracks by the route guides. ``global_route_overflow`` in the checks file
    is the total of tracks lacking. A route with overflow is timed but not
-   repaired. Detailed routing starts only from a global route without
-   overflow and with setup at SS no worse than -30 ps; ``route.tcl`` stops
-   with an error otherwise.
+   repaired. A global route with overflow or with setup at SS worse than
+   -30 ps is still routed in detail, for a first layout, but in at most 8
+   rounds, and ``route.tcl`` warns of it (``FLW-0002``). Extraction refuses a
+   layout with shorts; the stage then writes ``extraction_refused 1`` to its
+   checks and times the layout on placement estimates.
+
+Scan
+   The floorplan stage swaps the top's flops for scan flops
+   (``flow/eru_top/scan.tcl``), and placement stitches chains 48 to 51 by
+   clock and location after global placement and connects slices 3 and 7 to
+   ``scan_out``. ``make check-scan-top`` follows every chain in the placed
+   DEF.
 
 Checks
    ``make check-flow-top`` reads the checks file of every top stage

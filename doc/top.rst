@@ -411,9 +411,20 @@ Scan
 
 The top's ``scan_in`` and ``scan_out`` have 52 chains. Chains 0 to 23 enter
 slice 0 and run out through slices 1, 2 and 3; chains 24 to 47 enter slice 4
-and run out through the vertical arm. Chains 48 to 51 are left for the hub,
-stops and corner station. In the RTL the slices' chains are connected in that
-order, and ``scan_out`` is tied low until the chains are stitched.
+and run out through the vertical arm. In the RTL the slices' chains are
+connected in that order, and layout connects the last slice of each arm to
+``scan_out``. The top's own flops take chains 48 to 51: the floorplan stage
+swaps every flop for its scan twin, but for the 119 with an asynchronous clear
+(reset stages, synchronizers and the AHB-Lite block's bus state), and
+placement stitches them by location and by clock, so that no chain changes
+clock and none needs a lockup latch. Chains 48 to 50 hold about 1,560 ``clk``
+flops each and chain 51 the 960 ``hclk`` flops of the AHB-Lite block, so the
+constraints time the ends of chain 51 from ``hclk``. ``scan_en`` and
+``test_mode`` each get a buffer tree from their port.
+
+The master table clears on an ``hclk`` edge while ``hresetn`` is low, since no
+scan flop has an asynchronous clear, so ``hclk`` must run during the fabric
+reset (interface specification, AHB-Lite registers).
 
 Decisions on the specification
 ------------------------------

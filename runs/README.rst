@@ -118,9 +118,10 @@ outside the corridor.
 Top runs
 --------
 
-Top runs are on 6 threads, with slacks at SS. Placement runs use placement
-estimates and ideal clocks, tree runs propagated clocks, and the global route
-its routes. Cells are the top's own, without the slices.
+Top runs are on 6 threads up to the make check at 8f76c06 and on 8 threads
+from then on, with slacks at SS. Placement runs use placement estimates and
+ideal clocks, tree runs propagated clocks, and the global route its routes.
+Cells are the top's own, without the slices.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +192,30 @@ its routes. Cells are the top's own, without the slices.
      - -965,443
      - 21.8%
      - 44,336
+   * - `top_congestion <top_congestion.rst>`_ (run 2, stops kept, clk at the corner, scan)
+     - global route, 62,745 tracks lacking
+     - -838.6
+     - -317,987
+     - 27.3%
+     - 38,271
+   * - `top_congestion <top_congestion.rst>`_ (run 8)
+     - clock tree
+     - -52.5
+     - -14,483
+     - 18.8%
+     - 41,984
+   * - `top_congestion <top_congestion.rst>`_ (run 8)
+     - global route, 21,403 tracks lacking
+     - -469.4
+     - -374,831
+     - 18.8%
+     - 41,984
+   * - `top_first_route <top_first_route.rst>`_
+     - detailed route, GDS; 184,858 router violations, extraction refused
+     - -52.5 (placement estimates)
+     - -14,421
+     - 18.8%
+     - 41,984
 
 Whole sign-off runs of the slice:
 

@@ -10,6 +10,8 @@ from pathlib import Path
 EVERY_STAGE = ["unconstrained_endpoints", "sdc_unmatched", "macros_illegal", "supply_unconnected"]
 SLACKS = ["setup_wns", "setup_tns", "hold_wns", "hold_tns"]
 ROUTED = ["unrouted_nets", "drc_violations"]
+# Judged where a stage reports them
+WHERE_REPORTED = ["wiring_faults", "extraction_refused"]
 
 
 def read_checks(path):
@@ -95,6 +97,7 @@ def main():
         if any(item in items for item in ROUTED):
             routed = True
             expected += ROUTED
+        expected += [item for item in WHERE_REPORTED if item in items]
         for item in expected:
             if item not in items:
                 judge(f"{stage}/{item}", False, "missing from the report")

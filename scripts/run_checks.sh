@@ -46,7 +46,10 @@ step place-top make place-top BUILD_DIR="$build"
 step early-top make check-early-top BUILD_DIR="$build"
 step scan-chains-top make check-scan-top BUILD_DIR="$build"
 step global-route-top make global-route-top BUILD_DIR="$build"
+step route-top make route-top BUILD_DIR="$build"
 step flow-top make check-flow-top BUILD_DIR="$build"
+step scan-shift-top make scan-top BUILD_DIR="$build"
+step xcheck-top-netlist make xcheck-top-netlist BUILD_DIR="$build"
 
 wait $function_lane
 cat "$logs/function_lane.out"

@@ -44,12 +44,22 @@ write_verilog $stage_dir/6_final.v
 # extraction and later reports read them, so they get the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $stage_dir/6_final.spef
-read_spef $stage_dir/6_final.spef
-read_built_constraints
-read_spef $stage_dir/6_final.spef
+# Extraction refuses a layout with shorts. The stage then still ends, with the faults
+# in its checks and timing on placement estimates, so that a first GDS can be judged.
+set extraction_refused 0
+if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+    set extraction_refused 1
+    utl::warn FLW 3 "no extraction ($message); timing below is on placement estimates"
+    read_built_constraints
+    estimate_parasitics -placement
+} else {
+    write_spef $stage_dir/6_final.spef
+    read_spef $stage_dir/6_final.spef
+    read_built_constraints
+    read_spef $stage_dir/6_final.spef
+}
 report_clock_tree $stage_dir/clock.rpt
 report_stage
 drop_clock_probes
-write_flow_checks drc_violations $violations unrouted_nets $unrouted wiring_faults $wiring
+write_flow_checks drc_violations $violations unrouted_nets $unrouted wiring_faults $wiring \
+    extraction_refused $extraction_refused
