@@ -384,7 +384,9 @@ AHB-Lite registers
 
 The block is an AHB-Lite slave on ``hclk``. Only word transfers (``HSIZE``
 2) to the addresses below are accepted. Any other transfer gets an ERROR
-response (two cycles, as AHB-Lite requires).
+response (two cycles, as AHB-Lite requires). NONSEQ and SEQ transfers are
+treated alike, so ``HTRANS[1]`` alone marks a transfer and ``HTRANS[0]`` is
+not read.
 
 .. list-table::
    :header-rows: 1

@@ -70,3 +70,45 @@ name = ["ahb_*", "hresetn"]
 modes = ["shift"]
 input_ns = [0.0, 0.750]
 output_ns = [0.0, 0.750]
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike, so HTRANS[1] alone marks a transfer (interface specification, AHB-Lite registers)"
+
+# Clock-domain crossings, all in the hub
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hub.ports_blocked", "u_hub.u_ahb_regs.copy_grant", "u_hub.u_ahb_regs.write_request", "u_hub.u_copier.copy_request", "u_hub.u_copier.restart", "u_hub.u_copier.write_done", "u_hub.u_errors.sticky"]
+reason = "handshake levels and sticky error bits, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hub.u_ahb_regs.write_index", "u_hub.u_ahb_regs.write_data", "u_hub.u_ahb_regs.write_clear", "u_hub.u_ahb_regs.table_entry", "u_hub.u_ahb_regs.epoch"]
+reason = "held in the fabric domain while write_request or copy_grant is up; the copier loads them only on the synchronized request or grant"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_hub.g_port[*].u_port.cmd_ready"]
+modes = ["func"]
+reason = "a port's ready is cleared at once when the fabric reset is asserted, through the clear of the fabric reset synchronizer, and released from that synchronizer's last stage; the bench's fabric reset run covers it"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_hub.u_ahb_regs.*"]
+modes = ["func"]
+reason = "HRESETn is the AHB-Lite block's own bus reset, released by the bus with hclk and timed as an hclk input; the bus state clears on it at once and the master table on the next hclk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "core and fabric resets, asserted at any time and released through the hub's reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers so that the tester drives every reset, and holds them still during shift"

@@ -97,6 +97,18 @@ module eru_hub
 
   assign ports_clear_n = reset_clear_n & fabric_up;
 
+  // The synchronizer's output falls with hresetn, without regard to clk, so the logic
+  // that samples it takes it through a second synchronizer; only the ports' clear uses
+  // it directly.
+  logic fabric_live;
+
+  eru_sync u_fabric_live_sync (
+    .clk   (clk),
+    .rst_n (reset_clear_n),
+    .d     (fabric_up),
+    .q     (fabric_live)
+  );
+
   // Drain window
   logic [9:0] drain_count;
   logic       drain_done;
@@ -116,7 +128,7 @@ module eru_hub
   logic open;
   logic ports_blocked;
 
-  assign open = fabric_up & drain_done & ~need_copy;
+  assign open = fabric_live & drain_done & ~need_copy;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -239,7 +251,7 @@ module eru_hub
     .clk           (clk),
     .reset_n       (reset_n),
     .sync_reset_n  (reset_clear_n),
-    .fabric_up     (fabric_up),
+    .fabric_up     (fabric_live),
     .copy_grant    (copy_grant),
     .write_request (write_request),
     .table_entry   (table_entry),
