@@ -182,6 +182,21 @@ module eru_slice
     .read_data         (read_data)
   );
 
+  // Bank checks. They hold in reset too, while the clear runs, so they wait only
+  // for reset_n_q to have been low once. That register has no reset, and until
+  // then the state that drives the banks may hold any value.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n_q) reset_seen <= 1'b1;
+  end
+
+  a_store_lost: assert property (@(posedge clk) disable iff (!reset_seen)
+    store_en |-> store_bank_free);
+
+  a_clear_alone: assert property (@(posedge clk) disable iff (!reset_seen)
+    clear_active_q |-> !(fill_write || store_en));
+
   // Waiting readers
   logic             x_hit;
   logic             x_miss;

@@ -138,10 +138,4 @@ module eru_slice_banks (
     );
   end
 
-  a_store_lost: assert property (@(posedge clk)
-    store_write_en |-> store_bank_free);
-
-  a_clear_alone: assert property (@(posedge clk)
-    clear_en |-> !(fill_write_en || store_write_en));
-
 endmodule

@@ -164,10 +164,19 @@ module eru_slice_command
     end
   end
 
-  a_head_block: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks wait for the first reset. rst_n comes from the slice's reset register,
+  // which has no reset itself, so until rst_n has been low the state here may
+  // hold any value.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  a_head_block: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     fifo_nonempty |-> head_block_q == fifo_q[fifo_head_q][ENTRY_REG_LSB + 3 +: 6]);
 
-  a_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     fifo_push |-> (fifo_count_q != 4'd8 || fifo_pop));
 
 endmodule

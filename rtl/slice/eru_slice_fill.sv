@@ -250,13 +250,22 @@ module eru_slice_fill
   assign return_error  = error_q;
   assign return_data   = error_q ? 64'd0 : data_now;
 
-  a_fault_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks wait for the first reset. rst_n comes from the slice's reset register,
+  // which has no reset itself, so until rst_n has been low the state here may
+  // hold any value.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  a_fault_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     fault_push |-> (fault_count != 4'd8 || take_fault));
 
-  a_done_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  a_done_empty: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     done |-> pending_next == 16'd0);
 
-  a_join_has_entry: assert property (@(posedge clk) disable iff (!rst_n)
+  a_join_has_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     x_join |-> waiter_alloc_entry != 16'd0);
 
 endmodule

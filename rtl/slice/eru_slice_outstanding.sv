@@ -111,10 +111,19 @@ module eru_slice_outstanding (
     end
   end
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks wait for the first reset. rst_n comes from the slice's reset register,
+  // which has no reset itself, so until rst_n has been low the state here may
+  // hold any value.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     alloc_en |-> (next_valid_q && !valid_q[next_q]));
 
-  a_retire_valid: assert property (@(posedge clk) disable iff (!rst_n)
+  a_retire_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     retire |-> valid_q[retire_entry]);
 
 endmodule

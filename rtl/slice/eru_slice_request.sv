@@ -67,7 +67,16 @@ module eru_slice_request (
     end
   end
 
-  a_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks wait for the first reset. rst_n comes from the slice's reset register,
+  // which has no reset itself, so until rst_n has been low the state here may
+  // hold any value.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  a_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     push |-> (count != 4'd8 || send));
 
 endmodule

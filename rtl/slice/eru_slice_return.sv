@@ -135,13 +135,22 @@ module eru_slice_return
   // Status 2 (rejected by the hub) never comes from a slice
   assign ret_status = error_q ? RET_ERROR : RET_OK;
 
-  a_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks wait for the first reset. rst_n comes from the slice's reset register,
+  // which has no reset itself, so until rst_n has been low the state here may
+  // hold any value.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  a_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ({1'b0, count} + {3'd0, queue_load} + {3'd0, queue_fill}) <= 4'd4);
 
-  a_fill_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fill_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     queue_fill |-> fill_room);
 
-  a_credit_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_credit_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(credit_in_q && !send && credits_q == 2'd2));
 
 endmodule

@@ -117,10 +117,19 @@ module eru_slice_state (
     end
   end
 
-  a_block_copy: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks wait for the first reset. rst_n comes from the slice's reset register,
+  // which has no reset itself, so until rst_n has been low the state here may
+  // hold any value.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  a_block_copy: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     read_valid |-> (block_full_q == full_q[8*read_block +: 8]) && (block_error_q == error_q[8*read_block +: 8]));
 
-  a_fill_of_full: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fill_of_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     fill_en |-> !full_q[fill_reg]);
 
 endmodule

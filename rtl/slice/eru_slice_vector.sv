@@ -164,7 +164,16 @@ module eru_slice_vector
   assign element_mask  = v_mask_q;
   assign element_base  = v_base_q;
 
-  a_issue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks wait for the first reset. rst_n comes from the slice's reset register,
+  // which has no reset itself, so until rst_n has been low the state here may
+  // hold any value.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  a_issue_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     push |-> room);
 
   // CAS operands are read in C2, so a STORE to the pair waits until then

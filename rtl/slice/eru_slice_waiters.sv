@@ -74,10 +74,19 @@ module eru_slice_waiters (
     end
   end
 
-  a_alloc_full: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks wait for the first reset. rst_n comes from the slice's reset register,
+  // which has no reset itself, so until rst_n has been low the state here may
+  // hold any value.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  a_alloc_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     alloc_en |-> free_one);
 
-  a_release_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_release_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (release_entries & ~valid_q) == 16'd0);
 
 endmodule
