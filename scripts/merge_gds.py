@@ -2,6 +2,7 @@
 """Streams a routed DEF to GDS with the cells' own layouts (KLayout's Python module)."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -27,7 +28,9 @@ def main():
     tech.load(arguments.tech)
 
     options = tech.load_layout_options.dup()
-    options.lefdef_config.lef_files = arguments.lef
+    # The reader takes a relative LEF path from the DEF's folder, and a macro whose LEF it
+    # does not find becomes an empty box of no size, which puts mirrored copies out of place.
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef]
     options.lefdef_config.read_lef_with_def = False
     options.lefdef_config.macro_resolution_mode = 0
     layout = kdb.Layout()
