@@ -120,6 +120,13 @@ Results
      - -52.5 / -14,483
      - 4,418
      - 21,403
+   * - 9
+     - the hub's second fabric reset synchronizer (RTL)
+     - -53.1
+     - 505.7
+     - -62.0 / -7,347
+     - 2,699
+     - 19,354
 
 Tracks lacking by region in run 8 (``congestion_regions.rpt``)::
 
@@ -143,5 +150,9 @@ What is still open
   register, as before), the far slices' returns into the corner station and
   stop 3's into the hub. Hold repair added 4,418 cells, 2,489 of them (run 7
   count) in the hub on the core ports.
-- The top was routed in detail from run 8 for a first layout and sign-off
-  run; see top_first_route.
+- Run 9 is run 8's flow on the RTL of commit d73c5ef, whose hub takes the
+  fabric reset's level through a second synchronizer (runs/top_signoff_1.rst).
+  Its placement misses by 53.1 ps on the command ports into the port
+  registers, which the tree's repair then brings to the figures above.
+- The top was routed in detail from runs 8 and 9 for a first layout and
+  sign-off run; see top_first_route.

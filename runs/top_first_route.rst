@@ -64,6 +64,34 @@ estimates. The worst paths are the lanes into slice 7 (-52.5 ps) and slice 3
 corner station's returns into the hub (-40.8 ps). The stage's checks are held
 against signoff/pending, which lists each of these figures.
 
+Run 9
+-----
+
+The same stage on run 9 (commit d73c5ef, the hub's second fabric reset
+synchronizer), which ``make check`` rebuilds from then on, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 8
+     - Run 9
+   * - global route, tracks lacking
+     - 21,403
+     - 19,354
+   * - router violations
+     - 184,858
+     - 176,945
+   * - wiring faults
+     - 2,518
+     - 1,820
+   * - setup at SS (placement estimates)
+     - -52.5 ps, TNS -14,421 ps
+     - -57.9 ps, TNS -7,336 ps
+   * - hold cells of the tree stage
+     - 4,418
+     - 2,699
+
 What this leaves
 ----------------
 
