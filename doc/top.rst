@@ -426,6 +426,37 @@ The master table clears on an ``hclk`` edge while ``hresetn`` is low, since no
 scan flop has an asynchronous clear, so ``hclk`` must run during the fabric
 reset (interface specification, AHB-Lite registers).
 
+Timing exceptions
+-----------------
+
+Each multicycle path of the functional constraints stays inside ``clk``, and
+each rests on the proof or the bench assertion below. The other exceptions
+are between ``clk`` and ``hclk`` or from the asynchronous reset inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Exception
+     - Why it holds
+   * - from ``scan_in`` to the first flop of each chain
+     - setup 4 cycles, hold at the launch edge
+     - Proof: the functional mode holds ``scan_en`` at 0, every scan flop's
+       SE and every clock gate's SE are ``scan_en`` (the chain check follows
+       each chain), and a scan flop takes SI only with SE high, so no flop
+       captures these paths in this mode.
+   * - from the last flop of each chain to ``scan_out``
+     - setup 4 cycles, hold at the launch edge
+     - Proof: ``scan_out`` is defined only in shift mode and no logic of the
+       unit or of the system reads it in functional operation (interface
+       specification, Top-level ports).
+   * - from the hub's core reset synchronizer to the clears of the other reset
+       stages
+     - setup 2 cycles, removal at the release edge
+     - Assertion: ``eru_reset_pipe`` checks in every bench run that each such
+       stage sees a low input at the first edge after the clear is released,
+       so its release may land up to the second edge.
+
 Decisions on the specification
 ------------------------------
 

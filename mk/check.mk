@@ -3,7 +3,7 @@
 CHECK_DIR := $(BUILD_DIR)/check
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: check check-model check-function-slice check-function-top check-early-slice \
 	check-early-top check-flow

@@ -231,3 +231,52 @@ Whole sign-off runs of the slice:
    * - `slice_signoff_2 <slice_signoff_2.rst>`_
      - 26
      - drc
+   * - `slice_signoff_3 <slice_signoff_3.rst>`_
+     - 27, SIGNOFF PASS
+     - none
+
+Whole sign-off runs of the top, and checks run again alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks passed
+     - Failed
+   * - `top_signoff_1 <top_signoff_1.rst>`_ (run 8 layout, 0df8237)
+     - 16 of 27 that ended (drc not ended)
+     - structure, crossings, gatesim, lvs, parasitics, electrical, slack,
+       clocks, ir, routing
+   * - structure and crossings again, on the run 8 layout with the listed
+       crossings
+     - structure
+     - crossings (the fabric reset's level sampled as data)
+   * - gatesim and lvs again, run 9 layout (d73c5ef) with the slices'
+       assertions waiting for the first reset and the merge's absolute LEF
+       paths
+     - gatesim, 24 of 24
+     - lvs: 479 shorts and 92 opens, the route's
+   * - crossings again, run 9 layout, with every entry
+     - crossings, 9 of 9
+     -
+
+Flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top
+     - Setup WNS (SS)
+     - Hold WNS (FF)
+     - Segments met
+   * - `flat_timing_1 <flat_timing_1.rst>`_
+     - placed, ideal clocks
+     - -22.7
+     - -112.6
+     - 43 of 45
+   * - `flat_timing_2 <flat_timing_2.rst>`_
+     - first route (run 8), sign-off's extraction
+     - -417.7
+     - -57.4
+     - 30 of 45

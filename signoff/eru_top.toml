@@ -89,10 +89,17 @@ reason = "held in the fabric domain while write_request or copy_grant is up; the
 
 [[crossing]]
 scheme = "other"
-from = ["hresetn"]
-to = ["u_hub.g_port[*].u_port.cmd_ready"]
+from = ["hresetn", "rst_n"]
+to = ["u_hub.g_port[*].u_port.cmd_ready", "u_hub.u_return.ret_valid"]
 modes = ["func"]
-reason = "a port's ready is cleared at once when the fabric reset is asserted, through the clear of the fabric reset synchronizer, and released from that synchronizer's last stage; the bench's fabric reset run covers it"
+reason = "the ports' ready and return valid are cleared at once when either reset is asserted, through the clears of the reset synchronizers, and released from their last stages, as the interface specification asks (Resets); the bench's core and fabric reset runs cover it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_hub.u_hub_reset.chain", "u_hub.u_trunk_reset.chain", "u_hub.u_link_reset.chain", "u_corner.u_reset_pipe.chain", "g_slice[*].u_stop.u_reset_pipe.chain"]
+modes = ["func"]
+reason = "the reset stages that carry the synchronized core reset to the stops, the slices and the links are cleared at once with it and released one stage a cycle; an assertion in eru_reset_pipe checks each release in every bench run"
 
 [[crossing]]
 scheme = "other"

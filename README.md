@@ -9,17 +9,21 @@ hardened slice (`eru_slice`) placed in an L around the router tile, and a top
 level (`eru_top`) that holds the crossbars, the AHB-Lite register block and
 the long buses.
 
-<img src="doc/images/eru_top_place.png" alt="placed top level" width="300"> <img src="doc/images/eru_slice_route.png" alt="routed slice" width="180">
+<img src="doc/images/eru_top_route.png" alt="routed top level" width="300"> <img src="doc/images/eru_slice_route.png" alt="routed slice" width="180">
 
-The placed top (left) and the routed slice (right), from the `make check`
-runs of commits 8f76c06 (top) and 3938c7f (slice, unchanged since).
+The first detailed route of the top (left, run 8 of runs/top_congestion.rst,
+`make route-top` at commit 0df8237, runs/top_first_route.rst) and the routed
+slice (right, from the `make check` run of commit 3938c7f; the slice's layout
+is unchanged since).
 
-**Status: not signed off.** The slice is routed with no router violation,
-meets timing at every corner and its drop limit, and passes every sign-off
-check but DRC, which finds M4 spacing markers at a register file's pin edge. The top is
-placed and meets timing there; its clock tree and global route exist, but it
-does not route yet. Every open item stands in `signoff/pending` and in the
-table below.
+**Status: not signed off.** The slice is signed off: its third whole
+sign-off run ended `SIGNOFF PASS eru_slice: 27 passed`
+(runs/slice_signoff_3.rst). The top has been taken to a first GDS and through
+a whole sign-off run, but it is not routable yet: its global route is 19,354
+tracks short and its detailed route leaves 176,945 violations
+(`make check` at commit 5ba543a, run 9). Every open
+item stands in `signoff/pending` and in the table below. The RTL is not
+frozen yet (see Open work).
 
 ## Targets and results
 
@@ -32,24 +36,54 @@ table below.
 | Fill latency, response to return | <= 7 cycles | 6 | bench, latency run | met |
 | Coverage, lines and branches | 90% | 100%, 99.6% | sign-off, slice | met |
 | Mutants caught, all and control | 26/30, 14/20 | 100%, 100% (slice); passed (top) | sign-off | met |
-| Slice setup at SS, 690 ps | >= 0 | +3.5 ps | sign-off slack, routed slice | met |
-| Slice hold at FF / TT | >= 0 | +0.2 / +0.8 ps | sign-off slack, routed slice | met |
-| Slice router violations | 0 | 0 | sign-off routing | met |
-| Slice DRC | none beyond a stock block's | 28 M4.S.2 markers at a register-file pin edge | sign-off drc | open |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off, third whole run | met |
+| Slice setup at SS, 690 ps | >= 0 | +3.5 ps | sign-off slack | met |
+| Slice hold at FF / TT | >= 0 | +0.2 / +0.8 ps | sign-off slack | met |
+| Slice DRC | none beyond a stock block's | passed | sign-off drc | met |
 | Slice static IR drop | 1.0% | within 1.0% on both rails | sign-off ir | met |
 | Slice utilization outside the corridor | 63% | 67.2% after the ECO (65.0% placed) | floorplan check | met at placement |
-| SLVT share | <= 28% | 17.0% (slice), 17.3% (top, placed) | scripts/check_slvt.py | met |
-| Top setup at SS | >= 0 | +8.9 ps placed; -75.9 ps after the clock tree | top flow | open |
-| Top hold at FF | >= 0 | -51.6 ps after the clock tree | top flow | open |
-| Top routing | routed, clean | global route overflows by 211,701 tracks | top flow | open |
-| Top channel bands | <= 70% | 87.3% and 80.3% east of slices 1 and 3 | floorplan check | open |
-| Flat timing of the bus segments | >= 0 | 43 of 45 segments met, worst -22.7 ps | scripts/flat_timing.tcl | open |
-| Top static IR drop | 1.5% | not run | | open |
+| SLVT share | <= 28% | 17.0% (slice), 18.8% (top, clock tree) | scripts/check_slvt.py, top flow | met |
+| Scan chains | <= 2,000 flops a chain | slice 24 of 421; top 48 through 4 slices, 4 of up to 1,560 | scripts/check_scan.py | met |
+| Scan shift | every chain | slice 24 chains; top 52 chains, 86,471 scan registers | make scan-slice, scan-top | met |
+| No control output unknown after reset | all | slice netlist, top RTL and top netlist | make xcheck-slice, xcheck-top, xcheck-top-netlist | met |
+| Top setup at SS | >= 0 | -53.1 ps placed; -62.0 ps after the clock tree | top flow, run 9 | open |
+| Top hold at FF | >= 0 | met after the clock tree (2,699 hold cells) | top flow, run 9 | met before routing |
+| Top clock mean arrival at SS | as low as the L allows | 506 ps (777 ps with clk on the west edge) | top flow, alignment.rpt, run 9 | |
+| Top global route | no overflow | 19,354 tracks lacking (211,701 before) | top flow, run 9 | open |
+| Top detailed route | clean | 176,945 violations (run 9); 184,858, 102,394 of them shorts (run 8) | top flow | open |
+| Top channel bands | <= 70% | 83.7% and 81.2% east of slices 1 and 3 | floorplan check | open |
+| Top sign-off | SIGNOFF PASS | 16 checks passed, 10 failed, drc not ended (run 8 layout); structure and gatesim since pass | sign-off, runs/top_signoff_1.rst | open |
+| Flat timing of the bus segments | >= 0 | 30 of 45 met on the first routed top, worst -332.9 ps (runs/flat_timing_2.rst) | scripts/flat_timing.tcl | open |
+| Top static IR drop | 1.5% | 16.8% (VDD), 16.3% (VSS) in the trunk band east of slice 1 | sign-off ir | open |
 
 The bench figures come from commit 20cc877 and every later one. The slice's
-come from its second whole sign-off run (runs/slice_signoff_2.rst), on the
-layout that `make check` rebuilds at commit 8f76c06, and the top's from that
-`make check` run. runs/README.rst holds the table of every run.
+come from its third whole sign-off run, on the layout that `make check`
+rebuilds at commit 3293f5e, and the top's from the runs of
+runs/top_congestion.rst and runs/top_first_route.rst (run 9 at commit
+5ba543a, which `make check` rebuilds; run 8 at 0df8237 for the sign-off and
+flat timing runs).
+runs/README.rst holds the table of every run.
+
+## Open work
+
+- The top does not route. The overflow sits at the near channels' mouths,
+  where the stops' band cells meet the slices' pins, in the port-buffer
+  margin, and in the channel above the corner square. The bus plan's channels
+  of at most 10 um leave little room there.
+- Top timing after the tree misses by 52.5 ps (lanes into slices 7 and 3,
+  the far returns into the corner station and the hub, the command ports).
+- The top's sign-off run fails its layout and timing checks on the dirty
+  route, and its static drop is 16.8% in the trunk bands, where the grid
+  keeps M4 to M7 free for the trunk (runs/top_signoff_1.rst).
+- Flat timing ran on the first routed top with the sign-off's extraction,
+  since our own extraction refuses the shorted layout (runs/flat_timing_2.rst).
+- The top's equivalence check (eqcheck) is not in CI yet; the sign-off's
+  equiv and rtl checks pass on the top.
+- RTL freeze is not declared: the top's timing may still call for RTL
+  changes on the return path. The outlines that 63% slice utilization gives
+  are the slice's 100.000 x 159.340 um (15,934 um2) and the top's L with
+  corners (0, 0), (608.526, 0), (608.526, 841.860), (498.528, 841.860),
+  (498.528, 164.430), (0, 164.430), 174,576 um2.
 
 ## Where things are
 
@@ -58,14 +92,14 @@ layout that `make check` rebuilds at commit 8f76c06, and the top's from that
 | `doc/` | the specification (`specification.rst`), ports and registers (`interface.rst`), slice and top microarchitecture, floorplan and bus plan, budgets, flow, flat timing, verification plan, protocol models, reference model, design review |
 | `rtl/` | SystemVerilog RTL: `common/` (package and wrappers), `slice/`, `top/` |
 | `sim/` | simulation model of the register-file macro |
-| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `tb/` | the self-checking top-level testbench (twelve runs), and the scan shift and four-state reset checks (`tb/scan/`) |
 | `model/` | Python reference model of the command semantics, and the Murphi protocol models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout scripts by level and stage, and the shared Tcl library |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, their versions and which runs each step |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
-| `scripts/` | the project's own checks: floorplan, flow gate, SLVT share, flat timing |
+| `scripts/` | the project's own checks: floorplan, scan chains, flow gate, SLVT share, flat timing |
 
 ## Building and testing
 
@@ -81,6 +115,8 @@ each of them from the committed files.
     make views-slice      # slice LEF and Liberty for the top
     make place-top        # top: synthesis, floorplan, power grid, placement
     make global-route-top # top: clock tree and global route
+    make route-top        # top: detailed route, picture and GDS
+    make scan-slice scan-top xcheck-slice xcheck-top   # scan shift and reset checks
     make flat-timing      # both levels timed flat, with the bus segments
     make model            # Murphi protocol models (outside CI)
     signoff run signoff/eru_slice.toml    # sign-off of a level
