@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 statement of work and the plan. The table keeps each fault they showed, with
 its failing case, the fix now in the design and the test or run that covers
 it. Rows R1 to R4 come from a second reading of the plan against the
-requirements. The state column says what has been run.
+requirements. Rows D1 to D3 are faults that the sign-off runs of the top
+found later. The state column says what has been run.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +183,30 @@ requirements. The state column says what has been run.
        master entry unchanged; both handshakes restart before the full copy.
      - Bench run ``core_reset``.
      - passed in the message model (tables run) and the bench
+   * - D1
+     - medium
+     - The copier and the port gate sampled the fabric reset synchronizer's
+       output, which falls with ``hresetn`` without regard to ``clk``, so a
+       fabric reset next to a ``clk`` edge could upset them.
+     - A second synchronizer for that level in the core domain; only the
+       ports' immediate clear of ``cmdN_ready`` takes it directly.
+     - Sign-off crossings; bench run ``fabric_reset``.
+     - passed: crossings 9 of 9 on the run-9 top, all bench runs
+   * - D2
+     - low
+     - In the top's gate-level simulation the slices' registers start at
+       drawn values, and their assertions were judged at the first edge,
+       before any reset.
+     - Each assertion also waits until its reset has been low once.
+     - Sign-off gatesim of the top.
+     - passed: 24 of 24
+   * - D3
+     - medium
+     - The trunk bands of the horizontal arm keep M4 to M7 free, so no strap
+       reaches the rails of the station repeaters and stop cells there.
+     - None yet.
+     - Sign-off ir of the top.
+     - open: 16.8% static drop east of slice 1 (limit 1.5%)
 
 The platform's simulation model of the register file has one address port
 and ORs write data into the row, so the project uses its own model written
