@@ -6,7 +6,8 @@ through every check of ``signoff run signoff/eru_top.toml -j 6 --record``,
 on the slice of the third slice run. The layout has 184,858 router
 violations, so its layout and timing checks were expected to fail; the run
 was made to see every check once and to find what the layout does not
-explain. It took over an hour on 6 cores beside other work.
+explain. Its checks up to routing took 67 minutes on 6 cores beside other
+work.
 
 .. code-block:: text
 
@@ -63,8 +64,10 @@ stop 7, 35.0 ps from the mean against 34.5.
 What was not run or not finished
 --------------------------------
 
-The drc check had not ended when this record was written, so its result is
-not given here. The checks that the fixes above changed were run again alone,
+The drc check runs the deck window by window, and had finished 493 of its
+1,037 windows after about 100 minutes when the run was stopped, so drc is not
+judged; its windows were cut from the first GDS, with the mirrored slices out
+of place. The checks that the fixes above changed were run again alone,
 each with its own output folder:
 
 .. list-table::
