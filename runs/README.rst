@@ -244,7 +244,7 @@ Whole sign-off runs of the top, and checks run again alone:
      - Checks passed
      - Failed
    * - `top_signoff_1 <top_signoff_1.rst>`_ (run 8 layout, 0df8237)
-     - 16 of 27 that ended (drc not ended)
+     - 16 of the 26 that ended (drc stopped)
      - structure, crossings, gatesim, lvs, parasitics, electrical, slack,
        clocks, ir, routing
    * - structure and crossings again, on the run 8 layout with the listed

@@ -52,7 +52,7 @@ frozen yet (see Open work).
 | Top global route | no overflow | 19,354 tracks lacking (211,701 before) | top flow, run 9 | open |
 | Top detailed route | clean | 176,945 violations (run 9); 184,858, 102,394 of them shorts (run 8) | top flow | open |
 | Top channel bands | <= 70% | 83.7% and 81.2% east of slices 1 and 3 | floorplan check | open |
-| Top sign-off | SIGNOFF PASS | 16 checks passed, 10 failed, drc not ended (run 8 layout); structure and gatesim since pass | sign-off, runs/top_signoff_1.rst | open |
+| Top sign-off | SIGNOFF PASS | 16 checks passed, 10 failed, drc stopped unjudged (run 8 layout); structure, crossings and gatesim pass when run again | sign-off, runs/top_signoff_1.rst | open |
 | Flat timing of the bus segments | >= 0 | 30 of 45 met on the first routed top, worst -332.9 ps (runs/flat_timing_2.rst) | scripts/flat_timing.tcl | open |
 | Top static IR drop | 1.5% | 16.8% (VDD), 16.3% (VSS) in the trunk band east of slice 1 | sign-off ir | open |
 
