@@ -70,8 +70,10 @@ runs/README.rst holds the table of every run.
   where the stops' band cells meet the slices' pins, in the port-buffer
   margin, and in the channel above the corner square. The bus plan's channels
   of at most 10 um leave little room there.
-- Top timing after the tree misses by 52.5 ps (lanes into slices 7 and 3,
-  the far returns into the corner station and the hub, the command ports).
+- Top timing after the tree misses by 62.0 ps at SS (run 9): the far
+  returns into the corner station, the command ports into the hub's port
+  registers, the lanes into slices 7 and 3 and the corner station's returns
+  into the hub.
 - The top's sign-off run fails its layout and timing checks on the dirty
   route, and its static drop is 16.8% in the trunk bands, where the grid
   keeps M4 to M7 free for the trunk (runs/top_signoff_1.rst).
