@@ -901,10 +901,10 @@ missing flop, and a wrong count.
 Not covered
 ~~~~~~~~~~~
 
-- The top's real final netlist does not exist yet, so ``scan-top`` and
-  ``xcheck-top-netlist`` have not run on it. ``scan-top`` ran only on the
-  hand-made netlist above. The top bench ran on the top RTL, both with RTL
-  slices and with netlist slices, but not on a top netlist.
+- The top's final netlist came later, from its first detailed route. On it
+  ``scan-top`` passed all 52 chains (86,471 scan registers, chains 0 to 47 of
+  1,684 flops through four slices, chains 48 to 51 of the top's own flops),
+  and ``xcheck-top-netlist`` passed its 27 control bits. CI runs both.
 - The targets assume that the slices are the instances
   ``g_slice[N].u_slice`` in the top netlist, and that the top's chain file is
   at ``eru_top/3_place/scan_chains.txt`` with chains 48 to 51. They also
