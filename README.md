@@ -79,7 +79,7 @@ runs/README.rst holds the table of every run.
   keeps M4 to M7 free for the trunk (runs/top_signoff_1.rst).
 - Flat timing ran on the first routed top with the sign-off's extraction,
   since our own extraction refuses the shorted layout (runs/flat_timing_2.rst).
-- The top's equivalence check (eqcheck) is not in CI yet; the sign-off's
+- The top's own equivalence check (tools/README.rst) is not in CI yet; the sign-off's
   equiv and rtl checks pass on the top.
 - RTL freeze is not declared: the top's timing may still call for RTL
   changes on the return path. The outlines that 63% slice utilization gives
