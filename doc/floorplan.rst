@@ -334,8 +334,11 @@ part of its own ports is the slice budget (doc/budgets.rst): the top has
 517.5 ps of each command and return path and 414 ps of each other boundary
 path. The last two columns are the worst slack that placement reached on that
 segment (SS, ideal clocks, before clock tree and routing), in the first run,
-when a stop still decoded the lane's destination, and in the latest (see
-Results).
+when a stop still decoded the lane's destination, and in the last placement
+run before the stops were kept as modules (see Results). Flat timing of the
+first routed top, whose lanes and return lanes detour round the global
+route's overflow, is in runs/flat_timing_2.rst: there the lanes miss by up to
+257.8 ps and the return lanes by up to 332.9 ps.
 
 .. list-table::
    :header-rows: 1
