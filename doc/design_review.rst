@@ -202,8 +202,9 @@ found later. The state column says what has been run.
      - passed: 24 of 24
    * - D3
      - medium
-     - The trunk bands of the horizontal arm keep M4 to M7 free, so no strap
-       reaches the rails of the station repeaters and stop cells there.
+     - The trunk bands of the horizontal arm keep M4 to M7 free, so the
+       rails of the station repeaters and stop cells there are fed only by
+       the channel's thin M3 straps, from M8 pairs up to 40 um away.
      - None yet.
      - Sign-off ir of the top.
      - open: 16.8% static drop east of slice 1 (limit 1.5%)

@@ -56,8 +56,9 @@ check are the router's violations, the slew and slack misses are the wires
 that detour round the overflow (flat timing of this layout, runs/flat_timing_2.rst),
 and the missing parasitics are on shorted nets. The static drop of 16.8% lies
 in the trunk's band of the channel east of slice 1, where the station's
-repeaters and the stop's band cells stand on rails that no supply strap
-reaches within the band, since the grid keeps M4 to M7 free there for the
+repeaters and the stop's band cells stand on rails that only the channel's
+0.09 um M3 straps feed, from the M8 pairs below the band and in the margin,
+up to 40 um away, since the grid keeps M4 to M7 free in the band for the
 trunk. The one port register outside the skew limit is a slot register of
 stop 7, 35.0 ps from the mean against 34.5.
 
