@@ -43,3 +43,15 @@ What it leaves out: the deck samples 36 of the 160 windows of the die. A
 second draw (``--seed 2``) of the drc check alone passed too
 (runs/slice_drc.rst). The register files' timing views are typical only, so
 the paths that touch them are estimates, as the slack check notes.
+
+After the run
+-------------
+
+The slice's assertions were later made to wait for the first reset (commit
+f634e3b) and the hub got a second fabric reset synchronizer (d73c5ef), both
+of which the slice's bench sees, since it runs through the top. The slice's
+synthesized netlist and layout did not change. The checks that read the RTL
+or the bench were run again alone at commit c61c39a: bench 15 of 15, equiv
+6 of 6, rtl 7 of 7 and gatesim 24 of 24 passed, and CI's function lane passed
+lock, design, bench, coverage and mutants at aa9507c. The layout checks were
+not run again.
