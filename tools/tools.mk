@@ -32,7 +32,8 @@ layout_image = IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_SUPPLY=$(3) QT_QPA_PLATFORM=o
 # Netlist of a layout database, without physical-only cells: $(call layout_netlist,DB,VERILOG)
 layout_netlist = NETLIST_DB=$(1) NETLIST_OUT=$(2) $(LAYPNR) -exit flow/lib/netlist.tcl
 
-# Equivalence with the RTL: $(call equivalence,TOP,FOLDER,NETLIST,STAGES,LIBERTY,MACRO_LIBERTY,RTL)
+# Equivalence with the RTL, with BOXES compared at their pins, read from BOX_LIBERTY:
+# $(call equivalence,TOP,FOLDER,NETLIST,STAGES,LIBERTY,BOXES,CLOCKS,BOX_LIBERTY,RTL)
 EQUIV_WALL ?= 1800
 equivalence = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) PYTHON=$(PYTHON) THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL) \
-	tools/equiv.sh $(1) $(2) $(3) $(4) '$(5)' --lib $(6) $(7)
+	tools/equiv.sh $(1) $(2) $(3) $(4) '$(5)' '$(6)' '$(7)' --lib $(8) $(9)
