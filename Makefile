@@ -165,7 +165,7 @@ $(SLICE_EQUIV)/passed: $(SLICE_EQUIV)/inputs.sha
 	rm -f $@
 	$(call layout_netlist,$(SLICE_FINAL),$(@D)/netlist.v) > $(@D)/netlist.log 2>&1
 	$(call equivalence,eru_slice,$(@D),$(@D)/netlist.v,$(SLICE_DIR)/synth/stages,\
-		$(ASAP7_SS_LIBERTY) $(MACRO_LIBERTY),$(MACRO_LIBERTY),$(SLICE_RTL)) 2>&1 | tee $(@D)/equiv.out
+		$(ASAP7_SS_LIBERTY) $(MACRO_LIBERTY),fakeregfile_128x64,clk,$(MACRO_LIBERTY),$(SLICE_RTL)) 2>&1 | tee $(@D)/equiv.out
 	touch $@
 
 # Flow gate: every stage's checks, against signoff/pending

@@ -34,8 +34,8 @@ top_views = SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_SLOW) SLICE_FAST_LIB=$(SLIC
 top_image = IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_SUPPLY=$(3) $(top_views) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -no_splash -exit $(TOP_IMAGE)
 
-.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top check-floorplan-top check-scan-top \
-	check-flow-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top equiv-top check-floorplan-top \
+	check-scan-top check-flow-top clean-top
 
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_PDN)
@@ -105,6 +105,23 @@ $(TOP_GDS): $(TOP_FINAL) $(SLICE_GDS) scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(TOP_DIR)/6_final/6_final.def --top eru_top \
 		--tech $(ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(ASAP7_LEFS) $(SLICE_LEF)) \
 		$(addprefix --gds ,$(ASAP7_GDS) $(SLICE_GDS)) --allow-empty 'fakeregfile_.*' --output $@ 2>&1 | tee $(@D)/gds.log
+
+# Equivalence of the final layout netlist with the RTL
+# The slices are boxes, compared at the pins of their slow view.
+TOP_EQUIV := $(TOP_DIR)/equiv
+
+equiv-top: $(TOP_EQUIV)/passed
+
+$(TOP_EQUIV)/inputs.sha: $(TOP_FINAL) $(TOP_NETLIST) FORCE
+	$(call content_stamp,$(TOP_FINAL) $(TOP_RTL) $(SLICE_SLOW) $(sort $(wildcard $(TOP_DIR)/synth/stages/*)) \
+		tools/equiv.sh tools/equiv_job.yaml scripts/remove_ports.py flow/lib/netlist.tcl,$(EQUIV_VERSION) $(SYNTH_VERSION) $(THREADS))
+
+$(TOP_EQUIV)/passed: $(TOP_EQUIV)/inputs.sha
+	rm -f $@
+	$(call layout_netlist,$(TOP_FINAL),$(@D)/netlist.v) > $(@D)/netlist.log 2>&1
+	$(call equivalence,eru_top,$(@D),$(@D)/netlist.v,$(TOP_DIR)/synth/stages,\
+		$(ASAP7_SS_LIBERTY) $(SLICE_SLOW),eru_slice,clk hclk,$(SLICE_SLOW),$(TOP_RTL)) 2>&1 | tee $(@D)/equiv.out
+	touch $@
 
 check-floorplan-top: $(TOP_PLACE)
 	$(PYTHON) scripts/check_floorplan_top.py $(TOP_DIR)/3_place/3_place.def --slice-lef $(SLICE_LEF) \
