@@ -119,7 +119,7 @@ width ``W`` per slice.
      - in, out
      - 52, 52
      -
-     - Scan chains, stitched in layout; ``scan_out`` is defined only in shift mode (``scan_en`` high) and is not read in functional operation
+     - Scan chains, stitched in layout; ``scan_out`` is defined only in shift mode (``scan_en`` high) and is not read in functional operation. ``scan_in[23:0]`` and ``scan_*[51:48]`` are on the west edge of the horizontal arm, ``scan_out[47:0]`` and ``scan_in[47:24]`` on the east edge beside the last slice of the horizontal arm and the first and last slices of the vertical arm
 
 Command word
 ------------

@@ -413,7 +413,10 @@ The top's ``scan_in`` and ``scan_out`` have 52 chains. Chains 0 to 23 enter
 slice 0 and run out through slices 1, 2 and 3; chains 24 to 47 enter slice 4
 and run out through the vertical arm. In the RTL the slices' chains are
 connected in that order, and layout connects the last slice of each arm to
-``scan_out``. The top's own flops take chains 48 to 51: the floorplan stage
+``scan_out``. The ports of those chain ends (``scan_out[0:47]`` and
+``scan_in[24:47]``) stand on the die's east edge, level with the slice pins
+that they are wired to, so that no scan wire runs the length of an arm. The
+top's own flops take chains 48 to 51: the floorplan stage
 swaps every flop for its scan twin, but for the 119 with an asynchronous clear
 (reset stages, synchronizers and the AHB-Lite block's bus state), and
 placement stitches them by location and by clock, so that no chain changes

@@ -265,11 +265,17 @@ def check(layout, masters, settings, slice_pins, slice_obstructions, tech_layers
             router[name] = ("north", c["x"], c["x"] + width)
     below = shape["arm"]
     for c in far:
+        # beside the channel below the slice and the slice's corridor
         for name in link_bit_ports(slice_index(c["name"])):
-            router[name] = ("notch", below, c["y"])
+            router[name] = ("notch", below, c["y"] + settings["corridor_height"])
         below = c["y"] + height
+    # The chain ends of slices 3, 4 and 7 stand on the east edge
+    chains = int(settings["slice_scan_chains"])
+    east_scan = {f"scan_out[{index}]" for index in range(2 * chains)}
+    east_scan |= {f"scan_in[{index}]" for index in range(chains, 2 * chains)}
     wrong = []
     west = 0
+    east = 0
     for pin in layout["pins"]:
         name = pin["name"]
         if pin["use"] in ("POWER", "GROUND"):
@@ -286,6 +292,9 @@ def check(layout, masters, settings, slice_pins, slice_obstructions, tech_layers
                 good = abs(x - shape["corner"]) <= settings["pin_depth"] and low <= y <= high_edge
         elif name in ("link_rst_n", "clk"):
             good = abs(y - shape["arm"]) <= settings["pin_depth"] and x <= shape["corner"]
+        elif name in east_scan:
+            good = abs(x - shape["right"]) <= settings["pin_depth"]
+            east += good
         elif name.startswith(WEST_PREFIXES):
             good = x <= settings["pin_depth"] and 0 <= y <= shape["arm"]
             west += good
@@ -294,7 +303,8 @@ def check(layout, masters, settings, slice_pins, slice_obstructions, tech_layers
         if not good:
             wrong.append(f"{name} at ({x:.2f}, {y:.2f})")
     yield ("pin sides", not wrong,
-           f"{len(router) + 1} link ports and clk on the router's edges, {west} on the hub's west edge"
+           f"{len(router) + 1} link ports and clk on the router's edges, {west} on the hub's west edge, "
+           f"{east} scan ports on the east edge"
            if not wrong else f"{len(wrong)} pins off their side, such as {wrong[0]}")
 
     # Layers: signals up to the top routing layer, supply only on the rails, the local

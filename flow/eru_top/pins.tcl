@@ -58,12 +58,16 @@ foreach inst [lrange $slices 0 [expr {$near_slices - 1}]] {
 }
 
 # Far slices: west edge of the vertical arm
-# The ports spread evenly over the router's edge beside the slice's channel, in the order
-# of the slice pins from west to east, so that the nearest pins take the lowest slots. The
-# pin placer leaves this inner edge of the L alone.
+# The ports spread evenly over the router's edge beside the slice's channel and its
+# corridor, 50 um, in the order of the slice pins from west to east, so that the nearest
+# pins take the lowest slots. A link wire comes down from its pin into the channel and
+# runs west, and one whose port stands beside the corridor climbs on M7 at the channel's
+# west end and runs on over the corridor's M4 or M6. Beside the channel alone, the ports
+# took every track there, and the links left the channel no room for the stop. The pin
+# placer leaves this inner edge of the L alone.
 foreach inst [lrange $slices $near_slices end] {
     set low [expr {[dict get $channel_bottoms [slice_index $inst]] + $notch_margin}]
-    set high [expr {[um [lindex [$inst getLocation] 1]] - $notch_margin}]
+    set high [expr {[um [lindex [$inst getLocation] 1]] + $corridor_height - $notch_margin}]
     set slots {}
     foreach layer $notch_layers {
         lappend slots {*}[track_slots $layer $low $high $notch_pitch_tracks]
@@ -104,15 +108,39 @@ place_pin -pin_name clk -layer $north_layer \
     -pin_size [list $width $pin_depth]
 lappend link_ports clk
 
+# Slice chain ends: east edge
+# The slices' chains run along each arm, so the last slice of the horizontal arm (3), and
+# the first (4) and last (7) of the vertical arm, hold chain ends far from the hub. Their
+# scan ports stand on the die's east edge, level with the slice pin on the same layer.
+# On the hub's west edge each of these 72 wires ran the length of an arm, through the
+# corridors, and its repair buffers filled the channels' bands.
+set east_ports {}
+foreach {slice_place pin_bus port_bus offset} [list \
+        [expr {$near_slices - 1}] scan_out scan_out 0 \
+        $near_slices scan_in scan_in $slice_scan_chains \
+        [expr {[llength $slices] - 1}] scan_out scan_out $slice_scan_chains] {
+    set inst [lindex $slices $slice_place]
+    for {set index 0} {$index < $slice_scan_chains} {incr index} {
+        set pin [$inst findITerm "$pin_bus\[$index\]"]
+        set layer [pin_layer $pin]
+        set box [$pin getBBox]
+        set name "$port_bus\[[expr {$offset + $index}]\]"
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {$die_right - $pin_depth / 2}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]] \
+            -pin_size [list $pin_depth [um [[$tech findLayer $layer] getWidth]]]
+        lappend east_ports $name
+    }
+}
+
 # Hub ports: west edge
-# Core ports, AHB-Lite, clocks, resets and scan. The placer orders them against the
-# hub's logic.
+# Core ports, AHB-Lite, clocks, resets and the top's own scan chains. The placer orders
+# them against the hub's logic.
 set west_ports {}
 foreach port [$block getBTerms] {
     if {[$port getSigType] in {POWER GROUND}} continue
-    if {[$port getName] in $link_ports} continue
+    if {[$port getName] in $link_ports || [$port getName] in $east_ports} continue
     lappend west_ports [$port getName]
 }
 set_io_pin_constraint -pin_names $west_ports -region left:0-$arm_top
 place_pins -hor_layers $west_layers -ver_layers $north_layer -min_distance $pin_pitch_tracks -min_distance_in_tracks
-utl::report "Pins: [llength $link_ports] on the router edges, [llength $west_ports] on the west edge"
+utl::report "Pins: [llength $link_ports] on the router edges, [llength $west_ports] on the west edge, [llength $east_ports] on the east edge"
