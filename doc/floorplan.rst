@@ -49,7 +49,7 @@ Global and detailed routing run on the polygon (runs/top_first_route.rst).
      - 9.728 wide
      - 0 to 159.340
      - bus stop ``s``, with its lane taps and insert gates in the trunk's
-       band; trunk repeaters east of slices 1 and 3
+       band, and half the horizontal arm's trunk repeaters
    * - port-buffer margin
      - 0 to 498.528
      - 159.340 to 164.430
@@ -147,13 +147,15 @@ Pins
 Every port is placed by script. A near slice's link ports stand straight
 above the slice pins they feed, on the same layer, at the router's edge, so
 each link is a 5 um wire through the margin. A far slice's link ports spread
-evenly over the 10 um of router edge beside the channel below it, on every M4
-and M6 track, in the order of the slice pins from west to east. The link pins
-come down into that channel, so each link runs west along it to its port. The
-corridor above the channel has no vertical layer below M7, so an M4 port beside
-the corridor could only be reached along its own track from the outer channel,
-100 um away. The hub's ports go to its west edge, where the pin placer orders
-them against the hub's logic.
+evenly over the 50 um of router edge beside the channel below it and the
+slice's corridor, on every sixth M4 and M6 track, in the order of the slice
+pins from west to east. The link pins come down into that channel, so each
+link runs west along it, and one whose port stands beside the corridor climbs
+on M7 at the channel's west end (the corridor has no other vertical layer) and
+runs on over the corridor's M4 or M6. With the ports beside the channel
+alone, on every track there, the links took the channel's horizontal tracks
+from the stop. The hub's ports go to its west edge, where the pin placer
+orders them against the hub's logic.
 
 .. list-table::
    :header-rows: 1
@@ -163,12 +165,17 @@ them against the hub's logic.
      - Edge
      - Layers
      - Slots
-   * - ``cmd*``, ``ret*``, ``ahb_*``, ``hclk``, resets, ``scan_*``,
-       ``test_mode``
-     - 1,028
+   * - ``cmd*``, ``ret*``, ``ahb_*``, ``hclk``, resets, ``scan_en``,
+       ``test_mode``, ``scan_in[23:0]``, ``scan_*[51:48]``
+     - 955
      - west edge of the hub, 0 to 163.350 um
      - M4, M6
      - 2,977 at two tracks
+   * - ``scan_out[47:0]``, ``scan_in[47:24]``
+     - 72
+     - east edge, level with the scan pins of slices 3, 4 and 7
+     - as the slice pins (M4)
+     - one a slice pin
    * - link ports of slice ``s`` (0 to 3)
      - 295 each
      - north edge, above the slice's own link pins
@@ -176,9 +183,9 @@ them against the hub's logic.
      - one a slice pin
    * - link ports of slice ``s`` (4 to 7)
      - 295 each
-     - notch edge x = 498.528, beside the channel (10 um)
+     - notch edge x = 498.528, beside the channel and the corridor (50 um)
      - M4, M6
-     - 357 at one track
+     - every sixth track
    * - ``link_rst_n``
      - 1
      - north edge above the hub
@@ -259,8 +266,9 @@ Bus plan
        and other lines on M4 (M5 for jogs), the return lanes on M6 (M7)
      - hub lane registers and the corner station
      - command lanes: by script, a ``BUFx12f`` beside each lane register and
-       one in the trunk's band of the channels east of slices 1 and 3 (220 um
-       apart), spread over the band's height. Return lanes: the stops' insert
+       one in the trunk's band of the channels east of slices 1 and 3, or of
+       slices 0 and 2, alternately by bit (220 um apart), spread over the
+       band's height. Return lanes: the stops' insert
        gates, fenced into each stop's band and sized by repair. Other lines:
        repair, at most 220 um of unbuffered wire
    * - trunk, vertical arm (the corner station's outputs and the far slices'
@@ -422,7 +430,7 @@ The trunk gets its repeaters by script. A net that carries a lane from the hub
 to the near stops and the corner station, or from the corner station to the
 far stops, gets a ``BUFx12f`` beside its register and one at each station with
 loads at or beyond it: in the trunk's band of the channels east of slices 1
-and 3 and in every channel of the vertical arm. Successive repeaters go
+and 3, or 0 and 2, and in every channel of the vertical arm. Successive repeaters go
 across the trunk's direction (a column over the band's whole height, or a row
 over the channel's whole width), so that the bits leave a station on tracks
 spread over its length; filled from the east end, the vertical arm's trunk
@@ -431,9 +439,11 @@ repeater in the same rows, held with its wire. Each repeater
 drives the taps beyond it. The repeaters and every net with more than one stop
 on it are kept from repair, which would otherwise build a tree of its own for
 each stop. The last stretch of a select, which serves one stop, is left to
-repair for its tree of 129 loads. The registers are weak and may stand
-anywhere in the hub or the corner station, so the repeater beside each one
-takes the long wire from it.
+repair for its tree of 129 loads. The hub's registers are weak and may stand
+anywhere in the hub, so the repeater beside each one takes the long wire from
+it. The corner station's registers and their repeaters stand where a lane's
+row from the west meets its column to the north, so that the trunk turns
+without its bits crossing each other.
 
 The trunk's nets are given the layers they will be routed on, and the
 estimates follow them: in the horizontal arm the lanes and other lines M4
@@ -480,7 +490,11 @@ With the taps, the placed trunk measures about 560 ps/mm in the horizontal arm
 arm, from the repeater beside the register to the last station, against about
 820 ps/mm in the first run. A repeater in every channel of the horizontal arm
 brought that arm to 460 ps/mm, but the return lanes lost 70 ps to the denser
-bands (61% east of slice 0), so the trunk keeps every second channel.
+bands (61% east of slice 0), so each bit keeps every second channel. One half
+of the bits takes the bands east of slices 1 and 3, the other half those east
+of slices 0 and 2, so that each band holds half the repeaters: with them all
+east of slices 1 and 3, those bands were 84% and 80% full and held most of the
+router's violations in the horizontal arm (runs/top_lanes.rst).
 
 The return lanes have no repeaters of their own. Each stop's insert gate
 drives the next stretch, and repair sizes it. A try with repeaters on the
@@ -489,11 +503,26 @@ several stops into the hub's or the corner station's logic, so that a return
 net no longer follows the stops. It reached -484 ps, and the band east of
 slice 0 went to 89%.
 
-The far slices' link buffers are kept from the placer's buffering and from
-repair with their two short nets, and placed by hand after global placement,
-each beside its port in the west end of the channel below its slice. Left to
-the placer and repair, some went to the corner square, 200 um from their ports,
-and slices 5 and 6 missed by 120 ps on their link outputs.
+The stations take their slots in bit order, four lanes to a bit, so that the
+four lanes of one command bit run side by side along the whole arm. A stop's
+tap for that bit reads all four, so after the repeaters are in, each stop cell
+that reads a lane is moved level with its lanes' slots (across the channel in
+the vertical arm), and each insert gate level with its return bit, which has
+the same place in every stop. Left where global placement put them, a near
+stop's cells filled about 6 um of the band's 40, and every tap came down the
+channel's vertical tracks at that height. Spread evenly over the band instead,
+in no relation to the lanes, they overflowed the channels more than before.
+
+Every slice's link buffers are kept from the placer's buffering and from
+repair with their two short nets, and placed by hand after global placement.
+A near slice's buffers stand straight below their ports in the lowest four
+rows of the margin, neighbours in successive rows. A far slice's stand beside
+their ports in the west end of the channel below the slice. Left to the placer
+and repair, some far ones went to the corner square, 200 um from their ports,
+and slices 5 and 6 missed by 120 ps on their link outputs. Near ones stood up
+to 20 um beside their ports, and their wires took the margin's horizontal
+tracks. The near slices' input link buffers had also been counted as the
+stops' glue, since they feed the slice, and fenced into the channels.
 
 The channels' bands where the trunk crosses are held to 70% density during
 global placement. Every other net gets a buffer at least every 220 um, and
@@ -507,6 +536,15 @@ Routing keep-outs stop the top's router from using a slice's layers: M1 to M6
 over its body and all but M4 and M6 over its corridor, 0.5 um in from its
 edges where its pins are. The abstract alone leaves the body open wherever the
 slice has drawn nothing, and the first global route used it for 1,000 wires.
+
+Global routing keeps 5% of M4 and M6 and 10% of M7 in reserve over the
+slices, where the trunk runs straight and reaches no pin, and a fifth of M4
+and M6 and a further 15% of M7 off them, where the trunk's layers meet cells,
+repeaters and the stations' vias. With the small reserve everywhere, the
+global route was 1,833 tracks short but the detailed router left 51,014
+violations in the channels, the margin and the corner square; with the
+larger reserve off the slices it is about 15,000 tracks short and the
+detailed route has half the violations (runs/top_lanes.rst).
 
 Results
 -------

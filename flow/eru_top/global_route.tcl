@@ -47,13 +47,29 @@ proc region_of {x y} {
     return other
 }
 
+set channel_route_cut 0.2
+set channel_top_route_cut 0.15
+
 # Global route
 # The slices' corridors are open on M4 and M6 only, as their abstract says. Those two
 # layers carry the trunk and reach no cell pin in the corridors, so they keep nearly all
-# their tracks, as the slice's M6 does.
+# their tracks, as the slice's M6 does. M7 reaches no pin anywhere.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment M4 $trunk_route_adjustment
 set_global_routing_layer_adjustment M6 $trunk_route_adjustment
+set_global_routing_layer_adjustment M7 $top_route_adjustment
+
+# Off the slices the trunk's layers meet cells, repeaters and the stations' vias, and
+# the detailed router found them far fuller than a 5% reserve says: with it, global
+# routing left 1,833 tracks short and detailed routing 51,014 violations, nearly all in
+# the channels, the margin and the corner square. There they keep a fifth of M4 and M6
+# and 15% of M7 in reserve.
+dict for {name box} $regions {
+    if {![regexp {^(hub|channel\d+|corner|margin|outer)$} $name]} continue
+    set_global_routing_region_adjustment $box -layer M4 -adjustment $channel_route_cut
+    set_global_routing_region_adjustment $box -layer M6 -adjustment $channel_route_cut
+    set_global_routing_region_adjustment $box -layer M7 -adjustment $channel_top_route_cut
+}
 global_route -congestion_report_file $stage_dir/congestion.rpt -congestion_iterations $route_iterations -allow_congestion -verbose
 
 # Overflow and use by region

@@ -29,12 +29,12 @@ foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# The far slices' link buffers and their two short nets are kept as they are from here
+# Every slice's link buffers and their two short nets are kept as they are from here
 # on, and placed by hand after global placement. Left to the placer and to repair, some
-# went as far as the corner square, 200 um from their ports.
-set link_buffers {}
-foreach inst $far {
-    set rank 0
+# far ones went as far as the corner square, 200 um from their ports, and near ones
+# stood up to 20 um beside their ports, so that the margin ran out of horizontal tracks.
+proc link_buffers_of {inst} {
+    set found {}
     foreach pin [$inst getITerms] {
         if {![regexp {^(nreq|nrsp)_} [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
         foreach other [[$pin getNet] getITerms] {
@@ -43,12 +43,35 @@ foreach inst $far {
             set port_net [[$buffer findITerm [expr {[$other isInputSignal] ? "Y" : "A"}]] getNet]
             set ports [$port_net getBTerms]
             if {![llength $ports]} continue
-            lappend link_buffers [list $buffer [um [[[lindex $ports 0] getBBox] yMin]] $rank]
+            lappend found [list $buffer [[lindex $ports 0] getBBox]]
             $buffer setDoNotTouch 1
             $port_net setDoNotTouch 1
             [$pin getNet] setDoNotTouch 1
-            incr rank
         }
+    }
+    return $found
+}
+
+set link_buffers {}
+set below [arm_top]
+foreach inst $far {
+    set rank 0
+    foreach entry [lsort -command {apply {{a b} {expr {[[lindex $a 1] yMin] - [[lindex $b 1] yMin]}}}} \
+            [link_buffers_of $inst]] {
+        lassign $entry buffer port
+        lappend link_buffers [list $buffer $below $rank]
+        incr rank
+    }
+    set below [um [[$inst getBBox] yMax]]
+}
+set near_link_buffers {}
+foreach inst $near {
+    set rank 0
+    foreach entry [lsort -command {apply {{a b} {expr {[[lindex $a 1] xMin] - [[lindex $b 1] xMin]}}}} \
+            [link_buffers_of $inst]] {
+        lassign $entry buffer port
+        lappend near_link_buffers [list $buffer [um [$port xMin]] $rank]
+        incr rank
     }
 }
 
@@ -112,7 +135,9 @@ proc group_of {inst} {
 
 # The stop that a load serves: its own fence, or else the first fence or slice that
 # its output reaches within a few gates, since the stops' lane multiplexers may stand
-# outside the stop's module.
+# outside the stop's module. A slice's link pins lead to no stop: their port buffers
+# belong in the margin by the ports, and counted as the stop's they had been pulled
+# into its channel.
 proc load_group {inst depth} {
     if {[dict exists $::owner $inst]} { return [dict get $::owner $inst] }
     if {[[$inst getMaster] isBlock]} {
@@ -123,6 +148,7 @@ proc load_group {inst depth} {
         if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
         foreach load [[$pin getNet] getITerms] {
             if {![$load isInputSignal]} continue
+            if {[[[$load getInst] getMaster] isBlock] && [regexp {^(nreq|nrsp)_} [[$load getMTerm] getName]]} continue
             set group [load_group [$load getInst] [expr {$depth - 1}]]
             if {$group ne ""} { return $group }
         }
@@ -280,6 +306,18 @@ global_placement -timing_driven -density $place_density
 foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
 }
+
+# The stations' and stops' cells, for lining up with their lanes below
+set station_cells [dict create]
+foreach group [$block getGroups] {
+    if {[regexp {^stop(\d+)(_band)?$} [$group getName] -> index band]} {
+        if {$index < $near_slices && $band eq ""} continue
+        dict set station_cells stop$index [$group getInsts]
+    } elseif {[$group getName] eq "corner"} {
+        dict set station_cells corner [$group getInsts]
+    }
+}
+
 foreach group [$block getGroups] {
     set region [$group getRegion]
     odb::dbGroup_destroy $group
@@ -295,12 +333,26 @@ stitch_slice_chains scan_out [lindex $near end] 0 $slice_scan_chains $chain_file
 stitch_slice_chains scan_out [lindex $far end] $slice_scan_chains $slice_scan_chains $chain_file
 
 # Link buffers of the far slices
-# Each goes beside its port, in the west end of the channel below its slice, where the
-# link pins come down.
+# They fill the west end of the channel below their slice, where the link pins come
+# down, column by column in the order of their ports.
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 foreach entry $link_buffers {
-    lassign $entry buffer y rank
+    lassign $entry buffer channel_bottom rank
     set x [expr {$corner_left + $link_buffer_offset + ($rank % $link_buffer_columns) * $link_buffer_step}]
-    $buffer setLocation [dbu $x] [dbu $y]
+    set row [expr {($rank / $link_buffer_columns) % int($channel_width / $row_height)}]
+    $buffer setLocation [dbu $x] [dbu [expr {$channel_bottom + ($row + 0.5) * $row_height}]]
+}
+
+# Link buffers of the near slices
+# Each goes straight below its port, in the margin. The ports stand about 0.17 um apart,
+# so neighbours take successive rows of the lowest few, and every link stays a vertical
+# wire from the router's edge to the slice pin.
+set link_buffer_rows 4
+set margin_row [expr {ceil($slice_top / $row_height) * $row_height}]
+foreach entry $near_link_buffers {
+    lassign $entry buffer x rank
+    set y [expr {$margin_row + ($rank % $link_buffer_rows) * $row_height}]
+    $buffer setLocation [dbu [expr {$x - [um [[$buffer getMaster] getWidth]] / 2}]] [dbu $y]
 }
 
 # Trunk repeaters
@@ -360,25 +412,91 @@ proc station_slot {station} {
     list [expr {$x2 - ($column + 0.5) * $::repeater_pitch}] [expr {$y1 + ($row + 0.5) * $::row_height}]
 }
 
-set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set bands [channel_bands]
-set near_stations [lmap index $near_stations_at { lindex $bands $index }]
+set near_station_sets [lmap set $near_stations_at { lmap index $set { lindex $bands $index } }]
 # The far stations leave the west end of their channel to the link buffers.
 set far_stations [lmap index $far_stations_at {
     lassign [lindex $bands [expr {$near_slices + $index}]] x1 y1 x2 y2
     list [expr {$x1 + $far_station_offset}] $y1 [expr {$x2 - $channel_margin}] $y2
 }]
 set slots {}
-foreach station [concat $near_stations $far_stations] {
+foreach station [concat {*}$near_station_sets $far_stations] {
     dict set slots $station 0
 }
 
+# Lane order
+# A stop's tap for one command bit reads that bit of all four lanes, and its insert gate
+# for one return bit feeds that bit of one return lane. The stations' slots are taken
+# in bit order, four lanes to a bit, so that each bit's lanes run side by side and its
+# tap can stand level with them (Stops in line with their lanes, below). A bit is found
+# by the register that drives it, through an inverter or buffer, or by the register at
+# the end of its return lane.
+set hub_lane_bits 126
+set corner_lane_bits 128
+set return_lane_bits 72
+set neighbour_rounds 3
+set follower_cells {^(INV|BUF|DFF|SDF)}
+
+proc lane_key {net} {
+    set inst [[$net getFirstOutput] getInst]
+    for {set step 0} {$step < 3} {incr step} {
+        if {[regexp {lane_word\[(\d+)\]} [$inst getName] -> index]} {
+            return [expr {($index % $::hub_lane_bits) * 4 + $index / $::hub_lane_bits}]
+        }
+        if {[regexp {lane_data_out\[(\d+)\]} [$inst getName] -> index]} {
+            return [expr {($index % $::corner_lane_bits) * 4 + $index / $::corner_lane_bits}]
+        }
+        set next ""
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getFirstOutput] ne "NULL"} {
+                set next [[[$pin getNet] getFirstOutput] getInst]
+                break
+            }
+        }
+        if {$next eq ""} break
+        set inst $next
+    }
+    return 100000
+}
+
+proc return_key {net} {
+    for {set step 0} {$step < 12} {incr step} {
+        set next ""
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst [$pin getInst]
+            if {[regexp {(?:ret_data|return_word_out)\[(\d+)\]} [$inst getName] -> index]} {
+                return [expr {($index % $::return_lane_bits) * 4 + $index / $::return_lane_bits}]
+            }
+            if {$next eq ""} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { set next [$out getNet] }
+                }
+            }
+        }
+        if {$next eq ""} break
+        set net $next
+    }
+    return 100000
+}
+
+set trunk [lmap entry [lsort -integer -index end [lmap entry $trunk { linsert $entry end [lane_key [lindex $entry 0]] }]] {
+    lrange $entry 0 end-1
+}]
+set returns [lsort -integer -index end [lmap entry $returns { linsert $entry end [return_key [lindex $entry 0]] }]]
+
+# In the horizontal arm a bit's four lanes take one set of stations, and the next bit's
+# the other, so that each band holds half the repeaters. With them all in the bands east
+# of slices 1 and 3, those bands were 84% and 80% full, and most of the detailed router's
+# violations in the horizontal arm lay there.
 set repeaters {}
+set near_rank 0
 foreach entry $trunk {
     lassign $entry net arm source layer
     $net setDoNotTouch 0
     if {$arm eq "near"} {
-        set stations $near_stations
+        set stations [lindex $near_station_sets [expr {($near_rank / 4) % [llength $near_station_sets]}]]
+        incr near_rank
         set axis x
     } else {
         set stations $far_stations
@@ -409,7 +527,7 @@ foreach entry $trunk {
 # east edge.
 set return_repeaters 0
 foreach entry $returns {
-    lassign $entry net source
+    lassign $entry net source key
     if {![regexp {^stop(\d+)$} $source -> index] || $index < $near_slices} continue
     set station [lindex $far_stations [expr {$index - $near_slices}]]
     set loads [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? [$pin getName] : [continue]} }]
@@ -439,6 +557,121 @@ foreach inst $repeaters {
     }
 }
 utl::report "Trunk: [llength $repeaters] repeaters, [llength $kept] nets kept from repair"
+
+# Stations and stops in line with their lanes
+# Global placement left a near stop's cells in a few microns of its band, and all their
+# taps came down the channel's vertical tracks there. Each cell on a lane now stands
+# level with the lane's slots in the horizontal arm and in line with them in the vertical
+# arm, at the mean of its lanes. A return bit takes the same height in every near stop,
+# and its far stretches have repeaters of their own. The corner station turns the trunk,
+# so a lane's register and its repeater stand where the lane's row from the west meets
+# its column to the north. The hub is left alone: lined up, its registers crowded the
+# band's height and its port logic followed them. A cell
+# that touches no lane, if it is a register, inverter or buffer, takes the place of its
+# neighbours on small nets, over a few rounds, so that registers follow their repeaters.
+# Logic is left where global placement put it: moved with its neighbours too, the far
+# stops' control spread out and the returns into the corner station missed by 62 ps.
+set corner_left_dbu [dbu $corner_left]
+set arm_top_dbu [dbu [arm_top]]
+set return_rows [expr {4 * $return_lane_bits}]
+set return_place [dict create]
+foreach entry $returns {
+    lassign $entry net source key
+    if {$key < 100000} { dict set return_place [$net getName] $key }
+}
+
+# Heights from the horizontal arm's slots and columns from the vertical arm's, of a net
+proc lane_places {net} {
+    set ys {}
+    set xs {}
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {![regexp {^(trunk|return)_repeater} [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        if {$x < $::corner_left_dbu} {
+            lappend ys $y
+        } elseif {$y >= $::arm_top_dbu} {
+            lappend xs $x
+        }
+    }
+    if {[dict exists $::return_place [$net getName]]} {
+        lappend ys [dbu [expr {$::band_bottom + ([dict get $::return_place [$net getName]] + 0.5) \
+            * $::corridor_height / $::return_rows}]]
+    }
+    list $ys $xs
+}
+
+proc mean {values} {
+    expr {round([tcl::mathop::+ {*}$values] / double([llength $values]))}
+}
+
+# The corner station's repeaters beside its registers
+set roots [dict create]
+foreach inst [$block getInsts] {
+    if {![string match trunk_root* [$inst getName]]} continue
+    if {[lindex [$inst getLocation] 0] >= $corner_left_dbu} { dict lappend roots corner $inst }
+}
+
+set aligned 0
+dict for {station cells} $station_cells {
+    if {[dict exists $roots $station]} { lappend cells {*}[dict get $roots $station] }
+    if {$station eq "corner"} {
+        set axes {y x}
+    } elseif {[regexp {^stop(\d+)$} $station -> index] && $index < $near_slices} {
+        set axes {y}
+    } else {
+        set axes {x}
+    }
+    set places [dict create]
+    foreach cell $cells {
+        set ys {}
+        set xs {}
+        foreach pin [$cell getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            lassign [lane_places $net] net_ys net_xs
+            lappend ys {*}$net_ys
+            lappend xs {*}$net_xs
+        }
+        foreach axis {y x} values [list $ys $xs] {
+            if {$axis in $axes && [llength $values]} { dict set places $cell $axis [mean $values] }
+        }
+    }
+    set members [dict create]
+    foreach cell $cells { dict set members $cell 1 }
+    for {set round 0} {$round < $neighbour_rounds} {incr round} {
+        set found [dict create]
+        foreach cell $cells {
+            if {![regexp $follower_cells [[$cell getMaster] getName]]} continue
+            foreach axis $axes {
+                if {[dict exists $places $cell $axis]} continue
+                set values {}
+                foreach pin [$cell getITerms] {
+                    set net [$pin getNet]
+                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $glue_fanout} continue
+                    foreach other [$net getITerms] {
+                        set neighbour [$other getInst]
+                        if {[dict exists $members $neighbour] && [dict exists $places $neighbour $axis]} {
+                            lappend values [dict get $places $neighbour $axis]
+                        }
+                    }
+                }
+                if {[llength $values]} { dict set found $cell $axis [mean $values] }
+            }
+        }
+        dict for {cell moved} $found {
+            dict for {axis value} $moved { dict set places $cell $axis $value }
+        }
+    }
+    dict for {cell moved} $places {
+        lassign [$cell getLocation] x y
+        if {[dict exists $moved x]} { set x [dict get $moved x] }
+        if {[dict exists $moved y]} { set y [dict get $moved y] }
+        $cell setLocation $x $y
+        incr aligned
+    }
+}
+utl::report "Stations and stops: $aligned cells in line with their lanes"
 
 # Repeaters and legal places
 # Long nets get a repeater at least every repeater_reach. There are no rows under the

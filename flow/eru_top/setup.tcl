@@ -138,15 +138,16 @@ set glue_fanout 24
 set glue_depth 3
 
 # Trunk repeaters
-# The stations are channel bands by index along each arm: the horizontal arm's bands east
-# of slices 1 and 3, about 220 um apart, and every channel of the vertical arm, 170 um
-# apart, where the repeaters also decide which M7 tracks over the slices the bits take. Each
+# The stations are channel bands by index along each arm: in the horizontal arm the bands
+# east of slices 1 and 3 for one half of the bits and east of slices 0 and 2 for the
+# other, each about 220 um apart, and every channel of the vertical arm, 170 um apart,
+# where the repeaters also decide which M7 tracks over the slices the bits take. Each
 # station spreads its repeaters over its band, in columns of the repeater's pitch. In the
 # vertical arm the repeaters keep 8 um off the channel's west end, which takes the link
 # buffers.
 set repeater_cell BUFx12f_ASAP7_75t_L
 set repeater_pitch 1.2
-set near_stations_at {1 3}
+set near_stations_at {{1 3} {0 2}}
 set far_stations_at {0 1 2 3}
 set far_station_offset 8.0
 set channel_margin 1.0
@@ -218,6 +219,10 @@ set hold_margin 5
 # Signals use M2 to M7, as placement set them, and M8 and M9 carry the grid alone.
 set route_adjustment 0.25
 set trunk_route_adjustment 0.05
+# No pin of the top or of a slice is on M7, so it takes only through wires and their vias
+# down. At 0.25 the far slices' trunk found 976 of M7's 1,562 tracks over a slice and
+# overflowed there. The detailed router sees the grid's stacks itself.
+set top_route_adjustment 0.10
 # Rounds spent on overflow before the stage reports and goes on
 set route_iterations 5
 
