@@ -216,6 +216,54 @@ Cells are the top's own, without the slices.
      - -14,421
      - 18.8%
      - 41,984
+   * - `top_lanes <top_lanes.rst>`_ (run 12)
+     - global route, 1,833 tracks lacking
+     - -463.9
+     - -259,316
+     - 24.3%
+     - 40,924
+   * - `top_lanes <top_lanes.rst>`_ (run 12)
+     - detailed route, 51,014 router violations, extraction refused
+     - -91.0 (placement estimates)
+     - -20,082
+     - 24.3%
+     - 40,924
+   * - `top_lanes <top_lanes.rst>`_ (run 13 (reserve off the slices))
+     - detailed route, 27,226 router violations, extraction refused
+     - -91.0 (placement estimates)
+     - -20,082
+     - 24.3%
+     - 40,924
+   * - `top_lanes <top_lanes.rst>`_ (run 15)
+     - detailed route, 16,680 router violations, extraction refused
+     - -66.5 (placement estimates)
+     - -11,669
+     - 23.5%
+     - 42,867
+   * - `top_lanes <top_lanes.rst>`_ (run 16 (f29e912))
+     - placement
+     - +0.4
+     - 0.0
+     - 20.3%
+     - 37,494
+   * - `top_lanes <top_lanes.rst>`_ (run 16 (f29e912))
+     - clock tree
+     - -72.5
+     - -15,396
+     - 18.9%
+     - 41,554
+   * - `top_lanes <top_lanes.rst>`_ (run 16 (f29e912))
+     - global route, 16,113 tracks lacking
+     - -392.5
+     - -283,635
+     - 18.9%
+     - 41,554
+   * - `top_lanes <top_lanes.rst>`_ (run 16 (f29e912))
+     - detailed route, GDS; 16,673 router violations, extraction refused
+     - -72.5 (placement estimates)
+     - -15,390
+     - 18.9%
+     - 41,554
 
 Whole sign-off runs of the slice:
 
