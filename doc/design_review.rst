@@ -122,10 +122,13 @@ found later. The state column says what has been run.
        the stop taps, repeater jogs and link fan-out.
      - Top pin placement and global route: no overflow in each vertical
        channel.
-     - open: with the far stops kept in their channel, no rows beside the far
-       slices and the trunk spread over M7, the outer channel is 1,803 tracks
-       short and the far corridors about 1,000 each (runs/top_congestion.rst,
-       run 8); the whole global route is 21,403 short
+     - open: the far link ports now spread over the 50 um beside the channel
+       and the corridor, and the far stops line up with their lanes; with a
+       fifth of M4 and M6 kept in reserve off the slices, the far channels are
+       still 42 to 299 tracks short and the corridors of slices 4 to 6 about
+       1,000 each, and
+       the detailed route leaves 3,457 violations in the far channels and 541
+       to 794 in each far corridor (runs/top_lanes.rst, run 16)
    * - B4
      - medium
      - A 30 um corridor gave 1,093 tracks for about 900 bits, over capacity
@@ -134,10 +137,11 @@ found later. The state column says what has been run.
        M4 and count the insert gates.
      - Top global route per layer in each corridor; flat timing of the trunk
        segments.
-     - open: with the stops kept as modules, the lanes on M4 and the returns on
-       M6, the corridors are 770 to 835 tracks short horizontally and the near
-       channels' mouths short vertically, where the stops' band cells meet the
-       slices' pins (runs/top_congestion.rst, run 8)
+     - open: with the lanes in bit order and the near stops' cells level with
+       their lanes, the near channels' mouths are no longer short; the
+       corridors are 131 to 987 tracks short horizontally with the larger
+       reserve off the slices, and the detailed route leaves 531 violations
+       over the near corridors (runs/top_lanes.rst, run 16)
    * - B5
      - medium
      - A repeater per bit in every channel plus a stop needs about 363 um2 in
@@ -145,10 +149,10 @@ found later. The state column says what has been run.
      - Repeaters in every second channel; the stops' insert gates repeat the
        return lanes; each band at most 70% dense.
      - Top placement density map, global route, flat timing.
-     - open: with the near stops' lane taps and insert gates fenced into their
-       bands, the bands east of slices 1 and 3 reach 83.7% and 81.2%; flat
-       timing of the placed top missed two return segments by 22.7 and 8.8 ps
-       before these changes
+     - open: with the near stations split by bit between the bands east of
+       slices 1 and 3 and east of slices 0 and 2, the densest band (east of
+       slice 2) is at 72.1%, from 84.0%; the four bands still hold 7,907 of
+       the detailed route's 16,673 violations (runs/top_lanes.rst, run 16)
    * - R1
      - high
      - A LOAD waiting on a PUT gets the acknowledgement's empty data instead

@@ -240,14 +240,24 @@ for. Over a far slice each M9 strap's stacks block about 26 M7 tracks on the
 slice's body, and none over its corridor, where the slice has no supply.
 
 The drop limit is 1.5% at the top (9.45 mV at 0.63 V), 1.0% being the slice's
-share. The drop has not been analysed yet. The weakest parts are the margin
-above a near slice's link pins, where the M3 straps must stay off the link
-wires, and the west end of each channel of the vertical arm. The margin's rails
-are fed from the straps at both ends of a 65 um stretch. In a far channel the
-M8 pair stops about 4 um east of the slice's last link pin, 50 um from the
-router's edge, because its stacks would block M4 and M6 under the pair, where
-the link wires run west. The M3 straps stay, and the rails of that stretch,
-which holds the link buffers, are fed from its east end only.
+share. In a far channel the M8 pair stops about 4 um east of the slice's last
+link pin, 50 um from the router's edge, because its stacks would block M4 and
+M6 under the pair, where the link wires run west. The M3 straps stay, and the
+rails of that stretch, which holds the link buffers, are fed from its east end
+only. The margin's rails above a near slice's link pins are fed from the
+straps at both ends of a 65 um stretch.
+
+The weakest part is the trunk's band in the horizontal arm's channels. Its
+rails are fed only by the channel's M3 straps, from the M8 pairs below the
+band and in the margin, up to 25 um away, and it holds a station's repeaters
+and a stop's taps. The first whole sign-off run of the top measured 16.8% of
+drop there (runs/top_signoff_1.rst). A 0.09 um M3 strap has about 7 ohm/um,
+and the band draws a few milliamperes, so the limit needs a feed some ten
+times stiffer. Each M8 pair inside the band would take about 24 M4 and 18 M6
+tracks from the trunk where its stacks stand, and wider or denser M3 straps
+would take the channel's vertical tracks, which its taps need. Splitting the
+stations over all four bands halves the current of the two that held them.
+The drop is still open.
 
 Bus plan
 --------

@@ -287,3 +287,30 @@ eight slices. Seven slices would give 243,505 synthesized cells and eight
 give 275,122, so ``SLICES`` stays at 8, the top of its range. The top's own
 count at placement includes 3,328 port buffers, 2,619 trunk repeaters and
 12,033 cells of timing repair.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit f634e3b, the last commit that
+changed ``rtl/``. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message. The top's
+open timing and routing (runs/top_lanes.rst) are being closed in layout:
+none of its misses has called for an RTL change so far.
+
+At 63% slice utilization outside the corridor the outlines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die outline (um)
+     - Area (um2)
+   * - ``eru_slice``
+     - rectangle, 100.000 x 159.340
+     - 15,934
+   * - ``eru_top``
+     - L polygon (0, 0), (608.526, 0), (608.526, 841.860),
+       (498.528, 841.860), (498.528, 164.430), (0, 164.430)
+     - 174,576
+
+These are the figures for a goal on ``die_area_um2`` at each level.

@@ -11,19 +11,18 @@ the long buses.
 
 <img src="doc/images/eru_top_route.png" alt="routed top level" width="300"> <img src="doc/images/eru_slice_route.png" alt="routed slice" width="180">
 
-The first detailed route of the top (left, run 8 of runs/top_congestion.rst,
-`make route-top` at commit 0df8237, runs/top_first_route.rst) and the routed
-slice (right, from the `make check` run of commit 3938c7f; the slice's layout
-is unchanged since).
+The detailed route of the top (left, run 16 of runs/top_lanes.rst, `make
+route-top` at commit f29e912) and the routed slice (right, from the `make
+check` run of commit 3938c7f; the slice's layout is unchanged since).
 
 **Status: not signed off.** The slice is signed off: its third whole
 sign-off run ended `SIGNOFF PASS eru_slice: 27 passed`
-(runs/slice_signoff_3.rst). The top has been taken to a first GDS and through
-a whole sign-off run, but it is not routable yet: its global route is 19,354
-tracks short and its detailed route leaves 176,945 violations
-(`make check` at commit 5ba543a, run 9). Every open
-item stands in `signoff/pending` and in the table below. The RTL is not
-frozen yet (see Open work).
+(runs/slice_signoff_3.rst). The top reaches GDS and has been through two
+whole sign-off runs, but its route is not clean: the global route is 16,113
+tracks short (with a fifth of M4 and M6 kept in reserve off the slices) and
+the detailed route leaves 16,673 violations, from 176,945
+(`make check` at commit f29e912, run 16). Every open item stands in
+`signoff/pending` and in the table below. The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
@@ -42,16 +41,17 @@ frozen yet (see Open work).
 | Slice DRC | none beyond a stock block's | passed | sign-off drc | met |
 | Slice static IR drop | 1.0% | within 1.0% on both rails | sign-off ir | met |
 | Slice utilization outside the corridor | 63% | 67.2% after the ECO (65.0% placed) | floorplan check | met at placement |
-| SLVT share | <= 28% | 17.0% (slice), 18.8% (top, clock tree) | scripts/check_slvt.py, top flow | met |
+| SLVT share | <= 28% | 17.0% (slice), 18.9% (top, run 16) | scripts/check_slvt.py, top flow | met |
 | Scan chains | <= 2,000 flops a chain | slice 24 of 421; top 48 through 4 slices, 4 of up to 1,560 | scripts/check_scan.py | met |
 | Scan shift | every chain | slice 24 chains; top 52 chains, 86,471 scan registers | make scan-slice, scan-top | met |
 | No control output unknown after reset | all | slice netlist, top RTL and top netlist | make xcheck-slice, xcheck-top, xcheck-top-netlist | met |
-| Top setup at SS | >= 0 | -53.1 ps placed; -62.0 ps after the clock tree | top flow, run 9 | open |
-| Top hold at FF | >= 0 | met after the clock tree (2,699 hold cells) | top flow, run 9 | met before routing |
-| Top clock mean arrival at SS | as low as the L allows | 506 ps (777 ps with clk on the west edge) | top flow, alignment.rpt, run 9 | |
-| Top global route | no overflow | 19,354 tracks lacking (211,701 before) | top flow, run 9 | open |
-| Top detailed route | clean | 176,945 violations (run 9); 184,858, 102,394 of them shorts (run 8) | top flow | open |
-| Top channel bands | <= 70% | 83.7% and 81.2% east of slices 1 and 3 | floorplan check | open |
+| Equivalence of the final netlists with the RTL | proved | slice; top with its slices as boxes | make equiv-slice, equiv-top | met |
+| Top setup at SS | >= 0 | +0.4 ps placed; -72.5 ps after the clock tree | top flow, run 16 | open |
+| Top hold at FF | >= 0 | met after the clock tree (3,750 hold cells) | top flow, run 16 | met before routing |
+| Top clock mean arrival at SS | as low as the L allows | 530 ps (777 ps with clk on the west edge) | top flow, alignment.rpt, run 16 | |
+| Top global route | no overflow | 16,113 tracks lacking with a fifth of M4 and M6 kept off the slices; 1,833 with 5% (run 12), 211,701 first | top flow, run 16 | open |
+| Top detailed route | clean | 16,673 violations, 4,024 of them between ports and the die's notch (run 16); 176,945 (run 9) | top flow | open |
+| Top channel bands | <= 70% | 72.1% east of slice 2, the others within 70% (run 16) | floorplan check | open |
 | Top sign-off | SIGNOFF PASS | 16 checks passed, 10 failed, drc stopped unjudged (run 8 layout); structure, crossings and gatesim pass when run again | sign-off, runs/top_signoff_1.rst | open |
 | Flat timing of the bus segments | >= 0 | 30 of 45 met on the first routed top, worst -332.9 ps (runs/flat_timing_2.rst) | scripts/flat_timing.tcl | open |
 | Top static IR drop | 1.5% | 16.8% (VDD), 16.3% (VSS) in the trunk band east of slice 1 | sign-off ir | open |
@@ -66,26 +66,33 @@ runs/README.rst holds the table of every run.
 
 ## Open work
 
-- The top does not route. The overflow sits at the near channels' mouths,
-  where the stops' band cells meet the slices' pins, in the port-buffer
-  margin, and in the channel above the corner square. The bus plan's channels
-  of at most 10 um leave little room there.
-- Top timing after the tree misses by 62.0 ps at SS (run 9): the far
-  returns into the corner station, the command ports into the hub's port
-  registers, the lanes into slices 7 and 3 and the corner station's returns
-  into the hub.
-- The top's sign-off run fails its layout and timing checks on the dirty
-  route, and its static drop is 16.8% in the trunk bands, where the grid
-  keeps M4 to M7 free for the trunk (runs/top_signoff_1.rst).
-- Flat timing ran on the first routed top with the sign-off's extraction,
-  since our own extraction refuses the shorted layout (runs/flat_timing_2.rst).
-- The top's own equivalence check (tools/README.rst) is not in CI yet; the sign-off's
-  equiv and rtl checks pass on the top.
-- RTL freeze is not declared: the top's timing may still call for RTL
-  changes on the return path. The outlines that 63% slice utilization gives
-  are the slice's 100.000 x 159.340 um (15,934 um2) and the top's L with
-  corners (0, 0), (608.526, 0), (608.526, 841.860), (498.528, 841.860),
-  (498.528, 164.430), (0, 164.430), 174,576 um2.
+- The top's route is not clean: 16,673 violations, 4,024 of them between the
+  ports on the notch's edges and the notch, which the router counts as an
+  obstruction, and most of the rest in the trunk's bands of the horizontal
+  arm's channels and in the far channels (runs/top_lanes.rst). Our own
+  extraction refuses the shorted layout, so the flow's final timing is on
+  placement estimates.
+- Top timing: setup misses by 258.6 ps at SS with the sign-off's extraction
+  (lanes into the far slices, the far returns into the corner station, some
+  far lanes with a station repeater legalized into the channel below theirs),
+  and hold by 33.5 ps at FF (runs/top_signoff_2.rst).
+- The top's static drop is far over its 1.5% in the trunk's bands, whose
+  rails only the channels' thin M3 straps feed (doc/floorplan.rst, Power
+  grid).
+- Band density: the band east of slice 2 is at 72.1% against 70%.
+- The locked planned cell counts are twice the statement of work's
+  estimates (limits.cells in signoff/pending).
+
+## RTL freeze
+
+The RTL is frozen as it stands at commit f634e3b, the last commit that
+changed `rtl/`. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message. The outlines
+that 63% slice utilization gives, for a goal on `die_area_um2`, are the
+slice's rectangle of 100.000 x 159.340 um (15,934 um2) and the top's L with
+corners (0, 0), (608.526, 0), (608.526, 841.860), (498.528, 841.860),
+(498.528, 164.430), (0, 164.430), 174,576 um2 (doc/specification.rst, RTL
+freeze).
 
 ## Where things are
 
