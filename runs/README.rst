@@ -282,6 +282,9 @@ Whole sign-off runs of the slice:
    * - `slice_signoff_3 <slice_signoff_3.rst>`_
      - 27, SIGNOFF PASS
      - none
+   * - `slice_signoff_4 <slice_signoff_4.rst>`_ (frozen RTL)
+     - 27, SIGNOFF PASS
+     - none
 
 Whole sign-off runs of the top, and checks run again alone:
 
@@ -307,6 +310,14 @@ Whole sign-off runs of the top, and checks run again alone:
    * - crossings again, run 9 layout, with every entry
      - crossings, 9 of 9
      -
+   * - `top_signoff_2 <top_signoff_2.rst>`_ (run 16 layout, f29e912),
+       drc in a run of its own
+     - 20 of the 29 that ran
+     - parasitics (its stale pending row), clocks, levels, record; open:
+       routing, ir, lvs, slack, electrical, drc (7,657 markers in 16 rules)
+   * - levels again, after slice_signoff_4
+     - levels, 1 of 1
+     -
 
 Flat timing:
 
@@ -328,3 +339,8 @@ Flat timing:
      - -417.7
      - -57.4
      - 30 of 45
+   * - `flat_timing_3 <flat_timing_3.rst>`_
+     - run 16, sign-off's extraction, every driver annotated
+     - -258.4
+     - -33.5
+     - 25 of 45

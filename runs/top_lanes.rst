@@ -162,7 +162,8 @@ die, which the router counts as an obstruction and no wire mends:
 The layout tool's own clean-up pass, tried once on run 16's final database
 and not kept in the flow, left 15,886 markers by the router's check.
 Run 16 is the layout of commit f29e912, on which the second whole sign-off
-run of the top was made (runs/top_signoff_2.rst).
+run of the top was made (runs/top_signoff_2.rst). ``make check`` of that
+commit in a clean clone rebuilt the same route (16,673 violations).
 
 What is still open
 ------------------
