@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 statement of work and the plan. The table keeps each fault they showed, with
 its failing case, the fix now in the design and the test or run that covers
 it. Rows R1 to R4 come from a second reading of the plan against the
-requirements. Rows D1 to D3 are faults that the sign-off runs of the top
+requirements. Rows D1 to D5 are faults that the sign-off runs of the top
 found later. The state column says what has been run.
 
 .. list-table::
@@ -209,9 +209,28 @@ found later. The state column says what has been run.
      - The trunk bands of the horizontal arm keep M4 to M7 free, so the
        rails of the station repeaters and stop cells there are fed only by
        the channel's thin M3 straps, from M8 pairs up to 40 um away.
-     - None yet.
+     - The near stations split by bit over all four bands, which halves the
+       repeaters' current in each; no stiffer feed yet.
      - Sign-off ir of the top.
-     - open: 16.8% static drop east of slice 1 (limit 1.5%)
+     - open: 10.96% static drop east of slice 1 on run 16, from 16.8%
+       (limit 1.5%)
+   * - D4
+     - medium
+     - 38 of the top's ports meet logic with no buffer: the slices' scan
+       outputs, which the chain stitching connects after the port buffers
+       are placed, and four inputs whose port buffers timing repair replaced.
+     - None yet.
+     - Sign-off electrical of the top (port_buffers).
+     - open on run 16 (runs/top_signoff_2.rst)
+   * - D5
+     - medium
+     - 97 of the 533 lanes that leave the corner station northward have a
+       station repeater outside its own channel after placement, 11 of them
+       160 um short of it; the worst setup path of the top is one of these.
+     - None yet.
+     - A count of each lane's repeaters by channel in the placed DEF; sign-off
+       slack of the top.
+     - open on run 16 (runs/top_lanes.rst)
 
 The platform's simulation model of the register file has one address port
 and ORs write data into the row, so the project uses its own model written

@@ -313,4 +313,6 @@ At 63% slice utilization outside the corridor the outlines are:
        (498.528, 841.860), (498.528, 164.430), (0, 164.430)
      - 174,576
 
-These are the figures for a goal on ``die_area_um2`` at each level.
+These are the figures for a goal on ``die_area_um2`` at each level. Note
+that the sign-off command's ``die_area_um2`` of the top reads the L's bounding
+box, 608.526 x 841.860 um (512,294 um2), and the slice's reads 15,934 um2.

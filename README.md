@@ -15,9 +15,9 @@ The detailed route of the top (left, run 16 of runs/top_lanes.rst, `make
 route-top` at commit f29e912) and the routed slice (right, from the `make
 check` run of commit 3938c7f; the slice's layout is unchanged since).
 
-**Status: not signed off.** The slice is signed off: its third whole
-sign-off run ended `SIGNOFF PASS eru_slice: 27 passed`
-(runs/slice_signoff_3.rst). The top reaches GDS and has been through two
+**Status: not signed off.** The slice is signed off: its fourth whole
+sign-off run, on the frozen RTL, ended `SIGNOFF PASS eru_slice: 27 passed`
+(runs/slice_signoff_4.rst). The top reaches GDS and has been through two
 whole sign-off runs, but its route is not clean: the global route is 16,113
 tracks short (with a fifth of M4 and M6 kept in reserve off the slices) and
 the detailed route leaves 16,673 violations, from 176,945
@@ -35,7 +35,7 @@ the detailed route leaves 16,673 violations, from 176,945
 | Fill latency, response to return | <= 7 cycles | 6 | bench, latency run | met |
 | Coverage, lines and branches | 90% | 100%, 99.6% | sign-off, slice | met |
 | Mutants caught, all and control | 26/30, 14/20 | 100%, 100% (slice); passed (top) | sign-off | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off, third whole run | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off, fourth whole run (frozen RTL) | met |
 | Slice setup at SS, 690 ps | >= 0 | +3.5 ps | sign-off slack | met |
 | Slice hold at FF / TT | >= 0 | +0.2 / +0.8 ps | sign-off slack | met |
 | Slice DRC | none beyond a stock block's | passed | sign-off drc | met |
@@ -46,22 +46,23 @@ the detailed route leaves 16,673 violations, from 176,945
 | Scan shift | every chain | slice 24 chains; top 52 chains, 86,471 scan registers | make scan-slice, scan-top | met |
 | No control output unknown after reset | all | slice netlist, top RTL and top netlist | make xcheck-slice, xcheck-top, xcheck-top-netlist | met |
 | Equivalence of the final netlists with the RTL | proved | slice; top with its slices as boxes | make equiv-slice, equiv-top | met |
-| Top setup at SS | >= 0 | +0.4 ps placed; -72.5 ps after the clock tree | top flow, run 16 | open |
-| Top hold at FF | >= 0 | met after the clock tree (3,750 hold cells) | top flow, run 16 | met before routing |
+| Top setup at SS | >= 0 | -258.6 ps routed, with sign-off's extraction; +0.4 ps placed, -72.5 ps after the clock tree | sign-off slack, top flow, run 16 | open |
+| Top hold at FF | >= 0 | -33.5 ps routed, with sign-off's extraction; met after the clock tree (3,750 hold cells) | sign-off slack, top flow, run 16 | open |
 | Top clock mean arrival at SS | as low as the L allows | 530 ps (777 ps with clk on the west edge) | top flow, alignment.rpt, run 16 | |
 | Top global route | no overflow | 16,113 tracks lacking with a fifth of M4 and M6 kept off the slices; 1,833 with 5% (run 12), 211,701 first | top flow, run 16 | open |
 | Top detailed route | clean | 16,673 violations, 4,024 of them between ports and the die's notch (run 16); 176,945 (run 9) | top flow | open |
 | Top channel bands | <= 70% | 72.1% east of slice 2, the others within 70% (run 16) | floorplan check | open |
-| Top sign-off | SIGNOFF PASS | 16 checks passed, 10 failed, drc stopped unjudged (run 8 layout); structure, crossings and gatesim pass when run again | sign-off, runs/top_signoff_1.rst | open |
-| Flat timing of the bus segments | >= 0 | 30 of 45 met on the first routed top, worst -332.9 ps (runs/flat_timing_2.rst) | scripts/flat_timing.tcl | open |
-| Top static IR drop | 1.5% | 16.8% (VDD), 16.3% (VSS) in the trunk band east of slice 1 | sign-off ir | open |
+| Top sign-off | SIGNOFF PASS | 20 checks passed; open routing, ir, lvs, slack, electrical, drc (7,657 markers in 16 rules); failed parasitics and clocks on pending rows since updated, levels (passed when run again after the slice's fourth run) and record (run 16 layout) | sign-off, runs/top_signoff_2.rst | open |
+| Flat timing of the bus segments | >= 0 | 25 of 45 met on run 16 with sign-off's extraction, worst -258.4 ps (runs/flat_timing_3.rst) | scripts/flat_timing.tcl | open |
+| Top static IR drop | 1.5% | 10.96% (VDD), 10.74% (VSS) in the trunk band east of slice 1 (16.8% in the first run) | sign-off ir, runs/top_signoff_2.rst | open |
 
 The bench figures come from commit 20cc877 and every later one. The slice's
-come from its third whole sign-off run, on the layout that `make check`
-rebuilds at commit 3293f5e, and the top's from the runs of
-runs/top_congestion.rst and runs/top_first_route.rst (run 9 at commit
-5ba543a, which `make check` rebuilds; run 8 at 0df8237 for the sign-off and
-flat timing runs).
+come from its fourth whole sign-off run, on the frozen RTL and the layout
+that `make check` rebuilds at commit cac9b52, and the top's from run 16 of
+runs/top_lanes.rst (commit f29e912, which `make check` rebuilds), its second
+whole sign-off run (runs/top_signoff_2.rst) and its flat timing
+(runs/flat_timing_3.rst). The sign-off's `die_area_um2` figure reads the
+top's bounding box (512,294 um2), not the L's 174,576 um2.
 runs/README.rst holds the table of every run.
 
 ## Open work
@@ -79,7 +80,13 @@ runs/README.rst holds the table of every run.
 - The top's static drop is far over its 1.5% in the trunk's bands, whose
   rails only the channels' thin M3 straps feed (doc/floorplan.rst, Power
   grid).
+- 38 of the top's ports meet logic with no buffer: the slices' scan outputs,
+  stitched after the port buffers are placed, and four inputs whose port
+  buffers repair replaced (review finding D4). One return register of the
+  corner station lies 36 to 43 ps from the mean clock arrival against 34.5.
 - Band density: the band east of slice 2 is at 72.1% against 70%.
+- No whole top run has been made with `--record` yet, so the sign-off's
+  record check has no row to compare the top with.
 - The locked planned cell counts are twice the statement of work's
   estimates (limits.cells in signoff/pending).
 
@@ -92,7 +99,8 @@ that 63% slice utilization gives, for a goal on `die_area_um2`, are the
 slice's rectangle of 100.000 x 159.340 um (15,934 um2) and the top's L with
 corners (0, 0), (608.526, 0), (608.526, 841.860), (498.528, 841.860),
 (498.528, 164.430), (0, 164.430), 174,576 um2 (doc/specification.rst, RTL
-freeze).
+freeze). The sign-off command's `die_area_um2` figure reads the top's
+bounding box, 608.526 x 841.860 um (512,294 um2), not the polygon.
 
 ## Where things are
 
