@@ -345,6 +345,10 @@ corner with the slice's own view.
      - detailed route, fillers, extraction (``route.tcl``), picture, GDS
      - ``6_final/`` with ``6_final.def``, ``.odb``, ``.v``, ``.spef`` (when
        extraction runs), ``.png``, ``.gds``, ``drc.rpt``
+   * - ``make equiv-top``
+     - equivalence of ``6_final`` with the RTL, the slices as boxes compared
+       at their pins
+     - ``equiv/`` with ``equiv.out``, ``passed``
 
 Clock tree
    ``clk`` enters on the router's edge at the inner corner of the L, the

@@ -133,6 +133,7 @@ each of them from the committed files.
     make place-top        # top: synthesis, floorplan, power grid, placement
     make global-route-top # top: clock tree and global route
     make route-top        # top: detailed route, picture and GDS
+    make equiv-slice equiv-top   # each level's final netlist against the RTL
     make scan-slice scan-top xcheck-slice xcheck-top   # scan shift and reset checks
     make flat-timing      # both levels timed flat, with the bus segments
     make model            # Murphi protocol models (outside CI)
