@@ -186,8 +186,12 @@ What is still open
   11 the second one in the first far channel, 160 um short of its place. The
   worst setup path of the second sign-off run is such a lane, whose stretch
   to the third station runs 330 um up the outer channel on M5
-  (``trunk_repeater10517``, runs/top_signoff_2.rst). The cause in the
-  placement step has not been found yet.
+  (``trunk_repeater10517``, runs/top_signoff_2.rst). A probe of run 16's
+  placement step, stopped after the first legalization, found that repeater
+  still in its own channel at (602.5, 334.0) um; it reached (600.3, 173.3) um
+  in the setup repair that follows, which moves cells that are held from
+  sizing and removal. Locking the station repeaters' places around that
+  repair should keep them; it has not been tried.
 - The ports' spacing to the notch, the router's rounds that undo their own
   progress and the clean-up pass were seen in the logs and one trial only;
   none of them has been worked on.
