@@ -227,8 +227,9 @@ found later. The state column says what has been run.
      - 97 of the 533 lanes that leave the corner station northward have a
        station repeater outside its own channel after placement, 11 of them
        160 um short of it; the worst setup path of the top is one of these.
-       The setup repair after the first legalization moves them.
-     - None yet; the repeaters' places are to be locked around that repair.
+       They leave it in the setup repair and second legalization that
+       follow the first legalization.
+     - None yet; the repeaters' places are to be locked around those steps.
      - A count of each lane's repeaters by channel in the placed DEF; sign-off
        slack of the top.
      - open on run 16 (runs/top_lanes.rst)

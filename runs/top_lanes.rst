@@ -189,9 +189,10 @@ What is still open
   (``trunk_repeater10517``, runs/top_signoff_2.rst). A probe of run 16's
   placement step, stopped after the first legalization, found that repeater
   still in its own channel at (602.5, 334.0) um; it reached (600.3, 173.3) um
-  in the setup repair that follows, which moves cells that are held from
-  sizing and removal. Locking the station repeaters' places around that
-  repair should keep them; it has not been tried.
+  in what follows, the setup repair and a second legalization. The repair
+  may move cells that are held from sizing and removal, and the legalizer
+  would not move a legal cell that far. Locking the station repeaters' places
+  around those two steps should keep them; it has not been tried.
 - The ports' spacing to the notch, the router's rounds that undo their own
   progress and the clean-up pass were seen in the logs and one trial only;
   none of them has been worked on.
