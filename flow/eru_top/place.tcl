@@ -679,6 +679,20 @@ utl::report "Stations and stops: $aligned cells in line with their lanes"
 estimate_parasitics -placement
 repair_design -case_ports -max_wire_length $repeater_reach
 detailed_placement
+
+# The stations' repeaters keep their legal places from here on. Held only from sizing
+# and removal, 97 of the vertical arm's 533 lanes had one moved out of its channel by
+# the setup repair and legalization below, up to 160 um, and the worst of them took
+# a 330 um stretch up the outer channel.
+set locked 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(trunk|return)_repeater} [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        incr locked
+    }
+}
+utl::report "Trunk: $locked station repeaters locked in place"
+
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
