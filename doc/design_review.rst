@@ -229,10 +229,14 @@ found later. The state column says what has been run.
        160 um short of it; the worst setup path of the top is one of these.
        They leave it in the setup repair and second legalization that
        follow the first legalization.
-     - None yet; the repeaters' places are to be locked around those steps.
+     - The station repeaters are locked in place after the first
+       legalization.
      - A count of each lane's repeaters by channel in the placed DEF; sign-off
        slack of the top.
-     - open on run 16 (runs/top_lanes.rst)
+     - passed in run 17: no repeater more than a few rows out of its channel
+       (34 lanes keep the first one in the corner square's top rows), and the
+       detailed route fell from 16,673 violations to 5,163
+       (runs/top_lanes.rst)
 
 The platform's simulation model of the register file has one address port
 and ORs write data into the row, so the project uses its own model written

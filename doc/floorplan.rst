@@ -453,7 +453,9 @@ repair for its tree of 129 loads. The hub's registers are weak and may stand
 anywhere in the hub, so the repeater beside each one takes the long wire from
 it. The corner station's registers and their repeaters stand where a lane's
 row from the west meets its column to the north, so that the trunk turns
-without its bits crossing each other.
+without its bits crossing each other. The stations' repeaters are locked in
+place once they are legal: the setup repair that follows had moved some of
+the vertical arm's up to 160 um out of their channel (runs/top_lanes.rst).
 
 The trunk's nets are given the layers they will be routed on, and the
 estimates follow them: in the horizontal arm the lanes and other lines M4

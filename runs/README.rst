@@ -264,6 +264,30 @@ Cells are the top's own, without the slices.
      - -15,390
      - 18.9%
      - 41,554
+   * - `top_lanes <top_lanes.rst>`_ (run 17 (be5287a))
+     - placement
+     - -1.4
+     - -1.4
+     - 19.5%
+     - 37,540
+   * - `top_lanes <top_lanes.rst>`_ (run 17 (be5287a))
+     - clock tree
+     - -79.1
+     - -23,608
+     - 22.6%
+     - 40,620
+   * - `top_lanes <top_lanes.rst>`_ (run 17 (be5287a))
+     - global route, 15,509 tracks lacking
+     - -305.9
+     - -199,447
+     - 22.6%
+     - 40,620
+   * - `top_lanes <top_lanes.rst>`_ (run 17 (be5287a))
+     - detailed route, GDS; 5,163 router violations (4,026 at the notch), extraction refused
+     - -79.1 (placement estimates)
+     - -23,507
+     - 22.6%
+     - 40,620
 
 Whole sign-off runs of the slice:
 

@@ -1,5 +1,5 @@
-Top: lanes in line, and a fifth of the router's violations
-==========================================================
+Top: lanes in line, and the router's violations from 176,945 to 5,163
+=====================================================================
 
 These runs start from run 9 of runs/top_congestion.rst (commit 5ba543a):
 a global route 19,354 tracks short and a detailed route with 176,945
@@ -133,6 +133,13 @@ Results
      - 3,750
      - 16,113
      - 16,673
+   * - 17
+     - station repeaters locked after the first legalization
+     - -1.4
+     - -79.1 / -23,608
+     - 2,518
+     - 15,509
+     - 5,163
 
 Where the violations of runs 15 and 16 lie, by the router's report:
 
@@ -165,11 +172,63 @@ Run 16 is the layout of commit f29e912, on which the second whole sign-off
 run of the top was made (runs/top_signoff_2.rst). ``make check`` of that
 commit in a clean clone rebuilt the same route (16,673 violations).
 
+Run 17
+------
+
+A probe of run 16's placement step, stopped after the first legalization,
+found ``trunk_repeater10517`` still in its own channel at (602.5, 334.0) um;
+it reached (600.3, 173.3) um in what follows, the setup repair and a second
+legalization, since the repeaters were held only from sizing and removal.
+Run 17 locks every station repeater in place after the first legalization.
+No lane of the vertical arm then has a repeater more than a few rows from
+its channel (34 have the first one in the corner square's top rows, against
+97 lanes with repeaters out of place and 11 of them 160 um away), and the
+detailed route fell to 5,163 violations, of which 4,026 lie between the
+notch-edge ports and the notch:
+
+.. code-block:: text
+
+   run 17  notch 4,026, bands of the horizontal arm 555, over the far slices 463,
+           far corridors 55, elsewhere 64
+
+Hold at FF is met on placement estimates after the route (+1.1 ps), and
+setup misses by 79.1 ps there. ``make check`` of commit be5287a rebuilds this
+layout. The whole sign-off runs of runs/top_signoff_2.rst were made on run
+16; on run 17 the timing checks were run alone (``--only
+parasitics,slack,electrical,clocks,routing``, own output folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 16 (whole run)
+     - Run 17 (alone)
+   * - setup at SS
+     - -258.6 ps, 1,515 endpoints, -156.8 ns in all
+     - -280.7 ps, 1,264 endpoints, -142.9 ns in all (slice 7's returns into
+       the corner station)
+   * - hold at FF
+     - -33.5 ps, 231 endpoints
+     - -10.7 ps, 22 endpoints
+   * - recovery at SS
+     - met
+     - -67.4 ps, one endpoint (the core reset into stop 7's reset pipe)
+   * - slew at SS
+     - 2,616 pins over
+     - 1,135 pins over
+   * - ports without a buffer
+     - 38
+     - 17
+   * - parasitics
+     - every loaded net
+     - one net (``net4489``) with none or part, an open of the route
+
 What is still open
 ------------------
 
-- The detailed route is not clean, and extraction still refuses it, so the
-  flow's final timing is on placement estimates.
+- The detailed route is not clean (run 17: 5,163 violations, 4,026 of them at
+  the notch), and extraction still refuses it, so the flow's final timing is
+  on placement estimates.
 - Timing on the global routes is far worse than on placement estimates (the
   lanes into slice 3 at -463.9 ps in run 12): the router's estimate gives a
   lane's 220 um repeater stretch 81 fF and 368 ps, against about 42 fF of M4
@@ -181,18 +240,13 @@ What is still open
 - The hub and the far corridors, where the link wires now climb, keep a few
   hundred violations each, and the ports on the notch's edges 4,024.
 - In run 16, 97 of the 533 lanes that leave the corner station northward
-  have a station repeater outside its own channel after placement: 77 have
-  the first one in the corner square's top rows, just below its channel, and
-  11 the second one in the first far channel, 160 um short of its place. The
+  had a station repeater outside its own channel after placement: 77 the
+  first one in the corner square's top rows, just below its channel, and 11
+  the second one in the first far channel, 160 um short of its place. The
   worst setup path of the second sign-off run is such a lane, whose stretch
   to the third station runs 330 um up the outer channel on M5
-  (``trunk_repeater10517``, runs/top_signoff_2.rst). A probe of run 16's
-  placement step, stopped after the first legalization, found that repeater
-  still in its own channel at (602.5, 334.0) um; it reached (600.3, 173.3) um
-  in what follows, the setup repair and a second legalization. The repair
-  may move cells that are held from sizing and removal, and the legalizer
-  would not move a legal cell that far. Locking the station repeaters' places
-  around those two steps should keep them; it has not been tried.
+  (``trunk_repeater10517``, runs/top_signoff_2.rst). Run 17 mends this (see
+  above); 34 lanes keep their first repeater in the corner square's top rows.
 - The ports' spacing to the notch, the router's rounds that undo their own
   progress and the clean-up pass were seen in the logs and one trial only;
   none of them has been worked on.

@@ -11,17 +11,19 @@ the long buses.
 
 <img src="doc/images/eru_top_route.png" alt="routed top level" width="300"> <img src="doc/images/eru_slice_route.png" alt="routed slice" width="180">
 
-The detailed route of the top (left, run 16 of runs/top_lanes.rst, `make
-route-top` at commit f29e912) and the routed slice (right, from the `make
+The detailed route of the top (left, run 17 of runs/top_lanes.rst, `make
+route-top` at commit be5287a) and the routed slice (right, from the `make
 check` run of commit 3938c7f; the slice's layout is unchanged since).
 
 **Status: not signed off.** The slice is signed off: its fourth whole
 sign-off run, on the frozen RTL, ended `SIGNOFF PASS eru_slice: 27 passed`
 (runs/slice_signoff_4.rst). The top reaches GDS and has been through two
-whole sign-off runs, but its route is not clean: the global route is 16,113
+whole sign-off runs, but its route is not clean: the global route is 15,509
 tracks short (with a fifth of M4 and M6 kept in reserve off the slices) and
-the detailed route leaves 16,673 violations, from 176,945
-(`make check` at commit f29e912, run 16). Every open item stands in
+the detailed route leaves 5,163 violations, 4,026 of them between the
+notch-edge ports and the notch, from 176,945 (`make check` at commit
+be5287a, run 17). The second whole top sign-off run was made on run 16
+(f29e912), before the last placement fix. Every open item stands in
 `signoff/pending` and in the table below. The RTL is frozen (see RTL freeze).
 
 ## Targets and results
@@ -41,42 +43,44 @@ the detailed route leaves 16,673 violations, from 176,945
 | Slice DRC | none beyond a stock block's | passed | sign-off drc | met |
 | Slice static IR drop | 1.0% | within 1.0% on both rails | sign-off ir | met |
 | Slice utilization outside the corridor | 63% | 67.2% after the ECO (65.0% placed) | floorplan check | met at placement |
-| SLVT share | <= 28% | 17.0% (slice), 18.9% (top, run 16) | scripts/check_slvt.py, top flow | met |
+| SLVT share | <= 28% | 17.0% (slice), 22.6% (top, run 17) | scripts/check_slvt.py, top flow | met |
 | Scan chains | <= 2,000 flops a chain | slice 24 of 421; top 48 through 4 slices, 4 of up to 1,560 | scripts/check_scan.py | met |
 | Scan shift | every chain | slice 24 chains; top 52 chains, 86,471 scan registers | make scan-slice, scan-top | met |
 | No control output unknown after reset | all | slice netlist, top RTL and top netlist | make xcheck-slice, xcheck-top, xcheck-top-netlist | met |
 | Equivalence of the final netlists with the RTL | proved | slice; top with its slices as boxes | make equiv-slice, equiv-top | met |
-| Top setup at SS | >= 0 | -258.6 ps routed, with sign-off's extraction; +0.4 ps placed, -72.5 ps after the clock tree | sign-off slack, top flow, run 16 | open |
-| Top hold at FF | >= 0 | -33.5 ps routed, with sign-off's extraction; met after the clock tree (3,750 hold cells) | sign-off slack, top flow, run 16 | open |
-| Top clock mean arrival at SS | as low as the L allows | 530 ps (777 ps with clk on the west edge) | top flow, alignment.rpt, run 16 | |
-| Top global route | no overflow | 16,113 tracks lacking with a fifth of M4 and M6 kept off the slices; 1,833 with 5% (run 12), 211,701 first | top flow, run 16 | open |
-| Top detailed route | clean | 16,673 violations, 4,024 of them between ports and the die's notch (run 16); 176,945 (run 9) | top flow | open |
-| Top channel bands | <= 70% | 72.1% east of slice 2, the others within 70% (run 16) | floorplan check | open |
+| Top setup at SS | >= 0 | -258.6 ps routed, with sign-off's extraction (run 16); -1.4 ps placed, -79.1 ps after the clock tree (run 17) | sign-off slack, top flow | open |
+| Top hold at FF | >= 0 | -33.5 ps routed, with sign-off's extraction (run 16); met after the route on placement estimates, 2,518 hold cells (run 17) | sign-off slack, top flow | open |
+| Top clock mean arrival at SS | as low as the L allows | 577 ps (777 ps with clk on the west edge) | top flow, alignment.rpt, run 17 | |
+| Top global route | no overflow | 15,509 tracks lacking with a fifth of M4 and M6 kept off the slices; 1,833 with 5% (run 12), 211,701 first | top flow, run 17 | open |
+| Top detailed route | clean | 5,163 violations, 4,026 of them between ports and the die's notch (run 17); 16,673 (run 16), 176,945 (run 9) | top flow | open |
+| Top channel bands | <= 70% | 72.4% east of slice 2 and 70.4% east of slice 1 (run 17) | floorplan check | open |
 | Top sign-off | SIGNOFF PASS | 20 checks passed; open routing, ir, lvs, slack, electrical, drc (7,657 markers in 16 rules); failed parasitics and clocks on pending rows since updated, levels (passed when run again after the slice's fourth run) and record (run 16 layout) | sign-off, runs/top_signoff_2.rst | open |
 | Flat timing of the bus segments | >= 0 | 25 of 45 met on run 16 with sign-off's extraction, worst -258.4 ps (runs/flat_timing_3.rst) | scripts/flat_timing.tcl | open |
 | Top static IR drop | 1.5% | 10.96% (VDD), 10.74% (VSS) in the trunk band east of slice 1 (16.8% in the first run) | sign-off ir, runs/top_signoff_2.rst | open |
 
 The bench figures come from commit 20cc877 and every later one. The slice's
 come from its fourth whole sign-off run, on the frozen RTL and the layout
-that `make check` rebuilds at commit cac9b52, and the top's from run 16 of
-runs/top_lanes.rst (commit f29e912, which `make check` rebuilds), its second
-whole sign-off run (runs/top_signoff_2.rst) and its flat timing
-(runs/flat_timing_3.rst). The sign-off's `die_area_um2` figure reads the
+that `make check` rebuilds at commit cac9b52. The top's flow figures come
+from run 17 of runs/top_lanes.rst (commit be5287a, which `make check`
+rebuilds), and its sign-off and flat timing figures from run 16 (commit
+f29e912), on which the second whole sign-off run (runs/top_signoff_2.rst) and
+flat timing (runs/flat_timing_3.rst) were made. The sign-off's `die_area_um2` figure reads the
 top's bounding box (512,294 um2), not the L's 174,576 um2.
 runs/README.rst holds the table of every run.
 
 ## Open work
 
-- The top's route is not clean: 16,673 violations, 4,024 of them between the
+- The top's route is not clean: 5,163 violations, 4,026 of them between the
   ports on the notch's edges and the notch, which the router counts as an
   obstruction, and most of the rest in the trunk's bands of the horizontal
-  arm's channels and in the far channels (runs/top_lanes.rst). Our own
+  arm's channels and over the far slices (runs/top_lanes.rst, run 17). Our own
   extraction refuses the shorted layout, so the flow's final timing is on
   placement estimates.
 - Top timing: setup misses by 258.6 ps at SS with the sign-off's extraction
   (lanes into the far slices, the far returns into the corner station, some
-  far lanes with a station repeater legalized into the channel below theirs),
-  and hold by 33.5 ps at FF (runs/top_signoff_2.rst).
+  far lanes with a station repeater legalized into the channel below theirs,
+  which run 17 mends), and hold by 33.5 ps at FF (runs/top_signoff_2.rst, on
+  run 16).
 - The top's static drop is far over its 1.5% in the trunk's bands, whose
   rails only the channels' thin M3 straps feed (doc/floorplan.rst, Power
   grid).
