@@ -48,8 +48,8 @@ be5287a, run 17). The second whole top sign-off run was made on run 16
 | Scan shift | every chain | slice 24 chains; top 52 chains, 86,471 scan registers | make scan-slice, scan-top | met |
 | No control output unknown after reset | all | slice netlist, top RTL and top netlist | make xcheck-slice, xcheck-top, xcheck-top-netlist | met |
 | Equivalence of the final netlists with the RTL | proved | slice; top with its slices as boxes | make equiv-slice, equiv-top | met |
-| Top setup at SS | >= 0 | -258.6 ps routed, with sign-off's extraction (run 16); -1.4 ps placed, -79.1 ps after the clock tree (run 17) | sign-off slack, top flow | open |
-| Top hold at FF | >= 0 | -33.5 ps routed, with sign-off's extraction (run 16); met after the route on placement estimates, 2,518 hold cells (run 17) | sign-off slack, top flow | open |
+| Top setup at SS | >= 0 | -280.7 ps routed, with sign-off's extraction (run 17; -258.6 ps on run 16); -1.4 ps placed, -79.1 ps after the clock tree | sign-off slack, top flow | open |
+| Top hold at FF | >= 0 | -10.7 ps routed, with sign-off's extraction (run 17; -33.5 ps on run 16); met after the route on placement estimates, 2,518 hold cells | sign-off slack, top flow | open |
 | Top clock mean arrival at SS | as low as the L allows | 577 ps (777 ps with clk on the west edge) | top flow, alignment.rpt, run 17 | |
 | Top global route | no overflow | 15,509 tracks lacking with a fifth of M4 and M6 kept off the slices; 1,833 with 5% (run 12), 211,701 first | top flow, run 17 | open |
 | Top detailed route | clean | 5,163 violations, 4,026 of them between ports and the die's notch (run 17); 16,673 (run 16), 176,945 (run 9) | top flow | open |
@@ -76,11 +76,11 @@ runs/README.rst holds the table of every run.
   arm's channels and over the far slices (runs/top_lanes.rst, run 17). Our own
   extraction refuses the shorted layout, so the flow's final timing is on
   placement estimates.
-- Top timing: setup misses by 258.6 ps at SS with the sign-off's extraction
-  (lanes into the far slices, the far returns into the corner station, some
-  far lanes with a station repeater legalized into the channel below theirs,
-  which run 17 mends), and hold by 33.5 ps at FF (runs/top_signoff_2.rst, on
-  run 16).
+- Top timing with the sign-off's extraction: setup misses by 280.7 ps at SS
+  on run 17 (slice 7's returns into the corner station; 258.6 ps on run 16,
+  whose worst lanes had station repeaters out of their channel), hold by
+  10.7 ps at FF (33.5 ps on run 16), and run 17 misses recovery by 67.4 ps on
+  the core reset into stop 7 (runs/top_lanes.rst, runs/top_signoff_2.rst).
 - The top's static drop is far over its 1.5% in the trunk's bands, whose
   rails only the channels' thin M3 straps feed (doc/floorplan.rst, Power
   grid).
