@@ -222,6 +222,10 @@ parasitics,slack,electrical,clocks,routing``, own output folder):
    * - parasitics
      - every loaded net
      - one net (``net4489``) with none or part, an open of the route
+   * - routing
+     - no net open, 15,138 markers of the router's rules
+     - one net open, 1,488 markers (the 4,026 at the notch are not among
+       them)
 
 What is still open
 ------------------
