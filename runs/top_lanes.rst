@@ -223,9 +223,12 @@ parasitics,slack,electrical,clocks,routing``, own output folder):
      - every loaded net
      - one net (``net4489``) with none or part, an open of the route
    * - routing
-     - no net open, 15,138 markers of the router's rules
+     - no net open, 15,138 markers of the router's rules, 3,241 shorts
      - one net open, 1,488 markers (the 4,026 at the notch are not among
-       them)
+       them), 294 shorts
+   * - clocks, port skew
+     - 36.1 to 43.0 ps, one register over 34.5
+     - 13.8 ps at most, passed
 
 What is still open
 ------------------

@@ -86,8 +86,7 @@ runs/README.rst holds the table of every run.
   grid).
 - 38 of the top's ports meet logic with no buffer: the slices' scan outputs,
   stitched after the port buffers are placed, and four inputs whose port
-  buffers repair replaced (review finding D4). One return register of the
-  corner station lies 36 to 43 ps from the mean clock arrival against 34.5.
+  buffers repair replaced (review finding D4): 17 on run 17, 38 on run 16.
 - Band density: the band east of slice 2 is at 72.1% against 70%.
 - No whole top run has been made with `--record` yet, so the sign-off's
   record check has no row to compare the top with.
