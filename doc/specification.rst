@@ -283,7 +283,11 @@ clock gates but not the buffers, repeaters and repair cells that layout adds.
      - 328,235
 
 The statement of work sizes the unit at about 308,000 cells with five to
-eight slices. Seven slices would give 243,505 synthesized cells and eight
+eight slices, and estimates about 35,000 cells a slice and 28,000 of the top's
+own logic. The sign-off limits hold each level's synthesized count under
+70,000 and 56,000 cells. Those are the size check's ceilings, twice the
+estimates because synthesis settings alone move the count by half, and
+not planned sizes. Seven slices would give 243,505 synthesized cells and eight
 give 275,122, so ``SLICES`` stays at 8, the top of its range. The top's own
 count at placement includes 3,328 port buffers, 2,619 trunk repeaters and
 12,033 cells of timing repair.

@@ -90,8 +90,6 @@ runs/README.rst holds the table of every run.
 - Band density: the band east of slice 2 is at 72.1% against 70%.
 - No whole top run has been made with `--record` yet, so the sign-off's
   record check has no row to compare the top with.
-- The locked planned cell counts are twice the statement of work's
-  estimates (limits.cells in signoff/pending).
 
 ## RTL freeze
 
