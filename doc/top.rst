@@ -323,7 +323,15 @@ corner needs no recovery margin to work, and the SDC gives that release two
 cycles. An assertion in ``eru_reset_pipe`` checks the low input at the first
 edge after every release, in every stage but the trunk stage (parameter
 ``INPUT_HIGH``), so each bench run proves the condition again. Set on the wrong
-stage, it fails at the first release in every run. In test mode
+stage, it fails at the first release in every run.
+
+The far stops' stages are fed from the corner's stage, whose output is still low
+at the second edge after the release as well, so the SDC gives their release
+three cycles. The clear crosses both arms to reach them, about 1 mm, and with
+two cycles it missed recovery by 67.4 ps on run 17. Two assertions in
+``eru_top`` check the corner's output at the first two edges after every
+release. Pointed at the near stops' input instead, the second one fails at the
+first release. In test mode
 ``eru_reset_sync`` passes the pin through, so scan controls every reset.
 
 The slice registers its ``rst_n`` once more inside, so its own logic leaves

@@ -294,4 +294,13 @@ module eru_top
     );
   end
 
+  // The far stops' reset stages get the clear's release three cycles in the timing
+  // constraints. That holds while the corner's reset output, their input, is still low
+  // at the first two edges after the release.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) $rose(reset_clear_n) |-> !corner_reset_n);
+  assert property (@(posedge clk)
+    (reset_clear_n && $past(reset_clear_n) && !$past(reset_clear_n, 2)) |-> !corner_reset_n);
+  /* verilator lint_on SYNCASYNCNET */
+
 endmodule
