@@ -26,6 +26,17 @@ proc pin_center_x {pin} {
     expr {([um [$box xMin]] + [um [$box xMax]]) / 2}
 }
 
+# Nearest track of a vertical layer to x
+proc track_x {layer x} {
+    set grid [[ord::get_db_block] findTrackGrid [$::tech findLayer $layer]]
+    set best {}
+    foreach track [$grid getGridX] {
+        set track [um $track]
+        if {$best eq {} || abs($track - $x) < abs($best - $x)} { set best $track }
+    }
+    return $best
+}
+
 # Track positions of a horizontal layer between two heights, every step tracks
 proc track_slots {layer low high step} {
     set grid [[ord::get_db_block] findTrackGrid [$::tech findLayer $layer]]
@@ -51,7 +62,7 @@ foreach inst [lrange $slices 0 [expr {$near_slices - 1}]] {
         set layer [pin_layer $pin]
         set width [um [[$tech findLayer $layer] getWidth]]
         place_pin -pin_name [$port getName] -layer $layer \
-            -location [list [pin_center_x $pin] [expr {$arm_top - $pin_depth / 2}]] \
+            -location [list [pin_center_x $pin] [expr {$arm_top - $notch_inset - $pin_depth / 2}]] \
             -pin_size [list $width $pin_depth]
         lappend link_ports [$port getName]
     }
@@ -85,7 +96,7 @@ foreach inst [lrange $slices $near_slices end] {
         lassign [lindex $slots [expr {int($rank * $spread)}]] y layer
         set width [um [[$tech findLayer $layer] getWidth]]
         place_pin -pin_name [[lindex $pair 1] getName] -layer $layer \
-            -location [list [expr {$corner_left + $pin_depth / 2}] $y] \
+            -location [list [expr {$corner_left + $notch_inset + $pin_depth / 2}] $y] \
             -pin_size [list $pin_depth $width]
         lappend link_ports [[lindex $pair 1] getName]
         incr rank
@@ -95,7 +106,7 @@ foreach inst [lrange $slices $near_slices end] {
 # Link reset: router edge above the hub
 set width [um [[$tech findLayer $north_layer] getWidth]]
 place_pin -pin_name link_rst_n -layer $north_layer \
-    -location [list [expr {$hub_right / 2}] [expr {$arm_top - $pin_depth / 2}]] \
+    -location [list [track_x $north_layer [expr {$hub_right / 2}]] [expr {$arm_top - $notch_inset - $pin_depth / 2}]] \
     -pin_size [list $width $pin_depth]
 lappend link_ports link_rst_n
 
@@ -104,7 +115,7 @@ lappend link_ports link_rst_n
 # from the hub's west end and from the top of the vertical arm. From the hub's west edge
 # the far slices were 1.4 mm away, and the tree's insertion was near 780 ps at SS.
 place_pin -pin_name clk -layer $north_layer \
-    -location [list [expr {$corner_left - $clock_pin_offset}] [expr {$arm_top - $pin_depth / 2}]] \
+    -location [list [track_x $north_layer [expr {$corner_left - $clock_pin_offset}]] [expr {$arm_top - $notch_inset - $pin_depth / 2}]] \
     -pin_size [list $width $pin_depth]
 lappend link_ports clk
 

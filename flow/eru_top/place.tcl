@@ -29,6 +29,21 @@ foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Repair is kept off the port buffers themselves, which it had replaced on four inputs,
+# so that every port meets a buffer; it may still buffer the nets behind them.
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach pin [$net getITerms] {
+        if {[[[$pin getInst] getMaster] getName] eq $port_buffer} {
+            [$pin getInst] setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+utl::report "Port buffers kept: $port_buffers"
+
 # Every slice's link buffers and their two short nets are kept as they are from here
 # on, and placed by hand after global placement. Left to the placer and to repair, some
 # far ones went as far as the corner square, 200 um from their ports, and near ones

@@ -5,8 +5,10 @@ source flow/eru_top/setup.tcl
 # Entry condition
 # A global route that is not ready (overflow, or setup at SS beyond the reach of repair)
 # is still routed, for a first layout and sign-off run, but in a bounded number of
-# rounds, since the router would else go on for hours on what cannot close.
-set route_rounds_not_ready 8
+# rounds, since the router would else go on for hours on what cannot close. A time limit
+# would end at a different place on a busier machine. Run 17's eight rounds ended at 1,137
+# violations besides those at the notch, still falling.
+set route_rounds_not_ready 24
 set checks [open [file dirname $stage_dir]/5_global_route/5_global_route.checks]
 set found [dict create]
 foreach line [split [read $checks] \n] {

@@ -161,14 +161,29 @@ proc connect_chain {in_bus out_bus chain members} {
 }
 
 # Puts a net on scan_out[chain] in place of the tie that held it low
+# The port keeps the buffer that buffer_ports gave it: the chain's net goes to the
+# buffer's input and only the tie behind it is removed.
 proc drive_scan_out {out_bus chain net} {
     set port [[ord::get_db_block] findBTerm "$out_bus\[$chain\]"]
     set tied [$port getNet]
+    set buffer NULL
+    if {$tied ne "NULL"} {
+        foreach pin [$tied getITerms] {
+            if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+                set buffer [$pin getInst]
+            }
+        }
+    }
+    if {$buffer ne "NULL"} {
+        set input [$buffer findITerm A]
+        set tie [$input getNet]
+        $input disconnect
+        connect_held $input $net
+        if {$tie ne "NULL"} { remove_tie_net $tie }
+        return
+    }
     $port disconnect
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    $port connect $net
-    $net setDoNotTouch $held
+    connect_held $port $net
     if {$tied ne "NULL"} { remove_tie_net $tied }
 }
 

@@ -97,6 +97,10 @@ set pin_pitch_tracks 2
 set notch_pitch_tracks 1
 set notch_margin 0.1
 set pin_depth 0.5
+# The router counts the notch as an obstruction on every layer, so a pin drawn up to the
+# notch's edge breaks its own end-of-line rules there (4,026 violations on run 17). Pins
+# on those edges stop this far inside the L, over M6's end-of-line keep-out of 0.05 um.
+set notch_inset 0.072
 set clock_pin_offset 20.0
 
 # Scan
