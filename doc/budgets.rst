@@ -208,3 +208,8 @@ synthesis's size.
 The other ports keep the 60% split. Their worst top part is 365 ps (the links)
 against 414 ps, a margin of 49 ps, and the credit and error outputs reach
 354 ps at the first synthesis's size.
+
+Slack in flat timing
+--------------------
+
+.. include:: budgets_slack.rst

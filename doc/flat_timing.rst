@@ -12,8 +12,8 @@ path.
 Running it
 ----------
 
-``make flat-timing`` runs ``scripts/flat_timing.tcl`` in four sessions of the
-place-and-route tool, and leaves its files in ``$(BUILD_DIR)/flat/``:
+``make flat-timing`` runs ``scripts/flat_timing.tcl`` in six sessions of the
+place-and-route tool, one corner of one mode each, and leaves its files in ``$(BUILD_DIR)/flat/``:
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +31,13 @@ place-and-route tool, and leaves its files in ``$(BUILD_DIR)/flat/``:
    * - ``FF``
      - hold at FF, whole design and each segment
      - ``segments_FF.tsv``, ``summary_FF.txt``, ``FF.log``
+   * - ``shift_SS``, ``shift_FF``
+     - the same in the shift mode, with the scan chains as segments
+     - ``segments_shift_*.tsv``, ``summary_shift_*.txt``
    * - ``report``
-     - joins the corners into one table and a checks file
-     - ``segments.txt``, ``flat.checks``
+     - joins the corners and modes into one table, the slice ports' worst
+       slacks and a checks file
+     - ``segments.txt``, ``slice_ports.tsv``, ``flat.checks``
 
 Each corner session reads the ASAP7 Liberty of its corner (LVT, SLVT and RVT),
 the register file's typical view, the slice's ``6_final.v`` and the top's
@@ -63,7 +67,11 @@ with ``::clock_tree_built`` set to 1 as in the flow after the tree.
 
 Once the top is routed, the run is
 ``make flat-timing FLAT_TOP_DB=$(TOP_DIR)/6_final/6_final.odb FLAT_TOP_PARASITICS=<its SPEF> FLAT_TOP_CLOCK=propagated``.
-A run with ``THREADS=4`` takes about 75 s.
+A run with ``THREADS=4`` takes about 2.5 minutes. ``make bus-plan`` then writes
+the bus plan (doc/bus_plan.rst) and the slice ports' slack table
+(doc/budgets_slack.rst) from the routed DEF and this run, and
+``scripts/check_flat.py`` fails on any segment that misses setup or hold, on a
+segment without a path and on a loaded driver without parasitics.
 
 Clocks at the top
 ~~~~~~~~~~~~~~~~~
@@ -119,7 +127,7 @@ linked as hierarchy, a slice clock root that is not found, or a ``read_spef
    * - ``segment_setup_NAME``, ``segment_hold_NAME``
      - worst slack of each segment
    * - ``segments``, ``segments_without_path``
-     - 45 segments, and how many had no path
+     - 96 functional segments (and ``shift_segments``, 10 scan chain segments), and how many had no path
 
 Segments
 --------

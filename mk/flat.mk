@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# Flat timing: the top with its slices as hierarchy, one corner a session
+# Flat timing: the top with its slices as hierarchy, one corner of one mode a session
 
 FLAT_DIR := $(BUILD_DIR)/flat
 FLAT_SCRIPT := scripts/flat_timing.tcl
@@ -10,22 +10,41 @@ FLAT_TOP_DB ?= $(TOP_PLACE)
 FLAT_TOP_PARASITICS ?= placement
 FLAT_TOP_CLOCK ?= ideal
 
+# Each mode's constraints, top and slice: $(call flat_sdc,func|shift)
+flat_sdc = FLAT_SDC=constraints/eru_top.$(1).sdc FLAT_SLICE_SDC=constraints/eru_slice.$(1).sdc
+
+# One session: $(call flat_session,STEP,MODE)
 flat_session = FLAT_STEP=$(1) FLAT_DIR=$(FLAT_DIR) FLAT_THREADS=$(THREADS) \
 	FLAT_TOP_DB=$(FLAT_TOP_DB) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_TOP_CLOCK=$(FLAT_TOP_CLOCK) \
 	FLAT_SLICE_SS_LIB=$(SLICE_SLOW) FLAT_SLICE_NETLIST=$(SLICE_DIR)/6_final/6_final.v \
-	FLAT_SLICE_SPEF=$(SLICE_DIR)/6_final/6_final.spef FLAT_SDC=$(TOP_SDC) \
+	FLAT_SLICE_SPEF=$(SLICE_DIR)/6_final/6_final.spef $(call flat_sdc,$(2)) \
 	$(LAYOUT_TOOL) -exit $(FLAT_SCRIPT) > $(FLAT_DIR)/$(1).log 2>&1 || { tail -n 4 $(FLAT_DIR)/$(1).log; exit 1; }
 
-.PHONY: flat-timing clean-flat
+.PHONY: flat-timing bus-plan clean-flat
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
-	rm -f $(FLAT_DIR)/segments*.t* $(FLAT_DIR)/summary_*.txt $(FLAT_DIR)/flat.checks
-	$(call flat_session,top)
-	$(call flat_session,SS)
-	$(call flat_session,FF)
-	$(call flat_session,report)
+	rm -f $(FLAT_DIR)/segments*.t* $(FLAT_DIR)/ports_*.tsv $(FLAT_DIR)/clocks_*.tsv $(FLAT_DIR)/summary_*.txt \
+		$(FLAT_DIR)/slice_ports.tsv $(FLAT_DIR)/flat.checks
+	$(call flat_session,top,func)
+	$(call flat_session,SS,func)
+	$(call flat_session,FF,func)
+	$(call flat_session,shift_SS,shift)
+	$(call flat_session,shift_FF,shift)
+	$(call flat_session,report,func)
 	cat $(FLAT_DIR)/segments.txt
+
+# Bus plan and the budgets' slack table, from the routed top's DEF and a flat timing
+# run of the same layout. BUS_PLAN_RUN names the run for the documents' first lines.
+BUS_PLAN_DEF ?= $(TOP_DIR)/6_final/6_final.def
+BUS_PLAN_RUN ?=
+BUS_PLAN_COMMIT ?= $(shell git describe --always --dirty 2>/dev/null)
+
+bus-plan:
+	$(PYTHON) scripts/bus_plan.py --def $(BUS_PLAN_DEF) --flat $(FLAT_DIR) --slice-lef $(SLICE_LEF) \
+		$(addprefix --lef ,$(ASAP7_LEFS)) --setup flow/eru_top/setup.tcl --budgets doc/budgets.rst \
+		--run '$(BUS_PLAN_RUN)' --commit '$(BUS_PLAN_COMMIT)' \
+		--output doc/bus_plan.rst --budget-output doc/budgets_slack.rst
 
 clean-flat:
 	rm -rf $(FLAT_DIR)

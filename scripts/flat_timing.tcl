@@ -40,61 +40,108 @@ if {$step eq "top"} {
     exit
 }
 
-# Table and checks
-# A segment with no path at its corner fails, as does a corner without its table.
+# Tables and checks
+# Each corner session of each mode leaves a segment table, a port table and a summary.
+# A segment with no path in the mode it belongs to fails, as does a missing table.
 if {$step eq "report"} {
-    set rows {}
-    set failures 0
-    foreach corner {SS FF} {
-        set file $flat_dir/segments_$corner.tsv
-        if {![file readable $file]} {
-            error "flat timing: no segment table of $corner"
+    set sessions {SS FF shift_SS shift_FF}
+    set rows [dict create]
+    set ports [dict create]
+    foreach session $sessions {
+        foreach kind {segments ports summary} {
+            set file $flat_dir/${kind}_$session.[expr {$kind eq "summary" ? "txt" : "tsv"}]
+            if {![file readable $file]} {
+                error "flat timing: no $kind of session $session"
+            }
         }
-        set handle [open $file]
+        set handle [open $flat_dir/segments_$session.tsv]
         foreach line [split [string trimright [read $handle] \n] \n] {
-            lassign [split $line \t] name slack start end
-            dict set rows $name $corner [list $slack $start $end]
+            set fields [split $line \t]
+            if {[llength $fields] != 7} {
+                error "flat timing: segments_$session.tsv: cannot read \"$line\""
+            }
+            lassign $fields name modes slack delay start end points
+            dict set rows $name modes $modes
+            dict set rows $name $session [list $slack $delay $start $end]
         }
         close $handle
-        set handle [open $flat_dir/summary_$corner.txt]
-        dict set summary $corner [read $handle]
+        set handle [open $flat_dir/ports_$session.tsv]
+        foreach line [split [string trimright [read $handle] \n] \n] {
+            set fields [split $line \t]
+            if {[llength $fields] != 3} {
+                error "flat timing: ports_$session.tsv: cannot read \"$line\""
+            }
+            lassign $fields pin direction slack
+            dict set ports $pin direction $direction
+            dict set ports $pin $session $slack
+        }
+        close $handle
+        set handle [open $flat_dir/summary_$session.txt]
+        dict set summary $session [read $handle]
         close $handle
     }
 
+    # Port table of both modes
+    set out [open $flat_dir/slice_ports.tsv w]
+    puts $out [join {pin direction setup_ss hold_ff shift_setup_ss shift_hold_ff} \t]
+    dict for {pin values} $ports {
+        set line [list $pin [dict get $values direction]]
+        foreach session $sessions {
+            if {![dict exists $values $session]} {
+                error "flat timing: $pin missing from ports_$session.tsv"
+            }
+            lappend line [dict get $values $session]
+        }
+        puts $out [join $line \t]
+    }
+    close $out
+
     set out [open $flat_dir/segments.txt w]
-    puts $out "Flat timing of eru_top with its slices, func mode: setup at SS, hold at FF (ps)"
-    puts $out "Top parasitics: $::env(FLAT_TOP_PARASITICS); top clocks: $::env(FLAT_TOP_CLOCK)"
-    puts $out ""
-    puts $out [format "%-36s %8s %8s  %s" segment setup hold "worst setup path"]
     set checks [open $flat_dir/flat.checks w]
     puts $checks "stage flat"
-    foreach corner {SS FF} {
-        puts -nonewline $checks [dict get $summary $corner]
+    foreach session $sessions {
+        puts -nonewline $checks [dict get $summary $session]
     }
-    dict for {name corners} $rows {
-        lassign [dict get $corners SS] setup start end
-        lassign [dict get $corners FF] hold
-        foreach value [list $setup $hold] {
-            if {![string is double -strict $value]} { incr failures }
+    set failures 0
+    foreach mode {func shift} prefix {"" shift_} {
+        puts $out "Flat timing of eru_top with its slices, $mode mode: setup at SS, hold at FF (ps)"
+        puts $out "Top parasitics: $::env(FLAT_TOP_PARASITICS); top clocks: $::env(FLAT_TOP_CLOCK)"
+        puts $out ""
+        puts $out [format "%-40s %8s %8s  %s" segment setup hold "worst setup path"]
+        set count 0
+        dict for {name values} $rows {
+            if {$mode ni [dict get $values modes]} continue
+            lassign [dict get $values ${prefix}SS] setup delay start end
+            lassign [dict get $values ${prefix}FF] hold
+            puts $out [format "%-40s %8s %8s  %s" $name $setup $hold [expr {$setup eq "none" ? "-" : "$start -> $end"}]]
+            incr count
+            set item [string map {" " _} $name]
+            foreach kind {setup hold} value [list $setup $hold] {
+                if {![string is double -strict $value]} { incr failures }
+                puts $checks "${prefix}segment_${kind}_$item $value"
+            }
         }
-        puts $out [format "%-36s %8s %8s  %s -> %s" $name $setup $hold $start $end]
-        set item [string map {" " _} $name]
-        puts $checks "segment_setup_$item $setup"
-        puts $checks "segment_hold_$item $hold"
+        puts $checks "${prefix}segments $count"
+        puts $out ""
     }
-    puts $checks "segments [dict size $rows]"
     puts $checks "segments_without_path $failures"
     close $checks
     close $out
     if {$failures} {
-        error "flat timing: $failures segment checks found no path"
+        error "flat timing: $failures segment checks found no path in their own mode"
     }
     exit
 }
 
 # Views of one corner
-set corner $step
-set_thread_count $::env(FLAT_THREADS)
+# A session times one corner of one mode: SS and FF in the functional mode, shift_SS and
+# shift_FF in the shift mode. The mode's SDC of each level comes in FLAT_SDC and
+# FLAT_SLICE_SDC.
+set session $step
+if {![regexp {^(shift_)?(SS|FF)$} $session -> shift corner]} {
+    error "flat timing: FLAT_STEP is $step, not top, SS, FF, shift_SS, shift_FF or report"
+}
+set mode [expr {$shift eq "" ? "func" : "shift"}]
 foreach file [asap7_liberty $corner $thresholds] {
     read_liberty $file
 }
@@ -132,6 +179,19 @@ foreach slice $slices {
 # Constraints
 set ::clock_tree_built 1
 read_sdc [require_file $::env(FLAT_SDC)]
+
+# The slice's SDC sets its port budgets on its own ports, which are hierarchical pins
+# here and must not be constrained. Only its derates on library cells (the register
+# file's typical view) are taken from it, since the top's SDC has no register file.
+set handle [open [require_file $::env(FLAT_SLICE_SDC)]]
+set derates [lsearch -all -inline -regexp [split [read $handle] \n] {^set_timing_derate .*get_lib_cells}]
+close $handle
+if {![llength $derates]} {
+    error "flat timing: no library cell derate in $::env(FLAT_SLICE_SDC)"
+}
+foreach line $derates {
+    eval $line
+}
 
 # Clocks at the top
 # Until the top has its tree, its clock nets are ideal and each slice's own tree starts
@@ -184,10 +244,27 @@ if {$top_clock eq "ideal"} {
 }
 
 # Segments of the bus plan
-# Each is {name from through to}, as patterns. Slice ports are hierarchical pins, which
-# the timer takes only as -through points.
+# Each is {name modes from throughs to}: the modes in which it must have a path, then
+# patterns of cells or ports to start and end at, and a list of pin pattern groups, one
+# -through each. Slice ports are hierarchical pins, which the timer takes only as -through
+# points.
 proc slice_pins {index ports} {
     lmap port $ports { string cat "g_slice?$index?.u_slice/" $port }
+}
+
+proc stop_cells {index names} {
+    lmap name $names { string cat "g_slice?$index?.u_stop." $name }
+}
+
+proc endpoints {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        set objects [get_cells -quiet $pattern]
+        if {![llength $objects]} { set objects [get_ports -quiet $pattern] }
+        if {![llength $objects]} { error "flat timing: $pattern is no cell or port" }
+        lappend found {*}$objects
+    }
+    return $found
 }
 
 set hub_lanes {u_hub.u_dispatch.lane_word* u_hub.u_dispatch.lane_field* u_hub.u_dispatch.lane_select*}
@@ -198,68 +275,190 @@ set command_ports {cmd_valid cmd_data*}
 set return_ports {ret_valid* ret_tag* ret_status* ret_data*}
 set hub_credits {u_hub.u_dispatch.credit_return*}
 set hub_errors {u_hub.u_errors.error_event*}
+set link_outputs {nreq_valid nreq_op* nreq_data* nrsp_credit}
+set link_inputs {nreq_credit nrsp_valid nrsp_data*}
 
 set segments {}
+
+# Command lanes
 foreach index {0 1 2 3} {
-    lappend segments [list "hub lanes to slice $index commands" $hub_lanes [slice_pins $index $command_ports] {}]
+    lappend segments [list "hub lanes to slice $index commands" func $hub_lanes [list [slice_pins $index $command_ports]] {}]
 }
-lappend segments [list "hub lanes to corner station" $hub_lanes {} $corner_lanes]
+lappend segments [list "hub lanes to corner station" func $hub_lanes {} $corner_lanes]
 foreach index {4 5 6 7} {
-    lappend segments [list "corner station to slice $index commands" $corner_lanes [slice_pins $index $command_ports] {}]
+    lappend segments [list "corner station to slice $index commands" func $corner_lanes [list [slice_pins $index $command_ports]] {}]
 }
+
+# Return lanes
 foreach index {4 5 6 7} {
-    lappend segments [list "slice $index returns to corner station" {} [slice_pins $index $return_ports] $corner_returns]
+    lappend segments [list "slice $index returns to corner station" func {} [list [slice_pins $index $return_ports]] $corner_returns]
 }
 foreach index {0 1 2 3} {
-    lappend segments [list "slice $index returns to hub" {} [slice_pins $index $return_ports] $hub_returns]
+    lappend segments [list "slice $index returns to hub" func {} [list [slice_pins $index $return_ports]] $hub_returns]
 }
-lappend segments [list "corner station returns to hub" $corner_returns {} $hub_returns]
+lappend segments [list "corner station returns to hub" func $corner_returns {} $hub_returns]
+
+# Credits
 foreach index {0 1 2 3} {
-    lappend segments [list "slice $index credit to hub" {} [slice_pins $index cmd_credit] $hub_credits]
+    lappend segments [list "slice $index credit to hub" func {} [list [slice_pins $index cmd_credit]] $hub_credits]
 }
 foreach index {4 5 6 7} {
-    lappend segments [list "slice $index credit to corner station" {} [slice_pins $index cmd_credit] u_corner.credit_out*]
+    lappend segments [list "slice $index credit to corner station" func {} [list [slice_pins $index cmd_credit]] u_corner.credit_out*]
 }
-lappend segments [list "corner station credits to hub" u_corner.credit_out* {} $hub_credits]
+lappend segments [list "corner station credits to hub" func u_corner.credit_out* {} $hub_credits]
+foreach index {0 1 2 3 4 5 6 7} {
+    lappend segments [list "stop $index credit to slice $index" func {} [list [slice_pins $index ret_credit]] {}]
+}
+
+# Error lines
 foreach index {0 1 2 3} {
-    lappend segments [list "slice $index errors to hub" {} [slice_pins $index err_event*] $hub_errors]
+    lappend segments [list "slice $index errors to hub" func {} [list [slice_pins $index err_event*]] $hub_errors]
 }
 foreach index {4 5 6 7} {
-    lappend segments [list "slice $index errors to corner station" {} [slice_pins $index err_event*] u_corner.error_out*]
+    lappend segments [list "slice $index errors to corner station" func {} [list [slice_pins $index err_event*]] u_corner.error_out*]
 }
-lappend segments [list "corner station errors to hub" u_corner.error_out* {} $hub_errors]
+lappend segments [list "corner station errors to hub" func u_corner.error_out* {} $hub_errors]
 
 # Hold runs outward: the hub to stop 0, each near stop to the next, stop 3 to the corner
 # station, and the corner station up the far stops.
-set hold_sources [list u_hub.u_return.hold* {*}[lmap index {0 1 2} { string cat "g_slice?$index?.u_stop.hold_seen*" }] \
-    g_slice?3?.u_stop.hold_seen* u_corner.hold_out* {*}[lmap index {4 5 6} { string cat "g_slice?$index?.u_stop.hold_seen*" }]]
-set hold_sinks [list {*}[lmap index {0 1 2 3} { string cat "g_slice?$index?.u_stop.hold_seen*" }] u_corner.hold_out* \
-    {*}[lmap index {4 5 6 7} { string cat "g_slice?$index?.u_stop.hold_seen*" }]]
+set hold_sources [list u_hub.u_return.hold* {*}[lmap index {0 1 2} { stop_cells $index hold_seen* }] \
+    [stop_cells 3 hold_seen*] u_corner.hold_out* {*}[lmap index {4 5 6} { stop_cells $index hold_seen* }]]
+set hold_sinks [list {*}[lmap index {0 1 2 3} { stop_cells $index hold_seen* }] u_corner.hold_out* \
+    {*}[lmap index {4 5 6 7} { stop_cells $index hold_seen* }]]
 set hold_names {"hub hold to stop 0" "stop 0 hold to stop 1" "stop 1 hold to stop 2" "stop 2 hold to stop 3"
     "stop 3 hold to corner station" "corner station hold to stop 4" "stop 4 hold to stop 5" "stop 5 hold to stop 6"
     "stop 6 hold to stop 7"}
 foreach name $hold_names source $hold_sources sink $hold_sinks {
-    lappend segments [list $name $source {} $sink]
+    lappend segments [list $name func $source {} $sink]
 }
 
-# Worst path of each segment: setup at SS, hold at FF
+# Links: each slice's link registers to and from the router's ports
+foreach index {0 1 2 3 4 5 6 7} {
+    lappend segments [list "slice $index links to ports" func {} [list [slice_pins $index $link_outputs]] {}]
+    lappend segments [list "ports to slice $index links" func {} [list [slice_pins $index $link_inputs]] {}]
+}
+
+# Reset
+# The release runs from the hub's trunk stage through the stops' and the corner
+# station's stages into each slice. The clear fans out from the synchronizer to every
+# stage, with the SDC's two cycles on its release.
+set trunk_stage u_hub.u_trunk_reset.chain*
+set corner_stage u_corner.u_reset_pipe.chain*
+set clear_source u_hub.u_core_reset_sync.stage*
+foreach index {0 1 2 3} {
+    lappend segments [list "hub reset to stop $index" func $trunk_stage {} [stop_cells $index u_reset_pipe.chain*]]
+}
+lappend segments [list "hub reset to corner station" func $trunk_stage {} $corner_stage]
+foreach index {4 5 6 7} {
+    lappend segments [list "corner station reset to stop $index" func $corner_stage {} [stop_cells $index u_reset_pipe.chain*]]
+}
+foreach index {0 1 2 3 4 5 6 7} {
+    lappend segments [list "stop $index reset to slice $index" func [stop_cells $index u_reset_pipe.chain*] \
+        [list [slice_pins $index rst_n]] {}]
+}
+lappend segments [list "reset clear to hub stages" func $clear_source {} {u_hub.u_hub_reset.chain* u_hub.u_link_reset.chain*}]
+lappend segments [list "reset clear to corner station" func $clear_source {} $corner_stage]
+foreach index {0 1 2 3 4 5 6 7} {
+    lappend segments [list "reset clear to stop $index" func $clear_source {} [stop_cells $index u_reset_pipe.chain*]]
+}
+
+# Scan chains, shift mode: from the ports into the first slice of each arm, slice to
+# slice along it, and out of its last slice to the ports
+foreach first {0 4} {
+    set last [expr {$first + 3}]
+    lappend segments [list "scan ports to slice $first" shift {} [list [slice_pins $first scan_in*]] {}]
+    for {set index $first} {$index < $last} {incr index} {
+        lappend segments [list "slice $index scan to slice [expr {$index + 1}]" shift {} \
+            [list [slice_pins $index scan_out*] [slice_pins [expr {$index + 1}] scan_in*]] {}]
+    }
+    lappend segments [list "slice $last scan to ports" shift {} [list [slice_pins $last scan_out*]] {}]
+}
+
+# Ports of the slices
+# A slice pin's own slack is the worst of every path through it. Each inner pin at a
+# port maps to that port, so that a path's points can name the pins where it crosses.
+set slice_ports {}
+set crossing [dict create]
+foreach slice $slices {
+    set escaped [string map {[ \\[ ] \\]} $slice]
+    foreach pin [lsort -dictionary [lmap pin [get_pins $escaped/*] { get_full_name $pin }]] {
+        set object [get_pins [string map {[ \\[ ] \\]} $pin]]
+        set direction [get_property $object direction]
+        lappend slice_ports [list $pin $object $direction]
+        set inner [get_nets -quiet [string map {[ \\[ ] \\]} $pin]]
+        if {![llength $inner]} continue
+        foreach leaf [get_pins -quiet -of_objects $inner] {
+            if {[get_property $leaf is_hierarchical]} continue
+            set leaf_direction [get_property $leaf direction]
+            if {($direction eq "input" && $leaf_direction eq "input") || ($direction eq "output" && $leaf_direction eq "output")} {
+                dict set crossing [get_full_name $leaf] $pin
+            }
+        }
+    }
+}
+
+# Worst path of each segment: setup at SS, hold at FF. The delay runs from the start
+# point's output to the end, and the points name every slice pin the path crosses.
 set side [expr {$corner eq "SS" ? "max" : "min"}]
-set table [open $flat_dir/segments_$corner.tsv w]
+set table [open $flat_dir/segments_$session.tsv w]
 foreach segment $segments {
-    lassign $segment name from through to
+    lassign $segment name modes from throughs to
     set options {}
-    if {[llength $from]} { lappend options -from [get_cells $from] }
-    if {[llength $through]} { lappend options -through [get_pins $through] }
-    if {[llength $to]} { lappend options -to [get_cells $to] }
+    if {[llength $from]} { lappend options -from [endpoints $from] }
+    foreach through $throughs {
+        set pins [get_pins -quiet $through]
+        if {![llength $pins]} { error "flat timing: segment \"$name\" crosses no pin of $through" }
+        lappend options -through $pins
+    }
+    if {[llength $to]} { lappend options -to [endpoints $to] }
     set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$options]
     if {![llength $ends]} {
-        puts $table [join [list $name none - -] \t]
+        puts $table [join [list $name $modes none - - - -] \t]
         continue
     }
     set end [lindex $ends 0]
-    set slack [get_property $end slack]
-    puts $table [join [list $name [format %.1f $slack] [get_full_name [get_property $end startpoint]] \
-        [get_full_name [get_property $end endpoint]]] \t]
+    set points [get_property $end points]
+    set first [get_property [lindex $points 0] arrival]
+    set last [get_property [lindex $points end] arrival]
+    set names {}
+    set previous ""
+    foreach point $points {
+        set pin [get_full_name [get_property $point pin]]
+        set inside [regexp {^(g_slice\[\d+\]\.u_slice)/} $pin -> owner]
+        set before [regexp {^(g_slice\[\d+\]\.u_slice)/} $previous -> previous_owner]
+        if {$before && [dict exists $crossing $previous] && (!$inside || $owner ne $previous_owner)} {
+            lappend names [dict get $crossing $previous]
+        }
+        if {$inside && [dict exists $crossing $pin] && (!$before || $owner ne $previous_owner)} {
+            lappend names [dict get $crossing $pin]
+        }
+        lappend names $pin
+        set previous $pin
+    }
+    puts $table [join [list $name $modes [format %.1f [get_property $end slack]] [format %.1f [expr {$last - $first}]] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] [join $names " "]] \t]
+}
+close $table
+
+set table [open $flat_dir/ports_$session.tsv w]
+set property [expr {$corner eq "SS" ? "slack_max" : "slack_min"}]
+foreach port $slice_ports {
+    lassign $port pin object direction
+    set slack [get_property $object $property]
+    set value [expr {[string is double -strict $slack] && abs($slack) < 1e20 ? [format %.1f $slack] : "none"}]
+    puts $table [join [list $pin $direction $value] \t]
+}
+close $table
+
+# Clock at each slice's pin, early and late, for the clock's part of the bus plan
+set table [open $flat_dir/clocks_$session.tsv w]
+foreach slice $slices {
+    set pin [get_pins "[string map {[ \\[ ] \\]} $slice]/clk"]
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "flat timing: no clock arrival at $slice/clk"
+    }
+    puts $table [join [list $slice [format %.1f $early] [format %.1f $late]] \t]
 }
 close $table
 
@@ -279,15 +478,16 @@ foreach line [split $text \n] {
     }
 }
 
-set suffix [string tolower $corner]
+set suffix [string tolower $session]
 set scene [lindex [sta::scenes] 0]
 set kind [expr {$corner eq "SS" ? "setup" : "hold"}]
+set prefix [expr {$mode eq "func" ? "" : "shift_"}]
 set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
 set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
-set summary [open $flat_dir/summary_$corner.txt w]
-puts $summary [format "%s_wns_%s %.1f" $kind $suffix [expr {min(0.0, $worst)}]]
-puts $summary [format "%s_tns_%s %.1f" $kind $suffix $total]
-puts $summary [format "# %s worst slack %s %.1f ps" $kind $suffix $worst]
+set summary [open $flat_dir/summary_$session.txt w]
+puts $summary [format "%s%s_wns_%s %.1f" $prefix $kind [string tolower $corner] [expr {min(0.0, $worst)}]]
+puts $summary [format "%s%s_tns_%s %.1f" $prefix $kind [string tolower $corner] $total]
+puts $summary [format "# %s %s worst slack %s %.1f ps" $mode $kind [string tolower $corner] $worst]
 puts $summary "unannotated_loaded_drivers_$suffix $unannotated"
 if {$top_clock eq "ideal"} {
     puts $summary [format "# top registers at %.1f ps, ideal" $slice_latency]
@@ -297,4 +497,4 @@ close $summary
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-report_checks -path_delay [expr {$corner eq "SS" ? "max" : "min"}] -group_path_count 10 -format end -digits 1
+report_checks -path_delay $side -group_path_count 10 -format end -digits 1
