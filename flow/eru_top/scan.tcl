@@ -177,8 +177,11 @@ proc drive_scan_out {out_bus chain net} {
     if {$buffer ne "NULL"} {
         set input [$buffer findITerm A]
         set tie [$input getNet]
+        set kept [$buffer isDoNotTouch]
+        $buffer setDoNotTouch 0
         $input disconnect
         connect_held $input $net
+        $buffer setDoNotTouch $kept
         if {$tie ne "NULL"} { remove_tie_net $tie }
         return
     }
