@@ -189,3 +189,7 @@ include mk/bench.mk
 include mk/model.mk
 include tools/sim.mk
 include mk/check.mk
+
+# Hand-off views and sign-off of both levels
+include mk/handoff.mk
+include mk/signoff.mk
