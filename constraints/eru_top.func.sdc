@@ -124,9 +124,19 @@ set_false_path -hold -from [get_ports rst_n]
 # a low input at the first clock edge after the release, since it is fed from that first
 # stage or a stage behind it, so its release may land up to the second edge. An assertion
 # in eru_reset_pipe checks that low input in every bench run.
-set clear_stages [inner get_cells {u_hub.u_hub_reset.chain* u_corner.u_reset_pipe.chain*
-    g_slice\[0\]*u_stop.u_reset_pipe.chain* g_slice\[1\]*u_stop.u_reset_pipe.chain*
-    g_slice\[2\]*u_stop.u_reset_pipe.chain* g_slice\[3\]*u_stop.u_reset_pipe.chain*}]
+# The stops' stages are told apart by the slice index in their names, since the netlists
+# escape the brackets of those names in different ways.
+proc stop_reset_stages {first last} {
+    set found {}
+    foreach cell [inner get_cells {g_slice*u_stop.u_reset_pipe.chain*}] {
+        if {[regexp {g_slice.(\d+)} [get_full_name $cell] -> index] && $index >= $first && $index <= $last} {
+            lappend found $cell
+        }
+    }
+    return $found
+}
+set clear_stages [concat [inner get_cells {u_hub.u_hub_reset.chain* u_corner.u_reset_pipe.chain*}] \
+    [stop_reset_stages 0 3]]
 set_multicycle_path -setup 2 -from $core_reset_sync -to $clear_stages
 # As above: removal is still checked at the edge of the release.
 set_multicycle_path -hold 1 -from $core_reset_sync -to $clear_stages
@@ -135,8 +145,7 @@ set_multicycle_path -hold 1 -from $core_reset_sync -to $clear_stages
 # second edge, so their release may land up to the third edge. The clear crosses both
 # arms to reach them, about 1 mm. An assertion in eru_top checks the corner's output at the
 # first two edges in every bench run.
-set far_clear_stages [inner get_cells {g_slice\[4\]*u_stop.u_reset_pipe.chain* g_slice\[5\]*u_stop.u_reset_pipe.chain*
-    g_slice\[6\]*u_stop.u_reset_pipe.chain* g_slice\[7\]*u_stop.u_reset_pipe.chain*}]
+set far_clear_stages [stop_reset_stages 4 7]
 set_multicycle_path -setup 3 -from $core_reset_sync -to $far_clear_stages
 set_multicycle_path -hold 2 -from $core_reset_sync -to $far_clear_stages
 

@@ -117,11 +117,14 @@ set band_bottom [expr {$slice_top - $corridor_height}]
 set fences [dict create \
     hub [list {^u_hub\.} [list [list 0 0 [um [[[lindex $near 0] getBBox] xMin]] $core_top]]] \
     corner [list {^u_corner\.} [list [list $corner_left [expr {$band_bottom - $corridor_height}] $die_right $core_top]]]]
+# A near stop's fence ends below the trunk's band, which only its cells on the lanes join
+# (below). Run 18 had 1,080 to 1,190 of each stop's cells in its band, its return buffer
+# among them, and most of the detailed router's violations lay in those bands.
 foreach inst $near right [concat [lrange $near 1 end] [list [lindex $far 0]]] {
     set index [slice_index $inst]
     dict set fences stop$index [list [format {^g_slice\\?\[%d\\?\]\.u_stop\.} $index] [list \
         [list [um [[$inst getBBox] xMax]] [expr {[lindex [own_pins $inst] 0] - $channel_width}] \
-            [um [[$right getBBox] xMin]] $slice_top]]]
+            [um [[$right getBBox] xMin]] $band_bottom]]]
 }
 # A far stop keeps to the channel below its slice. Let into the outer channel beside the
 # slice's pins, the stops went there, and every lane bit of the arm came down the outer
@@ -533,6 +536,36 @@ foreach entry $trunk {
         lappend repeaters [routed_like $root $layer]
     }
 }
+# The hub's lane roots at the hub's east edge
+# A hub lane leaves its register wherever global placement put it, and its first station
+# takes it at the height of the lane's slot there. Over slice 0's corridor the lanes have
+# only M4, M6 and M7, so on run 18 they changed heights in the band east of slice 0,
+# which had the most violations of all the bands (768 of 1,430 after a second call of the
+# router). Each root now stands at the hub's east edge, level with its lane's first
+# station repeater, and the lanes leave the hub in the order of the stations' slots. The
+# hub, with every layer, takes the climb from the registers to the roots.
+set hub_right [um [[[lindex $near 0] getBBox] xMin]]
+set hub_columns 4
+set hub_rows [dict create]
+set hub_roots 0
+foreach inst $repeaters {
+    if {![string match trunk_root* [$inst getName]]} continue
+    if {[lindex [$inst getLocation] 0] >= [dbu $hub_right]} continue
+    set first ""
+    foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+        set load [$pin getInst]
+        if {![string match trunk_repeater* [$load getName]]} continue
+        if {$first eq "" || [lindex [$load getLocation] 0] < [lindex [$first getLocation] 0]} { set first $load }
+    }
+    if {$first eq ""} continue
+    set y [lindex [$first getLocation] 1]
+    dict incr hub_rows $y
+    set column [expr {([dict get $hub_rows $y] - 1) % $hub_columns}]
+    $inst setLocation [dbu [expr {$hub_right - $channel_margin - ($column + 1) * $repeater_pitch}]] $y
+    incr hub_roots
+}
+utl::report "Trunk: $hub_roots hub roots at the hub's east edge"
+
 # Return repeaters of the vertical arm
 # A far stop's insert gates stand at the east end of its channel, by the slice's pins, and
 # left alone every return stretch ran north and south along the outer channel and the

@@ -30,6 +30,18 @@ detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 {*}$rounds
 set violations [drc_count $stage_dir/drc.rpt]
 utl::report "Detailed route: $violations violations"
 
+# The router ends a call once its count stops falling fast, and a further call from
+# where it stopped goes on: on run 18 a second call took 4,285 violations to 1,430 in
+# three minutes. Calls go on while each takes off a tenth or more.
+set route_calls 4
+for {set call 2} {$call <= $route_calls && $violations > 0} {incr call} {
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 {*}$rounds
+    set before $violations
+    set violations [drc_count $stage_dir/drc.rpt]
+    utl::report "Detailed route, call $call: $violations violations"
+    if {$violations > 0.9 * $before} break
+}
+
 # Fillers
 filler_placement $filler_cells
 global_connect
