@@ -6,7 +6,8 @@ TOP_RTL := rtl/common/eru_pkg.sv \
 	$(filter-out rtl/common/eru_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
 	$(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/eru_top.func.sdc
-TOP_SETUP := flow/eru_top/setup.tcl flow/eru_top/scan.tcl $(LAYOUT_LIBRARY) $(TOP_SDC)
+TOP_SETUP := flow/eru_top/setup.tcl flow/eru_top/scan.tcl flow/eru_top/estimates.tcl flow/eru_top/route_estimates.tcl \
+	$(LAYOUT_LIBRARY) $(TOP_SDC)
 TOP_IMAGE := flow/eru_top/image.tcl
 
 TOP_NETLIST := $(TOP_DIR)/synth/eru_top.v
@@ -15,9 +16,10 @@ TOP_PDN := $(TOP_DIR)/2_pdn/2_pdn.odb
 TOP_PLACE := $(TOP_DIR)/3_place/3_place.odb
 TOP_CTS := $(TOP_DIR)/4_cts/4_cts.odb
 TOP_GLOBAL_ROUTE := $(TOP_DIR)/5_global_route/5_global_route.odb
+TOP_ROUTE := $(TOP_DIR)/5_route/5_route.odb
 TOP_FINAL := $(TOP_DIR)/6_final/6_final.odb
 TOP_GDS := $(TOP_DIR)/6_final/6_final.gds
-TOP_STAGES := 3_place 4_cts 5_global_route 6_final
+TOP_STAGES := 3_place 4_cts 5_global_route 5_route 6_final
 
 # Slice views
 # The slice flow writes them (views-slice): a LEF abstract with the corridor open, and one
@@ -92,12 +94,19 @@ $(TOP_DIR)/5_global_route/inputs.sha: $(TOP_CTS) FORCE
 $(TOP_GLOBAL_ROUTE): $(TOP_DIR)/5_global_route/inputs.sha
 	$(top_views) $(call layout_stage,flow/eru_top/global_route.tcl,$(@D)) 2>&1 | tee $(@D)/global_route.log
 
-# Detailed route and the final database
-$(TOP_DIR)/6_final/inputs.sha: $(TOP_GLOBAL_ROUTE) FORCE
-	$(call content_stamp,$(TOP_GLOBAL_ROUTE) flow/eru_top/route.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYOUT_VERSION) $(OPENROAD_VERSION) $(THREADS))
+# Detailed route
+$(TOP_DIR)/5_route/inputs.sha: $(TOP_GLOBAL_ROUTE) FORCE
+	$(call content_stamp,$(TOP_GLOBAL_ROUTE) flow/eru_top/route.tcl $(TOP_SETUP),$(LAYOUT_VERSION) $(THREADS))
+
+$(TOP_ROUTE): $(TOP_DIR)/5_route/inputs.sha
+	$(top_views) $(call layout_stage,flow/eru_top/route.tcl,$(@D)) 2>&1 | tee $(@D)/route.log
+
+# Repair of the last violations and the final database
+$(TOP_DIR)/6_final/inputs.sha: $(TOP_ROUTE) FORCE
+	$(call content_stamp,$(TOP_ROUTE) flow/eru_top/eco.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYOUT_VERSION) $(OPENROAD_VERSION) $(THREADS))
 
 $(TOP_FINAL): $(TOP_DIR)/6_final/inputs.sha
-	$(top_views) $(call layout_stage,flow/eru_top/route.tcl,$(@D)) 2>&1 | tee $(@D)/route.log
+	$(top_views) $(call layout_stage,flow/eru_top/eco.tcl,$(@D)) 2>&1 | tee $(@D)/eco.log
 	$(call top_image,$(@D)/6_final.def,$(@D)/6_final.png,0) > $(@D)/image.log 2>&1
 
 # The slices come in as the slice's own GDS.

@@ -1,4 +1,4 @@
-# eru_top detailed route, fillers and the final database
+# eru_top detailed route
 
 source flow/eru_top/setup.tcl
 
@@ -42,38 +42,9 @@ for {set call 2} {$call <= $route_calls && $violations > 0} {incr call} {
     if {$violations > 0.9 * $before} break
 }
 
-# Fillers
-filler_placement $filler_cells
-global_connect
-check_placement
-
-# Final database, written before extraction, which drops the router's patches
-set unrouted [unrouted_nets]
-set wiring [check_wiring]
-save_stage 6_final
-write_verilog $stage_dir/6_final.v
-
-# Timing on extracted wires
-# M8 and M9 have no resistance in the platform. They carry only the grid, but the
-# extraction and later reports read them, so they get the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-# Extraction refuses a layout with shorts. The stage then still ends, with the faults
-# in its checks and timing on placement estimates, so that a first GDS can be judged.
-set extraction_refused 0
-if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
-    set extraction_refused 1
-    utl::warn FLW 3 "no extraction ($message); timing below is on placement estimates"
-    read_built_constraints
-    estimate_parasitics -placement
-} else {
-    write_spef $stage_dir/6_final.spef
-    read_spef $stage_dir/6_final.spef
-    read_built_constraints
-    read_spef $stage_dir/6_final.spef
-}
-report_clock_tree $stage_dir/clock.rpt
+# Routed database, before the repair of the last violations
+save_stage 5_route
+estimate_parasitics -placement
 report_stage
 drop_clock_probes
-write_flow_checks drc_violations $violations unrouted_nets $unrouted wiring_faults $wiring \
-    extraction_refused $extraction_refused
+write_flow_checks route_violations $violations
