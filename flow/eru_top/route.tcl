@@ -32,8 +32,9 @@ utl::report "Detailed route: $violations violations"
 
 # The router ends a call once its count stops falling fast, and a further call from
 # where it stopped goes on: on run 18 a second call took 4,285 violations to 1,430 in
-# three minutes. Calls go on while each takes off a tenth or more.
-set route_calls 4
+# three minutes, and on run 19 123 to 17 in five. A third took 29 to 12 in half an hour
+# on run 20, so the last few are left to the repair stage.
+set route_calls 2
 for {set call 2} {$call <= $route_calls && $violations > 0} {incr call} {
     detailed_route -output_drc $stage_dir/drc.rpt -verbose 1 {*}$rounds
     set before $violations
