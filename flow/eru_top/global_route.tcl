@@ -170,12 +170,8 @@ puts [exec cat $stage_dir/congestion_regions.rpt]
 utl::report "Global route: $overflow tracks lacking"
 
 # Timing on the routes
-# The constraints measure the mean clock arrival, so the routes are estimated before
-# they are read and again after, since they set the placement's wire values.
-source flow/eru_top/route_estimates.tcl
 estimate_parasitics -global_routing
 read_built_constraints
-source flow/eru_top/route_estimates.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

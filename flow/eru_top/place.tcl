@@ -6,9 +6,9 @@ read_stage 2_pdn
 read_constraints
 
 # Wire estimates
-# Set from sign-off's extraction of the trunk. The trunk's nets are given their own
+# Nets in general take the average of M4 to M7. The trunk's nets are given their own
 # layers further down, which the estimates follow.
-source flow/eru_top/estimates.tcl
+set_wire_rc -signal -layers $estimate_layers
 
 # Repair
 # Cell area counts for little in the top, whose rows are a quarter full, so repair may

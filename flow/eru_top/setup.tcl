@@ -137,6 +137,7 @@ set trunk_layers {M4 M6}
 set place_density 0.60
 set band_density 70
 set repeater_reach 220.0
+set estimate_layers {M4 M5 M6 M7}
 set glue_fanout 24
 set glue_depth 3
 
@@ -190,7 +191,7 @@ proc read_top_stage {name} {
 proc read_built_constraints {} {
     set ::clock_tree_built 1
     read_constraints
-    source flow/eru_top/estimates.tcl
+    set_wire_rc -signal -layers $::estimate_layers
     set_wire_rc -clock -layer $::clock_wire_layer
     set_propagated_clock [all_clocks]
 }
