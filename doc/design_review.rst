@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 statement of work and the plan. The table keeps each fault they showed, with
 its failing case, the fix now in the design and the test or run that covers
 it. Rows R1 to R4 come from a second reading of the plan against the
-requirements. Rows D1 to D5 are faults that the sign-off runs of the top
-found later. The state column says what has been run.
+requirements. Rows D1 to D8 are faults that the sign-off runs and routes of the
+top found later. The state column says what has been run.
 
 .. list-table::
    :header-rows: 1
@@ -147,12 +147,12 @@ found later. The state column says what has been run.
      - A repeater per bit in every channel plus a stop needs about 363 um2 in
        a 300 um2 band.
      - Repeaters in every second channel; the stops' insert gates repeat the
-       return lanes; each band at most 70% dense.
+       return lanes; each band at most 70% dense. Only a stop's cells on the
+       lanes stand in the band, the rest of the stop below it.
      - Top placement density map, global route, flat timing.
-     - open: with the near stations split by bit between the bands east of
-       slices 1 and 3 and east of slices 0 and 2, the densest band (east of
-       slice 2) is at 72.1%, from 84.0%; the four bands still hold 7,907 of
-       the detailed route's 16,673 violations (runs/top_lanes.rst, run 16)
+     - passed for the density from run 19: the near bands at 36 to 43%, and
+       the detailed route left 29 violations after two calls of the router
+       (runs/top_closure.rst); the lanes' timing is still open
    * - R1
      - high
      - A LOAD waiting on a PUT gets the acknowledgement's empty data instead
@@ -219,9 +219,10 @@ found later. The state column says what has been run.
      - 38 of the top's ports meet logic with no buffer: the slices' scan
        outputs, which the chain stitching connects after the port buffers
        are placed, and four inputs whose port buffers timing repair replaced.
-     - None yet.
+     - The stitching feeds each scan output's own port buffer, and repair is
+       kept off every port buffer.
      - Sign-off electrical of the top (port_buffers).
-     - open on run 16 (runs/top_signoff_2.rst)
+     - passed on runs 18 and 19 (runs/top_closure.rst)
    * - D5
      - medium
      - 97 of the 533 lanes that leave the corner station northward have a
@@ -237,6 +238,35 @@ found later. The state column says what has been run.
        (34 lanes keep the first one in the corner square's top rows), and the
        detailed route fell from 16,673 violations to 5,163
        (runs/top_lanes.rst)
+   * - D6
+     - medium
+     - The core reset's clear reaches the far stops' reset stages across both
+       arms, about 1 mm, and missed recovery by 67.4 ps with the two cycles
+       that the SDC gave every stage (run 17).
+     - The far stops' stages are fed from the corner's stage, still low at the
+       second edge after the release, so their release gets three cycles; two
+       assertions in ``eru_top`` check the corner's output at both edges.
+     - Bench run ``core_reset`` (and every run, at its first reset); sign-off
+       slack, recovery.
+     - passed: recovery met on run 19; pointed at the near stops' input the
+       second assertion fails at the first release
+   * - D7
+     - medium
+     - The ports on the notch's edges were drawn up to the edge, which the
+       router counts as an obstruction on every layer, so each pin's end broke
+       its own end-of-line rules there: 4,026 of run 17's 5,163 violations.
+     - Those pins stop 0.072 um inside the L, past M6's end-of-line keep-out.
+     - Router report of the top's route.
+     - passed from run 18: no violation at the notch
+   * - D8
+     - high
+     - The reset stages' multicycles named the stops' stages with escaped
+       brackets, which sign-off's netlist writes otherwise, so sign-off timed
+       every stop's release in one cycle (recovery -831.8 ps, run 18).
+     - The SDC finds the stops' stages by the slice index in their names.
+     - Sign-off slack; the patterns matched on the synthesized and the final
+       netlist in the static timing tool (15 and 25 stages).
+     - passed on run 19
 
 The platform's simulation model of the register file has one address port
 and ORs write data into the row, so the project uses its own model written
