@@ -421,9 +421,8 @@ Placement
 
 While global placement runs, the hub, each stop and the corner station are
 fenced to their part of the floorplan: the hub to its 60 um, each near stop
-to its channel from below its slice's own pins to the slice's top, with its
-cells on lane and return bits (taps and insert gates) in the channel's
-trunk band, each far stop to the channel below its slice, and the corner
+to its channel from below its slice's own pins up to the trunk's band, with
+only its cells on lane and return bits (taps and insert gates) in the band, each far stop to the channel below its slice, and the corner
 station to the upper half of the corner square. The outer channel has no rows
 beside the far slices, so it takes wires only: when it had rows, the far
 stops and then timing repair's rebuilt return logic went there, beside the
@@ -450,8 +449,11 @@ drives the taps beyond it. The repeaters and every net with more than one stop
 on it are kept from repair, which would otherwise build a tree of its own for
 each stop. The last stretch of a select, which serves one stop, is left to
 repair for its tree of 129 loads. The hub's registers are weak and may stand
-anywhere in the hub, so the repeater beside each one takes the long wire from
-it. The corner station's registers and their repeaters stand where a lane's
+anywhere in the hub, so each lane gets a root repeater at the hub's east edge,
+level with the lane's first station repeater, and the hub, which has every
+layer, takes the climb from the register to it. The lanes then leave the hub
+in the order of the stations' slots, where over slice 0's corridor they could
+only change heights in the band east of slice 0 (runs/top_closure.rst). The corner station's registers and their repeaters stand where a lane's
 row from the west meets its column to the north, so that the trunk turns
 without its bits crossing each other. The stations' repeaters are locked in
 place once they are legal: the setup repair that follows had moved some of

@@ -342,9 +342,12 @@ corner with the slice's own view.
      - ``5_global_route/`` with ``congestion.rpt``,
        ``congestion_regions.rpt``, ``5_global_route.checks``
    * - ``make route-top``
-     - detailed route, fillers, extraction (``route.tcl``), picture, GDS
-     - ``6_final/`` with ``6_final.def``, ``.odb``, ``.v``, ``.spef`` (when
-       extraction runs), ``.png``, ``.gds``, ``drc.rpt``
+     - detailed route in two calls of the router (``route.tcl``), then the
+       repair of its last violations, whose nets are routed again, fillers
+       and extraction (``eco.tcl``), picture, GDS
+     - ``5_route/`` with ``drc.rpt`` and ``5_route.checks``; ``6_final/``
+       with ``6_final.def``, ``.odb``, ``.v``, ``.spef`` (when extraction
+       runs), ``.png``, ``.gds``, ``drc.rpt``
    * - ``make equiv-top``
      - equivalence of ``6_final`` with the RTL, the slices as boxes compared
        at their pins

@@ -1272,6 +1272,150 @@ Every run
      -
      -
      - `top_lanes <top_lanes.rst>`__
+   * - top
+     - run 18
+     - c6042c7
+     - placement
+     - -18.7, placement estimate
+     - -202.9
+     -
+     -
+     -
+     -
+     - 38,061, SLVT 22.9%
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 18
+     - c6042c7
+     - global route
+     - -348.0, global route
+     - -213,252
+     -
+     - 15,228
+     -
+     -
+     -
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 18
+     - c6042c7
+     - detailed route, GDS, extraction refused
+     - -80.5, placement estimate
+     - -20,176
+     - met, placement estimate
+     -
+     - router 4,285, none at the notch
+     -
+     -
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 18
+     - c6042c7
+     - sign-off checks alone (parasitics, slack, electrical, clocks)
+     - -264.2, sign-off, 1,395 endpoints
+     - -155.7 ns
+     - -21.0, 190 endpoints
+     -
+     -
+     -
+     -
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 19
+     - 513e45f
+     - placement
+     - -32.9, placement estimate
+     - -183.6
+     -
+     -
+     -
+     -
+     - 37,526, SLVT 23.8%
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 19
+     - 513e45f
+     - global route
+     - -357.7, global route
+     -
+     -
+     - 14,892
+     -
+     -
+     -
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 19
+     - 513e45f
+     - detailed route, GDS, extraction refused
+     - -92.5, placement estimate
+     - -22,226
+     - met, placement estimate
+     -
+     - router 123, 17, 16 after three calls
+     -
+     -
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 19
+     - 513e45f
+     - sign-off checks alone (parasitics, slack, electrical, clocks, routing)
+     - -253.3, sign-off, 1,269 endpoints
+     - -131.3 ns
+     - -24.1, 32 endpoints
+     -
+     - routing check 17 markers, 1 short, no open
+     -
+     -
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 20
+     - 1c32bad
+     - placement (correlated wire estimates)
+     - -119.2, placement estimate
+     - -33,135
+     -
+     -
+     -
+     -
+     - 39,499, SLVT 26.8%
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 20
+     - 1c32bad
+     - global route
+     - -287.7, global route
+     -
+     - -27.7 at FF
+     - 14,556
+     -
+     -
+     -
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 20
+     - 1c32bad
+     - repair stage, GDS, extraction refused
+     - -171.9, placement estimate
+     - -79,323
+     - met, placement estimate
+     -
+     - router 219, 29; 13 after repair
+     -
+     - 43,073 counted, SLVT 30.9%
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 20
+     - 1c32bad
+     - sign-off checks alone (parasitics, slack, electrical, clocks, routing)
+     - -301.1, sign-off, 1,029 endpoints
+     - -122.1 ns
+     - -39.8, 104 endpoints
+     -
+     -
+     -
+     -
+     - `top_closure <top_closure.rst>`__
    * - both
      - flat timing 1, placed top
      - fb1e6a5
@@ -1417,3 +1561,21 @@ for the top yet, because no whole top run has been made with ``--record``.
      - slack, electrical, parasitics and routing miss their limits
      - `top_lanes <top_lanes.rst>`__
 
+   * - top
+     - run 18, timing checks alone
+     - c6042c7
+     - clocks; the port buffers item of electrical
+     - parasitics (its stale pending row); slack (recovery -831.8 ps, the multicycles matched no stop) and slew miss
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 19, timing and routing checks alone
+     - 513e45f
+     - clocks; recovery
+     - parasitics (its stale pending row); slack, slew and routing (17 markers, 1 short) miss
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 20, timing checks alone
+     - 1c32bad
+     - clocks
+     - parasitics (its stale pending row); slack and slew miss
+     - `top_closure <top_closure.rst>`__
