@@ -11,20 +11,22 @@ the long buses.
 
 <img src="doc/images/eru_top_route.png" alt="routed top level" width="300"> <img src="doc/images/eru_slice_route.png" alt="routed slice" width="180">
 
-The detailed route of the top (left, run 17 of runs/top_lanes.rst, `make
-route-top` at commit be5287a) and the routed slice (right, from the `make
-check` run of commit 3938c7f; the slice's layout is unchanged since).
+The top after its route and repair stage (left, run 21 of runs/top_closure.rst,
+`make route-top` at commit a64a369) and the routed slice (right, from the
+`make check` run of commit 3938c7f; the slice's layout is unchanged since).
 
 **Status: not signed off.** The slice is signed off: its fourth whole
 sign-off run, on the frozen RTL, ended `SIGNOFF PASS eru_slice: 27 passed`
-(runs/slice_signoff_4.rst). The top reaches GDS and has been through two
-whole sign-off runs, but its route is not clean: the global route is 15,509
-tracks short (with a fifth of M4 and M6 kept in reserve off the slices) and
-the detailed route leaves 5,163 violations, 4,026 of them between the
-notch-edge ports and the notch, from 176,945 (`make check` at commit
-be5287a, run 17). The second whole top sign-off run was made on run 16
-(f29e912), before the last placement fix. Every open item stands in
-`signoff/pending` and in the table below. The RTL is frozen (see RTL freeze).
+(runs/slice_signoff_4.rst). The top reaches GDS, and its detailed route is
+now nearly clean: the router leaves 10 violations after the repair stage,
+all M5 wire ends at the link pins of slices 6 and 7, from 5,163 on run 17,
+and the flow's own extraction accepts the layout (run 21). Its timing with sign-off's extraction still
+misses (setup -253.3 ps at SS, hold -24.1 ps at FF on run 19, the same
+placement and route), as do the trunk's slew limit and the top's static IR
+drop (10.96%, the grid of run 16, which the flow still builds). The last
+whole top sign-off run was made on run 16; the checks since were run alone.
+Every open item stands in `signoff/pending` and in the table below. The RTL
+is frozen (see RTL freeze).
 
 ## Targets and results
 
@@ -43,51 +45,65 @@ be5287a, run 17). The second whole top sign-off run was made on run 16
 | Slice DRC | none beyond a stock block's | passed | sign-off drc | met |
 | Slice static IR drop | 1.0% | within 1.0% on both rails | sign-off ir | met |
 | Slice utilization outside the corridor | 63% | 67.2% after the ECO (65.0% placed) | floorplan check | met at placement |
-| SLVT share | <= 28% | 17.0% (slice), 22.6% (top, run 17) | scripts/check_slvt.py, top flow | met |
+| SLVT share | <= 28% | 17.0% (slice), 24.2% (top, run 21); 30.9% on run 20, whose correlated wire estimates were taken back | scripts/check_slvt.py | met |
 | Scan chains | <= 2,000 flops a chain | slice 24 of 421; top 48 through 4 slices, 4 of up to 1,560 | scripts/check_scan.py | met |
 | Scan shift | every chain | slice 24 chains; top 52 chains, 86,471 scan registers | make scan-slice, scan-top | met |
 | No control output unknown after reset | all | slice netlist, top RTL and top netlist | make xcheck-slice, xcheck-top, xcheck-top-netlist | met |
 | Equivalence of the final netlists with the RTL | proved | slice; top with its slices as boxes | make equiv-slice, equiv-top | met |
-| Top setup at SS | >= 0 | -280.7 ps routed, with sign-off's extraction (run 17; -258.6 ps on run 16); -1.4 ps placed, -79.1 ps after the clock tree | sign-off slack, top flow | open |
-| Top hold at FF | >= 0 | -10.7 ps routed, with sign-off's extraction (run 17; -33.5 ps on run 16); met after the route on placement estimates, 2,518 hold cells | sign-off slack, top flow | open |
+| Top setup at SS | >= 0 | -253.3 ps routed, with sign-off's extraction (run 19; -280.7 ps on run 17); -228.8 ps on the flow's own extraction (run 21) | sign-off slack, top flow | open |
+| Top hold at FF | >= 0 | -24.1 ps routed, with sign-off's extraction (run 19, 32 endpoints); met on placement estimates after the route | sign-off slack, top flow | open |
 | Top clock mean arrival at SS | as low as the L allows | 577 ps (777 ps with clk on the west edge) | top flow, alignment.rpt, run 17 | |
-| Top global route | no overflow | 15,509 tracks lacking with a fifth of M4 and M6 kept off the slices; 1,833 with 5% (run 12), 211,701 first | top flow, run 17 | open |
-| Top detailed route | clean | 5,163 violations, 4,026 of them between ports and the die's notch (run 17); 16,673 (run 16), 176,945 (run 9) | top flow | open |
-| Top channel bands | <= 70% | 72.4% east of slice 2 and 70.4% east of slice 1 (run 17) | floorplan check | open |
+| Top global route | no overflow | 14,892 tracks short of the reserve (run 19; 15,509 on run 17), none short of the real capacity on run 17; trials on the global route alone reach 76 (runs/top_overflow.rst) | top flow | open |
+| Top detailed route | clean | 10 router violations after the repair stage, all at the link pins of slices 6 and 7 (run 21); 5,163 on run 17, 176,945 on run 9 | top flow | open |
+| Top channel bands | <= 70% | 36 to 43% in the near bands, 50 to 51% in the far ones (run 19) | floorplan check | met |
 | Top sign-off | SIGNOFF PASS | 20 checks passed; open routing, ir, lvs, slack, electrical, drc (7,657 markers in 16 rules); failed parasitics and clocks on pending rows since updated, levels (passed when run again after the slice's fourth run) and record (run 16 layout) | sign-off, runs/top_signoff_2.rst | open |
-| Flat timing of the bus segments | >= 0 | 25 of 45 met on run 16 with sign-off's extraction, worst -258.4 ps (runs/flat_timing_3.rst) | scripts/flat_timing.tcl | open |
-| Top static IR drop | 1.5% | 10.96% (VDD), 10.74% (VSS) in the trunk band east of slice 1 (16.8% in the first run) | sign-off ir, runs/top_signoff_2.rst | open |
+| Flat timing of the bus segments | >= 0 | 76 of 96 functional segments met on run 17 with sign-off's extraction, worst -282.2 ps; the 10 scan segments met (doc/bus_plan.rst) | scripts/flat_timing.tcl, scripts/check_flat.py | open |
+| Top static IR drop | 1.5% | 10.96% (VDD), 10.74% (VSS) in the trunk band east of slice 1 (run 16, the grid the flow builds); a rebuilt grid gives 1.98% by our own analysis, but its route failed (runs/top_power.rst) | sign-off ir, runs/top_signoff_2.rst | open |
+| Top recovery and removal | >= 0 | met (run 19); -67.4 ps into the far stops on run 17, with two cycles for their release | sign-off slack | met |
+| Top ports | a buffer at every port | every port (runs 18 and 19) | sign-off electrical | met |
+| Top slew at SS | <= 320 ps | 1,419 pins over, worst 525 ps at a trunk repeater (run 19) | sign-off electrical | open |
 
 The bench figures come from commit 20cc877 and every later one. The slice's
 come from its fourth whole sign-off run, on the frozen RTL and the layout
 that `make check` rebuilds at commit cac9b52. The top's flow figures come
-from run 17 of runs/top_lanes.rst (commit be5287a, which `make check`
-rebuilds), and its sign-off and flat timing figures from run 16 (commit
-f29e912), on which the second whole sign-off run (runs/top_signoff_2.rst) and
-flat timing (runs/flat_timing_3.rst) were made. The sign-off's `die_area_um2` figure reads the
-top's bounding box (512,294 um2), not the L's 174,576 um2.
-runs/README.rst holds the table of every run.
+from run 21 of runs/top_closure.rst (commit a64a369, which `make check`
+rebuilds), and its sign-off figures from the checks run alone on run 19
+(commit 513e45f), whose placement and route run 21 repeats exactly before its
+repair stage. Flat timing comes from run 17 with sign-off's extraction. The
+sign-off's `die_area_um2` figure reads the top's bounding box (512,294 um2),
+not the L's 174,576 um2. runs/README.rst holds the table of every run.
+
+`make signoff` rebuilds both levels, runs the sign-off command whole on each
+and then the project's own checks, with one line a level. It has not yet
+been run in full: a whole top run takes about two hours and was not started
+on a top that still misses its timing, slew and IR limits. The checks it runs
+were run one by one on the layouts named above.
 
 ## Open work
 
-- The top's route is not clean: 5,163 violations, 4,026 of them between the
-  ports on the notch's edges and the notch, which the router counts as an
-  obstruction, and most of the rest in the trunk's bands of the horizontal
-  arm's channels and over the far slices (runs/top_lanes.rst, run 17). Our own
-  extraction refuses the shorted layout, so the flow's final timing is on
-  placement estimates.
-- Top timing with the sign-off's extraction: setup misses by 280.7 ps at SS
-  on run 17 (slice 7's returns into the corner station; 258.6 ps on run 16,
-  whose worst lanes had station repeaters out of their channel), hold by
-  10.7 ps at FF (33.5 ps on run 16), and run 17 misses recovery by 67.4 ps on
-  the core reset into stop 7 (runs/top_lanes.rst, runs/top_signoff_2.rst).
-- The top's static drop is far over its 1.5% in the trunk's bands, whose
-  rails only the channels' thin M3 straps feed (doc/floorplan.rst, Power
-  grid).
-- 38 of the top's ports meet logic with no buffer: the slices' scan outputs,
-  stitched after the port buffers are placed, and four inputs whose port
-  buffers repair replaced (review finding D4): 17 on run 17, 38 on run 16.
-- Band density: the band east of slice 2 is at 72.1% against 70%.
+- The top's detailed route: 10 router violations after the repair stage
+  (run 21), all M5 wire ends at the link pins of slices 6 and 7, which the
+  slice's abstract surrounds with obstruction. Run 20 also had two shorts
+  between signal nets on the M3 track beside the far slices' east pins; a
+  wider ripped-up neighbourhood and an M3 keep-out along those pins did not
+  remove them there (runs/top_closure.rst).
+- Top timing with the sign-off's extraction: setup misses by 253.3 ps at SS
+  (slice 7's return control into the corner station), hold by 24.1 ps at FF,
+  and 1,419 pins are over the slew limit, all on run 19. The trunk's wires
+  cost more than the plan's figures (M7 about 70 ps and M4 87 to 107 ps per
+  100 um against 40 and 50), and coupling is most of their capacitance
+  (runs/top_correlation.rst). Wire estimates set from that study made
+  sign-off's worst setup worse and broke the SLVT share, so they were taken
+  back (run 20).
+- The top's static drop: 10.96% on run 16 in the trunk's bands. A rebuilt
+  grid (M8 feeds across the band, arrays of cuts on V5, wider M3) gives 1.98%
+  at worst by our own analysis, but the detailed route failed with it (7,522
+  violations), so it is kept as a patch (runs/top_power.rst).
+- The global route is 14,892 tracks short of its reserve, though none short
+  of the real capacity; gcell-aligned reserve regions, M7 keep-outs beside
+  the slices' supply stacks and smaller channel shares take it to 76 in
+  trials on the global route alone (runs/top_overflow.rst).
+- DRC and LVS of the top were last run on run 16.
 - No whole top run has been made with `--record` yet, so the sign-off's
   record check has no row to compare the top with.
 
@@ -117,7 +133,7 @@ bounding box, 608.526 x 841.860 um (512,294 um2), not the polygon.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, their versions and which runs each step |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
-| `scripts/` | the project's own checks: floorplan, scan chains, flow gate, SLVT share, flat timing |
+| `scripts/` | the project's own checks: floorplan, scan chains, flow gate, SLVT share, flat timing and its segments, the IR split, and the analyses of the run records |
 
 ## Building and testing
 
@@ -137,5 +153,8 @@ each of them from the committed files.
     make equiv-slice equiv-top   # each level's final netlist against the RTL
     make scan-slice scan-top xcheck-slice xcheck-top   # scan shift and reset checks
     make flat-timing      # both levels timed flat, with the bus segments
+    make bus-plan         # the bus plan and the budgets' slack, from the routed top and a flat run
+    make handoff          # hand-off views of both levels under build/handoff
+    make signoff          # both levels rebuilt, signed off whole, then the project's checks (outside CI)
     make model            # Murphi protocol models (outside CI)
     signoff run signoff/eru_slice.toml    # sign-off of a level
