@@ -57,7 +57,7 @@ is frozen (see RTL freeze).
 | Top detailed route | clean | 10 router violations after the repair stage, all at the link pins of slices 6 and 7 (run 21); 5,163 on run 17, 176,945 on run 9 | top flow | open |
 | Top channel bands | <= 70% | 36 to 43% in the near bands, 50 to 51% in the far ones (run 19) | floorplan check | met |
 | Top sign-off | SIGNOFF PASS | 20 checks passed; open routing, ir, lvs, slack, electrical, drc (7,657 markers in 16 rules); failed parasitics and clocks on pending rows since updated, levels (passed when run again after the slice's fourth run) and record (run 16 layout) | sign-off, runs/top_signoff_2.rst | open |
-| Flat timing of the bus segments | >= 0 | 76 of 96 functional segments met on run 17 with sign-off's extraction, worst -282.2 ps; the 10 scan segments met (doc/bus_plan.rst) | scripts/flat_timing.tcl, scripts/check_flat.py | open |
+| Flat timing of the bus segments | >= 0 | 78 of 96 functional segments met on run 21 with the flow's own extraction, worst -228.3 ps at SS, -12.9 ps hold at FF; the 10 scan segments met (doc/bus_plan.rst) | scripts/flat_timing.tcl, scripts/check_flat.py | open |
 | Top static IR drop | 1.5% | 10.96% (VDD), 10.74% (VSS) in the trunk band east of slice 1 (run 16, the grid the flow builds); a rebuilt grid gives 1.98% by our own analysis, but its route failed (runs/top_power.rst) | sign-off ir, runs/top_signoff_2.rst | open |
 | Top recovery and removal | >= 0 | met (run 19); -67.4 ps into the far stops on run 17, with two cycles for their release | sign-off slack | met |
 | Top ports | a buffer at every port | every port (runs 18 and 19) | sign-off electrical | met |
@@ -69,7 +69,8 @@ that `make check` rebuilds at commit cac9b52. The top's flow figures come
 from run 21 of runs/top_closure.rst (commit a64a369, which `make check`
 rebuilds), and its sign-off figures from the checks run alone on run 19
 (commit 513e45f), whose placement and route run 21 repeats exactly before its
-repair stage. Flat timing comes from run 17 with sign-off's extraction. The
+repair stage. Flat timing and the generated bus plan come from run 21 with
+the flow's own extraction. The
 sign-off's `die_area_um2` figure reads the top's bounding box (512,294 um2),
 not the L's 174,576 um2. runs/README.rst holds the table of every run.
 
