@@ -1416,6 +1416,53 @@ Every run
      -
      -
      - `top_closure <top_closure.rst>`__
+   * - top
+     - run 21
+     - a64a369
+     - placement
+     - -32.9, placement estimate
+     - -183.6
+     -
+     -
+     -
+     -
+     - 37,526, SLVT 23.8%
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 21
+     - a64a369
+     - global route
+     - -357.7, global route
+     -
+     -
+     - 14,892
+     -
+     -
+     -
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 21
+     - a64a369
+     - repair stage, GDS, extraction accepted
+     - -228.8, flow's extraction
+     - -103,978
+     - -6.6 at FF, flow's extraction
+     -
+     - router 123, 17; 10 after repair
+     -
+     - 40,809 counted, SLVT 24.2%
+     - `top_closure <top_closure.rst>`__
+   * - both
+     - flat timing, run 21
+     - a64a369
+     - flat timing, propagated clocks, 78 of 96 functional and 10 of 10 scan segments met
+     - -228.3, flow's extraction
+     - -103,957
+     - -12.9
+     -
+     -
+     -
+     - `top_closure <top_closure.rst>`__
    * - both
      - flat timing 1, placed top
      - fb1e6a5

@@ -174,6 +174,33 @@ far slice's east edge, where two of its own pins are reached from M3.
 Third calls of the router were dropped: on run 20 a third call took 29 to 12
 in half an hour.
 
+Run 21: the flow as it stands
+-----------------------------
+
+Run 21 (commit a64a369) is run 19's flow with the router called twice and the
+repair stage after it. Its placement, tree and global route are run 19's to
+the last figure, as are the router's two calls (123, then 17). The repair
+stage took 17 to 10 in its first round and gained nothing in a second, and
+the two shorts between signal nets that run 19 and run 20 had were gone, so
+the flow's own extraction accepted the layout:
+
+.. code-block:: text
+
+   Repair round 1: 19 nets routed again, 10 violations
+   Repair round 2: 10 nets routed again, 10 violations
+   [INFO RCX-0443] 44791 nets finished
+   worst slack max -228.8
+
+All ten are M5 wire ends at the link pins of slices 6 and 7. The final timing
+is on extracted wires for the first time: setup -228.8 ps at SS (TNS -104.0
+ns; the far slices' returns into the corner station) and hold -6.6 ps at FF,
+where placement estimates had met hold. The flow runs no repair on the
+extracted wires yet. Flat timing of run 21 on the same extraction met 78 of
+the 96 functional segments (worst -228.3 ps, slice 7's returns into the
+corner station; hold -12.9 ps on slice 7's link inputs) and the 10 scan
+segments, and the bus plan and the budgets' slack table were generated from
+it. The top's SLVT share is 24.2%.
+
 What was not checked
 --------------------
 
