@@ -13,8 +13,8 @@ integration notes.
 Views
 -----
 
-The top's layout is run 17 of the run record "Top: lanes in line" (commit
-be5287a), and the slice's is the one of its fourth whole sign-off run. The
+The top's layout is run 21 of the run record "Top: from 5,163 router
+violations to a route that extraction accepts" (commit a64a369), and the slice's is the one of its fourth whole sign-off run. The
 Liberty views, the SPEF and the clock reports are made in sessions of
 ``flow/eru_top/handoff.tcl``, one step or corner to a session.
 
@@ -127,24 +127,22 @@ they rebuild whichever flow stage is out of date, with ``THREADS``. The
 hand-off's own sessions take ``HANDOFF_THREADS`` (4). A failed step stops the
 target, prints the end of its log, and leaves no output of its own.
 
-State on run 17
+State on run 21
 ---------------
 
-``make handoff`` on run 17 made every slice file and the top's database,
-GDS, netlist, constraints, abstract and pin table, and then failed, as it
-must, at the top's extraction, which found 520 faults in the layout (shorts
-and opens) and kept no parasitics. The target stopped with
+``make handoff`` on run 21 (commit a64a369, run record "Top: from 5,163 router
+violations to a route that extraction accepts") made every file of both
+levels, the top's SPEF and its Liberty at SS, TT and FF among them, since the
+flow's extraction accepts that layout. On run 17 the target had stopped, as
+it must, at the top's extraction, which found 520 faults in that layout:
 
 .. code-block:: text
 
    handoff: extract failed, no build/handoff/eru_top/eru_top.spef
 
-The top's SPEF and Liberty views therefore do not exist for run 17. The clock
-reports were made with ``HANDOFF_CLOCK_WIRES=placement``. To try the Liberty
-and clock steps, they were also run outside the target on a SPEF of run 17
-that an extraction told to keep the connection faults; those files were
-thrown away. The slice's netlist came out the same, byte for byte, as the
-one that ``make equiv-slice`` proved.
+The slice's netlist came out the same, byte for byte, as the one that
+``make equiv-slice`` proved. The top's timing model leaves out path
+exceptions (``-to`` and ``-through``), as write_timing_model warns.
 
 The checks were also seen to fail on bad inputs. The abstract and pin steps
 stopped on a copy of an earlier top database in which one port's pin had been
