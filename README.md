@@ -20,11 +20,11 @@ sign-off run, on the frozen RTL, ended `SIGNOFF PASS eru_slice: 27 passed`
 (runs/slice_signoff_4.rst). The top reaches GDS, and its detailed route is
 now nearly clean: the router leaves 10 violations after the repair stage,
 all M5 wire ends at the link pins of slices 6 and 7, from 5,163 on run 17,
-and the flow's own extraction accepts the layout (run 21). Its timing with sign-off's extraction still
-misses (setup -253.3 ps at SS, hold -24.1 ps at FF on run 19, the same
-placement and route), as do the trunk's slew limit and the top's static IR
-drop (10.96%, the grid of run 16, which the flow still builds). The last
-whole top sign-off run was made on run 16; the checks since were run alone.
+and the flow's own extraction accepts the layout (run 21). Its timing with
+sign-off's extraction still misses (setup -253.7 ps at SS, hold -24.1 ps at
+FF on run 21), as do the trunk's slew limit and the top's static IR drop
+(10.96%, the grid of run 16, which the flow still builds). The last whole top
+sign-off run was made on run 16; the checks since were run alone.
 Every open item stands in `signoff/pending` and in the table below. The RTL
 is frozen (see RTL freeze).
 
@@ -50,8 +50,8 @@ is frozen (see RTL freeze).
 | Scan shift | every chain | slice 24 chains; top 52 chains, 86,471 scan registers | make scan-slice, scan-top | met |
 | No control output unknown after reset | all | slice netlist, top RTL and top netlist | make xcheck-slice, xcheck-top, xcheck-top-netlist | met |
 | Equivalence of the final netlists with the RTL | proved | slice; top with its slices as boxes | make equiv-slice, equiv-top | met |
-| Top setup at SS | >= 0 | -253.3 ps routed, with sign-off's extraction (run 19; -280.7 ps on run 17); -228.8 ps on the flow's own extraction (run 21) | sign-off slack, top flow | open |
-| Top hold at FF | >= 0 | -24.1 ps routed, with sign-off's extraction (run 19, 32 endpoints); met on placement estimates after the route | sign-off slack, top flow | open |
+| Top setup at SS | >= 0 | -253.7 ps routed, with sign-off's extraction (run 21; -253.3 ps on run 19, -280.7 ps on run 17); -228.8 ps on the flow's own extraction (run 21) | sign-off slack, top flow | open |
+| Top hold at FF | >= 0 | -24.1 ps routed, with sign-off's extraction (runs 19 and 21, 32 endpoints); met on placement estimates after the route | sign-off slack, top flow | open |
 | Top clock mean arrival at SS | as low as the L allows | 577 ps (777 ps with clk on the west edge) | top flow, alignment.rpt, run 17 | |
 | Top global route | no overflow | 14,892 tracks short of the reserve (run 19; 15,509 on run 17), none short of the real capacity on run 17; trials on the global route alone reach 76 (runs/top_overflow.rst) | top flow | open |
 | Top detailed route | clean | 10 router violations after the repair stage, all at the link pins of slices 6 and 7 (run 21); 5,163 on run 17, 176,945 on run 9 | top flow | open |
@@ -67,9 +67,9 @@ The bench figures come from commit 20cc877 and every later one. The slice's
 come from its fourth whole sign-off run, on the frozen RTL and the layout
 that `make check` rebuilds at commit cac9b52. The top's flow figures come
 from run 21 of runs/top_closure.rst (commit a64a369, which `make check`
-rebuilds), and its sign-off figures from the checks run alone on run 19
-(commit 513e45f), whose placement and route run 21 repeats exactly before its
-repair stage. Flat timing and the generated bus plan come from run 21 with
+rebuilds), and its sign-off figures from the checks run alone on run 21
+(routing on run 19, commit 513e45f, whose placement and route run 21 repeats
+exactly before its repair stage). Flat timing and the generated bus plan come from run 21 with
 the flow's own extraction. The
 sign-off's `die_area_um2` figure reads the top's bounding box (512,294 um2),
 not the L's 174,576 um2. runs/README.rst holds the table of every run.
@@ -150,7 +150,7 @@ each of them from the committed files.
     make views-slice      # slice LEF and Liberty for the top
     make place-top        # top: synthesis, floorplan, power grid, placement
     make global-route-top # top: clock tree and global route
-    make route-top        # top: detailed route, picture and GDS
+    make route-top        # top: detailed route, repair of its last violations, picture and GDS
     make equiv-slice equiv-top   # each level's final netlist against the RTL
     make scan-slice scan-top xcheck-slice xcheck-top   # scan shift and reset checks
     make flat-timing      # both levels timed flat, with the bus segments
