@@ -122,13 +122,11 @@ top found later. The state column says what has been run.
        the stop taps, repeater jogs and link fan-out.
      - Top pin placement and global route: no overflow in each vertical
        channel.
-     - open: the far link ports now spread over the 50 um beside the channel
-       and the corridor, and the far stops line up with their lanes; with a
-       fifth of M4 and M6 kept in reserve off the slices, the far channels are
-       still 42 to 299 tracks short and the corridors of slices 4 to 6 about
-       1,000 each, and
-       the detailed route leaves 3,457 violations in the far channels and 541
-       to 794 in each far corridor (runs/top_lanes.rst, run 16)
+     - open: the detailed route is clean in the far channels and corridors
+       but for 10 M5 wire ends at the link pins of slices 6 and 7 (run 21,
+       runs/top_closure.rst); the global route is still short of its reserve
+       there (corridors of slices 4 to 6 about 1,000 tracks each), though of
+       no real track on run 17 (runs/top_overflow.rst)
    * - B4
      - medium
      - A 30 um corridor gave 1,093 tracks for about 900 bits, over capacity
@@ -137,11 +135,10 @@ top found later. The state column says what has been run.
        M4 and count the insert gates.
      - Top global route per layer in each corridor; flat timing of the trunk
        segments.
-     - open: with the lanes in bit order and the near stops' cells level with
-       their lanes, the near channels' mouths are no longer short; the
-       corridors are 131 to 987 tracks short horizontally with the larger
-       reserve off the slices, and the detailed route leaves 531 violations
-       over the near corridors (runs/top_lanes.rst, run 16)
+     - open: the near corridors route clean (run 21), but the global route
+       is still short of its reserve over corridors 1 and 3 (about 900 tracks
+       each), and flat timing of run 21 meets 78 of 96 segments, worst
+       -228.3 ps (runs/top_closure.rst, doc/bus_plan.rst)
    * - B5
      - medium
      - A repeater per bit in every channel plus a stop needs about 363 um2 in
