@@ -85,9 +85,9 @@ Top part of each boundary path
      - Top part
      - Budget
    * - ``cmd_valid``, ``cmd_data`` (in)
-     - hub lane register (h0 to h3), corner station (v0 to v3), through the
-       stop's lane tap
-     - h3: 75 + 470 um M4 (235) + tap 60 + 10 um (5) + skew 30 = 405;
+     - the stop's command station (h0 to h3, v0, v1), or the corner station
+       through the stop's lane tap (v2, v3)
+     - h3: 75 + 10 um (5) + skew 30 = 110;
        v3: 75 + 552 um M7 (221) + tap 60 + 70 um M4 (35) + skew 30 = 421
      - 421 ps
      - 518 ps
@@ -103,11 +103,13 @@ Top part of each boundary path
      - 365 ps
      - 414 ps
    * - ``ret_valid``, ``ret_tag``, ``ret_status``, ``ret_data`` (out)
-     - hub return register (h0 to h3), corner station (v0 to v3), through
-       four insert gates
+     - hub return register through up to four insert gates (h0 to h3),
+       corner station through up to two (v0, v1), the return station in the
+       stop of v2 through up to two (v2, v3)
      - h3: 10 um (5) + inserts 100 + 470 um M4 (235) + setup 20 + skew 30 = 390;
-       v3: 70 um M4 (35) + inserts 100 + 552 um M7 (221) + setup 20 + skew 30 = 406
-     - 406 ps
+       v1: 70 um M4 (35) + inserts 50 + 276 um M7 (110) + setup 20 + skew 30 = 245;
+       v3: 70 um M4 (35) + inserts 50 + 138 um M7 (55) + setup 20 + skew 30 = 190
+     - 390 ps
      - 518 ps
    * - ``cmd_credit``, ``err_event`` (out)
      - hub credit counter and error bits (h0 to h3), corner station (v0 to v3)
@@ -137,19 +139,24 @@ floorplan puts the port registers beside their pins.
 Margins
 -------
 
-The command inputs and the return outputs carry the top's longest paths: they
-cross a whole arm in one cycle, through the stop's lane tap or through four
-insert gates. They also depend on the slice's size, because the vertical
-arm's trunk crosses four slice heights. At the plan's slice of 128 um the
-worst top parts are 421 and 406 ps. At the size of the first synthesis (a core
-of 98.9 x 117.2 um, a die of 100 x 158.3 um) the corner is 673 um from v3's
-stop, and they grow to about 470 and 455 ps.
+The command inputs and the return outputs carry the top's longest paths: the
+commands of v2 and v3 cross the vertical arm in one cycle through the stop's
+lane tap, and the returns of the horizontal arm cross it through four insert
+gates. The stations in the stops shortened the others (design specification,
+Top: hub, lanes, stops and corner station). The command inputs also depend
+on the slice's size, because the vertical arm's trunk crosses slice heights.
+At the plan's slice of 128 um the worst top parts are 421 and 390 ps. At the
+size of the first synthesis (a core of 98.9 x 117.2 um, a die of 100 x
+158.3 um) the corner is 673 um from v3's stop, and the command inputs grow to
+about 470 ps. The horizontal arm does not change with the slice's height, so
+the return outputs stay at 390 ps.
 
-At 60% these ports would have had no margin, so they get 75% of the cycle. The
-slice then keeps 172 ps for them, more than twice the 70 ps that an input and
-well over the 125 ps that an output needs, and the top has 48 ps of margin
-on the command inputs and 63 ps on the return outputs at the first
-synthesis's size (97 and 112 ps at the plan's).
+At 60% the command inputs would have no margin, and before the return station
+neither would the return outputs (455 ps on v3), so both get 75% of the
+cycle. The slice then keeps 172 ps for them, more than twice the 70 ps that an
+input and well over the 125 ps that an output needs, and the top has 48 ps of
+margin on the command inputs at the first synthesis's size (97 ps at the
+plan's) and 128 ps on the return outputs.
 
 The 172 ps are not all the slice's to spend on the command inputs, because
 their delays count from the mean clock arrival and the 5% derates act on the

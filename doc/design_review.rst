@@ -58,7 +58,7 @@ top found later. The state column says what has been run.
        stop inserts into every lane of the mask in one cycle.
      - Bench run ``latency``: four ports wait on one register of slice 7,
        ``fill_latency_cycles`` at most 7.
-     - passed: fill latency 6
+     - passed: fill latency 7 since stop 6's return station (6 before it)
    * - O5 / L5
      - medium
      - A table write completes while its copy waits for credits behind full

@@ -201,6 +201,15 @@ stop that has waited 8 cycles raises ``hold`` for that lane. Hold runs
 against the lane's flow and keeps stops farther out from inserting. The hub
 registers each return lane onto its return port.
 
+Some stops hold a pipeline station. The stops of slices 0 to 5 register the
+command that they hand their slice, after the lane tap, and the stop of slice 6
+registers the four return lanes once slices 7 and 6 have inserted. The far
+slices had one cycle to spare in the latency bounds, so slices 4 and 5 spend
+it on their commands and slices 6 and 7 on their returns. A station's valid
+bits are cleared with its slice's reset. The return station's words need no
+clear, because nothing is inserted while stops 6 and 7 are in reset, so an
+empty slot still carries zero data when the reset ends.
+
 The trunk passes every stop: 4 command lanes (544 bits), 4 return lanes
 (292), 8 command credits, 32 error lines and 4 hold lines. The corner station
 registers all of it once where it turns north.
@@ -208,17 +217,39 @@ registers all of it once where it turns north.
 .. list-table::
    :header-rows: 1
 
-   * - Path (far slice)
+   * - Path
+     - Slices
      - Registers
      - Cycles
    * - LOAD of a full register
-     - port, hub lane, corner, slice input, slice (3), corner, hub return
-     - 9 of 10
+     - 0 to 3
+     - port, hub lane, stop, slice input, slice (3), hub return
+     - 8 of 10
+   * - LOAD of a full register
+     - 4 and 5
+     - port, hub lane, corner, stop, slice input, slice (3), corner, hub return
+     - 10 of 10
+   * - LOAD of a full register
+     - 6 and 7
+     - port, hub lane, corner, slice input, slice (3), stop 6, corner, hub return
+     - 10 of 10
    * - Response to a waiting reader
-     - slice link input, slice (2), corner, hub return
+     - 0 to 3
+     - slice link input, slice (2), hub return
      - 5 of 7
+   * - Response to a waiting reader
+     - 4 and 5
+     - slice link input, slice (2), corner, hub return
+     - 6 of 7
+   * - Response to a waiting reader
+     - 6 and 7
+     - slice link input, slice (2), stop 6, corner, hub return
+     - 7 of 7
 
-Near slices lose the two corner cycles.
+The cycles are those that the bench's latency run measures. A response takes
+one cycle more than its registers, and that cycle is spent inside the slice.
+Every far path now uses its whole bound, so the far arm has no cycle left for
+another station.
 
 Clock crossing
 --------------
@@ -295,11 +326,14 @@ count at placement includes 3,328 port buffers, 2,619 trunk repeaters and
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit f634e3b, the last commit that
-changed ``rtl/``. From here on an RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit message. The top's
-open timing and routing (runs/top_lanes.rst) are being closed in layout:
-none of its misses has called for an RTL change so far.
+The RTL was frozen at commit f634e3b. The freeze moved once, to the commit
+that adds the trunk stations, because flat timing of the routed top (run 21
+of the top closure record, on the flow's own extraction) missed setup on
+trunk segments of both arms by up to 228.3 ps at SS. That change touches
+``eru_stop`` and ``eru_top``, and the hub's table copier, which now waits one
+cycle more for slices 4 and 5 to apply the last copy word. From here on an RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit
+message.
 
 At 63% slice utilization outside the corridor the outlines are:
 

@@ -152,10 +152,13 @@ the next, so the 32 words go out in 32 consecutive cycles. A copy word has
 opcode 15, the epoch in bit 123, the index in [36:32] and the entry in
 [27:0]; it goes to all slices (every select bit), takes lane 0 ahead of every
 command, needs no credit and is the only valid lane of its cycle. Its slice
-applies it at its input register, so three cycles after the last word sits
-in the copy register (lane register, corner station, far slice input) the
-copy is in every slice. The copier then clears ``need_copy`` and ``restart``,
-drops the request, and waits for the grant to fall. Commands left in the port
+applies it at its input register. The last word reaches that register three
+cycles after it sits in the copy register in slices 0 to 3 (lane register,
+stop station, input register) and in slices 6 and 7 (lane register, corner
+station, input register), and four cycles after in slices 4 and 5, whose
+commands pass the corner station and a stop station. The copier waits those
+four cycles and then clears ``need_copy`` and ``restart``, drops the request,
+and waits for the grant to fall. Commands left in the port
 buffers from before a fabric reset are still granted during the copy, as
 commands taken before a table change may use either entry.
 
@@ -166,7 +169,7 @@ The AHB-Lite slave takes the address phase, inserts wait states, captures
 HWDATA and raises ``write_request`` once no copy is granted and the previous
 ``write_done`` has fallen. The core side starts a write only while no copy
 is being sent. A table write becomes one copy word on lane 0, with the same
-three-cycle settle, and then ``write_done``. A clear of ERR_STATUS clears the
+four-cycle settle, and then ``write_done``. A clear of ERR_STATUS clears the
 bits in one cycle and then raises ``write_done``. On ``write_done`` the fabric
 side writes the master entry, drops the request and completes the transfer
 with OKAY. A new write waits until ``write_done`` has fallen.
@@ -240,19 +243,25 @@ Command tap
 ~~~~~~~~~~~
 
 A stop passes to the slice the lane whose select bit for its slice is set,
-through an AND-OR of the four lanes' data and selects, with no register. The
-selects come from registers (the hub's lane registers for slices 0 to 3, the
-corner station for the rest), so the only logic between the trunk and the slice
-pins is the select's fan-out to 129 gates and the AND-OR. The hub sends at most
-one lane to a slice a cycle, which assertions in the hub's dispatch and in the
+through an AND-OR of the four lanes' data and selects. The selects come from
+registers (the hub's lane registers for slices 0 to 3, the corner station for
+the rest), so the only logic between the trunk and the stop's output is the
+select's fan-out to 129 gates and the AND-OR. The stops of slices 0 to 5
+register that output (``slice_cmd_valid`` and ``slice_cmd_data``) before the
+slice pins, a command station that adds a cycle, so the trunk segment ends at
+a top register rather than at the slice's input register, whose clock arrives
+about 140 ps earlier. The stops of slices 6 and 7 pass the lane to the slice
+without a register. The valid bit of a command station is cleared with the
+slice's reset, and its data register has no reset. The hub sends at most one
+lane to a slice a cycle, which assertions in the hub's dispatch and in the
 stop check.
 
 Return insert
 ~~~~~~~~~~~~~
 
 A return lane is ``{valid, status[1:0], tag[5:0], data[63:0]}`` and runs from
-the far end of the trunk to the hub, registered only by the corner station
-and the hub. At each stop it passes one gate per bit:
+the far end of the trunk to the hub, registered by the stop of slice 6, the
+corner station and the hub. At each stop it passes one gate per bit:
 
 - ``valid_out = valid_in | want``
 - ``word_out = word_in | (own_word & ~valid_in)``
@@ -262,6 +271,14 @@ zero unless it wants. Every stop thus leaves zero data in an empty slot, and
 the far end of the trunk starts with zeros. This invariant lets the data pass
 through an OR instead of a mux whose select is the late ``valid_in``; an
 assertion in ``eru_hub_return`` checks it.
+
+The stop of slice 6 registers the four lanes after its own insert, a return
+station, so that the segment into the corner station starts at a top register
+instead of at slice 7's pins two stops away. The station clears its valid and
+word bits together with the slice's reset, so the lanes hold zeros in reset
+and in the first cycle after it. A slot that stops 6 and 7 leave free for a
+held lane reaches stop 5 one cycle later than before. Hold only keeps a
+waiting stop from starving, so the extra cycle changes no bound.
 
 The stop inserts a return into every lane of its port mask that is empty and
 not held, all in one cycle when they are free and the rest later. Its
@@ -360,31 +377,45 @@ Without contention, counting registers from the port's buffer to
      - Registers
      - Cycles (bound)
    * - LOAD, slices 0 to 3
-     - port, lane, slice input, slice (3), hub return
-     - 7 (10)
-   * - LOAD, slices 4 and up
-     - port, lane, corner, slice input, slice (3), corner, hub return
-     - 9 (10)
+     - port, lane, stop, slice input, slice (3), hub return
+     - 8 (10)
+   * - LOAD, slices 4 and 5
+     - port, lane, corner, stop, slice input, slice (3), corner, hub return
+     - 10 (10)
+   * - LOAD, slices 6 and 7
+     - port, lane, corner, slice input, slice (3), stop 6, corner, hub return
+     - 10 (10)
    * - fill to a waiting reader, slices 0 to 3
      - slice link input, slice (2), hub return
      - 4 (7)
-   * - fill to a waiting reader, slices 4 and up
+   * - fill to a waiting reader, slices 4 and 5
      - slice link input, slice (2), corner, hub return
      - 5 (7)
+   * - fill to a waiting reader, slices 6 and 7
+     - slice link input, slice (2), stop 6, corner, hub return
+     - 6 (7)
 
-With the slice RTL, the top-level testbench's latency run measured 7 and 9
-cycles for LOADs, and 5 and 6 for fills. The fills take one cycle more than
-the count above, and that cycle is spent inside the slice.
+With the slice RTL and the trunk stations, the top-level testbench's latency
+run measured 8 cycles for LOADs on slices 0 to 3 and 10 on slices 4 to 7, and
+fills of 5 cycles on slices 0 to 3, 6 on slices 4 and 5 and 7 on slices 6
+and 7. The fills take one cycle more than the count above, and that cycle is
+spent inside the slice. Slices 4 to 7 now take the whole LOAD bound, and
+slices 6 and 7 the whole fill bound.
 
 Timing
 ------
 
-The long segments are the lanes from the hub's lane registers to the slice
-input registers of slices 0 to 3 (and from the corner station to slices 4 and
-up), and the return lanes from the corner station through four stops to the
-hub's return registers. Their logic is kept to the select's fan-out and the
-AND-OR on the command side and one gate a stop on the return side. A first synthesis
-of the top, with the slices as black boxes and RVT cells alone at SS, met
+The long segments are the lanes from the hub's lane registers to the command
+stations of stops 0 to 3, and from the corner station to the stations of
+stops 4 and 5 and to the input registers of slices 6 and 7. On the return
+side they run from slice 7 through stop 7 to the return station in stop 6,
+from there through stops 5 and 4 to the corner station, and from the corner
+station through four stops to the hub's return registers. Their logic is kept
+to the select's fan-out and the AND-OR on the command side and one gate a
+stop on the return side. The stations were added after flat timing of the
+routed top (run 21 of the top closure record) missed setup on these
+segments. The figures below come from a first synthesis of the top, made
+before them, with the slices as black boxes and RVT cells alone at SS. It met
 690 ps with 20 ps uncertainty and a 5% late derate by its own wire estimate:
 
 .. list-table::

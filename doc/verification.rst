@@ -249,8 +249,9 @@ and the slice that the slice-level checks look at.
    * - Bank hazards
      - STORE *r*, PUT *r*, LOAD *r*, then six FADDs of *r*'s bank, STORE *r*
        and LOAD *r* presented at offsets -14 to -4 cycles from the PUT's
-       response. At offsets -12 to -6 the FADDs' operand reads take the bank
-       when the acknowledgement arrives, so its read tries again. The first
+       response. At six offsets the FADDs' operand reads take the bank when
+       the acknowledgement arrives, so its read tries again: -12 to -7 on
+       slices 0 to 3, 6 and 7, and -13 to -8 on slices 4 and 5. The first
        LOAD must return *r*'s value from before the PUT, so the STORE must
        wait for that read.
    * - Held LOADs
@@ -319,9 +320,8 @@ Results
 -------
 
 Measured with ``make bench`` (Verilator 5.046) and with the four-state
-simulator's target in ``tools/sim.mk``, on the RTL whose sources (the files
-of ``designs/eru_top.json`` in order, then ``sim/fakeregfile_128x64.sv``)
-hash to SHA-256 ``aa178dd23ff9f2f7…``. Both simulators give the same figures.
+simulator's target in ``tools/sim.mk``, on the RTL of the commit that adds
+the trunk stations. Both simulators give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -342,13 +342,13 @@ hash to SHA-256 ``aa178dd23ff9f2f7…``. Both simulators give the same figures.
      - 1.000
      - at least 1.0
    * - ``load_latency_cycles``
-     - 9 (slices 4 to 7), 7 (slices 0 to 3)
+     - 10 (slices 4 to 7), 8 (slices 0 to 3)
      - at most 10
    * - ``fill_latency_cycles``
-     - 6 (slices 4 to 7), 5 (slices 0 to 3)
+     - 7 (slices 6 and 7), 6 (slices 4 and 5), 5 (slices 0 to 3)
      - at most 7
    * - Second reader of one port after the response
-     - 6
+     - 7 (slice 7)
      - none
    * - DESC during two VGET streams
      - 92 cycles
@@ -373,69 +373,69 @@ measuring window, for use as the power window.
      - Four-state (s)
    * - ``workload``
      - 7,417
-     - 7,120
-     - 1.34
-     - 1.56
+     - 7,130
+     - 2.27
+     - 2.63
    * - ``latency``
-     - 5,267
-     - 5,267
-     - 0.86
-     - 0.74
+     - 5,325
+     - 5,325
+     - 1.24
+     - 1.26
    * - ``core_reset``
-     - 2,745
-     - 2,745
-     - 0.72
-     - 0.47
-   * - ``fabric_reset``
-     - 1,962
-     - 1,962
-     - 0.56
-     - 0.40
-   * - ``errors``
-     - 3,760
-     - 3,760
-     - 0.76
-     - 0.53
-   * - ``ordering``
-     - 10,150
-     - 10,150
-     - 2.14
-     - 1.05
-   * - ``desc_table``
-     - 3,789
-     - 3,789
-     - 0.73
-     - 0.85
-   * - ``tags``
-     - 2,218
-     - 2,218
-     - 0.52
-     - 0.62
-   * - ``random +seed=1``
-     - 10,099
-     - 9,925
-     - 1.69
-     - 1.44
-   * - ``random +seed=2``
-     - 9,362
-     - 9,679
-     - 1.55
-     - 1.43
-   * - ``reset_epoch``
-     - 5,518
-     - 5,518
+     - 2,752
+     - 2,752
+     - 0.87
      - 0.93
-     - 0.92
+   * - ``fabric_reset``
+     - 1,967
+     - 1,967
+     - 0.66
+     - 0.69
+   * - ``errors``
+     - 3,777
+     - 3,777
+     - 0.79
+     - 1.15
+   * - ``ordering``
+     - 10,263
+     - 10,263
+     - 2.67
+     - 2.61
+   * - ``desc_table``
+     - 3,791
+     - 3,791
+     - 1.10
+     - 1.34
+   * - ``tags``
+     - 2,223
+     - 2,223
+     - 0.57
+     - 0.95
+   * - ``random +seed=1``
+     - 10,022
+     - 10,106
+     - 3.11
+     - 2.52
+   * - ``random +seed=2``
+     - 9,749
+     - 9,652
+     - 2.96
+     - 2.49
+   * - ``reset_epoch``
+     - 5,528
+     - 5,528
+     - 1.29
+     - 2.02
    * - ``pressure``
-     - 17,941
-     - 17,941
-     - 3.31
-     - 2.64
+     - 18,120
+     - 18,120
+     - 5.82
+     - 4.23
    * - All runs
      -
      -
-     - 15.11
-     - about 14
+     - 23.33
+     - 25.3
 
 The workload and random runs end a few hundred cycles apart in the two
 simulators, while their figures agree. Their port feeders and the drivers
@@ -444,11 +444,12 @@ differently; whether this was so before the pressure run was added was not
 checked. The four-state total is the wall time of the whole target, build
 included.
 
-The Verilator build takes about two minutes with three threads. Run times
-vary with the load on the machine; a second pass of all runs took 16.2 s in
-Verilator. The sign-off command's own bench check
-(``--only design,bench``) passed all 12 runs on the same sources and
-recorded the same figures. All runs also passed with the bench's variables started random and
+The Verilator build takes about three minutes with three threads. Run times
+vary with the load on the machine, and these runs shared it with a layout
+run of 8 threads; a pass of all runs on the RTL before the stations took
+16.2 s in Verilator. The sign-off command's own bench check
+(``--only lock,design,bench,coverage,mutants``) passed all 12 runs on the
+same sources and recorded the same figures. All runs also passed with the bench's variables started random and
 all ones, on a behavioural stand-in of the unit (see below); they were not
 yet run that way on the RTL, which sign-off's gate-level check does.
 

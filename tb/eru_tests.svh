@@ -1277,7 +1277,7 @@
   // acknowledgement of a PUT r with a waiting LOAD, so that the
   // acknowledgement's read tries again. A STORE r behind them must wait for
   // that read. One trial for each offset of the burst from the response;
-  // offsets -12 to -6 make the read try again.
+  // offsets -12 to -7 make the read try again (-13 to -8 on slices 4 and 5).
   static task bank_hazard_trial(int slice, int port, int offset, int trial);
     int bank = trial % 4;
     int ereg = ereg_at(slice, 8 * (32 + trial) + trial % 8);

@@ -33,8 +33,8 @@ module eru_hub_copier
   output logic [31:0]      clear_mask
 );
 
-  // Lane 0 register, corner station, input register of the far slice
-  localparam logic [1:0] SETTLE_LAST = 2'd2;
+  // Lane 0 register, corner station, command station, input register of slices 4 and 5
+  localparam logic [1:0] SETTLE_LAST = 2'd3;
 
   typedef enum logic [2:0] {
     COPY_IDLE,

@@ -1,12 +1,15 @@
-// Bus stop beside one slice. The command side hands the slice, unregistered, the lane whose
-// registered select names this slice. The return side inserts the slice's returns into the
-// free slots of the return lanes of their ports, straight from the slice while its two-entry
-// buffer is empty and from the buffer otherwise. A return that has waited 8 cycles raises hold
-// on the lanes it still needs, which keeps the stops farther out from inserting there.
+// Bus stop beside one slice. The command side hands the slice the lane whose registered select
+// names this slice. The return side inserts the slice's returns into the free slots of the
+// return lanes of their ports, straight from the slice while its two-entry buffer is empty and
+// from the buffer otherwise. A return that has waited 8 cycles raises hold on the lanes it
+// still needs, which keeps the stops farther out from inserting there. A command station
+// registers what goes to the slice, and a return station registers the lanes after the insert.
 module eru_stop
   import eru_pkg::*;
 #(
-  parameter int RESET_STAGES = 1
+  parameter int RESET_STAGES    = 1,
+  parameter bit COMMAND_STATION = 1'b0,
+  parameter bit RETURN_STATION  = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset_clear_n,
@@ -44,14 +47,35 @@ module eru_stop
   );
 
   // Lane tap
+  logic         tap_valid;
+  logic [127:0] tap_data;
+
   always_comb begin
-    slice_cmd_data = 128'd0;
+    tap_data = 128'd0;
     for (int l = 0; l < 4; l++) begin
-      slice_cmd_data = slice_cmd_data | ({128{lane_select[l]}} & lane_data[l]);
+      tap_data = tap_data | ({128{lane_select[l]}} & lane_data[l]);
     end
   end
 
-  assign slice_cmd_valid = |lane_select;
+  assign tap_valid = |lane_select;
+
+  // Command station
+  if (COMMAND_STATION) begin : g_command_station
+    always_ff @(posedge clk) begin
+      if (!slice_reset_n) begin
+        slice_cmd_valid <= 1'b0;
+      end else begin
+        slice_cmd_valid <= tap_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      slice_cmd_data <= tap_data;
+    end
+  end else begin : g_command_tap
+    assign slice_cmd_valid = tap_valid;
+    assign slice_cmd_data  = tap_data;
+  end
 
   // Return buffer. The masks of the head entry and the entry behind it are kept in their own
   // registers, so that what the stop wants to insert is ready early in the cycle; the words
@@ -91,10 +115,12 @@ module eru_stop
 
   // Insert. An empty lane slot carries zero data, so a lane's word passes through an OR and
   // only the stop's own word waits for the slot's valid bit.
-  logic [3:0] hold_seen;
-  logic [3:0] want;
-  logic [3:0] remaining;
-  logic       leave;
+  logic [3:0]       hold_seen;
+  logic [3:0]       want;
+  logic [3:0]       remaining;
+  logic             leave;
+  logic [3:0]       lane_valid;
+  logic [3:0][71:0] lane_word;
 
   assign want = head_mask & ~hold_seen;
 
@@ -103,12 +129,32 @@ module eru_stop
 
     assign own_word = {72{want[p]}} & {head_status, head_tag[6*p +: 6], head_data};
 
-    assign return_valid_out[p] = return_valid_in[p] | want[p];
-    assign return_word_out[p]  = return_word_in[p] | ({72{~return_valid_in[p]}} & own_word);
-    assign remaining[p]        = head_mask[p] & (hold_seen[p] | return_valid_in[p]);
+    assign lane_valid[p] = return_valid_in[p] | want[p];
+    assign lane_word[p]  = return_word_in[p] | ({72{~return_valid_in[p]}} & own_word);
+    assign remaining[p]  = head_mask[p] & (hold_seen[p] | return_valid_in[p]);
   end
 
   assign leave = (head_mask != 4'd0) & (remaining == 4'd0);
+
+  // Return station. Only the valid bits are cleared. While this stop and the stops beyond it
+  // are in reset nothing is inserted, so the station loads zero words every cycle of the
+  // reset and an empty slot still leaves it with zero data.
+  if (RETURN_STATION) begin : g_return_station
+    always_ff @(posedge clk) begin
+      if (!slice_reset_n) begin
+        return_valid_out <= 4'd0;
+      end else begin
+        return_valid_out <= lane_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      return_word_out <= lane_word;
+    end
+  end else begin : g_return_pass
+    assign return_valid_out = lane_valid;
+    assign return_word_out  = lane_word;
+  end
 
   // Buffer state
   logic [3:0] wait_count;
@@ -147,7 +193,7 @@ module eru_stop
 
   // Checks
   assert property (@(posedge clk) disable iff (!slice_reset_n) arrival |-> (second_mask_q == 4'd0));
-  assert property (@(posedge clk) disable iff (!slice_reset_n) (empty & ~arrival) |-> (return_word_out == return_word_in));
+  assert property (@(posedge clk) disable iff (!slice_reset_n) (empty & ~arrival) |-> (lane_word == return_word_in));
   assert property (@(posedge clk) disable iff (!slice_reset_n) $onehot0(lane_select));
 
 endmodule

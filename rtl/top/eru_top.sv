@@ -65,6 +65,12 @@ module eru_top
   localparam int NEAR = 4;
   localparam int FAR  = SLICES - NEAR;
 
+  // Stations in the stops, one bit a slice. The far slices have one cycle to spare in the
+  // latency bounds, so slices 4 and 5 spend it on their commands and slices 6 and 7 on their
+  // returns, which stop 6 registers once both have inserted.
+  localparam logic [7:0] COMMAND_STATIONS = 8'b0011_1111;
+  localparam logic [7:0] RETURN_STATIONS  = 8'b0100_0000;
+
   // Hub side of the trunk
   logic [3:0]          cmd_ready;
   logic [3:0]          ret_valid;
@@ -245,7 +251,9 @@ module eru_top
   // Stops and slices
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     eru_stop #(
-      .RESET_STAGES ((s < NEAR) ? 2 : 1)
+      .RESET_STAGES    ((s < NEAR) ? 2 : 1),
+      .COMMAND_STATION (COMMAND_STATIONS[s]),
+      .RETURN_STATION  (RETURN_STATIONS[s])
     ) u_stop (
       .clk              (clk),
       .reset_clear_n    (reset_clear_n),

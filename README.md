@@ -35,8 +35,8 @@ is frozen (see RTL freeze).
 | VGETs accepted per cycle | >= 1.0 | 1.000 | bench, workload run | met |
 | Requests per slice per cycle | >= 1.0 | 1.000 | bench, workload run | met |
 | Responses per slice per cycle | >= 1.0 | 1.000 | bench, workload run | met |
-| LOAD latency, command to return | <= 10 cycles | 9 | bench, latency run | met |
-| Fill latency, response to return | <= 7 cycles | 6 | bench, latency run | met |
+| LOAD latency, command to return | <= 10 cycles | 10 (8 on slices 0 to 3) | bench, latency run | met |
+| Fill latency, response to return | <= 7 cycles | 7 (5 on slices 0 to 3) | bench, latency run | met |
 | Coverage, lines and branches | 90% | 100%, 99.6% | sign-off, slice | met |
 | Mutants caught, all and control | 26/30, 14/20 | 100%, 100% (slice); passed (top) | sign-off | met |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off, fourth whole run (frozen RTL) | met |
