@@ -22,6 +22,9 @@ EQUIV_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 synthesize = SYNTH_TOP=$(1) SYNTH_FILES='$(2)' SYNTH_INCLUDE=rtl/common SYNTH_SDC=$(3) \
 	SYNTH_DIR=$(4) SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl
 
+# The layout tool's own commands, for the top's stage scripts
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # One layout stage: $(call layout_stage,SCRIPT,FOLDER,NETLIST)
 layout_stage = STAGE_DIR=$(2) NETLIST=$(3) LAYOUT_THREADS=$(THREADS) $(LAYPNR) -exit $(1)
 
