@@ -6,7 +6,7 @@ TOP_RTL := rtl/common/eru_pkg.sv \
 	$(filter-out rtl/common/eru_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
 	$(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/eru_top.func.sdc
-TOP_SETUP := flow/eru_top/setup.tcl flow/eru_top/scan.tcl $(LAYOUT_LIBRARY) $(TOP_SDC)
+TOP_SETUP := flow/eru_top/setup.tcl flow/eru_top/scan.tcl $(LAYOUT_LIBRARY) $(LAYOUT_HOOKS) $(TOP_SDC)
 TOP_IMAGE := flow/eru_top/image.tcl
 
 TOP_NETLIST := $(TOP_DIR)/synth/eru_top.v

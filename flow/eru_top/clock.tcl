@@ -4,7 +4,7 @@ source flow/eru_top/setup.tcl
 
 read_top_stage 3_place
 read_constraints
-set_wire_rc -signal -layers $estimate_layers
+estimate_signal_layers $estimate_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 

@@ -26,28 +26,59 @@ proc violation_nets {file} {
 # else in place, for as long as a round takes some off. On the first layout to route
 # nearly clean, one round took 16 violations to 10, the short between two signal nets
 # among them, and extraction then accepted the layout.
-set report [file dirname $stage_dir]/5_route/drc.rpt
-set violations [drc_count $report]
+proc repair_violations {report rounds} {
+    set block [ord::get_db_block]
+    set violations [drc_count $report]
+    for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
+        set names [violation_nets $report]
+        global_route -start_incremental
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr ::eco_nets
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $::stage_dir/drc.rpt -verbose 1
+        set report $::stage_dir/drc.rpt
+        set before $violations
+        set violations [drc_count $report]
+        utl::report "Repair round $round: [llength $names] nets routed again, $violations violations"
+        if {$violations >= $before} break
+    }
+    if {$report ne "$::stage_dir/drc.rpt"} { file copy -force $report $::stage_dir/drc.rpt }
+    return $violations
+}
 set eco_rounds 3
 set eco_nets 0
-for {set round 1} {$round <= $eco_rounds && $violations > 0} {incr round} {
-    set names [violation_nets $report]
-    global_route -start_incremental
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr eco_nets
+set violations [repair_violations [file dirname $stage_dir]/5_route/drc.rpt $eco_rounds]
+
+# Timing on extracted wires
+# The link nets were held as placed so far. Hold at FF on the far slices' link inputs
+# missed by up to 13 ps on run 21, and only a buffer on those nets mends it, so they are
+# freed for the repair. The port buffers stay.
+foreach inst [slices_in_order] {
+    foreach pin [$inst getITerms] {
+        if {![regexp {^(nreq|nrsp)_} [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+        [$pin getNet] setDoNotTouch 0
     }
-    global_route -end_incremental
-    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
-    set report $stage_dir/drc.rpt
-    set before $violations
-    set violations [drc_count $report]
-    utl::report "Repair round $round: [llength $names] nets routed again, $violations violations"
-    if {$violations >= $before} break
 }
-if {![file exists $stage_dir/drc.rpt]} { file copy -force $report $stage_dir/drc.rpt }
+# The trunk's repeaters were held from repair so that each bit kept its stations. Routed,
+# they may be sized, while their nets keep their wires.
+set freed 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(trunk|return)_(repeater|root)} [$inst getName]]} {
+        $inst setDoNotTouch 0
+        incr freed
+    }
+}
+utl::report "Repeaters free for sizing: $freed"
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+repair_extracted $extraction_rules $hold_margin
+write_route_markers $stage_dir/repair_drc.rpt
+set violations [repair_violations $stage_dir/repair_drc.rpt $eco_rounds]
+utl::report "After timing repair: $violations violations"
 
 # Fillers
 filler_placement $filler_cells
@@ -56,7 +87,7 @@ check_placement
 
 # Final database, written before extraction, which drops the router's patches
 set unrouted [unrouted_nets]
-set wiring [check_wiring]
+set wiring [wiring_faults]
 save_stage 6_final
 write_verilog $stage_dir/6_final.v
 

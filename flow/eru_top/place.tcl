@@ -8,13 +8,13 @@ read_constraints
 # Wire estimates
 # Nets in general take the average of M4 to M7. The trunk's nets are given their own
 # layers further down, which the estimates follow.
-set_wire_rc -signal -layers $estimate_layers
+estimate_signal_layers $estimate_layers
 
 # Repair
 # Cell area counts for little in the top, whose rows are a quarter full, so repair may
 # spend more of it on speed. It also goes on closing the paths within reach while some
 # miss, since a few long trunk paths would else stop it early.
-set_opt_config -area_per_period $area_per_period -close_reachable $close_reachable
+set_repair_prices $area_per_period $close_reachable
 
 set block [ord::get_db_block]
 set slices [slices_in_order]
@@ -241,9 +241,10 @@ dict for {name fence} $fences {
 # and other lines on M4 and the return lanes on M6, and in the vertical arm all of them
 # on M7, each with the neighbouring layer for its jogs. With the lanes on M6 as well, the
 # corridors' M6 had 804 bits for its 625 tracks. A return lane runs from each station to
-# the next one toward the hub. Its stretches are left to repair, which sizes each stop's
-# insert gate as the repeater
-# of the next stretch.
+# the next one toward the hub, and its stretches are held too during global placement.
+# Left free, 2,024 of run 22's 2,329 stretches had a BUFx2 or BUFx3 put on them there,
+# which the repeater added later then drove over a few microns, and a far stretch took
+# 190 to 200 ps.
 set order [concat hub [lmap inst $near { string cat stop [slice_index $inst] }] corner \
     [lmap inst $far { string cat stop [slice_index $inst] }]]
 set corner_place [lsearch $order corner]
@@ -274,14 +275,15 @@ foreach net [$block getNets] {
         set layer $trunk_vertical_layer
     } elseif {$source > 0 && $places eq [list [expr {$source - 1}]]} {
         set layer [expr {$source <= $corner_place ? $trunk_return_layer : $trunk_vertical_layer}]
-        set_net_routing -layers $layer [get_nets [$net getName]]
+        keep_net_layers $layer [$net getName]
+        $net setDoNotTouch 1
         lappend returns [list $net [lindex $order $source]]
         continue
     } else {
         continue
     }
     lappend trunk [list $net $arm [lindex $order $source] $layer]
-    set_net_routing -layers $layer [get_nets [$net getName]]
+    keep_net_layers $layer [$net getName]
     $net setDoNotTouch 1
 }
 utl::report "Trunk: [llength $trunk] nets, and [llength $returns] return stretches between stations"
@@ -323,6 +325,10 @@ set blockages [lmap band [channel_bands] { create_blockage -region $band -max_de
 global_placement -timing_driven -density $place_density
 foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
+}
+# Held return stretches block buffering on the trunk nets that share their gates.
+foreach entry $returns {
+    [lindex $entry 0] setDoNotTouch 0
 }
 
 # The stations' and stops' cells, for lining up with their lanes below
@@ -385,7 +391,7 @@ foreach entry $near_link_buffers {
 # The wire that a new repeater drives keeps to the layers of the net it was cut from
 proc routed_like {buffer layer} {
     set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
-    set_net_routing -layers $layer [get_nets [[[$inst findITerm Y] getNet] getName]]
+    keep_net_layers $layer [[[$inst findITerm Y] getNet] getName]
     return $inst
 }
 
@@ -458,10 +464,10 @@ set follower_cells {^(INV|BUF|DFF|SDF)}
 proc lane_key {net} {
     set inst [[$net getFirstOutput] getInst]
     for {set step 0} {$step < 3} {incr step} {
-        if {[regexp {lane_word\[(\d+)\]} [$inst getName] -> index]} {
+        if {[regexp {lane_word\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
             return [expr {($index % $::hub_lane_bits) * 4 + $index / $::hub_lane_bits}]
         }
-        if {[regexp {lane_data_out\[(\d+)\]} [$inst getName] -> index]} {
+        if {[regexp {lane_data_out\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
             return [expr {($index % $::corner_lane_bits) * 4 + $index / $::corner_lane_bits}]
         }
         set next ""
@@ -483,7 +489,7 @@ proc return_key {net} {
         foreach pin [$net getITerms] {
             if {![$pin isInputSignal]} continue
             set inst [$pin getInst]
-            if {[regexp {(?:ret_data|return_word_out)\[(\d+)\]} [$inst getName] -> index]} {
+            if {[regexp {(?:ret_data|return_word_out)\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
                 return [expr {($index % $::return_lane_bits) * 4 + $index / $::return_lane_bits}]
             }
             if {$next eq ""} {
@@ -578,6 +584,7 @@ foreach entry $returns {
     lassign $entry net source key
     if {![regexp {^stop(\d+)$} $source -> index] || $index < $near_slices} continue
     set station [lindex $far_stations [expr {$index - $near_slices}]]
+    $net setDoNotTouch 0
     set loads [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? [$pin getName] : [continue]} }]
     set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins $loads \
         -location [station_slot $station] -buffer_name return_repeater -net_name return]
@@ -587,6 +594,34 @@ foreach entry $returns {
     incr return_repeaters
 }
 utl::report "Returns: $return_repeaters repeaters in the vertical arm"
+
+# Return repeaters of the horizontal arm
+# A near stop's insert gate drove the 110 um stretch over the next slice's corridor
+# itself, and on run 21 each such stretch took 105 to 130 ps behind an AO21. Each stretch
+# now gets a repeater at the west side of the stop's band, at its bit's height.
+set near_return_columns 2
+foreach entry $returns {
+    lassign $entry net source key
+    if {![regexp {^stop(\d+)$} $source -> index] || $index >= $near_slices || $key >= 100000} continue
+    lassign [lindex $bands $index] x1 y1 x2 y2
+    set x [expr {$x1 + $channel_margin + ($key % $near_return_columns + 0.5) * $repeater_pitch}]
+    set y [expr {$band_bottom + ($key + 0.5) * $corridor_height / (4 * $return_lane_bits)}]
+    $net setDoNotTouch 0
+    set loads [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? [$pin getName] : [continue]} }]
+    set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins $loads \
+        -location [list $x $y] -buffer_name return_repeater -net_name return]
+    set repeater [routed_like $repeater $trunk_return_layer]
+    $repeater setDoNotTouch 1
+    [[$repeater findITerm Y] getNet] setDoNotTouch 1
+    incr return_repeaters
+}
+utl::report "Returns: $return_repeaters repeaters in both arms"
+# Stretches without a repeater, such as the corner station's short one to stop 3, go back
+# to repair.
+foreach entry $returns {
+    set net [lindex $entry 0]
+    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
 
 set kept {}
 foreach inst $repeaters {

@@ -4,6 +4,7 @@ source flow/lib/asap7.tcl
 source flow/lib/layout.tcl
 source flow/lib/scan.tcl
 source flow/eru_top/scan.tcl
+source $::env(LAYOUT_HOOKS)
 
 set design eru_top
 set stage_dir $::env(STAGE_DIR)
@@ -142,16 +143,17 @@ set glue_fanout 24
 set glue_depth 3
 
 # Trunk repeaters
-# The stations are channel bands by index along each arm: in the horizontal arm the bands
-# east of slices 1 and 3 for one half of the bits and east of slices 0 and 2 for the
-# other, each about 220 um apart, and every channel of the vertical arm, 170 um apart,
-# where the repeaters also decide which M7 tracks over the slices the bits take. Each
+# The stations are channel bands by index along each arm: in the horizontal arm every
+# band, 110 um apart, and every channel of the vertical arm, 170 um apart, where the
+# repeaters also decide which M7 tracks over the slices the bits take. With every other
+# band (220 um apart, while the stops still filled their bands) a stretch on M4 took
+# 200 to 230 ps on run 21, whose lanes missed setup by up to 129 ps. Each
 # station spreads its repeaters over its band, in columns of the repeater's pitch. In the
 # vertical arm the repeaters keep 8 um off the channel's west end, which takes the link
 # buffers.
 set repeater_cell BUFx12f_ASAP7_75t_L
 set repeater_pitch 1.2
-set near_stations_at {{1 3} {0 2}}
+set near_stations_at {{0 1 2 3}}
 set far_stations_at {0 1 2 3}
 set far_station_offset 8.0
 set channel_margin 1.0
@@ -191,7 +193,7 @@ proc read_top_stage {name} {
 proc read_built_constraints {} {
     set ::clock_tree_built 1
     read_constraints
-    set_wire_rc -signal -layers $::estimate_layers
+    estimate_signal_layers $::estimate_layers
     set_wire_rc -clock -layer $::clock_wire_layer
     set_propagated_clock [all_clocks]
 }
