@@ -410,6 +410,8 @@ proc remote_loads {net source} {
     set names {}
     foreach pin [$net getITerms] {
         if {![$pin isInputSignal]} continue
+        # A lane register that ends a scan chain also drives a scan_out port buffer.
+        if {[[$pin getInst] isDoNotTouch]} continue
         if {[load_group [$pin getInst] $::glue_depth] ne $source} { lappend names [$pin getName] }
     }
     return $names
