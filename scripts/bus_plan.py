@@ -479,6 +479,11 @@ def register_pins(layout, pattern, pins):
     return found
 
 
+def station_pins(layout, pattern):
+    """A stop's station registers, which not every stop has."""
+    return [(name, pin) for name in layout.components if re.match(pattern, name) for pin in DATA_PINS]
+
+
 def slice_pins(layout, macros, indices, bases):
     names = [pin for pin in macros[SLICE_MASTER].pins if re.sub(r"\[\d+\]$", "", pin) in bases]
     if not names:
@@ -496,17 +501,19 @@ def port_pins(layout, pattern):
 BUSES = [
     ("command lanes, horizontal arm",
      "The four command lanes leave the hub's lane registers, run east through the near "
-     "slices' corridors and feed each near stop's lane tap, which drives the slice's "
-     "command pins, and the corner station's lane registers.",
-     r"^hub lanes to "),
+     "slices' corridors and feed each near stop's lane tap, whose command station drives "
+     "the slice's command pins, and the corner station's lane registers.",
+     r"^(hub lanes to |stop [0-3] station to slice)"),
     ("command lanes, vertical arm",
      "The corner station's lane registers drive the lanes north over the far slices, and "
-     "each far stop taps them in the channel below its slice.",
-     r"^corner station to slice \d commands$"),
+     "each far stop taps them in the channel below its slice, through its command "
+     "station where it has one.",
+     r"^(corner station to (slice \d commands|stop \d station)|stop [4-7] station to slice \d commands)$"),
     ("return lanes, vertical arm",
      "The far slices' returns pass the far stops' insert gates on their way down to the "
-     "corner station's return registers.",
-     r"^slice [4-7] returns to corner station$"),
+     "corner station's return registers, and stop 6's return station registers the lanes "
+     "once slices 7 and 6 have inserted.",
+     r"^(slice [4-7] returns to (corner station|stop \d station)|stop [4-7] station returns to corner station)$"),
     ("return lanes, horizontal arm",
      "The corner station's return registers start the return lanes west, and each near "
      "stop's insert gates add its slice's returns on the way to the hub's return registers.",
@@ -546,11 +553,14 @@ CLOCK_DESCRIPTION = ("The clock tree runs from the ``clk`` port to the hub, the 
 def bus_sinks(name, layout, macros):
     if name == "command lanes, horizontal arm":
         return (slice_pins(layout, macros, range(4), ("cmd_valid", "cmd_data"))
-                + register_pins(layout, r"^u_corner\.lane_(data|select)_out", DATA_PINS))
+                + register_pins(layout, r"^u_corner\.lane_(data|select)_out", DATA_PINS)
+                + station_pins(layout, r"^g_slice\[[0-3]\]\.u_stop\.slice_cmd_(valid|data)"))
     if name == "command lanes, vertical arm":
-        return slice_pins(layout, macros, range(4, 8), ("cmd_valid", "cmd_data"))
+        return (slice_pins(layout, macros, range(4, 8), ("cmd_valid", "cmd_data"))
+                + station_pins(layout, r"^g_slice\[[4-7]\]\.u_stop\.slice_cmd_(valid|data)"))
     if name == "return lanes, vertical arm":
-        return register_pins(layout, r"^u_corner\.return_(word|valid)_out", DATA_PINS)
+        return (register_pins(layout, r"^u_corner\.return_(word|valid)_out", DATA_PINS)
+                + station_pins(layout, r"^g_slice\[[4-7]\]\.u_stop\.return_(word|valid)_out"))
     if name == "return lanes, horizontal arm":
         return register_pins(layout, r"^u_hub\.u_return\.ret_(data|valid)\[", DATA_PINS)
     if name == "credits":

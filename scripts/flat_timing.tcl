@@ -280,22 +280,73 @@ set link_inputs {nreq_credit nrsp_valid nrsp_data*}
 
 set segments {}
 
-# Command lanes
-foreach index {0 1 2 3} {
-    lappend segments [list "hub lanes to slice $index commands" func $hub_lanes [list [slice_pins $index $command_ports]] {}]
-}
-lappend segments [list "hub lanes to corner station" func $hub_lanes {} $corner_lanes]
-foreach index {4 5 6 7} {
-    lappend segments [list "corner station to slice $index commands" func $corner_lanes [list [slice_pins $index $command_ports]] {}]
+# Stations in the stops, found by their registers: a command station registers what its
+# stop hands the slice, and a return station the return lanes after its stop's insert.
+set command_station {slice_cmd_valid* slice_cmd_data*}
+set return_station {return_valid_out* return_word_out*}
+proc has_station {index names} {
+    expr {[llength [get_cells -quiet [stop_cells $index $names]]] > 0}
 }
 
+# Command lanes
+proc command_segments {source source_cells indices} {
+    set found {}
+    foreach index $indices {
+        if {[has_station $index $::command_station]} {
+            lappend found [list "$source to stop $index station" func $source_cells {} [stop_cells $index $::command_station]]
+            lappend found [list "stop $index station to slice $index commands" func [stop_cells $index $::command_station] \
+                [list [slice_pins $index $::command_ports]] {}]
+        } else {
+            lappend found [list "$source to slice $index commands" func $source_cells [list [slice_pins $index $::command_ports]] {}]
+        }
+    }
+    return $found
+}
+lappend segments {*}[command_segments "hub lanes" $hub_lanes {0 1 2 3}]
+lappend segments [list "hub lanes to corner station" func $hub_lanes {} $corner_lanes]
+lappend segments {*}[command_segments "corner station" $corner_lanes {4 5 6 7}]
+
 # Return lanes
-foreach index {4 5 6 7} {
-    lappend segments [list "slice $index returns to corner station" func {} [list [slice_pins $index $return_ports]] $corner_returns]
+# Returns run from the farthest slice of each arm inward. A slice's returns end at the
+# first return station on their way, or at the corner station or the hub, and each
+# station starts the next segment.
+proc return_segments {indices sink sink_cells} {
+    set found {}
+    set ends {}
+    foreach index $indices {
+        lappend ends $index [has_station $index $::return_station]
+    }
+    for {set at 0} {$at < [llength $indices]} {incr at} {
+        set index [lindex $indices $at]
+        set end_name $sink
+        set end_cells $sink_cells
+        foreach later [lrange $indices $at end] {
+            if {[dict get $ends $later]} {
+                set end_name "stop $later station"
+                set end_cells [stop_cells $later $::return_station]
+                break
+            }
+        }
+        lappend found [list "slice $index returns to $end_name" func {} [list [slice_pins $index $::return_ports]] $end_cells]
+    }
+    for {set at 0} {$at < [llength $indices]} {incr at} {
+        set index [lindex $indices $at]
+        if {![dict get $ends $index]} continue
+        set end_name $sink
+        set end_cells $sink_cells
+        foreach later [lrange $indices $at+1 end] {
+            if {[dict get $ends $later]} {
+                set end_name "stop $later station"
+                set end_cells [stop_cells $later $::return_station]
+                break
+            }
+        }
+        lappend found [list "stop $index station returns to $end_name" func [stop_cells $index $::return_station] {} $end_cells]
+    }
+    return $found
 }
-foreach index {0 1 2 3} {
-    lappend segments [list "slice $index returns to hub" func {} [list [slice_pins $index $return_ports]] $hub_returns]
-}
+lappend segments {*}[return_segments {7 6 5 4} "corner station" $corner_returns]
+lappend segments {*}[return_segments {3 2 1 0} hub $hub_returns]
 lappend segments [list "corner station returns to hub" func $corner_returns {} $hub_returns]
 
 # Credits
