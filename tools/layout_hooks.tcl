@@ -6,10 +6,12 @@ proc keep_net_layers {layers net_name} {
 }
 
 # Setup, hold, slew and load repaired on extracted wires, in rounds that each route and
-# extract again and are undone where they lose
-proc repair_extracted {rules hold_margin} {
+# extract again and are undone where they lose. The slew margin is a percentage of the
+# limit, and nets under case analysis are repaired as well.
+proc repair_extracted {rules hold_margin slew_margin} {
     repair_routed_timing -extract_args [list -ext_model_file $rules] \
-        -hold_margin $hold_margin -route_args {-verbose 1}
+        -hold_margin $hold_margin -design_args [list -case_ports -slew_margin $slew_margin] \
+        -route_args {-verbose 1}
 }
 
 # The router's markers on the layout as it stands, in the detailed router's report format
