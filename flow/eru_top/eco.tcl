@@ -75,7 +75,12 @@ foreach inst [$block getInsts] {
 utl::report "Repeaters free for sizing: $freed"
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-repair_extracted $extraction_rules $hold_margin
+# On run 22 sign-off read hold at FF 22 ps below the flow's figure on the same layout,
+# and 982 pins over the slew limit where the flow counted 6, nine in ten of them scan
+# enables, which are constant in both modes and were left out of the repair.
+set eco_hold_margin 25
+set eco_slew_margin 20
+repair_extracted $extraction_rules $eco_hold_margin $eco_slew_margin
 write_route_markers $stage_dir/repair_drc.rpt
 set violations [repair_violations $stage_dir/repair_drc.rpt $eco_rounds]
 utl::report "After timing repair: $violations violations"
