@@ -287,6 +287,32 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
 }
 utl::report "Trunk: [llength $trunk] nets, and [llength $returns] return stretches between stations"
+set other_nets [lmap entry $trunk { expr {[lindex $entry 3] eq $trunk_other_layer && [lindex $entry 1] eq "near" ? [[lindex $entry 0] getName] : [continue]} }]
+utl::report "Trunk: [llength $other_nets] near nets on $trunk_other_layer, such as [lrange $other_nets 0 3]"
+
+# Select fanout at the stops
+# A lane select reaches its stop as one bit and there fans out to the tap of every
+# command bit, through a buffer that synthesis left for layout. Timing-driven global
+# placement split that fanout on placement estimates, which see the trunk as fast: on
+# run 23's global routes the select into stop 3 went through a BUFx3 and a BUFx2 with
+# 43 loads (86 ps and a 120 ps slew), and into stop 6 through a BUFx12f and an inverter
+# pair, 127 ps short of the slice's budget with 85 ps of it in the tree. Each such
+# buffer with select_fanout loads or more becomes one strong driver, and its net is held
+# through global placement, which then puts the driver among its taps.
+set select_drivers {}
+foreach entry $trunk {
+    foreach pin [[lindex $entry 0] getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]] || ![string match stop* [load_group $inst $glue_depth]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL" || [llength [$out getITerms]] <= $select_fanout || [$out isDoNotTouch]} continue
+        $inst swapMaster [[ord::get_db] findMaster $select_driver_cell]
+        $out setDoNotTouch 1
+        lappend select_drivers $inst
+    }
+}
+utl::report "Trunk: [llength $select_drivers] select fanouts each behind one $select_driver_cell"
 
 # Near stops' taps and insert gates
 # In the horizontal arm a stop's channel is 10 um wide, and its lanes and return lanes
@@ -329,6 +355,9 @@ foreach blockage $blockages {
 # Held return stretches block buffering on the trunk nets that share their gates.
 foreach entry $returns {
     [lindex $entry 0] setDoNotTouch 0
+}
+foreach inst $select_drivers {
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
 }
 
 # The stations' and stops' cells, for lining up with their lanes below

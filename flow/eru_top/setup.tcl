@@ -158,10 +158,17 @@ set far_stations_at {0 1 2 3}
 set far_station_offset 8.0
 set channel_margin 1.0
 set trunk_data_layer M4-M5
-set trunk_other_layer M4-M5
+# The near arm's single-stop lines, the lane selects above all, take M6 and its
+# neighbour: about 0.6 of M4's resistance per um, for the 36 bits that each feed a
+# stop's whole tap (run 23: the select into stop 3 missed by 35 ps more than its
+# lane data on the global routes).
+set trunk_other_layer M6-M7
 set trunk_return_layer M6-M7
 set trunk_vertical_layer M6-M7
 set area_per_period 10
+# A stop's select fanout: one driver for each buffer with more loads than this
+set select_fanout 32
+set select_driver_cell BUFx24_ASAP7_75t_L
 set close_reachable 1
 
 # Link buffers of the far slices, in columns at the channel's west end
