@@ -177,7 +177,7 @@ report_worst_slack -min -digits 1
 
 # Setup at SS, then hold at FF
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $estimate_setup_margin
 set instances_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $instances_before}]

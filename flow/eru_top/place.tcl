@@ -808,7 +808,7 @@ foreach inst [$block getInsts] {
 utl::report "Trunk: $locked station repeaters locked in place"
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $estimate_setup_margin
 detailed_placement
 check_placement
 

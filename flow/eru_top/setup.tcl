@@ -179,6 +179,15 @@ set link_buffer_step 0.6
 # Reports list the registers within a tenth of the core cycle of failing (ps).
 set report_slack 69
 
+# Setup margin of the repairs on placement estimates (ps)
+# Placement estimates see the trunk as fast: run 23 met setup by 4.1 ps at placement and
+# missed by 89.0 ps on the flow's extraction of the same paths, and the late paths of
+# its global routes started at x1 registers and x1 inverters with 100 ps slews and
+# went through AO21x1 insert gates that drove 16 fF. The repairs on placement
+# estimates aim this far beyond zero, so that they size such cells while they can
+# still move.
+set estimate_setup_margin 60
+
 # Corners
 # From the tree on, every stage times SS and FF in one session, each with the slice's
 # own view of that corner.
