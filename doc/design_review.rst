@@ -147,9 +147,11 @@ top found later. The state column says what has been run.
        return lanes; each band at most 70% dense. Only a stop's cells on the
        lanes stand in the band, the rest of the stop below it.
      - Top placement density map, global route, flat timing.
-     - passed for the density from run 19: the near bands at 36 to 43%, and
-       the detailed route left 29 violations after two calls of the router
-       (runs/top_closure.rst); the lanes' timing is still open
+     - open again: run 19 held the near bands at 36 to 43% with repeaters in
+       every second band (runs/top_closure.rst), but those 220 um stretches
+       took 200 to 230 ps on run 21's extraction, and with a repeater in every
+       band from run 22 on the bands east of slices 0 to 2 are 74.3 to 75.3%
+       full on run 23 (runs/top_trunk.rst; signoff/pending)
    * - R1
      - high
      - A LOAD waiting on a PUT gets the acknowledgement's empty data instead

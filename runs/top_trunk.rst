@@ -1,0 +1,264 @@
+Top: trunk stations, repeaters and repair on extracted wires
+===========================================================
+
+These runs follow run 21 of the record "Top: from 5,163 router violations to
+a route that extraction accepts" (commit a64a369), whose flat timing missed
+setup on 18 of the 96 functional bus segments by up to 228.3 ps. Each is the
+top flow on 8 threads, on the slice of its fourth sign-off run. Slacks are in
+ps at SS for setup and at FF for hold.
+
+Where run 21 lost its time
+--------------------------
+
+``report_failing_paths`` on run 21's extraction split each late path into
+launch, logic, buffers and wire, and gave what the best repeated wire would
+take on the path's layers:
+
+.. code-block:: text
+
+   end                          start                   slack  logic  buffer  wire  best wire  length
+   u_corner.return_word_out     slice 7 ret_valid      -228.8  246.9   218.8  255.3      184.2   800.7
+   slice 7 cmd_data             u_corner.lane_data_out -153.9   44.1   272.1  288.9      205.6   677.9
+   u_hub.u_return.ret_data      slice 3 ret_valid      -139.4  156.0    93.1  362.1      168.1   520.5
+   slice 3 cmd_data             u_hub lane_word        -128.7   72.5   201.3  304.0      162.5   518.4
+
+The paths showed three causes:
+
+- A command captured in a slice pays the slice's input path and 65 to 75 ps
+  of library setup against a clock pin that arrives about 250 ps before the
+  top's registers. A register in the stop gains about 140 ps on every
+  command segment.
+- In the horizontal arm the lanes had a repeater only every other band, and
+  a 220 um stretch on M4 took 200 to 233 ps (``trunk_repeater9107`` 202.6
+  ps into 68 fF). The near return stretches had none: each insert gate, an
+  AO21x2, drove 110 um of M6 with a slew of 176 to 211 ps, 105 to 131 ps a
+  stretch.
+- In the vertical arm each return stretch passed a stop's insert logic and
+  a BUFx2 or BUFx3 that global placement had put on it (below).
+
+Run 21e: repair on extracted wires alone
+----------------------------------------
+
+Run 21e is run 21's routed database (``5_route``) through a repair stage
+that, after the router's last violations, runs the layout tool's repair on
+extracted wires (``repair_extracted`` in ``tools/layout_hooks.tcl``) and
+then the violations again. With the link nets freed for hold buffers:
+
+.. code-block:: text
+
+   [INFO RCX-0910] Routed: setup slack -228.830, total -104074.288, hold slack -14.669, pins at or over limits 670.
+   [INFO RCX-0911] Round 1 kept: setup slack -228.825, total -104045.806, hold slack 2.820, pins at or over limits 308.
+
+Hold at FF went from -14.7 to +2.8 ps and the flow's count of pins over a
+slew or load limit from 670 to 308, with 9 router violations left. Setup did
+not move: every late path ran through repeaters and nets held from repair.
+
+Run 22: stations, a repeater in every band, near return repeaters
+-----------------------------------------------------------------
+
+Run 22 (commit 78095d5's RTL but for the table copier's extra settle cycle
+and with the return station's words cleared; the flow of 803a82f but for the
+return stretches' hold during global placement) adds:
+
+- the trunk stations (design specification, Top: hub, lanes, stops and
+  corner station): stops 0 to 5 register the command they hand their slice,
+  stop 6 registers the four return lanes after slices 7 and 6 insert;
+- a repeater in every band of the horizontal arm for every lane bit;
+- a repeater for every near return stretch, at the west side of its stop's
+  band, at its bit's height;
+- the lane and return keys. ``lane_key`` and ``return_key`` in the placement
+  script matched ``lane_word[12]`` and ``ret_data[4]``, while the database
+  names those cells ``lane_word\[12\]``, so every key had been 100,000 since
+  the keys were written: the lanes were never put in bit order and the near
+  stops' insert gates never lined up with their return bits;
+- the repair on extracted wires of run 21e, and the trunk's repeaters free for
+  sizing there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 21
+     - Run 22
+   * - placement, setup (estimates)
+     - -32.9
+     - +18.3, SLVT 15.6%
+   * - global route, setup / overflow
+     - -357.7 / 14,892
+     - -208.0 / 16,966
+   * - router violations, two calls
+     - 123, 17
+     - 1,063, 7
+   * - repair stage, setup / TNS (flow's extraction)
+     - -228.8 / -104.0 ns
+     - -186.7 / -57.2 ns
+   * - repair stage, hold
+     - -6.6
+     - +2.2
+   * - repair stage, router violations
+     - 10
+     - 7
+   * - sign-off, setup at SS
+     - -253.7, 1,270 endpoints, 131.3 ns
+     - -200.7, 1,199 endpoints, 89.1 ns
+   * - sign-off, hold at FF
+     - -24.1, 32 endpoints
+     - -19.6, 224 endpoints (scan inputs in the corner station)
+   * - sign-off, pins over the slew limit at SS
+     - 1,419, worst 0.525 ns
+     - 982, worst 0.803 ns
+
+The near commands closed to -30 ps, and the worst path became stop 6's
+return station into the corner station (-186.7 ps), through stops 5 and 4:
+
+.. code-block:: text
+
+   g_slice[6].u_stop.return_word_out[284]/QN      79.4   577.4
+   return_repeater14941/Y  (BUFx12f)               26.0   626.0
+   rebuffer4712/Y          (BUFx2)                 40.4   666.4
+   rebuffer17535/Y         (BUFx3, 42.2 fF)        52.5   718.8
+   g_slice[5].u_stop._1855_/Y (AO221x1)           146.3   865.1
+   ...
+   u_corner.return_word_out[284]/D                       1252.1   required 1065.3
+
+The return stretch's net had been held from repair since run 19, and 2,024
+of its 2,329 stretches still had a BUFx2 or BUFx3 on them, ahead of the
+repeater: timing-driven global placement had buffered them before the
+repeaters went in, and the repeater then drove a few microns into a weak
+buffer that drove the 170 um stretch. The trunk's lanes, held from the start
+of placement, had none. Channel 6 also held the return station's 292 flops
+and their word clear, and its horizontal overflow at global route rose from
+99 to 1,012 tracks.
+
+Sign-off's slew count rose to 982 pins, but 900 of them are scan enables
+(``SE`` of the port buffers' entries, the master table, and the corner
+station's lane and return registers), which are constant in both modes, so
+neither the placement repair nor the repair on extracted wires had looked at
+them. Sign-off's hold misses at FF are scan inputs in the corner station,
+where the flow's extraction read 22 ps more slack than sign-off's.
+
+Run 23: the return stretches held through placement
+---------------------------------------------------
+
+Run 23 holds every return stretch from the start of placement, as the lanes
+are held, drops the return station's word clear (nothing is inserted while
+stops 6 and 7 are in reset, so the station loads zero words for the whole
+reset), and gives the repair on extracted wires a hold margin of 25 ps, a
+slew margin of 20% and the nets under case analysis. The table copier waits
+one more cycle, for slices 4 and 5 to apply the last copy word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 22
+     - Run 23
+   * - placement, setup (estimates)
+     - +18.3, SLVT 15.6%
+     - +4.1, SLVT 8.9%, 39,330 cells
+   * - placement, band density east of slices 0 to 2 (at most 70%)
+     - not read
+     - 75.3%, 74.3%, 75.0%
+   * - clock tree, setup at SS / hold at FF
+     -
+     - -20.1 / +0.3
+   * - global route, setup / overflow
+     - -208.0 / 16,966
+     - -199.2 / 14,857
+   * - router violations, two calls
+     - 1,063, 7
+     - 599, 8
+   * - repair stage, setup / TNS (flow's extraction)
+     - -186.7 / -57.2 ns
+     - -89.0 / -20.8 ns
+   * - repair stage, hold at FF
+     - +2.2
+     - +4.0 (the flow's own check); +0.5 in the repair's rounds
+   * - repair stage, router violations
+     - 7
+     - 8, at the link pins of slices 6 and 7
+   * - cells after the repair stage
+     -
+     - 44,847, SLVT 12.0%
+
+The repair on extracted wires logged, for run 23:
+
+.. code-block:: text
+
+   [INFO RCX-0910] Routed: setup slack -88.819, total -21167.005, hold slack -17.708, pins at or over limits 13.
+   [INFO RCX-0911] Round 1 kept: setup slack -88.980, total -21149.155, hold slack -0.352, pins at or over limits 10.
+   [INFO RCX-0911] Round 2 kept: setup slack -89.010, total -21159.185, hold slack 0.515, pins at or over limits 10.
+
+Flat timing of run 23 on the flow's own extraction (``make flat``, 4 threads) met
+93 of the 103 functional segments and all 10 scan segments; its worst setup was
+-89.0 ps (TNS -22,488 ps) in the functional mode, +269.1 ps in the shift mode,
+and hold +0.5 ps at FF in both. The segments that missed setup at SS:
+
+.. code-block:: text
+
+   corner station lanes to slice 6 commands      -77.8
+   corner station lanes to slice 7 commands      -76.2
+   slice 7 returns to stop 6 station             -58.1
+   hub lanes to stop 3 station                   -54.6
+   slice 5 returns to corner station             -41.9
+   hub lanes to stop 2 station                   -41.1
+   slice 3 returns to hub                        -36.8
+   stop 6 station returns to corner station      -22.5
+   corner station returns to hub                 -15.4
+   hub lanes to stop 0 station                   -12.5
+
+On the flow's extraction run 23 gains 140 ps of worst setup over run 21 and
+98 ps over run 22, with a fifth of run 21's TNS. Its placement, though, breaks
+the channel bands' limit that the top floorplan check holds (at most 70% in
+each band where the trunk crosses): the bands east of slices 0 to 2 are 74.3
+to 75.3% full. Of the band east of slice 1's 389 um2, the lane repeaters
+(BUFx12f) take 139 um2, the return repeaters 75 um2, the stop's taps and
+insert gates 60 um2, and tap and end cells 17 um2. Swapping the bands'
+repeaters for a smaller buffer on run 23's global routes (``replace_cell``,
+then timing on the same routes) cost every stretch about 12 ps with BUFx10
+(3,290 repeaters; the hub's lanes into the corner station -65.7 to -113.7 ps)
+and 16 ps with BUFx12, which would give the bands 63% and 69%. The trunk's
+setup is the larger miss, so run 23 keeps BUFx12f and the row
+``eru_top.floorplan.band density`` lists the bands. Run 22's band figures were
+not written down.
+
+Sign-off on run 23
+------------------
+
+The routed top of run 23, rebuilt exactly by a clean-clone trial of the CI
+script at commit 7c7cd0d (same figures at every stage), went through the
+sign-off command's parasitics, slack, electrical, clocks, routing, lvs and ir
+checks in one run of 4 cores:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 459 s
+   OPEN  electrical   7 of 13 items passed, 459 s
+           fail slew/func/SS: 308 pins over; worst trunk_repeater6556/A 0.4517 ns (at most 0.32)
+   OPEN  slack        47 of 48 items passed, 459 s
+           fail setup/func/SS: -0.13758 ns (at least 0), u_corner.lane_select_out[3]$_DFF_P_/QN to g_slice[7].u_slice/cmd_data[60]; 1109 of 15464 endpoints miss, by 43 ns in all
+   FAIL  lvs          7 of 8 items passed, 509 s
+           fail pending/*: nothing fails under the pending row eru_top:lvs: remove the row
+   OPEN  ir           0 of 2 items passed, 767 s
+           fail drop/VDD: 11.685 % (at most 1.5), 81.8 mV at input1171 (500.877, 510.03)
+           fail drop/VSS: 11.872 % (at most 1.5), 83.1 mV at input1178 (499.419, 509.76)
+   PASS  clocks       16 of 16 items passed, 1043 s
+   OPEN  routing      5 of 7 items passed, 1422 s
+   figures: wire_length_um=1.5465e+06 period_ns=0.69 setup_slack_ns=-0.13758 hold_slack_ns=0.000823
+
+Hold at FF is met with sign-off's extraction for the first time (+0.8 ps),
+LVS finds nothing but its own pending row (which goes), and the routing
+check's 8 markers are the router's 8 at the link pins of slices 6 and 7.
+Sign-off's setup figure is 49 ps worse than the flow's on the same paths,
+and the slew count fell from 982 (run 22) to 308 pins. The static drop is
+still that of the grid of run 16.
+
+What was not checked
+--------------------
+
+- The slice is unchanged, so its sign-off stands; the top's views of it were
+  not written again.
+- Sign-off's drc check on any of these runs: on run 21 it drew about 70 of
+  its 1,037 windows in 32 minutes at 4 cores and was stopped, so no DRC figure
+  exists after run 16.
+- Sign-off's lvs and ir checks on run 22.
