@@ -1452,6 +1452,186 @@ Every run
      -
      - 40,809 counted, SLVT 24.2%
      - `top_closure <top_closure.rst>`__
+   * - top
+     - run 21e, run 21 through the repair on extracted wires
+     - a64a369
+     - repair stage
+     - -228.8, flow's extraction
+     - -104,046
+     - +2.8 at FF, flow's extraction
+     -
+     - router 9 after repair
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 22
+     -
+     - placement
+     - +18.3, placement estimate
+     -
+     -
+     -
+     -
+     -
+     - SLVT 15.6%
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 22
+     -
+     - global route
+     - -208.0, global route
+     -
+     -
+     - 16,966
+     -
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 22
+     -
+     - repair stage
+     - -186.7, flow's extraction
+     - -57.2 ns
+     - +2.2 at FF, flow's extraction
+     -
+     - router 1,063, 7; 7 after repair
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 23
+     - 7c7cd0d
+     - placement
+     - +4.1, placement estimate
+     -
+     -
+     -
+     -
+     -
+     - 39,330, SLVT 8.9%
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 23
+     - 7c7cd0d
+     - clock tree
+     - -20.1, propagated clocks
+     -
+     - +0.3
+     -
+     -
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 23
+     - 7c7cd0d
+     - global route
+     - -199.2, global route
+     -
+     -
+     - 14,857
+     -
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 23
+     - 7c7cd0d
+     - repair stage, GDS
+     - -89.0, flow's extraction
+     - -20.8 ns
+     - +4.0 at FF, flow's extraction
+     -
+     - router 599, 8; 8 after repair
+     -
+     - 44,847, SLVT 12.0%
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 24
+     - 63d6295
+     - global route
+     - -165.0, global route
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 24
+     - 63d6295
+     - repair stage, GDS
+     - -101.6, flow's extraction
+     - -9.8 ns
+     - -1.1 at FF, flow's extraction
+     -
+     - 7 after repair
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 25
+     - 1e1f4da
+     - placement
+     - +46.0, placement estimate
+     -
+     -
+     -
+     -
+     -
+     - SLVT 17.4%
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 25
+     - 1e1f4da
+     - clock tree
+     - -17.3, propagated clocks
+     - -270
+     - -5.3
+     -
+     -
+     -
+     - 2,561 hold cells
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 25
+     - 1e1f4da
+     - global route
+     - -131.2, global route
+     - -23,836
+     - -31.0
+     - 16,801
+     -
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 25
+     - 1e1f4da
+     - repair stage, GDS
+     - -78.2, flow's extraction
+     - -9,077
+     - +0.7 at FF, flow's extraction
+     -
+     - 7 after repair
+     -
+     - 44,372, SLVT 16.6%
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 25, sign-off's timing, routing and ir checks
+     - 53b07de
+     - sign-off, 7 checks
+     - -131.2, sign-off's extraction
+     - -17.6 ns
+     - -0.5 at FF
+     -
+     - 7 routing markers
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
    * - both
      - flat timing, run 21
      - a64a369
@@ -1462,7 +1642,32 @@ Every run
      -
      -
      -
+     -
      - `top_closure <top_closure.rst>`__
+   * - both
+     - flat timing, run 23
+     - 7c7cd0d
+     - flat timing, propagated clocks, 93 of 103 functional and 10 of 10 scan segments met
+     - -89.0, flow's extraction
+     - -22,488
+     - +0.5
+     -
+     -
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - both
+     - flat timing, run 25
+     - 53b07de
+     - flat timing, propagated clocks, 98 of 103 functional and 10 of 10 scan segments met
+     - -78.2, flow's extraction
+     - -9,228
+     - +0.5
+     -
+     -
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
    * - both
      - flat timing 1, placed top
      - fb1e6a5
@@ -1626,3 +1831,27 @@ for the top yet, because no whole top run has been made with ``--record``.
      - clocks
      - parasitics (its stale pending row); slack and slew miss
      - `top_closure <top_closure.rst>`__
+   * - top
+     - run 21, timing checks alone
+     - a64a369
+     - clocks
+     - slack (setup -253.7 ps at SS, hold -24.1 ps at FF) and slew miss
+     - `top_closure <top_closure.rst>`__
+   * - top
+     - run 22, timing checks alone
+     -
+     - clocks
+     - slack (setup -200.7 ps, hold -19.6 ps) and slew (982 pins) miss
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 23, seven checks alone
+     - 7c7cd0d
+     - parasitics, clocks, lvs (its pending row then went)
+     - slack (setup -137.6 ps), slew (308 pins), ir (11.69%), routing (8 markers)
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 25, seven checks alone
+     - 53b07de
+     - parasitics, lvs, clocks
+     - slack (setup -131.2 ps, hold -0.5 ps), slew (1,173 pins), ir (11.99%), routing (7 markers)
+     - `top_trunk <top_trunk.rst>`__

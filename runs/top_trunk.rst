@@ -1,5 +1,5 @@
 Top: trunk stations, repeaters and repair on extracted wires
-===========================================================
+============================================================
 
 These runs follow run 21 of the record "Top: from 5,163 router violations to
 a route that extraction accepts" (commit a64a369), whose flat timing missed
@@ -253,6 +253,137 @@ Sign-off's setup figure is 49 ps worse than the flow's on the same paths,
 and the slew count fell from 982 (run 22) to 308 pins. The static drop is
 still that of the grid of run 16.
 
+Run 24: one driver for each stop's lane select
+----------------------------------------------
+
+On run 23's global routes the hub's select into stop 3 passed a BUFx3 and a
+BUFx2 that drove 43 loads, and it missed by 35 ps more than the lane data
+beside it. Each select fans out to the 128 tap gates of its stop. Run 24
+(commit 63d6295) turns every stop-side buffer of a select net with more than
+32 loads into one BUFx24, holds that net through global placement and frees
+it after, and routes the near arm's 36 single-stop lines on M6 and M7.
+
+The hub's selects into the stations went from -45 to -199 ps to between +31
+and -34 ps on the global routes. After the repair stage the worst setup was
+-101.6 ps (the corner station's select into slice 7), TNS -9.8 ns (run 23:
+-89.0 ps, -20.8 ns), hold at FF -1.1 ps and 7 router violations. The worst
+path moved, and the total fell by half.
+
+Run 25: setup repair with a margin
+----------------------------------
+
+Run 23 met setup by 4.1 ps on placement estimates and missed by 89.0 ps on
+the flow's extraction of the same paths. Their global routes began at x1
+registers and inverters with slews of 100 ps and passed AO21x1 insert gates
+that drove 16 fF, cells that a repair aimed at zero slack had no reason to
+size up. Run 25 (commit 1e1f4da, on 63d6295) gives the placement and tree
+repairs a setup margin of 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 24
+     - Run 25
+   * - placement, setup (estimates)
+     -
+     - +46.0, SLVT 17.4%
+   * - clock tree, setup at SS / hold at FF
+     -
+     - -17.3 / -5.3
+   * - global route, setup / overflow
+     - -165.0 /
+     - -131.2 / 16,801
+   * - repair stage, setup / TNS (flow's extraction)
+     - -101.6 / -9.8 ns
+     - -78.2 / -9.1 ns
+   * - repair stage, hold at FF
+     - -1.1
+     - +0.7
+   * - repair stage, router violations
+     - 7
+     - 7, at the link pins of slices 6 and 7
+   * - cells after the repair stage
+     -
+     - 44,372, SLVT 16.6%
+
+The repair on extracted wires logged, for run 25:
+
+.. code-block:: text
+
+   [INFO RCX-0910] Routed: setup slack -77.625, total -5895.521, hold slack -31.503, pins at or over limits 305.
+   [INFO RCX-0911] Round 1 kept: setup slack -78.208, total -5965.651, hold slack -25.908, pins at or over limits 10.
+   [INFO RCX-0912] Round 4 undone: most of its cells did not route and went back (RCX-0953), and the rest won too little: setup slack -78.240, total -6410.562, hold slack 0.774, pins at or over limits 12; violations of design rules, antennas, connections 7 0 0.
+
+The worst paths of run 25 after the repair stage (the flow's path table, ps):
+
+.. code-block:: text
+
+   end                       start                          slack   skew  buffer  wire  best wire  length
+   slice 7 cmd_data[124]     u_corner.lane_select_out[7]    -78.2  -218.1  261.7  214.7    202.4    796.8
+   slice 6 cmd_data[18]      u_corner.lane_data_out[146]    -58.5  -238.9  187.0  230.4    153.3    545.5
+   u_corner.return_word_out  slice 5 stop head_mask_q[3]    -44.6   -79.8  126.5  229.9     70.4    370.9
+   slice 4 stop second_mask  slice 5 ret_valid              -26.2  +125.6   56.0  230.2     87.8    391.6
+   hub port 2 entry_data     cmd2_data[71]                  -16.3   -80.7  187.0    3.0      5.0     23.9
+
+The corner station's select into slice 7 spends 476 ps in buffers and wire
+over 797 um, where the best repeated wire would take 202 ps. The hub's port
+inputs miss by 15 ps at most: their 345 ps input budget meets a clock that
+reaches the port registers 80 ps early.
+
+Sign-off and flat timing on run 25
+----------------------------------
+
+Run 25 was rebuilt exactly by the CI script at commit 53b07de (same figures at
+every stage) and went through the sign-off command's parasitics, slack,
+electrical, clocks, routing, lvs and ir checks in one run of 4 cores:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 843 s
+   OPEN  electrical   7 of 13 items passed, 844 s
+           fail slew/func/SS: 1173 pins over; worst trunk_repeater6467/A 0.6284 ns (at most 0.32)
+   OPEN  slack        45 of 48 items passed, 844 s
+           fail setup/func/SS: -0.13123 ns (at least 0), u_corner.lane_data_out[146]$_DFF_P_/QN to g_slice[7].u_slice/cmd_data[18]; 609 of 15464 endpoints miss, by 17.58 ns in all
+           fail hold/func/FF: -0.000547 ns (at least 0), cmd1_data[70] to u_hub.g_port[1].u_port.entry_data[70]$_DFFE_PP_/D; 8 of 15425 endpoints miss
+   PASS  lvs          7 of 7 items passed, 977 s
+   OPEN  ir           0 of 2 items passed, 1667 s
+           fail drop/VDD: 11.985 % (at most 1.5), 83.9 mV at clkbuf_2_1_0_clk (499.122, 334.53)
+   PASS  clocks       16 of 16 items passed, 2064 s
+   OPEN  routing      5 of 7 items passed, 2685 s
+
+Against run 23, setup improved from -137.6 to -131.2 ps and its total from 43
+to 17.6 ns, and 8 hub port inputs miss hold at FF by 0.5 ps at most. The
+routing check's 7 markers are the router's 7 at the link pins of slices 6 and
+7. Two findings came from the reports:
+
+- The worst setup path runs through ``trunk6468``, a lane net of 80.6 fF whose
+  repeater drives a 330 um stretch from the channel below slice 4 to the one
+  below slice 6 (slew 0.50 ns at its end in the flow's timing). Six lane
+  repeaters of the channel below slice 5 were legalized into the top row of
+  the channel below slice 4. The legalizer counts rows, and past a slice's
+  edge the next row lies in the next channel, 160 um away. Those six nets are
+  the only trunk stretches over 300 um of 7,667.
+- 1,088 of the 1,173 slew misses are scan enables (``SE`` of the AHB-Lite
+  table and the hub's port entries), for example an INVx2 that the placement's
+  setup repair put 130 um from its 12 loads. Under the functional case
+  analysis the flow's timing gives their drivers no slew, so the flow counted
+  6 pins over the limit where sign-off counts 1,173.
+
+Flat timing of run 25 on the flow's own extraction (``make flat-timing``, 4
+threads) met 98 of the 103 functional segments and all 10 scan segments. Its
+worst setup was -78.2 ps (TNS -9,228 ps) in the functional mode and +237.8 ps
+in the shift mode, and hold at FF +0.5 ps in both. The segments that missed
+setup at SS:
+
+.. code-block:: text
+
+   corner station to slice 7 commands          -78.2
+   corner station to slice 6 commands          -58.5
+   slice 5 returns to corner station           -34.8
+   stop 6 station returns to corner station    -23.3
+   slice 3 returns to hub                       -4.1
+
 What was not checked
 --------------------
 
@@ -261,4 +392,4 @@ What was not checked
 - Sign-off's drc check on any of these runs: on run 21 it drew about 70 of
   its 1,037 windows in 32 minutes at 4 cores and was stopped, so no DRC figure
   exists after run 16.
-- Sign-off's lvs and ir checks on run 22.
+- Sign-off's lvs and ir checks on run 22, and any sign-off check on run 24.
