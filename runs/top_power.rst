@@ -222,3 +222,219 @@ east of slice 2. The run was stopped there, and the grid is kept as a patch
 against commit cad5abb (``runs/top_power_grid.patch``) until the stacks and
 the straps' widths are fitted to the route. The flow keeps the old grid, whose
 drop is the one above.
+
+A grid that routes
+------------------
+
+Since run 16 the top draws more: a repeater on every lane bit in every band and
+the trunk stations took our estimate's total from 36.2 to 46.2 mW, and the grid
+that the flow builds now drops 16.9% (VDD) and 16.2% (VSS) at the clock-tree
+stage of commit 53b07de, worst in the band east of slices 0 to 2. These runs
+rebuild the grid in ``flow/eru_top/pdn.tcl`` once more, with the M3 straps kept
+at 0.09 um, since the wider straps of the patch above took pin access from the
+cells.
+
+Each M3 strap of those channels carries about 0.05 mA per um, so the drop along
+a strap between two feeds grows with the square of their distance. Trial grids,
+built on the CI build's clock-tree database in place of its own, showed it. Even
+below the band, where full stacks stand every 15 um, the stops' rows dropped 12.8 mV
+(1.8%) with arrays of V5 cuts, and 13.5 mV in the band with three feed heights.
+A second strap of the other net between every two straps in the hub and the near
+channels halved both (7.6 mV at worst), but the placer then found no legal site
+for 4,211 cells (DPL-0036 at commit e84b4df): flops and clock gates of 1.0 to
+1.4 um, which no longer fit between straps 1.08 um apart.
+
+The grids were built as commits of a side branch that did not land. Each is
+kept as a patch of ``flow/eru_top/pdn.tcl`` against commit 53b07de, named by its
+commit (``runs/top_power_grid_2497fc7.patch`` and
+``runs/top_power_grid_f806612.patch``). The grid of commit 2497fc7 shortens the
+straps' spans with M8 feed pairs alone:
+
+- five feed pairs across the band, at even steps between the pair below it and
+  the margin's pair, with six rows of cuts in each stack, and two more between
+  the three highest pairs below the band, where the stops' logic is;
+- a feed pair of its own along the middle of each far channel, the whole length
+  of the channel, with four rows, in place of the core grid's pair that stopped
+  short of the link pins, so the link buffers at the channel's west end are fed
+  from above;
+- the technology's VIA56 in arrays in every M3 to M8 stack, the margin's M3
+  straps between the link pins' clusters, and one more VDD strap on M9 inside
+  the hub's east edge, as in the patch.
+
+Our estimate (``scripts/ir_drop.tcl`` and ``scripts/ir_regions.py``) at the
+clock-tree stage, in mV. The reference is the CI build of commit 53b07de, the grid
+run the top flow of commit 2497fc7 on 4 threads from that build's synthesis and
+floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Reference, VDD / VSS
+     - Grid run, VDD / VSS
+   * - hub band
+     - 62.5 / 60.2
+     - 7.5 / 6.5
+   * - band east of slice 0, 1, 2, 3
+     - 118.1, 108.8, 108.5, 34.1 / 112.0, 110.4, 113.4, 33.6
+     - 6.4, 7.0, 6.4, 3.6 / 8.0, 6.4, 6.9, 4.4
+   * - corner band
+     - 32.4 / 32.3
+     - 3.2 / 3.2
+   * - margin
+     - 36.8 / 20.9
+     - 3.4 / 3.2
+   * - corner square above the band
+     - 10.6 / 11.7
+     - 3.5 / 4.8
+   * - channels below slices 4, 5, 6, 7
+     - 13.1, 74.8, 78.9, 61.9 / 14.6, 69.8, 78.8, 56.8
+     - 7.1, 6.4, 5.7, 4.9 / 9.7, 4.7, 4.0, 3.9
+   * - below the band
+     - 65.8 / 76.5
+     - 8.0 / 7.9
+   * - worst
+     - 118.1 (16.87%) / 113.4 (16.20%)
+     - 8.0 (1.14%) / 9.7 (1.39%)
+
+The worst place left is the east end of the channel below slice 4 on VSS, in the
+row under the slice (591.5, 173.9 um). Every region is under the limit of 1.5%,
+and all but that one under 1.2%.
+
+Sign-off's ir check, run alone on the routed grid run (``--only ir``, 1,339 s on
+4 cores), gives a different worst place:
+
+.. code-block:: text
+
+   fail drop/VDD: 2.2561 % (at most 1.5), 15.8 mV at input635 (192.483, 160.11)
+   fail drop/VSS: 1.9179 % (at most 1.5), 13.4 mV at output2312 (303.453, 160.38)
+
+Both are port buffers in the margin above slices 1 and 2, inside the widest
+cluster of link pins (18 um, from 11 to 29 um along the slice's top edge), where
+the margin's M3 straps keep off the link wires and the rails are fed from the
+cluster's ends. Our estimate gives 3.4 mV there, since the workload toggles these
+buffers far more often. Outside the margin sign-off's worst is 8.0 mV (1.14%) on
+VDD and 9.7 mV (1.39%) on VSS, at the places and values of our estimate.
+
+Global route, tracks lacking by the congestion report. The reference was built
+again on 4 threads from the same synthesis and floorplan, and gave exactly the
+CI build's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Reference
+     - Grid run
+   * - M2, M3
+     - 616, 47
+     - 651, 61
+   * - M4
+     - 3,539
+     - 3,552
+   * - M5
+     - 149
+     - 209
+   * - M6
+     - 2,324
+     - 2,497
+   * - M7
+     - 10,126
+     - 9,422
+   * - total
+     - 16,801
+     - 16,392
+
+The global route gave no warning, but the detailed route failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reference
+     - Grid run
+   * - router violations, two calls
+     - 733, 7
+     - 5,689, 5,287
+   * - repair stage
+     - 7 violations
+     - 7,062 violations, 59 wiring faults, extraction refused
+   * - setup at SS, global route
+     - -131.2 ps (TNS -23.8 ns)
+     - -173.6 ps (TNS -84.0 ns)
+   * - setup at SS, after the route
+     - -78.2 ps, the flow's extraction (repair stage)
+     - -58.8 ps on placement estimates, since the repair stage got no extraction
+   * - hold at FF, global route
+     - -31.0 ps
+     - -17.8 ps
+
+Of the 5,287 violations after the second call, 4,328 lie in the band of the near
+channels (east of slice 2 1,628, of slice 3 1,230, of slice 1 974, of slice 0
+496), 746 over the far slices and none in the hub or the margin. Most are on M4:
+
+.. code-block:: text
+
+   1222 Lef58EolKeepOut M4   1121 Short M4   539 Cut Spacing V4   525 Lef58SpacingEndOfLine M4
+    257 Short M7              185 Cut Spacing V3   161 Short M6
+
+They are spread evenly over the band's lower 26 um rather than gathered at the
+feed heights. Each feed height takes about 16 M4 and 12 M6 tracks of each net
+from the trunk in every channel, about 160 of the band's 833 M4 tracks for the
+five, and the trunk's lanes, which have a repeater in every band, need them. The
+hub, which is six times as wide, routed clean with the same stacks. The global
+router's reserve of a fifth of M4 in the channels hid this.
+
+The clock tree came out deeper with the new grid, at the same thread count:
+307 clock buffers against 212, latency 332 to 585 ps against 265 to 541 ps,
+and a mean arrival at SS of 556.6 ps against 510.1 ps. Placement differs from
+the reference's in about half of the cells, so the grid reaches the tree through
+the placement. The worst setup path at global route is the corner station's lane
+select into slice 7 in both runs, with a skew of -275.5 ps against -211.9 ps.
+
+Commit f806612 takes the band's stacks down to three rows of cuts. Its placement
+and global route came out exactly as those of commit 4eca9d3 (five feed heights of
+four rows): 16,608 tracks lacking (M2 683, M3 74, M4 3,380, M5 204, M6 2,593, M7
+9,674) and setup -198.3 ps at global route. Our estimate at its clock-tree stage:
+
+.. code-block:: text
+
+   VDD  hub band 8.4  bands east of slices 0 to 2 7.6, 8.4, 7.5  below the band 7.8
+        channels below slices 4 to 7 4.8, 11.2, 8.6, 6.8   worst 11.2 mV (1.59%) at (554.4, 342.6)
+   VSS  hub band 6.9  bands east of slices 0 to 2 9.1, 8.5, 8.1  below the band 9.6
+        channels below slices 4 to 7 7.4, 6.7, 4.8, 4.3    worst 9.6 mV (1.37%)
+
+The band stays near 1.2%, but with this placement the stations at the middle of
+the far channels draw more, and the channel below slice 5 is over the limit on
+VDD with stacks of four rows. Its detailed route was stopped in its first call,
+for time, at 22,851 violations after the fifth round (the grid run had 5,689 at
+the end of its first call, the reference 32,131 after its fifth round and 733 at
+the end), so whether three rows route is not known.
+
+What limits the grid
+--------------------
+
+In the near channels the drop and the trunk compete for the same M4 and M6
+tracks: each row of cuts that a feed stack gains costs about 2.4 M4 tracks of
+each net across every channel, and the straps cannot be made wider or denser
+without taking pin access or legal sites from the cells. Five feed heights of six
+rows meet 1.2% there and fail the detailed route; the reference grid, with no
+feeds in the band, routes to 7 violations. How many rows the trunk can spare was
+not found. The far channels' feeds need full stacks east of the link pins, where
+the stations are, and sign-off's worst place is the margin's link-pin clusters,
+which no strap reaches.
+
+All runs were made on 4 threads in a build of their own, seeded from the CI build
+of commit 53b07de (synthesis, floorplan and the slice). The slice's content stamps
+hold the thread count, so make was told to keep the slice's views (``-o``).
+
+What was not checked
+--------------------
+
+- Sign-off's ir figure is that of the routed grid run with its 7,062 violations,
+  so it stands for the grid and not for a layout that could be signed off. It was
+  not run on commit f806612.
+- The reasons for the deeper clock tree were not traced further.
+- Commits 4eca9d3 and f806612 were not judged by sign-off; 4eca9d3 was not
+  routed, and the route of f806612 was stopped.
+- DRC of the new stacks, current density, and the drop inside the slices.
