@@ -384,6 +384,92 @@ setup at SS:
    stop 6 station returns to corner station    -23.3
    slice 3 returns to hub                       -4.1
 
+Run 26: repeaters kept in their channels, scan enables at their real slews
+--------------------------------------------------------------------------
+
+Run 26 takes both findings of run 25's sign-off into the placement script:
+
+- A station's slots in a channel of the vertical arm keep off the channel's
+  bottom and top rows, so that a repeater that the legalizer moves finds a
+  site in its own channel. The placement log now counts the station
+  repeaters legalized more than 10 um from their slots: none on run 26.
+- After the placement's setup repair, and after the tree stage's hold
+  repair, a design repair runs with the scan enable's case analysis lifted
+  and a slew margin of 20%, so that its nets are repaired at the slews that
+  sign-off reads. In placement it inserted 159 buffers on 149 nets and
+  resized 130 cells; after the tree it found nothing left to repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 25
+     - Run 26
+   * - placement, setup (estimates)
+     - +46.0
+     - +41.1
+   * - clock tree, setup at SS / hold at FF
+     - -17.3 / -5.3
+     - -44.6 / met, 413 tree cells (254), 3,098 hold cells (2,561)
+   * - global route, setup / overflow
+     - -131.2 / 16,801
+     - -152.3 / 15,414
+   * - repair stage, setup / TNS (flow's extraction)
+     - -78.2 / -9.1 ns
+     - -72.2 / -5.6 ns
+   * - repair stage, hold at FF
+     - +0.7
+     - +3.9
+   * - repair stage, router violations
+     - 7
+     - 8, at the link pins of slices 6 and 7
+   * - trunk stretches over 300 um
+     - 6 of 7,667
+     - none
+   * - cells after the repair stage
+     - 44,372, SLVT 16.6%
+     - 44,571, SLVT 17.0%
+
+The corner station's lanes into slice 6 went from -58.5 to -6.6 ps. The worst
+paths after the repair stage are now the corner station's select into slice 7
+(-72.2 ps, 835 um) and stop 6's return station into the corner station through
+the insert logic of stops 5 and 4 (-60.3 ps, 228 ps of it in gates). The tree
+differs from run 25's, since the placement does, and the global route's figure
+moved the other way; neither change touches the clock.
+
+Run 27: the last far slices' selects launched higher up the arm
+---------------------------------------------------------------
+
+Run 27 tried to move part of the select's stretch from the corner station's
+segment into the hub's, which had 110 ps to spare on run 25. On run 26's
+placement script, the select registers of slices 6 and 7 (8 of the corner
+station's 16), with their inverters and roots, were moved after global
+placement to the middle row of the channel below slice 5, and their nets got
+repeaters only in the channels above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 26
+     - Run 27
+   * - placement, setup (estimates)
+     - +41.1
+     - +70.2
+   * - clock tree, setup at SS / hold at FF
+     - -44.6 / met
+     - -2.2 / -18.1
+   * - global route, setup / overflow
+     - -152.3 / 15,414
+     - -144.6 / 15,170
+   * - repair stage, setup / hold at FF, flow's extraction, first three rounds
+     - -72.1 to -72.2 / -1.2 to +3.9
+     - -85.2 to -85.1 / -13.5
+
+The repair stage's rounds did not move its hold miss, and the run was stopped in
+its fourth round. Run 27's paths were not read before it was stopped, so the cause
+of both misses is not known. The change was not kept, and the flow stays at run 26.
+
 What was not checked
 --------------------
 

@@ -183,6 +183,12 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $instances_before}]
 utl::report "Hold repair: $hold_cells cells"
 
+# Scan enable at its real slews, as in placement
+set scan_enable_slew_margin 20
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $scan_enable_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 estimate_parasitics -placement
 check_placement

@@ -461,7 +461,12 @@ proc station_slot {station} {
         set row [expr {$rank % $rows}]
         set column [expr {($rank / $rows) % $columns}]
     } else {
-        set row [expr {($rank / $columns) % $rows}]
+        # The legalizer counts rows, not microns, and the rows next to a channel's edge
+        # rows lie in the next channel, 160 um away past a slice. On run 25 six lane
+        # repeaters of the channel below slice 5 were pushed off its bottom row into the
+        # top row below slice 4, which left their lanes a 330 um stretch. The slots keep
+        # off both edge rows.
+        set row [expr {1 + ($rank / $columns) % max(1, $rows - 2)}]
         set column [expr {$rank % $columns}]
     }
     list [expr {$x2 - ($column + 0.5) * $::repeater_pitch}] [expr {$y1 + ($row + 0.5) * $::row_height}]
@@ -475,6 +480,7 @@ set far_stations [lmap index $far_stations_at {
     list [expr {$x1 + $far_station_offset}] $y1 [expr {$x2 - $channel_margin}] $y2
 }]
 set slots {}
+set slot_of {}
 foreach station [concat {*}$near_station_sets $far_stations] {
     dict set slots $station 0
 }
@@ -561,8 +567,10 @@ foreach entry $trunk {
         lassign $station x1 y1 x2 y2
         set loads [loads_beyond $net $axis [dbu [expr {$axis eq "x" ? $x1 : $y1}]]]
         if {![llength $loads]} continue
+        set slot [station_slot $station]
         set repeater [insert_buffer -buffer_cell $repeater_cell -load_pins $loads \
-            -location [station_slot $station] -buffer_name trunk_repeater -net_name trunk]
+            -location $slot -buffer_name trunk_repeater -net_name trunk]
+        dict set slot_of [get_full_name $repeater] $slot
         lappend repeaters [routed_like $repeater $layer]
     }
     set loads [remote_loads $net $source]
@@ -793,6 +801,15 @@ utl::report "Stations and stops: $aligned cells in line with their lanes"
 estimate_parasitics -placement
 repair_design -case_ports -max_wire_length $repeater_reach
 detailed_placement
+set displaced 0
+dict for {name slot} $slot_of {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $slot x y
+    lassign [$inst getLocation] place_x place_y
+    if {abs([um $place_x] - $x) + abs([um $place_y] - $y) > $channel_width} { incr displaced }
+}
+utl::report "Trunk: $displaced station repeaters legalized more than $channel_width um from their slots"
 
 # The stations' repeaters keep their legal places from here on. Held only from sizing
 # and removal, 97 of the vertical arm's 533 lanes had one moved out of its channel by
@@ -809,6 +826,17 @@ utl::report "Trunk: $locked station repeaters locked in place"
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $estimate_setup_margin
+detailed_placement
+
+# Scan enable at its real slews
+# The functional constraints hold scan_en at 0, so its drivers have no slew in the
+# flow's timing, and repair left nets that sign-off read over the limit at 1,088 SE pins
+# on run 25. They are repaired with the case analysis lifted for that pass alone.
+set scan_enable_slew_margin 20
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin $scan_enable_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 
