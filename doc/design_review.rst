@@ -123,9 +123,9 @@ top found later. The state column says what has been run.
      - Top pin placement and global route: no overflow in each vertical
        channel.
      - open: the detailed route is clean in the far channels and corridors
-       but for 7 M5 wire ends and shorts at the link pins of slices 6 and 7
-       (run 25, runs/top_trunk.rst); the global route is still short of its
-       reserve (16,801 tracks in all on run 25; the corridors of slices 4 to
+       but for 8 M5 wire ends and shorts at the link pins of slices 6 and 7
+       (run 26, runs/top_trunk.rst); the global route is still short of its
+       reserve (15,414 tracks in all on run 26; the corridors of slices 4 to
        6 about 1,000 tracks each on run 21), though of no real track on
        run 17 (runs/top_overflow.rst)
    * - B4
@@ -136,10 +136,10 @@ top found later. The state column says what has been run.
        M4 and count the insert gates.
      - Top global route per layer in each corridor; flat timing of the trunk
        segments.
-     - open: the near corridors route clean (runs 21 to 25), but the global
+     - open: the near corridors route clean (runs 21 to 26), but the global
        route is still short of its reserve over corridors 1 and 3 (about 900
-       tracks each on run 21), and flat timing of run 25 meets 98 of 103
-       functional segments, worst -78.2 ps, every near command segment met
+       tracks each on run 21), and flat timing of run 26 meets 99 of 103
+       functional segments, worst -72.2 ps, every near command segment met
        (runs/top_trunk.rst, doc/bus_plan.rst)
    * - B5
      - medium
@@ -152,8 +152,8 @@ top found later. The state column says what has been run.
      - open again: run 19 held the near bands at 36 to 43% with repeaters in
        every second band (runs/top_closure.rst), but those 220 um stretches
        took 200 to 230 ps on run 21's extraction, and with a repeater in every
-       band from run 22 on the bands east of slices 0 to 2 are 74.2 to 75.3%
-       full on runs 23 to 25 (runs/top_trunk.rst; signoff/pending)
+       band from run 22 on the bands east of slices 0 to 2 are 74.2 to 75.5%
+       full on runs 23 to 26 (runs/top_trunk.rst; signoff/pending)
    * - R1
      - high
      - A LOAD waiting on a PUT gets the acknowledgement's empty data instead

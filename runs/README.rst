@@ -1632,6 +1632,78 @@ Every run
      -
      -
      - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 26
+     - f1a97b6
+     - placement
+     - +41.1, placement estimate
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 26
+     - f1a97b6
+     - clock tree
+     - -44.6, propagated clocks
+     - -1,875
+     - met
+     -
+     -
+     -
+     - 3,098 hold cells
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 26
+     - f1a97b6
+     - global route
+     - -152.3, global route
+     - -31,645
+     - -28.3
+     - 15,414
+     -
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 26
+     - f1a97b6
+     - repair stage, GDS
+     - -72.2, flow's extraction
+     - -5,586
+     - +3.9 at FF, flow's extraction
+     -
+     - 8 after repair
+     -
+     - 44,571, SLVT 17.0%
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 26, sign-off's timing, routing and ir checks
+     - f1a97b6
+     - sign-off, 7 checks
+     - -111.1, sign-off's extraction
+     - -14.3 ns
+     - +2.5 at FF
+     -
+     - 8 routing markers
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 27, stopped in the repair stage
+     -
+     - repair stage, fourth round
+     - -85.1, flow's extraction
+     - -8,624
+     - -13.5 at FF, flow's extraction
+     - 15,170 at global route
+     -
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
    * - both
      - flat timing, run 21
      - a64a369
@@ -1663,6 +1735,18 @@ Every run
      - -78.2, flow's extraction
      - -9,228
      - +0.5
+     -
+     -
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - both
+     - flat timing, run 26
+     - f1a97b6
+     - flat timing, propagated clocks, 99 of 103 functional and 10 of 10 scan segments met
+     - -72.2, flow's extraction
+     - -6,372
+     - met
      -
      -
      -
@@ -1854,4 +1938,10 @@ for the top yet, because no whole top run has been made with ``--record``.
      - 53b07de
      - parasitics, lvs, clocks
      - slack (setup -131.2 ps, hold -0.5 ps), slew (1,173 pins), ir (11.99%), routing (7 markers)
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 26, seven checks alone
+     - f1a97b6
+     - parasitics, lvs, clocks
+     - slack (setup -111.1 ps), slew (10 pins), ir (12.52%), routing (8 markers)
      - `top_trunk <top_trunk.rst>`__

@@ -437,6 +437,33 @@ the insert logic of stops 5 and 4 (-60.3 ps, 228 ps of it in gates). The tree
 differs from run 25's, since the placement does, and the global route's figure
 moved the other way; neither change touches the clock.
 
+Sign-off's seven checks on run 26 (parasitics, slack, electrical, clocks,
+routing, lvs and ir, one run of 4 cores):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 781 s
+   OPEN  electrical   7 of 13 items passed, 1051 s
+           fail slew/func/SS: 10 pins over; worst trunk_repeater10393/A 0.4492 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 1053 s
+   OPEN  slack        47 of 48 items passed, 1053 s
+           fail setup/func/SS: -0.11105 ns (at least 0), u_corner.lane_select_out[15]$_DFF_P_/QN to g_slice[7].u_slice/cmd_data[20]; 452 of 15464 endpoints miss, by 14.27 ns in all
+   OPEN  ir           0 of 2 items passed, 1792 s
+           fail drop/VDD: 12.518 % (at most 1.5), 87.6 mV at input1143 (501.201, 510.03)
+   PASS  clocks       16 of 16 items passed, 2511 s
+   OPEN  routing      5 of 7 items passed, 3176 s
+   figures: wire_length_um=1.5892e+06 period_ns=0.69 setup_slack_ns=-0.11105 hold_slack_ns=0.002491
+
+The slew misses fell from 1,173 pins to 10, hold at FF is met (+2.5 ps), and
+setup improved from -131.2 to -111.1 ps. The routing check's 8 markers are the
+router's 8 at the link pins of slices 6 and 7.
+
+Flat timing of run 26 on the flow's own extraction met 99 of the 103 functional
+segments and all 10 scan segments, with setup -72.2 ps (TNS -6,372 ps) in the
+functional mode and hold met at FF. The misses were the corner station's lanes
+into slice 6 (-6.6 ps) and slice 7 (-72.2 ps), and the returns of slice 5
+(-46.9 ps) and of stop 6's station (-60.3 ps) into the corner station.
+
 Run 27: the last far slices' selects launched higher up the arm
 ---------------------------------------------------------------
 
@@ -478,4 +505,5 @@ What was not checked
 - Sign-off's drc check on any of these runs: on run 21 it drew about 70 of
   its 1,037 windows in 32 minutes at 4 cores and was stopped, so no DRC figure
   exists after run 16.
-- Sign-off's lvs and ir checks on run 22, and any sign-off check on run 24.
+- Sign-off's lvs and ir checks on run 22, any sign-off check on runs 24 and
+  27, and flat timing of runs 24 and 27.

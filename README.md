@@ -11,22 +11,24 @@ the long buses.
 
 <img src="doc/images/eru_top_route.png" alt="routed top level" width="300"> <img src="doc/images/eru_slice_route.png" alt="routed slice" width="180">
 
-The top after its route and repair stage (left, run 21 of runs/top_closure.rst,
-`make route-top` at commit a64a369) and the routed slice (right, from the
+The top after its route and repair stage (left, run 26 of runs/top_trunk.rst,
+`make route-top` at commit f1a97b6) and the routed slice (right, from the
 `make check` run of commit 3938c7f; the slice's layout is unchanged since).
 
 **Status: not signed off.** The slice is signed off: its fourth whole
 sign-off run, on the frozen RTL, ended `SIGNOFF PASS eru_slice: 27 passed`
-(runs/slice_signoff_4.rst). The top reaches GDS, and its detailed route is
-now nearly clean: the router leaves 10 violations after the repair stage,
-all M5 wire ends at the link pins of slices 6 and 7, from 5,163 on run 17,
-and the flow's own extraction accepts the layout (run 21). Its timing with
-sign-off's extraction still misses (setup -253.7 ps at SS, hold -24.1 ps at
-FF on run 21), as do the trunk's slew limit and the top's static IR drop
-(10.96%, the grid of run 16, which the flow still builds). The last whole top
-sign-off run was made on run 16; the checks since were run alone.
-Every open item stands in `signoff/pending` and in the table below. The RTL
-is frozen (see RTL freeze).
+(runs/slice_signoff_4.rst). The top reaches GDS with 8 router violations
+after the repair stage, all M5 wire ends and shorts at the link pins of
+slices 6 and 7, and the flow's own extraction accepts the layout (run 26).
+With sign-off's extraction its setup misses by 111.1 ps at SS (452
+endpoints, the corner station's lane select into slice 7), while hold at FF
+is met (+2.5 ps) and 10 pins are over the slew limit. The static IR drop is 12.5%
+on the grid that the flow builds; a grid with feed pairs across the trunk's
+band reads 2.3% at sign-off but does not route yet (runs/top_power.rst).
+Sign-off's drc check has not been run on the top since run 16, and no whole
+top sign-off run has been made since then: the checks were run alone. Every
+open item stands in `signoff/pending` and in the table below. The RTL is
+frozen (see RTL freeze).
 
 ## Targets and results
 
@@ -46,34 +48,33 @@ is frozen (see RTL freeze).
 | Slice static IR drop | 1.0% | within 1.0% on both rails | sign-off ir | met |
 | Slice utilization outside the corridor | 63% | 67.2% after the ECO (65.0% placed) | floorplan check | met at placement |
 | Die area (goals at RTL freeze) | slice 15,934 um2, top 512,294 um2 (bounding box) | 15,934 and 512,293.7 um2 | sign-off goals with placement, run alone on the slice and on run 21 | met |
-| SLVT share | <= 28% | 17.0% (slice), 24.2% (top, run 21); 30.9% on run 20, whose correlated wire estimates were taken back | scripts/check_slvt.py | met |
+| SLVT share | <= 28% | 17.0% (slice), 17.0% (top, run 26); 30.9% on run 20, whose correlated wire estimates were taken back | scripts/check_slvt.py | met |
 | Scan chains | <= 2,000 flops a chain | slice 24 of 421; top 48 through 4 slices, 4 of up to 1,560 | scripts/check_scan.py | met |
 | Scan shift | every chain | slice 24 chains; top 52 chains, 86,471 scan registers | make scan-slice, scan-top | met |
 | No control output unknown after reset | all | slice netlist, top RTL and top netlist | make xcheck-slice, xcheck-top, xcheck-top-netlist | met |
 | Equivalence of the final netlists with the RTL | proved | slice; top with its slices as boxes | make equiv-slice, equiv-top | met |
-| Top setup at SS | >= 0 | -253.7 ps routed, with sign-off's extraction (run 21; -253.3 ps on run 19, -280.7 ps on run 17); -228.8 ps on the flow's own extraction (run 21) | sign-off slack, top flow | open |
-| Top hold at FF | >= 0 | -24.1 ps routed, with sign-off's extraction (runs 19 and 21, 32 endpoints); met on placement estimates after the route | sign-off slack, top flow | open |
-| Top clock mean arrival at SS | as low as the L allows | 577 ps (777 ps with clk on the west edge) | top flow, alignment.rpt, run 17 | |
-| Top global route | no overflow | 14,892 tracks short of the reserve (run 19; 15,509 on run 17), none short of the real capacity on run 17; trials on the global route alone reach 76 (runs/top_overflow.rst) | top flow | open |
-| Top detailed route | clean | 10 router violations after the repair stage, all at the link pins of slices 6 and 7 (run 21); 5,163 on run 17, 176,945 on run 9 | top flow | open |
-| Top channel bands | <= 70% | 36 to 43% in the near bands, 50 to 51% in the far ones (run 19) | floorplan check | met |
-| Top sign-off | SIGNOFF PASS | 20 checks passed; open routing, ir, lvs, slack, electrical, drc (7,657 markers in 16 rules); failed parasitics and clocks on pending rows since updated, levels (passed when run again after the slice's fourth run) and record (run 16 layout) | sign-off, runs/top_signoff_2.rst | open |
-| Flat timing of the bus segments | >= 0 | 78 of 96 functional segments met on run 21 with the flow's own extraction, worst -228.3 ps at SS, -12.9 ps hold at FF; the 10 scan segments met (doc/bus_plan.rst) | scripts/flat_timing.tcl, scripts/check_flat.py | open |
-| Top static IR drop | 1.5% | 10.96% (VDD), 10.74% (VSS) in the trunk band east of slice 1 (run 16, the grid the flow builds); a rebuilt grid gives 1.98% by our own analysis, but its route failed (runs/top_power.rst) | sign-off ir, runs/top_signoff_2.rst | open |
+| Top setup at SS | >= 0 | -111.1 ps routed, with sign-off's extraction (run 26; -131.2 ps on run 25, -253.7 ps on run 21); -72.2 ps on the flow's own extraction (run 26) | sign-off slack, top flow | open |
+| Top hold at FF | >= 0 | +2.5 ps with sign-off's extraction (run 26; -0.5 ps at 8 port inputs on run 25, +0.8 ps on run 23); +3.9 ps on the flow's own extraction | sign-off slack, top flow | met |
+| Top clock mean arrival at SS | as low as the L allows | 556 ps (run 26; 510 ps on run 25, 777 ps with clk on the west edge) | top flow, alignment report | |
+| Top global route | no overflow | 15,414 tracks short of the reserve (run 26; 16,801 on run 25), none short of the real capacity on run 17; trials on the global route alone reach 76 (runs/top_overflow.rst) | top flow | open |
+| Top detailed route | clean | 8 router violations after the repair stage, all at the link pins of slices 6 and 7 (run 26; 7 on run 25); 5,163 on run 17 | top flow, sign-off routing | open |
+| Top channel bands | <= 70% | 75.5%, 74.2% and 75.0% in the bands east of slices 0 to 2 (run 26), since a repeater on every bit in every band; 36 to 43% on run 19 with repeaters in every second band | floorplan check | open |
+| Top sign-off | SIGNOFF PASS | checks run alone on run 26: parasitics, lvs and clocks pass; slack, electrical, ir and routing open; drc last run on run 16 (7,657 markers in 16 rules); last whole run on run 16 (runs/top_signoff_2.rst) | sign-off, runs/top_trunk.rst | open |
+| Flat timing of the bus segments | >= 0 | 99 of 103 functional segments met on run 26 with the flow's own extraction, worst -72.2 ps at SS (run 25: 98, -78.2 ps); hold met at FF; the 10 scan segments met (doc/bus_plan.rst) | scripts/flat_timing.tcl, scripts/check_flat.py | open |
+| Top static IR drop | 1.5% | 12.52% (VDD), 12.52% (VSS) in the far channels (run 26, the grid that the flow builds); a grid with feed pairs reads 2.26% and 1.92% at sign-off, but its route failed (runs/top_power.rst) | sign-off ir | open |
 | Top recovery and removal | >= 0 | met (run 19); -67.4 ps into the far stops on run 17, with two cycles for their release | sign-off slack | met |
 | Top ports | a buffer at every port | every port (runs 18 and 19) | sign-off electrical | met |
-| Top slew at SS | <= 320 ps | 1,419 pins over, worst 525 ps at a trunk repeater (run 19) | sign-off electrical | open |
+| Top slew at SS | <= 320 ps | 10 pins over, worst 449 ps at a trunk repeater (run 26); 1,173 on run 25, most of them scan enables | sign-off electrical | open |
 
 The bench figures come from commit 20cc877 and every later one. The slice's
 come from its fourth whole sign-off run, on the frozen RTL and the layout
 that `make check` rebuilds at commit cac9b52. The top's flow figures come
-from run 21 of runs/top_closure.rst (commit a64a369, which `make check`
-rebuilds), and its sign-off figures from the checks run alone on run 21
-(routing on run 19, commit 513e45f, whose placement and route run 21 repeats
-exactly before its repair stage). Flat timing and the generated bus plan come from run 21 with
-the flow's own extraction. The
-sign-off's `die_area_um2` figure reads the top's bounding box (512,294 um2),
-not the L's 174,576 um2. runs/README.rst holds the table of every run.
+from run 26 of runs/top_trunk.rst (commit f1a97b6, which `make check`
+rebuilds), and its sign-off figures from the checks run alone on run 26.
+Flat timing and the generated bus plan come from run 26 with the flow's own
+extraction. The sign-off's `die_area_um2` figure reads
+the top's bounding box (512,294 um2), not the L's 174,576 um2.
+runs/README.rst holds the table of every run.
 
 `make signoff` rebuilds both levels, runs the sign-off command whole on each
 and then the project's own checks, with one line a level. It has not yet
@@ -83,29 +84,29 @@ were run one by one on the layouts named above.
 
 ## Open work
 
-- The top's detailed route: 10 router violations after the repair stage
-  (run 21), all M5 wire ends at the link pins of slices 6 and 7, which the
-  slice's abstract surrounds with obstruction. Run 20 also had two shorts
-  between signal nets on the M3 track beside the far slices' east pins; a
-  wider ripped-up neighbourhood and an M3 keep-out along those pins did not
-  remove them there (runs/top_closure.rst).
-- Top timing with the sign-off's extraction: setup misses by 253.3 ps at SS
-  (slice 7's return control into the corner station), hold by 24.1 ps at FF,
-  and 1,419 pins are over the slew limit, all on run 19. The trunk's wires
-  cost more than the plan's figures (M7 about 70 ps and M4 87 to 107 ps per
-  100 um against 40 and 50), and coupling is most of their capacitance
-  (runs/top_correlation.rst). Wire estimates set from that study made
-  sign-off's worst setup worse and broke the SLVT share, so they were taken
-  back (run 20).
-- The top's static drop: 10.96% on run 16 in the trunk's bands. A rebuilt
-  grid (M8 feeds across the band, arrays of cuts on V5, wider M3) gives 1.98%
-  at worst by our own analysis, but the detailed route failed with it (7,522
-  violations), so it is kept as a patch (runs/top_power.rst).
-- The global route is 14,892 tracks short of its reserve, though none short
-  of the real capacity; gcell-aligned reserve regions, M7 keep-outs beside
-  the slices' supply stacks and smaller channel shares take it to 76 in
-  trials on the global route alone (runs/top_overflow.rst).
-- DRC and LVS of the top were last run on run 16.
+- Top setup with sign-off's extraction: -111.1 ps at SS on run 26. The worst
+  paths are the corner station's lane select into slice 7 (four channels,
+  835 um, 256 ps in repeaters) and stop 6's return station into the corner
+  station through the insert logic of stops 5 and 4. Sign-off's worst setup
+  is 39 ps below the flow's on run 26 and 53 ps below on run 25. Launching
+  the last far slices' selects from higher up the arm (run 27) missed hold
+  and was not kept.
+- The top's static drop: 12.5% on the grid that the flow builds. Feed pairs
+  across the trunk's band meet the limit by our estimate and read 2.26% at
+  sign-off, worst at the margin's link-pin clusters, but their stacks take
+  about 160 of a near band's 833 M4 tracks and the route failed
+  (runs/top_power.rst).
+- The bands east of slices 0 to 2 are about 75% full against 70%, since a
+  repeater on every lane and return bit in every band keeps the trunk's
+  stretches short.
+- The detailed route: 8 router violations at the link pins of slices 6 and
+  7, which the slice's abstract surrounds with obstruction. The global route
+  is 15,414 tracks short of its reserve, though none short of the real
+  capacity on run 17 (runs/top_overflow.rst).
+- Slew: 10 pins over the limit on run 26, at the inputs of vertical-arm
+  repeaters.
+- DRC of the top was last run on run 16; a sign-off drc run on the top takes
+  hours at this size and was not started.
 - No whole top run has been made with `--record` yet, so the sign-off's
   record check has no row to compare the top with.
 
