@@ -13,8 +13,9 @@ integration notes.
 Views
 -----
 
-The top's layout is run 21 of the run record "Top: from 5,163 router
-violations to a route that extraction accepts" (commit a64a369), and the slice's is the one of its fourth whole sign-off run. The
+The top's layout is run 26 of the run record "Top: trunk stations, repeaters
+and repair on extracted wires" (commit f1a97b6), and the slice's is the one of
+its fourth whole sign-off run. The
 Liberty views, the SPEF and the clock reports are made in sessions of
 ``flow/eru_top/handoff.tcl``, one step or corner to a session.
 
@@ -127,8 +128,15 @@ they rebuild whichever flow stage is out of date, with ``THREADS``. The
 hand-off's own sessions take ``HANDOFF_THREADS`` (4). A failed step stops the
 target, prints the end of its log, and leaves no output of its own.
 
-State on run 21
----------------
+State on runs 21 and 26
+-----------------------
+
+``make handoff`` on run 26 (commit f1a97b6, run record "Top: trunk stations,
+repeaters and repair on extracted wires") made every file of both levels,
+the top's SPEF and its Liberty at SS, TT and FF among them, with THREADS=8
+and HANDOFF_THREADS=4. Its clock reports are the figures of the integration
+notes. The slice's netlist was not compared with the one that
+``make equiv-slice`` proved on that run.
 
 ``make handoff`` on run 21 (commit a64a369, run record "Top: from 5,163 router
 violations to a route that extraction accepts") made every file of both

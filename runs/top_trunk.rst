@@ -464,6 +464,35 @@ functional mode and hold met at FF. The misses were the corner station's lanes
 into slice 6 (-6.6 ps) and slice 7 (-72.2 ps), and the returns of slice 5
 (-46.9 ps) and of stop 6's station (-60.3 ps) into the corner station.
 
+Where sign-off's extra 39 ps come from
+--------------------------------------
+
+The flow's timing session of run 26, given sign-off's SS extraction in place of
+its own, gives exactly sign-off's figures (-111.1 ps, TNS -14.3 ns), so the gap
+lies in the parasitics alone. On sign-off's worst path (the corner station's
+``lane_select_out[15]`` into slice 7's ``cmd_data[20]``) the two extractions
+compare as follows, in ps at SS:
+
+.. code-block:: text
+
+                                             flow   sign-off
+   launch clock at the register              617.0    638.9
+   wire, repeater 10920 to 10919 (170 um)     44.3     57.6
+   wire, repeater 10919 to 10918              30.4     37.9
+   wire, repeater 10918 to 10917              28.1     41.1
+   stop 7's tap and drivers to the pin       187.8    187.3
+   slack                                     -64.5   -111.1
+
+The trunk nets have the same total resistance and capacitance in both files
+(``trunk10919``: 2,525 and 2,538 ohm, 26.2 and 26.2 fF), but sign-off's has 9 to
+14 resistors a net where the flow's has 50 to 55, and its wire delays come out
+about 30% longer on each 170 um stretch. The clock's arrival differs by about
+20 ps at both ends and largely cancels. The repair on the flow's extraction
+therefore stops about 40 ps short of what sign-off reads on the long trunk
+stretches. A lead for the next runs is a late net-delay derate of about 1.3 on
+the trunk's nets in the flow's own repair session, outside the SDC that
+sign-off reads.
+
 Run 27: the last far slices' selects launched higher up the arm
 ---------------------------------------------------------------
 
