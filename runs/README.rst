@@ -1704,6 +1704,18 @@ Every run
      -
      -
      - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 28, run 26's route through a repair timed with wire delays 1.35 times late
+     -
+     - repair stage, GDS
+     - -72.1, flow's extraction
+     - -5,563
+     - -2.2 at FF, flow's extraction
+     -
+     - 8 after repair
+     -
+     - 43,573, SLVT 17.4%
+     - `top_trunk <top_trunk.rst>`__
    * - both
      - flat timing, run 21
      - a64a369

@@ -526,6 +526,26 @@ The repair stage's rounds did not move its hold miss, and the run was stopped in
 its fourth round. Run 27's paths were not read before it was stopped, so the cause
 of both misses is not known. The change was not kept, and the flow stays at run 26.
 
+Run 28: the repair on extracted wires timed with sign-off's wire delays
+------------------------------------------------------------------------
+
+Run 28 is run 26's routed database (``5_route``) through a repair stage that
+times data wires 1.35 times late during the repair on extracted wires (the
+SDC's 5% with the 30% of the previous section), and with the SDC's own derate
+again for the stage's reports. Under the derate the routed layout read
+-120.3 ps, near sign-off's -111.1 ps, but the repair found nothing to win:
+
+.. code-block:: text
+
+   [INFO RCX-0910] Routed: setup slack -120.290, total -19055.592, hold slack -1.190, pins at or over limits 7.
+   [INFO RCX-0911] Round 1 kept: setup slack -120.289, total -19051.082, hold slack -1.190, pins at or over limits 6.
+   [INFO RCX-0912] Round 4 undone: what it won weighs less than what it lost in total slack, hold or limits: setup slack -120.280, total -20678.931, hold slack -1.190, pins at or over limits 6; ...
+
+Rounds 2 to 4 were undone, and with them the hold repair that run 26's second
+round had made: the stage ended at setup -72.1 ps (TNS -5,563 ps), hold -2.2 ps
+at FF on one endpoint, and 8 router violations. The trunk's late stretches are
+held by their wires, which sizing cannot shorten, so the derate was not kept.
+
 What was not checked
 --------------------
 
@@ -534,5 +554,5 @@ What was not checked
 - Sign-off's drc check on any of these runs: on run 21 it drew about 70 of
   its 1,037 windows in 32 minutes at 4 cores and was stopped, so no DRC figure
   exists after run 16.
-- Sign-off's lvs and ir checks on run 22, any sign-off check on runs 24 and
-  27, and flat timing of runs 24 and 27.
+- Sign-off's lvs and ir checks on run 22, any sign-off check on runs 24, 27
+  and 28, and flat timing of runs 24, 27 and 28.
