@@ -88,9 +88,11 @@ were run one by one on the layouts named above.
   paths are the corner station's lane select into slice 7 (four channels,
   835 um, 256 ps in repeaters) and stop 6's return station into the corner
   station through the insert logic of stops 5 and 4. Sign-off's worst setup
-  is 39 ps below the flow's on run 26 and 53 ps below on run 25. Launching
-  the last far slices' selects from higher up the arm (run 27) missed hold
-  and was not kept.
+  is 39 ps below the flow's on run 26 and 53 ps below on run 25: with the
+  same total resistance and capacitance, sign-off's extraction reads each
+  170 um trunk stretch about 30% slower. Launching the last far slices'
+  selects from higher up the arm (run 27) and timing the final repair with
+  sign-off's wire delays (run 28) missed hold and were not kept.
 - The top's static drop: 12.5% on the grid that the flow builds. Feed pairs
   across the trunk's band meet the limit by our estimate and read 2.26% at
   sign-off, worst at the margin's link-pin clusters, but their stacks take
