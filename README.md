@@ -62,8 +62,8 @@ frozen (see RTL freeze).
 | Top sign-off | SIGNOFF PASS | checks run alone on run 26: parasitics, lvs and clocks pass; slack, electrical, ir and routing open; drc last run on run 16 (7,657 markers in 16 rules); last whole run on run 16 (runs/top_signoff_2.rst) | sign-off, runs/top_trunk.rst | open |
 | Flat timing of the bus segments | >= 0 | 99 of 103 functional segments met on run 26 with the flow's own extraction, worst -72.2 ps at SS (run 25: 98, -78.2 ps); hold met at FF; the 10 scan segments met (doc/bus_plan.rst) | scripts/flat_timing.tcl, scripts/check_flat.py | open |
 | Top static IR drop | 1.5% | 12.52% (VDD), 12.52% (VSS) in the far channels (run 26, the grid that the flow builds); a grid with feed pairs reads 2.26% and 1.92% at sign-off, but its route failed (runs/top_power.rst) | sign-off ir | open |
-| Top recovery and removal | >= 0 | met (run 19); -67.4 ps into the far stops on run 17, with two cycles for their release | sign-off slack | met |
-| Top ports | a buffer at every port | every port (runs 18 and 19) | sign-off electrical | met |
+| Top recovery and removal | >= 0 | met at SS, TT and FF in both modes (run 26); -67.4 ps into the far stops on run 17, with two cycles for their release | sign-off slack | met |
+| Top ports | a buffer at every port | every port (run 26, and since run 18) | sign-off electrical | met |
 | Top slew at SS | <= 320 ps | 10 pins over, worst 449 ps at a trunk repeater (run 26); 1,173 on run 25, most of them scan enables | sign-off electrical | open |
 
 The bench figures come from commit 20cc877 and every later one. The slice's
