@@ -31,6 +31,7 @@ proc repair_violations {report rounds} {
     set violations [drc_count $report]
     for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
         set names [violation_nets $report]
+        incr ::keepouts [pin_keepouts $report]
         global_route -start_incremental
         foreach name $names {
             set net [$block findNet $name]
@@ -49,8 +50,67 @@ proc repair_violations {report rounds} {
     if {$report ne "$::stage_dir/drc.rpt"} { file copy -force $report $::stage_dir/drc.rpt }
     return $violations
 }
+# Keep-outs at slice pins
+# On run 26 the router's last violations were all at the far slices' link pins. The
+# router came over the slice's corridor on M6 or M4, which the abstract leaves open, and
+# dropped onto the pin with a via whose M5 pad reaches past the pin into the slice's own
+# wires beside it. Each slice pin at a violation gets V4 and V5 blockages just inside the
+# outline, so that its wire leaves the pin on M5 and turns in the channel.
+set pin_keepout_width 0.3
+set pin_keepout_depth 0.4
+proc pin_keepouts {report} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set done [dict create]
+    set in [open $report]
+    set lines [split [read $in] \n]
+    close $in
+    foreach line $lines {
+        if {![regexp {srcs:(.*)} $line -> sources]} continue
+        set net_name ""
+        set inst_name ""
+        foreach source $sources {
+            regexp {^net:(.+)$} $source -> net_name
+            regexp {^inst:(.+)$} $source -> inst_name
+        }
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+        set net [$block findNet $net_name]
+        if {$inst eq "NULL" || $net eq "NULL" || ![[$inst getMaster] isBlock]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst} continue
+            set key [$inst getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $done $key]} continue
+            set pin [$iterm getBBox]
+            set outline [$inst getBBox]
+            set width [dbu $::pin_keepout_width]
+            set depth [dbu $::pin_keepout_depth]
+            set x0 [expr {[$pin xMin] - $width}]
+            set x1 [expr {[$pin xMax] + $width}]
+            set y0 [expr {[$pin yMin] - $width}]
+            set y1 [expr {[$pin yMax] + $width}]
+            if {[$pin yMin] == [$outline yMin]} {
+                set box [list $x0 [$outline yMin] $x1 [expr {[$outline yMin] + $depth}]]
+            } elseif {[$pin yMax] == [$outline yMax]} {
+                set box [list $x0 [expr {[$outline yMax] - $depth}] $x1 [$outline yMax]]
+            } elseif {[$pin xMin] == [$outline xMin]} {
+                set box [list [$outline xMin] $y0 [expr {[$outline xMin] + $depth}] $y1]
+            } elseif {[$pin xMax] == [$outline xMax]} {
+                set box [list [expr {[$outline xMax] - $depth}] $y0 [$outline xMax] $y1]
+            } else {
+                continue
+            }
+            foreach layer {V4 V5} {
+                odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+            }
+            dict set done $key 1
+            utl::report "Pin keep-out: $key at [lmap value $box { format %.3f [um $value] }]"
+        }
+    }
+    dict size $done
+}
 set eco_rounds 3
 set eco_nets 0
+set keepouts 0
 set violations [repair_violations [file dirname $stage_dir]/5_route/drc.rpt $eco_rounds]
 
 # Timing on extracted wires
@@ -81,6 +141,21 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set eco_hold_margin 25
 set eco_slew_margin 20
 repair_extracted $extraction_rules $eco_hold_margin $eco_slew_margin
+
+# Scan enables on extracted wires
+# The scan enables are under case analysis in the repair above, and on run 26 up to
+# 327 ps reached the hub's flops once it was lifted. They are repaired again with it
+# lifted, as in placement, and the changed nets routed.
+set instances_before [llength [$block getInsts]]
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/slew_drc.rpt -verbose 1
+utl::report "Scan enable repair: [expr {[llength [$block getInsts]] - $instances_before}] cells added"
+
 write_route_markers $stage_dir/repair_drc.rpt
 set violations [repair_violations $stage_dir/repair_drc.rpt $eco_rounds]
 utl::report "After timing repair: $violations violations"
@@ -119,4 +194,4 @@ report_clock_tree $stage_dir/clock.rpt
 report_stage
 drop_clock_probes
 write_flow_checks drc_violations $violations unrouted_nets $unrouted wiring_faults $wiring \
-    extraction_refused $extraction_refused eco_nets $eco_nets
+    extraction_refused $extraction_refused eco_nets $eco_nets pin_keepouts $keepouts
