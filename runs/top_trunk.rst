@@ -493,6 +493,64 @@ stretches. A lead for the next runs is a late net-delay derate of about 1.3 on
 the trunk's nets in the flow's own repair session, outside the SDC that
 sign-off reads.
 
+Where sign-off puts a wire's coupling
+-------------------------------------
+
+Sign-off's SPEF of run 26 splits each wire segment's ground capacitance between
+the segment's two end nodes, as a pi section, but puts the segment's whole
+coupling capacitance on the node where the segment ends, the second node of
+its resistor in ``*RES``. On the trunk those are the far ends, seen from the
+driver. ``trunk10918`` (169 um of M7) has one 1,971.5 ohm resistor for the
+stretch, 2.3 fF of ground capacitance on each of its ends and about 15 fF of
+coupling on the far end alone (lines of its ``*D_NET``, in pF and ohm):
+
+.. code-block:: text
+
+   *CAP
+   5 *34525:40 0.0022616
+   6 *34525:38 0.00227999
+   32 *34525:40 *34822:110 0.00615314
+   46 *34525:40 *38162:122 0.0061092
+   *RES
+   8 *34525:38 *34525:40 1971.5
+
+The flow's extraction spreads the same 25 fF over 50 resistors. The Elmore
+delay from the driver to the next repeater is 38.2 ps in sign-off's file and
+28.4 ps in the flow's (``trunk10919``: 34.7 and 31.1 ps). Coupling is three
+quarters of a trunk net's capacitance, so where it sits decides most of the
+stretch's delay.
+
+To size this, ``scripts/spef_split_coupling.py`` wrote a copy of sign-off's SS
+SPEF with half of each coupling capacitor moved to the first node of its
+segment, totals unchanged, and the flow's timing session of run 26 read each
+file in turn (one thread each, SS alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Setup WNS
+     - Setup TNS
+     - Slew at ``trunk_repeater10393/A``
+   * - the flow's extraction
+     - -72.2 ps
+     - -5.56 ns
+     - 377 ps
+   * - sign-off's extraction
+     - -111.1 ps
+     - -14.30 ns
+     - 449 ps
+   * - sign-off's, coupling shared between segment ends
+     - -93.9 ps
+     - -7.47 ns
+     - 393 ps
+
+Where the coupling sits accounts for 17 of the 39 ps on the worst path and for
+6.8 of the 8.7 ns of TNS between the two extractions. The rest was not traced.
+We read the far-end lumping as pessimism in sign-off's extraction of long wires,
+but it does not change what is open: the trunk misses setup on the flow's own
+extraction too (-72.2 ps), and sign-off's figure stays the one that counts.
+
 Run 27: the last far slices' selects launched higher up the arm
 ---------------------------------------------------------------
 
