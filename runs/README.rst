@@ -1716,6 +1716,18 @@ Every run
      -
      - 43,573, SLVT 17.4%
      - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 29, run 26's route through the repair stage with via keep-outs at slice pins
+     - ec9d090
+     - repair stage, GDS
+     - -71.9, flow's extraction
+     - -4,515
+     - +3.9 at FF, flow's extraction
+     -
+     - 0 after repair
+     -
+     - 44,634, SLVT 17.1%
+     - `top_trunk <top_trunk.rst>`__
    * - both
      - flat timing, run 21
      - a64a369

@@ -604,6 +604,64 @@ round had made: the stage ended at setup -72.1 ps (TNS -5,563 ps), hold -2.2 ps
 at FF on one endpoint, and 8 router violations. The trunk's late stretches are
 held by their wires, which sizing cannot shorten, so the derate was not kept.
 
+Run 29: via keep-outs at the slices' pins, scan enables on extracted wires
+--------------------------------------------------------------------------
+
+Run 29 is run 26's routed database (``5_route``) through the repair stage of
+commit ec9d090, which takes on two of run 26's sign-off items.
+
+- Routing. All 8 of run 26's violations were at link pins of slices 6 and 7,
+  which face down the arm. Their nets (``net1941`` to ``nreq_data[88]`` of
+  slice 7, for example) came over the slice's corridor on M7 and M6, where the
+  abstract leaves those layers open to the top, and dropped onto the pin with a
+  VIA56. The via's M5 pad reaches 11 nm past the 84 nm pin into the slice's own
+  M5 beside it, so the router could not mend them by rerouting, only by leaving
+  the pin on M5. The stage now puts V4 and V5 blockages 0.3 um either side of
+  each slice pin named at a violation and 0.4 um into the outline, and routes
+  the nets again.
+- Slew. Five of run 26's ten misses were scan-enable pins of the hub at up to
+  321 ps. The repair on extracted wires keeps the scan enable under case
+  analysis, where its slew does not propagate; lifted, the flow's own
+  extraction reads 327 ps there. The stage now repairs the design once more
+  with it lifted, as placement and the tree stage do, and routes the changed
+  nets.
+
+.. code-block:: text
+
+   Repair round 1: 8 nets routed again, 0 violations
+   [INFO RSZ-0034] Found 49 slew violations.
+   [INFO RSZ-0038] Inserted 62 buffers in 59 nets.
+   After timing repair: 0 violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair stage
+     - Run 26
+     - Run 29
+   * - router violations after the stage
+     - 8
+     - 0
+   * - setup at SS, flow's extraction
+     - -72.2 ps, TNS -5,586 ps
+     - -71.9 ps, TNS -4,515 ps
+   * - hold at FF, flow's extraction
+     - +3.9 ps
+     - +3.9 ps
+   * - cells, SLVT share
+     - 44,571, 17.0%
+     - 44,634, 17.1%
+
+The other five slew misses are trunk stretches in the vertical arm, such as
+``trunk10394`` from the channel below slice 4 to the one below slice 5. It has
+169 um of M7 like any other stretch, but runs beside other lanes over its whole
+length, so 57 of its 70 fF is coupling (a typical stretch has 20 of 26 fF), and
+the next repeater sees 377 ps on the flow's extraction and 449 ps on
+sign-off's. No row lies between the channels for a buffer. A first version of
+the stage routed such nets again with three times the spacing on M6 and M7; the
+router then left about 510 M7 shorts between two of them and their neighbours
+after four passes, and the step was dropped.
+
 What was not checked
 --------------------
 
