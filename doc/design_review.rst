@@ -123,9 +123,9 @@ top found later. The state column says what has been run.
      - Top pin placement and global route: no overflow in each vertical
        channel.
      - open: the detailed route is clean in the far channels and corridors
-       but for 8 M5 wire ends and shorts at the link pins of slices 6 and 7
-       (run 26, runs/top_trunk.rst); the global route is still short of its
-       reserve (15,414 tracks in all on run 26; the corridors of slices 4 to
+       and sign-off's routing check passes (run 29, via keep-outs at the link
+       pins of slices 6 and 7, runs/top_trunk.rst); the global route is still
+       short of its reserve (15,414 tracks in all on run 26; the corridors of slices 4 to
        6 about 1,000 tracks each on run 21), though of no real track on
        run 17 (runs/top_overflow.rst)
    * - B4
@@ -138,8 +138,8 @@ top found later. The state column says what has been run.
        segments.
      - open: the near corridors route clean (runs 21 to 26), but the global
        route is still short of its reserve over corridors 1 and 3 (about 900
-       tracks each on run 21), and flat timing of run 26 meets 99 of 103
-       functional segments, worst -72.2 ps, every near command segment met
+       tracks each on run 21), and flat timing of run 29 meets 99 of 103
+       functional segments, worst -71.9 ps, every near command segment met
        (runs/top_trunk.rst, doc/bus_plan.rst)
    * - B5
      - medium

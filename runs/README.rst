@@ -1728,6 +1728,18 @@ Every run
      -
      - 44,634, SLVT 17.1%
      - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 29, sign-off's timing, routing and ir checks
+     - ec9d090
+     - sign-off, 7 checks
+     - -111.8, sign-off's extraction
+     - -13.0 ns
+     - +1.2 at FF
+     -
+     - 0 routing markers
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
    * - both
      - flat timing, run 21
      - a64a369
@@ -1771,6 +1783,18 @@ Every run
      - -72.2, flow's extraction
      - -6,372
      - met
+     -
+     -
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - both
+     - flat timing, run 29
+     - ec9d090
+     - flat timing, propagated clocks, 99 of 103 functional and 10 of 10 scan segments met
+     - -71.9, flow's extraction
+     - -5,202
+     - -1.3, one endpoint
      -
      -
      -
@@ -1968,4 +1992,10 @@ for the top yet, because no whole top run has been made with ``--record``.
      - f1a97b6
      - parasitics, lvs, clocks
      - slack (setup -111.1 ps), slew (10 pins), ir (12.52%), routing (8 markers)
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 29, seven checks alone
+     - ec9d090
+     - parasitics, lvs, clocks, routing (its pending row then went)
+     - slack (setup -111.8 ps), slew (5 pins), ir (12.53%)
      - `top_trunk <top_trunk.rst>`__

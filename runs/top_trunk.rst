@@ -662,6 +662,39 @@ the stage routed such nets again with three times the spacing on M6 and M7; the
 router then left about 510 M7 shorts between two of them and their neighbours
 after four passes, and the step was dropped.
 
+Sign-off's seven timing, routing and layout checks, run alone on run 29
+(``--only parasitics,slack,electrical,clocks,routing,lvs,ir``, 4 cores, about
+40 minutes):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 678 s
+   OPEN  electrical   7 of 13 items passed, 830 s
+           fail slew/func/SS: 5 pins over; worst trunk_repeater10393/A 0.4485 ns (at most 0.32), trunk_repeater9408/A 0.4092 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 832 s
+   OPEN  slack        47 of 48 items passed, 832 s
+           fail setup/func/SS: -0.11179 ns (at least 0), u_corner.lane_select_out[15]$_DFF_P_/QN to g_slice[7].u_slice/cmd_data[20]; 406 of 15464 endpoints miss, by 12.99 ns in all
+   OPEN  ir           0 of 2 items passed, 1603 s
+           fail drop/VDD: 12.528 % (at most 1.5), 87.7 mV at input1143 (501.201, 510.03)
+   PASS  clocks       16 of 16 items passed, 2079 s
+   FAIL  routing      6 of 7 items passed, 2435 s
+           fail pending/*: nothing fails under the pending row eru_top:routing: remove the row
+   figures: wire_length_um=1.5893e+06 period_ns=0.69 setup_slack_ns=-0.11179 hold_slack_ns=0.00115
+
+The routing check finds no marker and no open net, so its pending row went,
+and the slew misses are the five trunk pins alone. Setup is as on run 26, with
+46 fewer failing endpoints and 1.3 ns less in all, and hold at FF is met by
+1.2 ps.
+
+Flat timing of run 29 on the flow's own extraction meets the same 99 of the 103
+functional segments and the 10 scan segments. Setup is -71.9 ps (TNS -5,202
+ps), and hold at FF now misses by 1.3 ps at one endpoint, in both modes: the
+hub's ``cmd_ready`` of port 1, from the ``cmd1_valid`` port through a hold
+buffer. Flat timing counts the port's input delay from the earliest register
+that it reaches, inside slice 4 (313.6 ps), where the flow's session counts it
+from the slices' views. Run 26 met it by 0.0 ps in the same report. Every
+segment's hold is met.
+
 What was not checked
 --------------------
 

@@ -11,22 +11,22 @@ the long buses.
 
 <img src="doc/images/eru_top_route.png" alt="routed top level" width="300"> <img src="doc/images/eru_slice_route.png" alt="routed slice" width="180">
 
-The top after its route and repair stage (left, run 26 of runs/top_trunk.rst,
-`make route-top` at commit f1a97b6) and the routed slice (right, from the
+The top after its route and repair stage (left, run 29 of runs/top_trunk.rst,
+`make route-top` at commit ec9d090) and the routed slice (right, from the
 `make check` run of commit 3938c7f; the slice's layout is unchanged since).
 
 **Status: not signed off.** The slice is signed off: its fourth whole
 sign-off run, on the frozen RTL, ended `SIGNOFF PASS eru_slice: 27 passed`
-(runs/slice_signoff_4.rst). The top reaches GDS with 8 router violations
-after the repair stage, all M5 wire ends and shorts at the link pins of
-slices 6 and 7, and the flow's own extraction accepts the layout (run 26).
-With sign-off's extraction its setup misses by 111.1 ps at SS (452
+(runs/slice_signoff_4.rst). The top reaches GDS with no router violation,
+and sign-off's routing, lvs, parasitics and clocks checks pass on it (run 29).
+With sign-off's extraction its setup misses by 111.8 ps at SS (406
 endpoints, the corner station's lane select into slice 7), while hold at FF
-is met (+2.5 ps) and 10 pins are over the slew limit. The static IR drop is 12.5%
-on the grid that the flow builds; a grid with feed pairs across the trunk's
-band reads 2.3% at sign-off but does not route yet (runs/top_power.rst).
-Sign-off's drc check has not been run on the top since run 16, and no whole
-top sign-off run has been made since then: the checks were run alone. Every
+is met (+1.2 ps) and 5 trunk-repeater pins are over the slew limit. The
+static IR drop is 12.5% on the grid that the flow builds; a grid with feed
+pairs across the trunk's band reads 2.3% at sign-off but does not route yet
+(runs/top_power.rst). Sign-off's drc check has not been run whole on the top
+since run 16, and no whole top sign-off run has been made since then: the
+checks were run alone. Every
 open item stands in `signoff/pending` and in the table below. The RTL is
 frozen (see RTL freeze).
 
@@ -53,26 +53,28 @@ frozen (see RTL freeze).
 | Scan shift | every chain | slice 24 chains; top 52 chains, 86,471 scan registers | make scan-slice, scan-top | met |
 | No control output unknown after reset | all | slice netlist, top RTL and top netlist | make xcheck-slice, xcheck-top, xcheck-top-netlist | met |
 | Equivalence of the final netlists with the RTL | proved | slice; top with its slices as boxes | make equiv-slice, equiv-top | met |
-| Top setup at SS | >= 0 | -111.1 ps routed, with sign-off's extraction (run 26; -131.2 ps on run 25, -253.7 ps on run 21); -72.2 ps on the flow's own extraction (run 26) | sign-off slack, top flow | open |
-| Top hold at FF | >= 0 | +2.5 ps with sign-off's extraction (run 26; -0.5 ps at 8 port inputs on run 25, +0.8 ps on run 23); +3.9 ps on the flow's own extraction | sign-off slack, top flow | met |
+| Top setup at SS | >= 0 | -111.8 ps routed, with sign-off's extraction (run 29; -111.1 ps on run 26, -253.7 ps on run 21); -71.9 ps on the flow's own extraction (run 29) | sign-off slack, top flow | open |
+| Top hold at FF | >= 0 | +1.2 ps with sign-off's extraction (run 29; +2.5 ps on run 26, -0.5 ps at 8 port inputs on run 25); +3.9 ps on the flow's own extraction | sign-off slack, top flow | met |
 | Top clock mean arrival at SS | as low as the L allows | 556 ps (run 26; 510 ps on run 25, 777 ps with clk on the west edge) | top flow, alignment report | |
 | Top global route | no overflow | 15,414 tracks short of the reserve (run 26; 16,801 on run 25), none short of the real capacity on run 17; trials on the global route alone reach 76 (runs/top_overflow.rst) | top flow | open |
-| Top detailed route | clean | 8 router violations after the repair stage, all at the link pins of slices 6 and 7 (run 26; 7 on run 25); 5,163 on run 17 | top flow, sign-off routing | open |
+| Top detailed route | clean | no router violation after the repair stage, and sign-off's routing check passes (run 29); 8 on run 26, 5,163 on run 17 | top flow, sign-off routing | met |
 | Top channel bands | <= 70% | 75.5%, 74.2% and 75.0% in the bands east of slices 0 to 2 (run 26), since a repeater on every bit in every band; 36 to 43% on run 19 with repeaters in every second band | floorplan check | open |
-| Top sign-off | SIGNOFF PASS | checks run alone on run 26: parasitics, lvs and clocks pass; slack, electrical, ir and routing open; drc last run on run 16 (7,657 markers in 16 rules); last whole run on run 16 (runs/top_signoff_2.rst) | sign-off, runs/top_trunk.rst | open |
-| Flat timing of the bus segments | >= 0 | 99 of 103 functional segments met on run 26 with the flow's own extraction, worst -72.2 ps at SS (run 25: 98, -78.2 ps); hold met at FF; the 10 scan segments met (doc/bus_plan.rst) | scripts/flat_timing.tcl, scripts/check_flat.py | open |
-| Top static IR drop | 1.5% | 12.52% (VDD), 12.52% (VSS) in the far channels (run 26, the grid that the flow builds); a grid with feed pairs reads 2.26% and 1.92% at sign-off, but its route failed (runs/top_power.rst) | sign-off ir | open |
-| Top recovery and removal | >= 0 | met at SS, TT and FF in both modes (run 26); -67.4 ps into the far stops on run 17, with two cycles for their release | sign-off slack | met |
-| Top ports | a buffer at every port | every port (run 26, and since run 18) | sign-off electrical | met |
-| Top slew at SS | <= 320 ps | 10 pins over, worst 449 ps at a trunk repeater (run 26); 1,173 on run 25, most of them scan enables | sign-off electrical | open |
+| Top sign-off | SIGNOFF PASS | checks run alone on run 29: parasitics, lvs, clocks and routing pass; slack, electrical and ir open; drc last run on run 16 (7,657 markers in 16 rules); last whole run on run 16 (runs/top_signoff_2.rst) | sign-off, runs/top_trunk.rst | open |
+| Flat timing of the bus segments | >= 0 | 99 of 103 functional segments met on run 29 with the flow's own extraction, worst -71.9 ps at SS (run 26: 99, -72.2 ps); every segment's hold met at FF, one port input into the hub 1.3 ps short; the 10 scan segments met (doc/bus_plan.rst) | scripts/flat_timing.tcl, scripts/check_flat.py | open |
+| Top static IR drop | 1.5% | 12.53% (VDD), 12.51% (VSS) in the far channels (run 29, the grid that the flow builds); a grid with feed pairs reads 2.26% and 1.92% at sign-off, but its route failed (runs/top_power.rst) | sign-off ir | open |
+| Top recovery and removal | >= 0 | met at SS, TT and FF in both modes (run 29); -67.4 ps into the far stops on run 17, with two cycles for their release | sign-off slack | met |
+| Top ports | a buffer at every port | every port (run 29, and since run 18) | sign-off electrical | met |
+| Top slew at SS | <= 320 ps | 5 pins over, all trunk repeaters of the vertical arm, worst 449 ps (run 29); 10 on run 26, 1,173 on run 25, most of them scan enables | sign-off electrical | open |
 
 The bench figures come from commit 20cc877 and every later one. The slice's
 come from its fourth whole sign-off run, on the frozen RTL and the layout
 that `make check` rebuilds at commit cac9b52. The top's flow figures come
-from run 26 of runs/top_trunk.rst (commit f1a97b6, which `make check`
-rebuilds), and its sign-off figures from the checks run alone on run 26.
-Flat timing and the generated bus plan come from run 26 with the flow's own
-extraction. The sign-off's `die_area_um2` figure reads
+from run 29 of runs/top_trunk.rst (commit ec9d090, which `make check`
+rebuilds; run 29 is run 26's route through that commit's repair stage), and
+its sign-off figures from the checks run alone on run 29. Flat timing and the
+generated bus plan come from run 29 with the flow's own extraction. The
+clock mean arrival, global route and band density are run 26's, which run 29
+keeps. The sign-off's `die_area_um2` figure reads
 the top's bounding box (512,294 um2), not the L's 174,576 um2.
 runs/README.rst holds the table of every run.
 
@@ -84,15 +86,16 @@ were run one by one on the layouts named above.
 
 ## Open work
 
-- Top setup with sign-off's extraction: -111.1 ps at SS on run 26. The worst
-  paths are the corner station's lane select into slice 7 (four channels,
-  835 um, 256 ps in repeaters) and stop 6's return station into the corner
-  station through the insert logic of stops 5 and 4. Sign-off's worst setup
-  is 39 ps below the flow's on run 26 and 53 ps below on run 25: with the
-  same total resistance and capacitance, sign-off's extraction reads each
-  170 um trunk stretch about 30% slower. Launching the last far slices'
-  selects from higher up the arm (run 27) and timing the final repair with
-  sign-off's wire delays (run 28) missed hold and were not kept.
+- Top setup with sign-off's extraction: -111.8 ps at SS on run 29 (-71.9 ps
+  on the flow's own extraction). The worst paths are the corner station's
+  lane select into slice 7 (four channels, 835 um, 256 ps in repeaters) and
+  stop 6's return station into the corner station through the insert logic of
+  stops 5 and 4. Sign-off's extraction puts each wire segment's coupling
+  capacitance on the segment's far node; shared between both ends, its SPEF
+  times the top at -93.9 ps instead of -111.1 ps (run 26), so about 17 ps of
+  the gap lies there. Launching the last far slices' selects from higher up
+  the arm (run 27) and timing the final repair with sign-off's wire delays
+  (run 28) missed hold and were not kept.
 - The top's static drop: 12.5% on the grid that the flow builds. Feed pairs
   across the trunk's band meet the limit by our estimate and read 2.26% at
   sign-off, worst at the margin's link-pin clusters, but their stacks take
@@ -101,12 +104,13 @@ were run one by one on the layouts named above.
 - The bands east of slices 0 to 2 are about 75% full against 70%, since a
   repeater on every lane and return bit in every band keeps the trunk's
   stretches short.
-- The detailed route: 8 router violations at the link pins of slices 6 and
-  7, which the slice's abstract surrounds with obstruction. The global route
-  is 15,414 tracks short of its reserve, though none short of the real
-  capacity on run 17 (runs/top_overflow.rst).
-- Slew: 10 pins over the limit on run 26, at the inputs of vertical-arm
-  repeaters.
+- The global route is 15,414 tracks short of its reserve, though none short
+  of the real capacity on run 17 (runs/top_overflow.rst), and the detailed
+  route is clean (run 29).
+- Slew: 5 pins over the limit on run 29, each the input of a vertical-arm
+  repeater whose 169 um stretch runs beside other lanes its whole length, so
+  that most of its capacitance is coupling. No row lies between the channels
+  for a buffer, and a reroute with three times the spacing left M7 shorts.
 - DRC of the top was last run on run 16; a sign-off drc run on the top takes
   hours at this size and was not started.
 - No whole top run has been made with `--record` yet, so the sign-off's
