@@ -48,7 +48,7 @@ frozen (see RTL freeze).
 | Slice static IR drop | 1.0% | within 1.0% on both rails | sign-off ir | met |
 | Slice utilization outside the corridor | 63% | 67.2% after the ECO (65.0% placed) | floorplan check | met at placement |
 | Die area (goals at RTL freeze) | slice 15,934 um2, top 512,294 um2 (bounding box) | 15,934 and 512,293.7 um2 | sign-off goals with placement, run alone on the slice and on run 21 | met |
-| SLVT share | <= 28% | 17.0% (slice), 17.0% (top, run 26); 30.9% on run 20, whose correlated wire estimates were taken back | scripts/check_slvt.py | met |
+| SLVT share | <= 28% | 17.0% (slice), 17.1% (top, run 29); 30.9% on run 20, whose correlated wire estimates were taken back | scripts/check_slvt.py | met |
 | Scan chains | <= 2,000 flops a chain | slice 24 of 421; top 48 through 4 slices, 4 of up to 1,560 | scripts/check_scan.py | met |
 | Scan shift | every chain | slice 24 chains; top 52 chains, 86,471 scan registers | make scan-slice, scan-top | met |
 | No control output unknown after reset | all | slice netlist, top RTL and top netlist | make xcheck-slice, xcheck-top, xcheck-top-netlist | met |
