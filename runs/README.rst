@@ -1994,6 +1994,12 @@ for the top yet, because no whole top run has been made with ``--record``.
      - slack (setup -111.1 ps), slew (10 pins), ir (12.52%), routing (8 markers)
      - `top_trunk <top_trunk.rst>`__
    * - top
+     - run 26, drc alone, stopped after 209 of 1,037 windows
+     - f1a97b6
+     -
+     - not judged; the finished windows hold four classes of the supply stacks (M4.W.2, M6.W.2, V6.S.1-2-3, M7.W.2) and markers on the windows' edges
+     - `top_drc <top_drc.rst>`__
+   * - top
      - run 29, seven checks alone
      - ec9d090
      - parasitics, lvs, clocks, routing (its pending row then went)

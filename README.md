@@ -25,7 +25,8 @@ is met (+1.2 ps) and 5 trunk-repeater pins are over the slew limit. The
 static IR drop is 12.5% on the grid that the flow builds; a grid with feed
 pairs across the trunk's band reads 2.3% at sign-off but does not route yet
 (runs/top_power.rst). Sign-off's drc check has not been run whole on the top
-since run 16, and no whole top sign-off run has been made since then: the
+since run 16 (a run on run 26 was stopped after a fifth of its windows, which
+show four classes of the supply stacks, runs/top_drc.rst), and no whole top sign-off run has been made since then: the
 checks were run alone. Every
 open item stands in `signoff/pending` and in the table below. The RTL is
 frozen (see RTL freeze).
@@ -59,7 +60,7 @@ frozen (see RTL freeze).
 | Top global route | no overflow | 15,414 tracks short of the reserve (run 26; 16,801 on run 25), none short of the real capacity on run 17; trials on the global route alone reach 76 (runs/top_overflow.rst) | top flow | open |
 | Top detailed route | clean | no router violation after the repair stage, and sign-off's routing check passes (run 29); 8 on run 26, 5,163 on run 17 | top flow, sign-off routing | met |
 | Top channel bands | <= 70% | 75.5%, 74.2% and 75.0% in the bands east of slices 0 to 2 (run 26), since a repeater on every bit in every band; 36 to 43% on run 19 with repeaters in every second band | floorplan check | open |
-| Top sign-off | SIGNOFF PASS | checks run alone on run 29: parasitics, lvs, clocks and routing pass; slack, electrical and ir open; drc last run on run 16 (7,657 markers in 16 rules); last whole run on run 16 (runs/top_signoff_2.rst) | sign-off, runs/top_trunk.rst | open |
+| Top sign-off | SIGNOFF PASS | checks run alone on run 29: parasitics, lvs, clocks and routing pass; slack, electrical and ir open; drc last run whole on run 16 (7,657 markers in 16 rules), and on 209 windows of run 26 (four classes of the supply stacks, runs/top_drc.rst); last whole run on run 16 (runs/top_signoff_2.rst) | sign-off, runs/top_trunk.rst | open |
 | Flat timing of the bus segments | >= 0 | 99 of 103 functional segments met on run 29 with the flow's own extraction, worst -71.9 ps at SS (run 26: 99, -72.2 ps); every segment's hold met at FF, one port input into the hub 1.3 ps short; the 10 scan segments met (doc/bus_plan.rst) | scripts/flat_timing.tcl, scripts/check_flat.py | open |
 | Top static IR drop | 1.5% | 12.53% (VDD), 12.51% (VSS) in the far channels (run 29, the grid that the flow builds); a grid with feed pairs reads 2.26% and 1.92% at sign-off, but its route failed (runs/top_power.rst) | sign-off ir | open |
 | Top recovery and removal | >= 0 | met at SS, TT and FF in both modes (run 29); -67.4 ps into the far stops on run 17, with two cycles for their release | sign-off slack | met |
@@ -111,8 +112,14 @@ were run one by one on the layouts named above.
   repeater whose 169 um stretch runs beside other lanes its whole length, so
   that most of its capacitance is coupling. No row lies between the channels
   for a buffer, and a reroute with three times the spacing left M7 shorts.
-- DRC of the top was last run on run 16; a sign-off drc run on the top takes
-  hours at this size and was not started.
+- DRC: the top was last judged whole on run 16. A drc run on run 26 was
+  stopped after 209 of its 1,037 windows, for time. In those windows the
+  markers that hold against the whole GDS are four classes of the top's own
+  supply stacks: pads wider than M4.W.2 and M6.W.2 allow on the M3 to M8
+  stacks, and wide V6 cuts 34 nm apart (V6.S.1-2-3, M7.W.2) on the stacks
+  from M9 into the slices. The fixes (fewer rows and columns of cuts, the
+  small V6 cut) are proposed in runs/top_drc.rst and not built, since they
+  raise each stack's resistance on a grid that already misses its drop.
 - No whole top run has been made with `--record` yet, so the sign-off's
   record check has no row to compare the top with.
 
