@@ -438,3 +438,253 @@ What was not checked
 - Commits 4eca9d3 and f806612 were not judged by sign-off; 4eca9d3 was not
   routed, and the route of f806612 was stopped.
 - DRC of the new stacks, current density, and the drop inside the slices.
+
+A third grid
+------------
+
+This time the grid was sized from a count of tracks rather than by trying rows. On
+run 26 (commit f1a97b6, the grid that the flow builds) the trunk's lanes enter each
+near channel's band on 507 to 557 of its 833 M4 tracks from the west and on 338 to
+398 of its 625 M6 tracks, and M4 wire covers 76 to 79% of the band's M4 track length
+inside the channel (M6 60 to 64%). No lane crosses a channel on one track, since every
+bit has a repeater in every band. Below the band M4 covers about 30%. A stack takes
+every M4 and M6 track of its height across the channel. We counted, from each grid's
+DEF, the tracks of a near band that lie within a spacing of a supply shape somewhere
+in the channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Band stacks
+     - M4, M6 tracks taken
+   * - 2497fc7
+     - five heights, six rows 0.114 um apart, each net at its own strap
+     - 130, 102
+   * - f806612
+     - five heights, four rows (not three, see below)
+     - 86, 68
+   * - afc88a6
+     - six heights, three rows 0.078 um apart, each net at its own strap
+     - 61, 53
+   * - c36ed05
+     - six heights, four rows 0.078 um apart, both nets at the pair's middle
+     - 34, 29
+
+Three findings set the grid of commit c36ed05:
+
+- pdngen applies the largest ``-max_rows`` of any feed grid to all of them, so the band
+  stacks of commit f806612 had the four rows of its far-channel grid. The band now has
+  the only feed grid, and the stops' feeds get six rows through a 0.7 um M8 strap in
+  the core grid, since pdngen fills the strap's width with rows.
+- With rows 0.078 um apart (the pitch that V6's spacing asks for, which bounds the
+  stack) four rows fit in the height of three at 0.114 um.
+- Both nets' stacks of a feed height stand at the pair's middle, each joined to its own
+  M8 strap by an M7 jog 0.16 um wide with six V7 cuts, so a feed height takes one set of
+  tracks instead of two. pdngen's single-row stacks there are removed after it has
+  built the grid, so that its M8 pieces in the channels keep their length.
+
+The far channels keep one pair along their whole length, with full stacks, as the grid
+of commit 2497fc7 had in effect in the channels below slices 5 to 7 (pdngen repaired
+them with M8 of its own and full stacks). Two changes address the margin. Its pair sat
+so close to the slices' top edge that pdngen cut the VSS strap to short pieces in the
+channels, so the margin's VSS straps over the slices had no stack at all. The pair is
+now 0.2 um higher, and both straps run the whole arm. Inside each link-pin cluster, 92
+narrow M3 straps (0.018 um) stand on free tracks a track clear of every M3 link pin and
+0.06 um off every M5 pin, each joined to its net's rails and stacked to its margin
+strap in the rows of the pair's own stacks, so that the link wires keep their straight
+path and the stacks take no M4 track that the pair's stacks beside the cluster leave
+open.
+
+Our estimate (``scripts/ir_drop.tcl``, ``scripts/ir_regions.py``) at the clock-tree
+stage, in mV. Run 26 was built on 8 threads, the others on 4, all from the same
+synthesis and floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Run 26, VDD / VSS
+     - afc88a6
+     - c36ed05
+   * - hub band
+     - 63.9 / 61.3
+     - 9.2 / 7.8
+     - 10.4 / 7.4
+   * - bands east of slices 0, 1, 2
+     - 115.8, 108.4, 107.3 / 110.0, 110.5, 112.2
+     - 9.2, 9.2, 9.0 / 9.5, 8.1, 8.5
+     - 7.0, 8.2, 7.1 / 8.2, 8.7, 7.1
+   * - band east of slice 3, corner band
+     - 34.9, 33.6 / 34.4, 33.5
+     - 4.2, 3.7 / 5.3, 4.0
+     - 4.8, 3.7 / 5.5, 4.1
+   * - margin
+     - 35.9 / 20.9
+     - 3.8 / 3.6
+     - 4.6 / 3.2
+   * - below the band
+     - 64.1 / 74.1
+     - 7.9 / 9.0
+     - 8.7 / 8.5
+   * - channels below slices 4, 5, 6, 7
+     - 13.3, 80.1, 87.9, 65.2 / 14.6, 72.5, 88.5, 59.3
+     - 3.6, 5.8, 6.0, 5.0 / 5.6, 8.5, 7.3, 5.9
+     - 3.7, 5.5, 4.6, 5.2 / 5.8, 6.6, 5.8, 4.0
+   * - worst
+     - 115.8 (16.54%) / 112.2 (16.03%)
+     - 9.2 (1.32%) / 9.5 (1.36%)
+     - 10.4 (1.49%) / 8.7 (1.24%)
+
+The worst place of commit c36ed05 is the hub's east edge near the band's bottom (58.4,
+121.8 um). In the near bands the drop rises by about 3 mV towards the channel edge
+that lies 4 um from the last strap of a net (the VSS worst of the band east of slice 0
+stands at 168.5 um in every grid we tried), since the rails there are fed from one
+side only. Built on run 26's own clock-tree database, the same grid reads 8.0 / 9.4 mV.
+
+Global route, tracks lacking by the congestion report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Run 26
+     - afc88a6
+     - c36ed05
+   * - M2, M3
+     - 496, 58
+     - 626, 71
+     - 455, 52
+   * - M4, M5
+     - 3,140, 178
+     - 3,645, 184
+     - 3,578, 190
+   * - M6, M7
+     - 2,311, 9,231
+     - 2,528, 10,066
+     - 2,143, 9,642
+   * - total
+     - 15,414
+     - 17,120
+     - 16,060
+   * - near channels (H)
+     - 1,024
+     - 1,196
+     - 1,115
+
+The detailed router, violations at the end of each call and after the repair stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 26
+     - afc88a6
+     - c36ed05
+   * - first call
+     - 83
+     - stopped in round 7 at about 7,500
+     - 8,103
+   * - second call
+     - 8
+     -
+     - 7,714
+   * - repair stage
+     - 8
+     -
+     - 7,714, of which 8 on signal nets
+
+The first call of commit afc88a6 went 127,442, 81,257, 59,400, 48,787, 39,031 and 6,494
+over its first six rounds, below run 26's counts, and then stayed between 6,800 and
+7,600 for 36 passes, so it was stopped. Its markers were about 13 pairs of lanes on one
+M4 track over a whole near corridor and 14 on one M7 track over a far slice's body,
+where no layer allows a jog, each counted about 200 times; the near channels' bands
+held 23. Commit c36ed05 showed the same picture after its first call, and its second
+call cleared all of them. What is left after its repair stage is:
+
+.. code-block:: text
+
+   2900 Min Area M4    2900 Min Area M6    644 Min Area M5    644 Min Area M7
+    378 Min Step M8     240 Metal Spacing M8      (supply nets only)
+      6 Short M5          2 Lef58EolKeepOut M5   (link pins of slices 6 and 7)
+
+The 8 on signal nets are of the same kind and place as run 26's. The rest are faults of
+the stacks that the script draws itself: they were built of separate one-cut vias, one
+per row, whose pads are below M4 to M7's minimum area and whose M8 pads leave 0.038 um
+notches inside the strap. The router's own check (``drt::check_drc`` with fixed pairs)
+finds exactly these 7,706 on the grid of commit c36ed05 built on run 26's clock-tree
+database, with no routes. Commits 992287d and dc2120a build each of those stacks from one
+array via per layer pair, with one pad on each metal as pdngen's arrays have, carry the
+M8 strap over the jogs' cuts where pdngen ends its pieces in the channels, and give M4
+and M6 rectangles only. The same check finds no fault on that grid (and none on the
+flow's own). Its stacks take 37 M4 and 30 M6 tracks of a near band, and it reads
+8.2 / 9.8 mV (1.16% / 1.39%) on run 26's clock-tree database, where the grid of commit c36ed05 reads 8.0
+/ 9.4 mV. It was not routed: the fault was found after 03:00, and the rule for this work
+allowed no detailed route to start after 03:15.
+
+Sign-off's ir check on the routed layout of commit c36ed05 (``--only ir -j 4``, its own
+output folder, 1,328 s):
+
+.. code-block:: text
+
+   fail drop/VDD: 1.7897 % (at most 1.5), 12.5 mV at clkbuf_11_1_0_clk (58.428, 121.77)
+   pass drop/VSS: 1.1407 % (at most 1.5), 7.99 mV at clkbuf_5_4_0_clk (595.242, 342.9)
+
+Sign-off's voltages by region (``scripts/ir_regions.py`` on its ``VDD.voltage.csv`` and
+``VSS.voltage.csv``), in mV:
+
+.. code-block:: text
+
+                        VDD    VSS                             VDD    VSS
+   hub band           12.53   7.00    margin                   3.48   3.32
+   bands east of 0-2   6.21   6.49    below the band           8.83   6.33
+   band east of 3      4.81   4.55    channels below 4-7       5.53   7.99
+   corner band         3.54   3.14    outer channel            3.03   5.15
+
+The margin, where the grid of commit 2497fc7 read 15.8 and 13.4 mV at sign-off, is now
+at 0.5%. Everywhere but the hub band both rails are within 1.26%. The VDD failure is a
+single row: the BUFx24 root of a clock subtree stands at the hub's east edge, 1.2 um
+east of the last VDD strap, and the rows above and below it read 4 to 5 mV. Our
+estimate gives 10.4 mV at the same cell. It is the rails' share of one cell's current,
+not the feeds', and no change to the grid was tried for it.
+
+Timing on the flow's stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 26, setup at SS / hold at FF
+     - c36ed05
+   * - clock tree
+     - -44.6 / +1.7 ps
+     - -0.3 / -6.1 ps
+   * - global route
+     - -152.3 / -28.3 ps
+     - -167.0 / -26.8 ps
+   * - after the route (placement estimates)
+     - -44.6 / +1.1 ps
+     - -0.3 / -12.0 ps
+   * - repair stage (the flow's extraction)
+     - -72.2 / +3.9 ps (TNS -5,585.5 ps)
+     - -99.4 / +1.8 ps (TNS -10,148.4 ps)
+
+The worst path is the corner station's lane select into slice 7 on both, and 17 of the
+27 ps it loses lie in the clock skew (-258.3 against -241.3 ps): the tree came out with
+269 buffers against 381, from a placement that differs from run 26's.
+
+What was not checked
+--------------------
+
+- The grid of commit dc2120a was not placed, routed or judged by sign-off. Its figures
+  above are ours, on run 26's clock-tree database, and the router's check of the grid
+  alone.
+- The clock buffer at the hub's east edge, which fails sign-off's VDD limit by 0.29
+  points, was not moved or padded.
+- Whether the first call of commit afc88a6 (61 M4 tracks) would have cleared in a
+  second call, as that of commit c36ed05 did, was not found: it was stopped in its first.
+- Sign-off's drc check, current density, and the drop inside the slices.
+- Run 26's figures come from its 8-thread build, ours from 4 threads. The clock tree of
+  commit c36ed05 differs from run 26's (269 clock buffers against 381), and its setup
+  after the repair stage is 27.2 ps worse (-99.4 against -72.2 ps).
+
