@@ -598,7 +598,7 @@ The first call of commit afc88a6 went 127,442, 81,257, 59,400, 48,787, 39,031 an
 over its first six rounds, below run 26's counts, and then stayed between 6,800 and
 7,600 for 36 passes, so it was stopped. Its markers were about 13 pairs of lanes on one
 M4 track over a whole near corridor and 14 on one M7 track over a far slice's body,
-where no layer allows a jog, each counted about 200 times; the near channels' bands
+where no layer allows a jog, each counted about 200 times. The near channels' bands
 held 23. Commit c36ed05 showed the same picture after its first call, and its second
 call cleared all of them. What is left after its repair stage is:
 
