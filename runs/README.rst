@@ -1740,6 +1740,30 @@ Every run
      -
      -
      - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 30, the third grid (commit dc2120a's pdn.tcl) through main's flow of 3eba66e
+     -
+     - global route
+     - -190.9, global route
+     - -40,667
+     - -27.7
+     - 15,148
+     -
+     -
+     -
+     - `top_power <top_power.rst>`__
+   * - top
+     - run 30
+     -
+     - repair stage, GDS
+     - -138.5, flow's extraction
+     - -14,885
+     - +0.1 at FF, flow's extraction
+     -
+     - 0 after repair
+     -
+     - 48,967, SLVT 15.0%
+     - `top_power <top_power.rst>`__
    * - both
      - flat timing, run 21
      - a64a369

@@ -673,12 +673,59 @@ The worst path is the corner station's lane select into slice 7 on both, and 17 
 27 ps it loses lie in the clock skew (-258.3 against -241.3 ps): the tree came out with
 269 buffers against 381, from a placement that differs from run 26's.
 
+Run 30: the grid of commit dc2120a, routed on 8 threads
+--------------------------------------------------------
+
+The grid of commit dc2120a was then built into the whole top flow on 8 threads, on
+main's other scripts of commit 3eba66e (the repair stage of run 29), from the synthesis,
+floorplan and slice of run 29's build. Its ``flow/eru_top/pdn.tcl`` is kept as
+``runs/top_power_grid_dc2120a.patch`` against commit 89f2f33, and that of commit
+c36ed05 as ``runs/top_power_grid_c36ed05.patch``. It routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 29 (the flow's grid)
+     - Run 30 (grid of commit dc2120a)
+   * - clock tree, setup at SS / hold at FF
+     - -44.6 / met (run 26)
+     - -45.0 / +4.8 ps, 376 tree cells
+   * - global route, tracks lacking
+     - 15,414 (run 26)
+     - 15,148
+   * - global route, setup at SS / hold at FF
+     - -152.3 / -28.3 ps (run 26)
+     - -190.9 / -27.7 ps
+   * - router violations, two calls
+     - 83, 8 (run 26)
+     - 232, 16
+   * - repair stage, router violations
+     - 0
+     - 0 (16 nets routed again, 11 pin keep-outs)
+   * - repair stage, setup at SS (flow's extraction)
+     - -71.9 ps, TNS -4,515 ps
+     - -138.5 ps, TNS -14,885 ps
+   * - repair stage, hold at FF
+     - +3.9 ps
+     - +0.1 ps
+   * - cells, SLVT share
+     - 44,634, 17.1%
+     - 48,967, 15.0%
+
+The grid routes as cleanly as the flow's, but setup is 67 ps worse. The worst path is
+the same (the corner station's lane select into slice 7), with the same skew
+(-241.2 ps against -241.3 ps), and it loses in the trunk itself: 234.0 ps of wire and
+285.2 ps of buffers against 181.4 and 255.5 ps, 626 ps a mm along the path against
+523. Why the stretches in the vertical arm came out slower with this grid was not
+traced, so the flow keeps its own grid for now.
+
 What was not checked
 --------------------
 
-- The grid of commit dc2120a was not placed, routed or judged by sign-off. Its figures
-  above are ours, on run 26's clock-tree database, and the router's check of the grid
-  alone.
+- The grid of commit dc2120a was routed as run 30 only after this section's figures,
+  which are ours on run 26's clock-tree database and the router's check of the grid
+  alone. Run 30's figures are in its own section above.
 - The clock buffer at the hub's east edge, which fails sign-off's VDD limit by 0.29
   points, was not moved or padded.
 - Whether the first call of commit afc88a6 (61 M4 tracks) would have cleared in a
