@@ -2029,3 +2029,9 @@ for the top yet, because no whole top run has been made with ``--record``.
      - parasitics, lvs, clocks, routing (its pending row then went)
      - slack (setup -111.8 ps), slew (5 pins), ir (12.53%)
      - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 30, ir and routing checks alone
+     -
+     - ir (1.29% and 1.24%; only its stale pending row failed)
+     - routing (449 M7 markers between the feed jogs and the lanes)
+     - `top_power <top_power.rst>`__

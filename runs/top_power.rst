@@ -718,14 +718,43 @@ the same (the corner station's lane select into slice 7), with the same skew
 (-241.2 ps against -241.3 ps), and it loses in the trunk itself: 234.0 ps of wire and
 285.2 ps of buffers against 181.4 and 255.5 ps, 626 ps a mm along the path against
 523. Why the stretches in the vertical arm came out slower with this grid was not
-traced, so the flow keeps its own grid for now.
+traced.
+
+Sign-off's ir and routing checks, run alone on run 30 (``--only ir,routing -j 8``, its
+own output folder):
+
+.. code-block:: text
+
+   FAIL  routing      5 of 9 items passed, 1128 s
+           fail rules/Corner_Spacing/M7: 20 in .../routing/violations.txt: VDD and _00190_ at 33.388 147.559 um, ...
+           fail rules/Lef58EolKeepOut/M7: 102 ...
+           fail rules/Lef58SpacingEndOfLine/M7: 95 ...
+           fail rules/Metal_Spacing/M7: 232 ...
+   FAIL  ir           2 of 3 items passed, 1302 s
+           fail pending/*: nothing fails under the pending row eru_top:ir: remove the row
+
+   drop/VDD pass: 1.2943 % (at most 1.5), 9.06 mV at clkbuf_12_0_0_clk (58.644, 126.63)
+   drop/VSS pass: 1.2384 % (at most 1.5), 8.67 mV at clkbuf_15_0__f_clk (270.594, 100.98)
+
+The third grid meets the static drop limit on both rails at sign-off, the first grid to
+do so. Its routing check, though, finds 449 M7 markers between a supply net (120 VDD,
+132 VSS, the rest both) and signal wires, all in the trunk's band at heights of 110 to
+159 um: the M7 jogs that join each feed height's stacks to their M8 straps stand too
+close to the lanes' M7 wires, which the router left there and its own check did not
+report. The only failing item of the ir check is the flow's pending row, which a grid
+that meets the limit would remove.
+
+So the grid is not in the flow yet. What it still needs is the jogs drawn so that the
+router keeps its wires clear of them, and the cause of the slower vertical-arm
+stretches found and mended, both judged on a new top run.
 
 What was not checked
 --------------------
 
 - The grid of commit dc2120a was routed as run 30 only after this section's figures,
   which are ours on run 26's clock-tree database and the router's check of the grid
-  alone. Run 30's figures are in its own section above.
+  alone. Run 30's figures are in its own section above. Sign-off's slack, electrical,
+  lvs and drc checks were not run on run 30, nor flat timing.
 - The clock buffer at the hub's east edge, which fails sign-off's VDD limit by 0.29
   points, was not moved or padded.
 - Whether the first call of commit afc88a6 (61 M4 tracks) would have cleared in a

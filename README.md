@@ -22,9 +22,9 @@ and sign-off's routing, lvs, parasitics and clocks checks pass on it (run 29).
 With sign-off's extraction its setup misses by 111.8 ps at SS (406
 endpoints, the corner station's lane select into slice 7), while hold at FF
 is met (+1.2 ps) and 5 trunk-repeater pins are over the slew limit. The
-static IR drop is 12.5% on the grid that the flow builds; a grid with feed
-pairs across the trunk's band reads 2.3% at sign-off but does not route yet
-(runs/top_power.rst). Sign-off's drc check has not been run whole on the top
+static IR drop is 12.5% on the grid that the flow builds; a third grid meets
+the limit at sign-off (1.29%, run 30) but is not in the flow yet, for M7
+spacing markers at its feeds and a setup loss (runs/top_power.rst). Sign-off's drc check has not been run whole on the top
 since run 16 (a run on run 26 was stopped after a fifth of its windows, which
 show four classes of the supply stacks, runs/top_drc.rst), and no whole top sign-off run has been made since then: the
 checks were run alone. Every
@@ -62,7 +62,7 @@ frozen (see RTL freeze).
 | Top channel bands | <= 70% | 75.5%, 74.2% and 75.0% in the bands east of slices 0 to 2 (run 26), since a repeater on every bit in every band; 36 to 43% on run 19 with repeaters in every second band | floorplan check | open |
 | Top sign-off | SIGNOFF PASS | checks run alone on run 29: parasitics, lvs, clocks and routing pass; slack, electrical and ir open; drc last run whole on run 16 (7,657 markers in 16 rules), and on 209 windows of run 26 (four classes of the supply stacks, runs/top_drc.rst); last whole run on run 16 (runs/top_signoff_2.rst) | sign-off, runs/top_trunk.rst | open |
 | Flat timing of the bus segments | >= 0 | 99 of 103 functional segments met on run 29 with the flow's own extraction, worst -71.9 ps at SS (run 26: 99, -72.2 ps); every segment's hold met at FF, one port input into the hub 1.3 ps short; the 10 scan segments met (doc/bus_plan.rst) | scripts/flat_timing.tcl, scripts/check_flat.py | open |
-| Top static IR drop | 1.5% | 12.53% (VDD), 12.51% (VSS) in the far channels (run 29, the grid that the flow builds); a grid with feed pairs reads 2.26% and 1.92% at sign-off, but its route failed (runs/top_power.rst) | sign-off ir | open |
+| Top static IR drop | 1.5% | 12.53% (VDD), 12.51% (VSS) in the far channels (run 29, the grid that the flow builds); the third grid reads 1.29% and 1.24% at sign-off (run 30), but leaves 449 M7 spacing markers in the trunk's band and 67 ps of setup, so it is kept as a patch (runs/top_power.rst) | sign-off ir | open |
 | Top recovery and removal | >= 0 | met at SS, TT and FF in both modes (run 29); -67.4 ps into the far stops on run 17, with two cycles for their release | sign-off slack | met |
 | Top ports | a buffer at every port | every port (run 29, and since run 18) | sign-off electrical | met |
 | Top slew at SS | <= 320 ps | 5 pins over, all trunk repeaters of the vertical arm, worst 449 ps (run 29); 10 on run 26, 1,173 on run 25, most of them scan enables | sign-off electrical | open |
@@ -97,11 +97,15 @@ were run one by one on the layouts named above.
   the gap lies there. Launching the last far slices' selects from higher up
   the arm (run 27) and timing the final repair with sign-off's wire delays
   (run 28) missed hold and were not kept.
-- The top's static drop: 12.5% on the grid that the flow builds. Feed pairs
-  across the trunk's band meet the limit by our estimate and read 2.26% at
-  sign-off, worst at the margin's link-pin clusters, but their stacks take
-  about 160 of a near band's 833 M4 tracks and the route failed
-  (runs/top_power.rst).
+- The top's static drop: 12.5% on the grid that the flow builds. A third grid,
+  sized from a count of the band's free tracks (stacks of four close rows, both
+  nets' stacks of a feed height together, narrow straps inside the link-pin
+  clusters), meets the limit at sign-off on run 30 (1.29% and 1.24%) and routes
+  with no router violation. Sign-off's routing check still finds 449 M7 markers
+  between its feed jogs and the lanes in the trunk's band, and its setup after
+  the repair stage is 67 ps worse (-138.5 ps on the flow's extraction), lost in
+  the vertical arm's stretches for a reason not yet traced. It is kept as a
+  patch (runs/top_power.rst).
 - The bands east of slices 0 to 2 are about 75% full against 70%, since a
   repeater on every lane and return bit in every band keeps the trunk's
   stretches short.
