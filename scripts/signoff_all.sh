@@ -5,6 +5,8 @@ build=${1:-build}
 shift || true
 record=${SIGNOFF_RECORD:-0}
 cores=${SIGNOFF_CORES:-6}
+# The slice's sign-off runs beside the top's flow, on cores of its own.
+slice_cores=${SIGNOFF_SLICE_CORES:-4}
 python=${PYTHON:-python3}
 out=$build/signoff_all
 logs=$out/logs
@@ -30,8 +32,8 @@ step() {
 # Sign-off of one level, whole, in its own output folder
 # Only SIGNOFF PASS counts: OPEN (misses on the pending list) and PARTIAL fail here.
 signoff_level() {
-    local level=$1
-    local arguments=(run "signoff/$level.toml" -j "$cores" --out "$out/$level" -D "build=$build")
+    local level=$1 level_cores=${2:-$cores}
+    local arguments=(run "signoff/$level.toml" -j "$level_cores" --out "$out/$level" -D "build=$build")
     [ "$record" = 1 ] && arguments+=(--record)
     signoff "${arguments[@]}" | tee "$out/$level.verdict"
     tail -n 1 "$out/$level.verdict" | grep -q "^SIGNOFF PASS"
@@ -41,13 +43,16 @@ signoff_verdict() {
     tail -n 1 "$out/$1.verdict" 2>/dev/null
 }
 
-# Layouts
-# The slice comes first, since the top reads its views and GDS.
+# Layouts and sign-off
+# The slice comes first, since the top reads its views and GDS. Its sign-off then runs
+# while the top is built, and the top's sign-off starts once both have ended, since a
+# whole top run takes most of the machine's memory.
 step eru_slice slice-to-gds make eco-slice views-slice BUILD_DIR="$build"
+step eru_slice signoff-eru_slice signoff_level eru_slice "$slice_cores" >"$logs/slice_lane.out" 2>&1 &
+slice_lane=$!
 step eru_top top-to-gds make route-top BUILD_DIR="$build"
-
-# Sign-off, one level at a time, since a whole run takes most of the machine's memory
-step eru_slice signoff-eru_slice signoff_level eru_slice
+wait $slice_lane
+cat "$logs/slice_lane.out"
 step eru_top signoff-eru_top signoff_level eru_top
 
 # Project checks of the slice
