@@ -10,6 +10,8 @@ slice_cores=${SIGNOFF_SLICE_CORES:-4}
 python=${PYTHON:-python3}
 out=$build/signoff_all
 logs=$out/logs
+# Each level's run goes where the top's levels check looks for the slice's: build/signoff.
+runs=$build/signoff
 rm -rf "$out"
 mkdir -p "$logs"
 results=$logs/results.txt
@@ -33,7 +35,7 @@ step() {
 # Only SIGNOFF PASS counts: OPEN (misses on the pending list) and PARTIAL fail here.
 signoff_level() {
     local level=$1 level_cores=${2:-$cores}
-    local arguments=(run "signoff/$level.toml" -j "$level_cores" --out "$out/$level" -D "build=$build")
+    local arguments=(run "signoff/$level.toml" -j "$level_cores" --out "$runs/$level" -D "build=$build")
     [ "$record" = 1 ] && arguments+=(--record)
     signoff "${arguments[@]}" | tee "$out/$level.verdict"
     tail -n 1 "$out/$level.verdict" | grep -q "^SIGNOFF PASS"
@@ -74,10 +76,10 @@ step eru_top xcheck-top make xcheck-top BUILD_DIR="$build"
 step eru_top xcheck-top-netlist make xcheck-top-netlist BUILD_DIR="$build"
 step eru_top port-clocks make handoff-clocks BUILD_DIR="$build"
 step eru_top flat-timing make flat-timing BUILD_DIR="$build" FLAT_TOP_DB="$build/eru_top/6_final/6_final.odb" \
-    FLAT_TOP_PARASITICS="$(ls "$build"/eru_top/6_final/6_final.spef "$out"/eru_top/*SS*.spef 2>/dev/null | head -n 1)" \
+    FLAT_TOP_PARASITICS="$(ls "$build"/eru_top/6_final/6_final.spef "$runs"/eru_top/*SS*.spef 2>/dev/null | head -n 1)" \
     FLAT_TOP_CLOCK=propagated
 step eru_top flat-segments "$python" scripts/check_flat.py "$build/flat/flat.checks"
-step eru_top ir-split "$python" scripts/ir_split.py "$out/eru_slice/report.json" "$out/eru_top/report.json"
+step eru_top ir-split "$python" scripts/ir_split.py "$runs/eru_slice/report.json" "$runs/eru_top/report.json"
 
 # One line a level
 echo
