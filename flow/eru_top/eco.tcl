@@ -165,6 +165,139 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
+# Supply stacks
+# The grid's via stacks are narrowed on the routed database, inside the footprint that
+# the router kept clear. The M3 to M8 stacks keep four rows of cuts, so that their M4 and
+# M6 pads stay within the widths allowed across those layers (0.48 and 0.64 um), and the
+# stacks from M9 into the slices take the small V6 cut in five columns, where the wide V6
+# rule set its cuts 34 nm apart against the 45 nm that V6 spacing asks. Built into the
+# grid stage instead (run 31), the same vias gave another placement and 62 ps less setup.
+set stack_rows 4
+set stack_columns 5
+
+# A fixed via with fewer rows of cuts, centred where the old ones were
+proc fewer_rows {via rows} {
+    set block [ord::get_db_block]
+    set cuts {}
+    set metals {}
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+            lappend cuts $box
+        } else {
+            lappend metals $box
+        }
+    }
+    set centers [lsort -integer -unique [lmap box $cuts {expr {([$box yMin] + [$box yMax]) / 2}}]]
+    set old_rows [llength $centers]
+    if {$old_rows <= $rows} { return $via }
+    set pitch [expr {[lindex $centers 1] - [lindex $centers 0]}]
+    set name [regsub {_[0-9]+_1_} [$via getName] "_${rows}_1_"]
+    set narrow [$block findVia $name]
+    if {$narrow ne "NULL"} { return $narrow }
+    set narrow [odb::dbVia_create $block $name]
+    set shrink [expr {($old_rows - $rows) * $pitch / 2}]
+    foreach box $metals {
+        odb::dbBox_create $narrow [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shrink}] \
+            [$box xMax] [expr {[$box yMax] - $shrink}]
+    }
+    set box [lindex $cuts 0]
+    set half [expr {([$box yMax] - [$box yMin]) / 2}]
+    set columns [lsort -unique [lmap box $cuts {list [$box xMin] [$box xMax]}]]
+    for {set row 0} {$row < $rows} {incr row} {
+        set center [expr {int(($row - ($rows - 1) / 2.0) * $pitch)}]
+        foreach column $columns {
+            odb::dbBox_create $narrow [$box getTechLayer] [lindex $column 0] [expr {$center - $half}] \
+                [lindex $column 1] [expr {$center + $half}]
+        }
+    }
+    return $narrow
+}
+
+# A generated via with other parameters, under a rule that may differ from its own
+proc regenerated {via name rule changes} {
+    set block [ord::get_db_block]
+    set narrow [$block findVia $name]
+    if {$narrow ne "NULL"} { return $narrow }
+    set params [$via getViaParams]
+    foreach {setting value} $changes {
+        $params set$setting $value
+    }
+    set narrow [odb::dbVia_create $block $name]
+    $narrow setViaGenerateRule [[ord::get_db_tech] findViaGenerateRule $rule]
+    $narrow setViaParams $params
+    return $narrow
+}
+
+set replacement [dict create]
+foreach via [$block getVias] {
+    set name [$via getName]
+    if {[regexp {^VIA(34|45)_([0-9]+)_1_} $name -> layers rows] && $rows > $stack_rows} {
+        dict set replacement $name [fewer_rows $via $stack_rows]
+    } elseif {[regexp {^via(6_7|7_8)_90_([0-9]+)_([0-9]+)_1_} $name -> layers width rows] && $rows > $stack_rows} {
+        set rule [[$via getViaGenerateRule] getName]
+        dict set replacement $name [regenerated $via [regsub {_[0-9]+_1_114} $name "_${stack_rows}_1_114"] $rule \
+            [list NumCutRows $stack_rows]]
+    } elseif {[regexp {^via6_7_([0-9]+)_([0-9]+)_([0-9]+)_([0-9]+)_[0-9]+_([0-9]+)$} $name -> width height rows columns pitch] \
+            && [[$via getViaGenerateRule] getName] eq "M7_M6widePWR1p152"} {
+        # The small cut at the stack's pitch, with the M6 pad as wide as before
+        set params [$via getViaParams]
+        set columns [expr {min($columns, $stack_columns)}]
+        set old_width [expr {[$params getNumCutCols] * [$params getXCutSize] \
+            + ([$params getNumCutCols] - 1) * [$params getXCutSpacing] + 2 * [$params getXBottomEnclosure]}]
+        set cut_size [$params getYCutSize]
+        set spacing [$params getYCutSpacing]
+        set array [expr {$columns * $cut_size + ($columns - 1) * $spacing}]
+        dict set replacement $name [regenerated $via "via6_7_${width}_${height}_${rows}_${columns}_[expr {$cut_size + $spacing}]_$pitch" M7_M6 \
+            [list XCutSize $cut_size XCutSpacing $spacing NumCutCols $columns \
+                XBottomEnclosure [expr {($old_width - $array) / 2}] XTopEnclosure 0 YTopEnclosure 11]]
+    } elseif {[regexp {^via(7_8|8_9)_([0-9]+)_288_([0-9]+)_([0-9]+)_} $name -> layers width rows columns] && $columns > $stack_columns} {
+        set rule [[$via getViaGenerateRule] getName]
+        dict set replacement $name [regenerated $via [regsub {_288_([0-9]+)_[0-9]+_} $name "_288_\\1_${stack_columns}_"] $rule \
+            [list NumCutCols $stack_columns]]
+    }
+}
+
+# The M4 and M5 fill between a stack's pads shrinks with them.
+set swapped 0
+set trimmed 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        set shrink [dict create]
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            set via [$box getBlockVia]
+            set name [$via getName]
+            if {![dict exists $replacement $name]} continue
+            set narrow [dict get $replacement $name]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[string match VIA34_* $name]} {
+                dict set shrink "$x $y" [expr {([[$via getBBox] dy] - [[$narrow getBBox] dy]) / 2}]
+            }
+            odb::dbSBox_create $swire $narrow $x $y [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            incr swapped
+        }
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "DRCFILL"} continue
+            set center "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+            if {![dict exists $shrink $center]} continue
+            set trim [dict get $shrink $center]
+            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $trim}] \
+                [$box xMax] [expr {[$box yMax] - $trim}] DRCFILL
+            odb::dbSBox_destroy $box
+            incr trimmed
+        }
+    }
+}
+utl::report "Supply stacks: $swapped vias narrowed in [dict size $replacement] kinds, $trimmed fills trimmed"
+if {$swapped == 0} {
+    utl::warn FLW 4 "no supply stack was narrowed: the grid's via names no longer match"
+}
+dict for {old new} $replacement { utl::report "  $old -> [$new getName]" }
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # Final database, written before extraction, which drops the router's patches
 set unrouted [unrouted_nets]
 set wiring [wiring_faults]
