@@ -1764,6 +1764,30 @@ Every run
      -
      - 48,967, SLVT 15.0%
      - `top_power <top_power.rst>`__
+   * - top
+     - run 31, the supply stacks narrowed in the grid stage (runs/top_grid_stacks_15cd990.patch)
+     -
+     - global route
+     - -220.3, global route
+     - -39,691
+     - -16.9
+     - 14,088
+     -
+     -
+     -
+     - `top_drc <top_drc.rst>`__
+   * - top
+     - run 31
+     -
+     - repair stage, GDS
+     - -134.1, flow's extraction
+     - -16,022
+     - +2.7 at FF, flow's extraction
+     -
+     - 0 after repair
+     -
+     - 45,928, SLVT 17.3%
+     - `top_drc <top_drc.rst>`__
    * - both
      - flat timing, run 21
      - a64a369

@@ -262,7 +262,65 @@ What was not checked
   still appear in the other windows.
 - The deck was not run by us on any file, and the rules that stock blocks
   break were not looked at.
-- Neither fix was built or tried. Their effect on the drop and on routing is
-  estimated above, not measured, and whether the grid generator takes the
-  rule's name in ``-dont_use_vias`` was not tried.
+- The fixes' effect on the drop and on routing was estimated here, not
+  measured. Both were built later (below).
 - Whether sign-off counts the markers in the windows' margins, as said above.
+
+Building the fixes
+------------------
+
+Run 31 put both changes into the grid stage (``runs/top_grid_stacks_15cd990.patch``,
+against commit 15cd990) and ran the top from the grid on, on 8 threads. The
+grid generator took the rule's name in ``-dont_use_vias``, and its stacks came
+out as proposed: four rows of cuts with 0.388 um pads on M4 and 0.374 um on M6
+under every M8 strap, and a 3 by 5 array of small V6 cuts with a 0.488 um M7
+pad in every feed into the slices. The route came clean, but the new grid
+gave another placement, and setup with the flow's extraction fell by 62 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 29
+     - Run 31
+   * - Global route, tracks short of the reserve
+     - 15,414
+     - 14,088
+   * - Setup at SS after the tree
+     - -44.6 ps
+     - -42.4 ps
+   * - Setup at SS at global route
+     - -152.3 ps
+     - -220.3 ps
+   * - Router violations after route, after repair
+     - 8, 0
+     - 10, 0
+   * - Setup at SS, flow's extraction
+     - -71.9 ps, TNS -4,515 ps
+     - -134.1 ps, TNS -16,022 ps
+   * - Hold at FF, flow's extraction
+     - +3.9 ps
+     - +2.7 ps
+   * - Cells, SLVT
+     - 44,634, 17.1%
+     - 45,928, 17.3%
+
+The worst path is the same in both, the corner station's lane select into
+slice 7's command pins. On run 31 its clock skew is 18 ps worse (-259.4
+against -241.3 ps), its repeaters 26 ps slower and its wire 21 ps slower
+over a stretch 38 um longer. Run 30, whose grid also changed, lost 67 ps on the
+same paths. We read this as the spread that a new placement brings to these
+paths, not as an effect of the vias themselves, which shrink and free tracks.
+It was not traced further.
+
+The repair stage therefore narrows the stacks on the routed database instead
+(commit adf02ae): the grid stage keeps its stacks for placement and routing,
+and once the last route is done each stack's vias are swapped for ones with
+the same centre and fewer cuts, which lie inside the footprint that the
+router kept clear. Signal wires and cells stay where they are. On run 29's
+final database the step swapped 8,836 vias of 15 kinds, trimmed 2,042 of the
+M4 and M5 fills between the stacks' pads to the new pads' length, and left
+both supply nets in one piece, as the grid check reports. The new vias have
+the cut arrays and the M4 to M7 pads that the grid generator drew on run 31.
+Their M8 and M9 pads keep the old enclosures, where run 31's spanned the
+whole strap, and lie inside the straps either way.
