@@ -156,6 +156,57 @@ global_route -end_incremental
 detailed_route -output_drc $stage_dir/slew_drc.rpt -verbose 1
 utl::report "Scan enable repair: [expr {[llength [$block getInsts]] - $instances_before}] cells added"
 
+# Stretches over the slew limit at sign-off
+# Sign-off's extraction puts each segment's coupling on its far node, and on run 29 it
+# read the trunk's slowest stretches up to 21% above the flow's own slew. Every net that
+# still reads over the limit less the repair's margin is routed again on its own. Those
+# stretches had gone round on M6, up to 300 um of wire for 170, beside other lanes, where
+# repair can neither buffer them (no row lies between the vertical arm's channels) nor
+# size them by much (BUFx16f took 9 ps off 449).
+set slew_limit 320
+set reroute_slew [expr {$slew_limit * (100 - $eco_slew_margin) / 100.0}]
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+        }
+    }
+    return $worst
+}
+set reroute_nets {}
+if {[catch {extract_parasitics -for_timing -ext_model_file $extraction_rules} message]} {
+    utl::warn FLW 4 "no extraction for the slew reroute ($message)"
+} else {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+        if {[worst_load_slew $net] > $reroute_slew} { lappend reroute_nets $net }
+    }
+}
+foreach net $reroute_nets {
+    utl::report [format "Slew reroute: %s, %.1f ps, %.1f um" [$net getName] [worst_load_slew $net] \
+        [um [[$net getWire] getLength]]]
+}
+
+# ASAP7's M6 and M7 take no wire of twice the width, so the router draws these nets at the
+# least width (DRT-9973). The rule still has the global route count two tracks for each,
+# and it then routes the nets around the congestion again with them (GRT-0752). In a
+# probe on run 29 the router so finished in one pass, where a plain reroute took thirteen
+# and cost 3 ps of setup.
+if {[llength $reroute_nets]} {
+    create_ndr -name slew_reroute -width {M6:M7 *2}
+    foreach net $reroute_nets {
+        assign_ndr -ndr slew_reroute -net [$net getName]
+    }
+    global_route -start_incremental
+    foreach net $reroute_nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/reroute_drc.rpt -verbose 1
+}
+utl::report "Slew reroute: [llength $reroute_nets] nets over [format %.0f $reroute_slew] ps"
+
 write_route_markers $stage_dir/repair_drc.rpt
 set violations [repair_violations $stage_dir/repair_drc.rpt $eco_rounds]
 utl::report "After timing repair: $violations violations"
@@ -190,8 +241,21 @@ if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
     read_built_constraints
     read_spef $stage_dir/6_final.spef
 }
+
+# Rerouted nets on the final extraction, all counted as over the limit without one
+set reroute_left [llength $reroute_nets]
+if {!$extraction_refused} {
+    set reroute_left 0
+    foreach net $reroute_nets {
+        set slew [worst_load_slew $net]
+        if {$slew > $reroute_slew} { incr reroute_left }
+        utl::report [format "Slew rerouted: %s, %.1f ps, %.1f um" [$net getName] $slew \
+            [um [[$net getWire] getLength]]]
+    }
+}
 report_clock_tree $stage_dir/clock.rpt
 report_stage
 drop_clock_probes
 write_flow_checks drc_violations $violations unrouted_nets $unrouted wiring_faults $wiring \
-    extraction_refused $extraction_refused eco_nets $eco_nets pin_keepouts $keepouts
+    extraction_refused $extraction_refused eco_nets $eco_nets pin_keepouts $keepouts \
+    slew_reroutes [llength $reroute_nets] slew_reroutes_over $reroute_left
