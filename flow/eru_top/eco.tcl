@@ -142,15 +142,17 @@ set eco_hold_margin 25
 set eco_slew_margin 20
 repair_extracted $extraction_rules $eco_hold_margin $eco_slew_margin
 
-# Scan enables on extracted wires
+# Scan enables and test mode on extracted wires
 # The scan enables are under case analysis in the repair above, and on run 26 up to
 # 327 ps reached the hub's flops once it was lifted. They are repaired again with it
-# lifted, as in placement, and the changed nets routed.
+# lifted, as in placement, and the changed nets routed. Test mode is lifted with them,
+# since sign-off read 288 ps at slice 0's test_mode pin on run 31a, where the flow read
+# 55 ps under case analysis and 264 ps without.
 set instances_before [llength [$block getInsts]]
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/slew_drc.rpt -verbose 1
@@ -191,8 +193,8 @@ foreach net $reroute_nets {
 # ASAP7's M6 and M7 take no wire of twice the width, so the router draws these nets at the
 # least width (DRT-9973). The rule still has the global route count two tracks for each,
 # and it then routes the nets around the congestion again with them (GRT-0752). In a
-# probe on run 29 the router so finished in one pass, where a plain reroute took thirteen
-# and cost 3 ps of setup.
+# probe on run 29 the router so reached no violation in its second pass, where a plain
+# reroute needed eighteen and cost 3 ps of setup.
 if {[llength $reroute_nets]} {
     create_ndr -name slew_reroute -width {M6:M7 *2}
     foreach net $reroute_nets {
