@@ -1764,6 +1764,66 @@ Every run
      -
      - 48,967, SLVT 15.0%
      - `top_power <top_power.rst>`__
+   * - top
+     - run 31a, run 29's route through the repair stage with the slew reroute, on 4 threads
+     -
+     - repair stage, GDS
+     - -71.0, flow's extraction
+     - -4,396
+     - +3.9 at FF, flow's extraction
+     -
+     - 0 after repair
+     -
+     - 44,634, SLVT 17.1%
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 31a, sign-off's parasitics, electrical and slack checks
+     -
+     - sign-off, 3 checks
+     - -112.4, sign-off's extraction
+     - -12.9 ns
+     - +0.7 at FF
+     -
+     -
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 31b, run 31a's stage rebuilt from its commit, the same layout
+     - bea5ffe
+     - repair stage, GDS
+     - -71.0, flow's extraction
+     - -4,396
+     - +3.9 at FF, flow's extraction
+     -
+     - 0 after repair, 0 routing markers at sign-off
+     -
+     - 44,634, SLVT 17.1%
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 31c, run 29's route through the repair stage with the slew reroute and the test mode's repair, on 4 threads
+     - 375a16d
+     - repair stage, GDS
+     - -71.6, flow's extraction
+     - -4,399
+     - +3.9 at FF, flow's extraction
+     -
+     - 0 after repair
+     -
+     - 44,640, SLVT 17.1%
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 31c, sign-off's timing, routing and lvs checks
+     - 375a16d
+     - sign-off, 5 checks
+     - -111.5, sign-off's extraction
+     - -12.8 ns
+     - +2.2 at FF
+     -
+     - 0 routing markers
+     -
+     -
+     - `top_trunk <top_trunk.rst>`__
    * - both
      - flat timing, run 21
      - a64a369
@@ -2035,3 +2095,21 @@ for the top yet, because no whole top run has been made with ``--record``.
      - ir (1.29% and 1.24%; only its stale pending row failed)
      - routing (449 M7 markers between the feed jogs and the lanes)
      - `top_power <top_power.rst>`__
+   * - top
+     - run 31a, parasitics, electrical and slack alone
+     -
+     - parasitics, electrical (no pin over a limit; only its stale pending row failed)
+     - slack (setup -112.4 ps)
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 31b, routing and lvs alone
+     - bea5ffe
+     - routing, lvs
+     -
+     - `top_trunk <top_trunk.rst>`__
+   * - top
+     - run 31c, parasitics, electrical, slack, routing and lvs alone
+     - 375a16d
+     - parasitics, electrical, routing, lvs
+     - slack (setup -111.5 ps)
+     - `top_trunk <top_trunk.rst>`__

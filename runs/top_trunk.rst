@@ -705,3 +705,217 @@ What was not checked
   exists after run 16.
 - Sign-off's lvs and ir checks on run 22, any sign-off check on runs 24, 27
   and 28, and flat timing of runs 24, 27 and 28.
+
+Trunk slew at sign-off
+----------------------
+
+Run 29's five pins over the slew limit at SS are the far ends of trunk
+stretches in the vertical arm that go round. ``trunk10394``, for example,
+leaves its repeater in the channel below slice 4 at x = 560 um, steps 56 um
+west on M6, climbs the arm on M7 at x = 503.8 um for 123 um between
+``trunk6559`` and ``return11988``, one track from each, and steps back east in
+the channel below slice 5 to ``trunk_repeater10393`` at x = 559 um. It has
+303 um of wire (190 um of M7 and 112 um of M6) for 170 um between its pins,
+4,266 ohm where a straight stretch such as ``trunk10919`` has 2,525, and 67 fF,
+of which 27 fF couple to the two lanes beside it. The global route already
+gave it that path (its guide in ``5_global_route``), in the far slices'
+corridors, which the global route's congestion report puts 1,080 to 1,201
+vertical tracks short of the reserve. The other four stretches carry 98 to
+124 um of M6, or 53 um and 204 vias (``trunk10119``). Of the 2,439 vertical-arm stretches with more than 150 um of
+M7, 63 carry more than 50 um of M6 and 11 more than 100 um.
+
+The flow saw most of this. On its own extraction of run 29 the five pins read
+293 to 376 ps, three of them over the limit. The repair on extracted wires put
+buffers on four such nets where their wires went round (``RCX-0926``,
+``RCX-0927``), but it ended with
+
+.. code-block:: text
+
+   [WARNING RCX-0952] 3 pin(s) are past their library's limit of slew or load (3 when the repair began), the worst by 18 %: trunk_repeater10393/A.
+
+Sign-off read 1.06 to 1.19 times the flow's slew on the five pins, and at most
+1.21 times on the 65 trunk and return pins that the flow read over 200 ps. Each pin that sign-off read over 320 ps read at least
+293 ps on the flow.
+
+What we tried
+~~~~~~~~~~~~~
+
+We tried each candidate on run 29's final layout in a session of the layout
+tool, timed with the flow's extraction or with sign-off's SPEF of run 29.
+
+- A stronger driver gains little, because the stretch's 4.3 kohm of wire
+  dominates. On sign-off's parasitics a BUFx16f in place of the BUFx12f took
+  ``trunk_repeater10393/A`` from 448.6 to 439.3 ps (a BUFx24 to 431.5 ps), and
+  the next two pins gained 7.5 to 8.3 ps.
+- A rule of double width cannot be drawn. The width table of M6 and M7 holds
+  0.032, 0.16, 0.288 um and wider, so the router draws such nets at the least
+  width, as taper (``DRT-9973``).
+- No row lies between the vertical arm's channels to split a stretch.
+- Taking the wires off the nine stretches that the flow read over 256 ps and
+  routing them again on their own removed the detours. With no rule the router
+  needed eighteen passes (up to 366 violations) to reach none, and setup on the
+  flow's extraction went from -71.9 to -74.9 ps. With the rule of double width,
+  which the global route counts as two tracks, the incremental global route
+  also routed the nets around the congestion again (``GRT-0752``), the router
+  reached no violation in its second pass, and setup read -70.9 ps. A rule of
+  double spacing gave lower slews but left a short at a slice pin and setup at
+  -81.0 ps.
+
+The change
+~~~~~~~~~~
+
+After the repair of the scan enables, the repair stage (commit bea5ffe)
+extracts the layout and takes every signal net whose slowest load reads over
+256 ps at SS. That is the 320 ps limit less the repair's 20% margin, and it
+allows a ratio of 1.25 between sign-off's slew and the flow's. Each such net
+gets the rule of double width on M6 and M7, which the router draws at the
+least width and the global route counts as two tracks. It loses its wires and
+is routed again on its own, and the rounds for the router's violations follow
+as before. The stage logs every net before and after and writes their counts to
+its checks (``slew_reroutes``, ``slew_reroutes_over``). On run 29's route it
+took ten nets, the nine stretches and ``net29516`` (a repair's BUFx2 into
+stop 6, with 147 um of wire for 65 um between its pins), and each read under
+256 ps once rerouted:
+
+.. code-block:: text
+
+   Slew reroute: trunk10394, 376.3 ps, 302.9 um
+   Slew reroute: 10 nets over 256 ps
+   Slew rerouted: trunk10394, 127.5 ps, 176.6 um
+   Slew rerouted: trunk10119, 218.8 ps, 217.6 um
+
+The five pins, in ps at SS (runs 29 and 31a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load pin
+     - Wire, um
+     - Flow
+     - Sign-off
+   * - ``trunk_repeater10393/A``
+     - 302.9 to 176.6
+     - 376.3 to 127.5
+     - 448.6 to 168.3
+   * - ``trunk_repeater9408/A``
+     - 314.6 to 175.4
+     - 360.7 to 99.5
+     - 409.2 to 120.4
+   * - ``trunk_repeater8598/A``
+     - 318.5 to 206.5
+     - 330.9 to 126.7
+     - 382.7 to 142.1
+   * - ``trunk_repeater10857/A``
+     - 280.5 to 274.6
+     - 292.8 to 202.2
+     - 345.0 to 218.9
+   * - ``trunk_repeater10118/A``
+     - 226.4 to 217.6
+     - 304.4 to 218.8
+     - 322.4 to 241.3
+
+Runs 31a to 31c
+~~~~~~~~~~~~~~~
+
+Each run is run 29's routed database (``5_route``, run 26's route on 8
+threads) through the repair stage on 4 threads. The earlier stages' stamps
+hold the 8 threads that built them, so ``make route-top THREADS=4`` was given
+``-o`` for ``5_route.odb`` and the slice's GDS, and only the repair stage ran.
+Up to the new step the stage logged the same repair as run 29 on 8 threads.
+
+- Run 31a is the change above, before its comments were settled. Its final
+  netlist is run 29's, byte for byte, since the reroute adds no cell.
+- Run 31b is the same stage rebuilt from commit bea5ffe. It wrote the same
+  database, DEF, netlist and reports as run 31a, byte for byte, and the same
+  GDS but for its time stamps, so sign-off's routing and lvs checks ran on it
+  and the other figures of run 31a stand for it.
+- Run 31c, from commit 375a16d, also repairs the test mode's tree on extracted
+  wires. Sign-off read 288.5 ps at ``g_slice[0].u_slice/test_mode`` on run 31a,
+  where the flow, with the input under case analysis, read 54.5 ps (263.5 ps
+  without it), so the stage now lifts test mode together with the scan
+  enables for that repair. It added 6 buffers there (68 cells in that repair,
+  against 62) and took the same ten nets for the reroute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 29
+     - Run 31a and 31b
+     - Run 31c
+   * - sign-off, pins over the slew limit at SS
+     - 5, worst 448.5 ps at ``trunk_repeater10393/A``
+     - none, worst 288.5 ps at ``g_slice[0].u_slice/test_mode``
+     - none, worst 288.2 ps at ``g_slice[4].u_stop._1721_/B``
+   * - sign-off, setup at SS
+     - -111.8 ps, 406 endpoints, 13.0 ns
+     - -112.4 ps, 405 endpoints, 12.9 ns
+     - -111.5 ps, 407 endpoints, 12.8 ns
+   * - sign-off, hold at FF
+     - +1.2 ps
+     - +0.7 ps
+     - +2.2 ps
+   * - flow's extraction, setup at SS
+     - -71.9 ps, TNS -4,515 ps
+     - -71.0 ps, TNS -4,396 ps
+     - -71.6 ps, TNS -4,399 ps
+   * - flow's extraction, hold at FF
+     - +3.9 ps
+     - +3.9 ps
+     - +3.9 ps
+   * - router violations after the stage
+     - 0
+     - 0
+     - 0
+   * - cells, SLVT share
+     - 44,634, 17.1%
+     - 44,634, 17.1%
+     - 44,640, 17.1%
+   * - sign-off checks
+     - seven; parasitics, lvs, clocks and routing passed
+     - parasitics, electrical and slack (31a); routing and lvs passed (31b)
+     - parasitics, electrical, slack, routing and lvs; all but slack passed
+
+On run 31a sign-off's electrical check failed only on its pending row, which
+then went:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 613 s
+           fail pending/*: nothing fails under the pending row eru_top:electrical: remove the row
+
+On run 31c every check that ran passed but slack, whose worst path is run 29's
+(the corner station's ``lane_select_out[15]`` into slice 7's
+``cmd_data[20]``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 859 s
+   OPEN  slack        47 of 48 items passed, 863 s
+           fail setup/func/SS: -0.11149 ns (at least 0), u_corner.lane_select_out[15]$_DFF_P_/QN to g_slice[7].u_slice/cmd_data[20]; 407 of 15464 endpoints miss, by 12.83 ns in all
+   PASS  routing      6 of 6 items passed, 1261 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Setup at sign-off moved by -0.6 ps on run 31a and +0.3 ps on run 31c, and hold
+at FF by -0.5 and +1.0 ps. The routing check's note matches what the router
+drew for the ten nets.
+
+Weak points and what went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The 256 ps threshold rests on the ratios seen on run 29. Lower down the
+  ratio is wider: ``g_slice[4].u_stop._1721_/B`` on ``return11996``, a
+  straight 214 um return stretch, read 197 ps on the flow and 288 ps at
+  sign-off on runs 29 to 31c (1.46 times), and pins under 200 ps reach 1.67
+  times. Such a stretch is not taken, and routing it again would not help,
+  since it does not go round.
+- A reroute only helps a stretch that goes round. The stage counts the nets
+  that still read over 256 ps afterwards (``slew_reroutes_over``), but the
+  flow gate does not judge that item.
+- The rule of double width stays on the ten nets in the database and the DEF.
+  A router or a check that drew or judged it at its own width would find wires
+  that M6 and M7 cannot carry.
+- Sign-off's clocks, ir and drc checks were not run on runs 31a to 31c, nor
+  flat timing, ``make check``, or the equivalence and scan checks of run 31c's
+  netlist, which has the 6 new buffers on the test mode's tree. The flow gate
+  passes on run 31c.
