@@ -142,19 +142,72 @@ set eco_hold_margin 25
 set eco_slew_margin 20
 repair_extracted $extraction_rules $eco_hold_margin $eco_slew_margin
 
-# Scan enables on extracted wires
+# Scan enables and test mode on extracted wires
 # The scan enables are under case analysis in the repair above, and on run 26 up to
 # 327 ps reached the hub's flops once it was lifted. They are repaired again with it
-# lifted, as in placement, and the changed nets routed.
+# lifted, as in placement, and the changed nets routed. Test mode is lifted with them,
+# since sign-off read 288 ps at slice 0's test_mode pin on run 33a, where the flow read
+# 55 ps under case analysis and 264 ps without.
 set instances_before [llength [$block getInsts]]
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/slew_drc.rpt -verbose 1
 utl::report "Scan enable repair: [expr {[llength [$block getInsts]] - $instances_before}] cells added"
+
+# Stretches over the slew limit at sign-off
+# Sign-off's extraction puts each segment's coupling on its far node, and on run 29 it
+# read the trunk's slowest stretches up to 21% above the flow's own slew. Every net that
+# still reads over the limit less the repair's margin is routed again on its own. Those
+# stretches had gone round on M6, up to 300 um of wire for 170, beside other lanes, where
+# repair can neither buffer them (no row lies between the vertical arm's channels) nor
+# size them by much (BUFx16f took 9 ps off 449).
+set slew_limit 320
+set reroute_slew [expr {$slew_limit * (100 - $eco_slew_margin) / 100.0}]
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+        }
+    }
+    return $worst
+}
+set reroute_nets {}
+if {[catch {extract_parasitics -for_timing -ext_model_file $extraction_rules} message]} {
+    utl::warn FLW 4 "no extraction for the slew reroute ($message)"
+} else {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+        if {[worst_load_slew $net] > $reroute_slew} { lappend reroute_nets $net }
+    }
+}
+foreach net $reroute_nets {
+    utl::report [format "Slew reroute: %s, %.1f ps, %.1f um" [$net getName] [worst_load_slew $net] \
+        [um [[$net getWire] getLength]]]
+}
+
+# ASAP7's M6 and M7 take no wire of twice the width, so the router draws these nets at the
+# least width (DRT-9973). The rule still has the global route count two tracks for each,
+# and it then routes the nets around the congestion again with them (GRT-0752). In a
+# probe on run 29 the router so reached no violation in its second pass, where a plain
+# reroute needed eighteen and cost 3 ps of setup.
+if {[llength $reroute_nets]} {
+    create_ndr -name slew_reroute -width {M6:M7 *2}
+    foreach net $reroute_nets {
+        assign_ndr -ndr slew_reroute -net [$net getName]
+    }
+    global_route -start_incremental
+    foreach net $reroute_nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/reroute_drc.rpt -verbose 1
+}
+utl::report "Slew reroute: [llength $reroute_nets] nets over [format %.0f $reroute_slew] ps"
 
 write_route_markers $stage_dir/repair_drc.rpt
 set violations [repair_violations $stage_dir/repair_drc.rpt $eco_rounds]
@@ -292,7 +345,7 @@ foreach net {VDD VSS} {
 }
 utl::report "Supply stacks: $swapped vias narrowed in [dict size $replacement] kinds, $trimmed fills trimmed"
 if {$swapped == 0} {
-    utl::warn FLW 4 "no supply stack was narrowed: the grid's via names no longer match"
+    utl::warn FLW 5 "no supply stack was narrowed: the grid's via names no longer match"
 }
 dict for {old new} $replacement { utl::report "  $old -> [$new getName]" }
 check_power_grid -net VDD
@@ -323,8 +376,21 @@ if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
     read_built_constraints
     read_spef $stage_dir/6_final.spef
 }
+
+# Rerouted nets on the final extraction, all counted as over the limit without one
+set reroute_left [llength $reroute_nets]
+if {!$extraction_refused} {
+    set reroute_left 0
+    foreach net $reroute_nets {
+        set slew [worst_load_slew $net]
+        if {$slew > $reroute_slew} { incr reroute_left }
+        utl::report [format "Slew rerouted: %s, %.1f ps, %.1f um" [$net getName] $slew \
+            [um [[$net getWire] getLength]]]
+    }
+}
 report_clock_tree $stage_dir/clock.rpt
 report_stage
 drop_clock_probes
 write_flow_checks drc_violations $violations unrouted_nets $unrouted wiring_faults $wiring \
-    extraction_refused $extraction_refused eco_nets $eco_nets pin_keepouts $keepouts
+    extraction_refused $extraction_refused eco_nets $eco_nets pin_keepouts $keepouts \
+    slew_reroutes [llength $reroute_nets] slew_reroutes_over $reroute_left
