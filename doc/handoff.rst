@@ -13,9 +13,14 @@ integration notes.
 Views
 -----
 
-The top's layout is run 26 of the run record "Top: trunk stations, repeaters
-and repair on extracted wires" (commit f1a97b6), and the slice's is the one of
-its fourth whole sign-off run. The
+The views below were last made on run 26 of the run record "Top: trunk
+stations, repeaters and repair on extracted wires" (commit f1a97b6), and on
+the slice of its fourth whole sign-off run. Release 1.0 stands on run 34
+(commit 9042b26), which keeps run 26's placement, clock tree and route byte
+for byte and differs in its repair stage: ten nets routed again for slew, the
+supply stacks narrowed and a few repair buffers. ``make handoff`` was not run
+again on run 34, so the top's netlist, SPEF and timing views of the release
+are made by running it on that commit. The
 Liberty views, the SPEF and the clock reports are made in sessions of
 ``flow/eru_top/handoff.tcl``, one step or corner to a session.
 

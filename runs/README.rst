@@ -1848,6 +1848,54 @@ Every run
      -
      -
      - `top_trunk <top_trunk.rst>`__
+   * - slice
+     - fifth whole sign-off, make signoff from a clean checkout
+     - 9042b26
+     - whole sign-off, SIGNOFF PASS, 28 checks; release bars passed, 29 checks
+     - +3.5, sign-off
+     -
+     - +0.2
+     -
+     - 0 judged sign-off markers
+     - die 15,934 um2
+     - 31,617 synthesized
+     - `top_signoff_3 <top_signoff_3.rst>`__
+   * - top
+     - run 34, make signoff from a clean checkout: run 26's route through the repair stage with the slew reroute and the narrowed supply stacks
+     - 9042b26
+     - repair stage, GDS
+     - -71.5, flow's extraction
+     - -4,389
+     - +3.8 at FF, flow's extraction
+     - 15,414 at global route
+     - 0 after repair
+     - die 512,294 um2 (bounding box)
+     - 44,648, SLVT 17.1%
+     - `top_signoff_3 <top_signoff_3.rst>`__
+   * - top
+     - run 34, whole sign-off in make signoff
+     - 9042b26
+     - whole sign-off, 26 checks passed; ir and slack open; drc failed on its stale pending row alone
+     - -111.5, sign-off's extraction
+     - -12.8 ns
+     - +1.1 at FF
+     -
+     - 0 judged drc markers, 0 routing markers
+     -
+     -
+     - `top_signoff_3 <top_signoff_3.rst>`__
+   * - both
+     - flat timing, run 34
+     - 9042b26
+     - flat timing, propagated clocks, 99 of 103 functional and 10 of 10 scan segments met
+     - -71.5, flow's extraction
+     - -5,104
+     - -0.9, one endpoint
+     -
+     -
+     -
+     -
+     - `top_signoff_3 <top_signoff_3.rst>`__
    * - both
      - flat timing, run 21
      - a64a369
@@ -2119,6 +2167,18 @@ for the top yet, because no whole top run has been made with ``--record``.
      - ir (1.29% and 1.24%; only its stale pending row failed)
      - routing (449 M7 markers between the feed jogs and the lanes)
      - `top_power <top_power.rst>`__
+   * - slice
+     - fifth whole run, make signoff
+     - 9042b26
+     - every check (28), and the release bars (29)
+     - none
+     - `top_signoff_3 <top_signoff_3.rst>`__
+   * - top
+     - run 34, whole run in make signoff
+     - 9042b26
+     - 26 checks, drc among them with no judged marker
+     - slack (setup -111.5 ps), ir (13.34%), drc on its stale pending row alone
+     - `top_signoff_3 <top_signoff_3.rst>`__
    * - top
      - run 33a, parasitics, electrical and slack alone
      -
