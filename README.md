@@ -136,7 +136,7 @@ bounding box, 608.526 x 841.860 um (512,294 um2), not the polygon.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification (`specification.rst`), ports and registers (`interface.rst`), slice and top microarchitecture, floorplan and bus plan, budgets, flow, flat timing, verification plan, protocol models, reference model, design review |
+| `doc/` | the release notes (`release_notes.rst`), the specification (`specification.rst`), ports and registers (`interface.rst`), slice and top microarchitecture, floorplan and bus plan, budgets, flow, flat timing, verification plan, protocol models, reference model, design review |
 | `rtl/` | SystemVerilog RTL: `common/` (package and wrappers), `slice/`, `top/` |
 | `sim/` | simulation model of the register-file macro |
 | `tb/` | the self-checking top-level testbench (twelve runs), and the scan shift and four-state reset checks (`tb/scan/`) |
@@ -169,5 +169,6 @@ each of them from the committed files.
     make bus-plan         # the bus plan and the budgets' slack, from the routed top and a flat run
     make handoff          # hand-off views of both levels under build/handoff
     make signoff          # both levels rebuilt, signed off whole, then the project's checks (outside CI)
+    make release          # the sign-off command's release bars on both levels, after make signoff
     make model            # Murphi protocol models (outside CI)
     signoff run signoff/eru_slice.toml    # sign-off of a level
