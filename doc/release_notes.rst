@@ -20,7 +20,18 @@ release bars, run on the same build, ended:
 The top, ``eru_top``, is not signed off. Its whole run ended ``SIGNOFF FAIL``
 with setup and the static drop open, and drc failed only on a pending row
 that had nothing left to cover (its deck judged no marker). That row is gone
-from ``signoff/pending`` since. RELEASE_TOP_PLACEHOLDER
+from ``signoff/pending`` since. The release bars, run on the same build at
+commit 891f720 (that commit removes the row and changes no design file),
+ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL eru_top (not signed off): 28 passed; failed: ir, slack;
+   not applicable: frozen, antenna, rebuilt, faults
+
+So drc passes with no row, and record passes against the figures that
+``make signoff`` recorded. Only setup and the static drop keep the top from
+release.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~

@@ -162,6 +162,9 @@ What was not run
 ----------------
 
 - The top's whole run was not repeated without the stale drc row, so no run
-  shows its ``SIGNOFF OPEN`` verdict. The drc check's own items all passed.
+  shows its ``SIGNOFF OPEN`` verdict. The release bars were run on the same
+  build at commit 891f720, without the row, and ended ``SIGNOFF FAIL eru_top:
+  28 passed; failed: ir, slack``, drc and record among the checks passed.
+  The slice's release bars passed on the same build (29 checks).
 - The deck ran on the windows that sign-off draws, a fifth of the die. Other
   draws (``--seed``) were not tried.

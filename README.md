@@ -23,7 +23,8 @@ each (runs/top_signoff_3.rst). The slice ended `SIGNOFF PASS eru_slice: 28
 passed`, and its release bars passed too (29 checks). The top ended
 `SIGNOFF FAIL eru_top: 26 passed; failed: drc; open: ir, slack`. Its drc
 check judged no marker and failed only on a pending row that had nothing left
-to cover, which is gone since. So the top passes every check but two: setup
+to cover, which is gone since; the top's release bars, run on the same build
+after that, pass 28 checks and fail on ir and slack alone. So the top passes every check but two: setup
 misses by 111.5 ps at SS (406 endpoints, the corner station's lane select
 into slice 7), and the static IR drop is 13.3% against 1.5%. Hold, slew,
 routing, lvs and drc are met. Every open item stands in `signoff/pending`
@@ -118,7 +119,8 @@ below. `make release` then runs the release bars on each level.
 - Flat hold: the hub's `cmd_ready` of port 1 misses by 0.9 ps from the
   `cmd1_valid` port, timed against an input delay whose reference lies inside
   slice 4. Sign-off, which times the slices by their views, reads +1.1 ps.
-- The top's release bars: see doc/release_notes.rst.
+- The top's release bars, run on run 34 at commit 891f720, fail on slack and
+  ir alone: 28 checks passed, drc and record among them (doc/release_notes.rst).
 
 ## RTL freeze
 
