@@ -89,10 +89,10 @@ reason = "held in the fabric domain while write_request or copy_grant is up; the
 
 [[crossing]]
 scheme = "other"
-from = ["hresetn", "rst_n"]
+from = ["rst_n"]
 to = ["u_hub.g_port[*].u_port.cmd_ready", "u_hub.u_return.ret_valid"]
 modes = ["func"]
-reason = "the ports' ready and return valid are cleared at once when either reset is asserted, through the clears of the reset synchronizers, and released from their last stages, as the interface specification asks (Resets); the bench's core and fabric reset runs cover it"
+reason = "the ports' ready and return valid are cleared at once when the core reset is asserted, through the clear of the core reset synchronizer, and released from its last stage; a core reset abandons every command and return in flight (interface specification, Resets), so a command offered in the cycle of the clear need not be taken by either side. The fabric reset reaches the ports only through the two-flop synchronizer after its own reset synchronizer, at a clk edge"
 
 [[crossing]]
 scheme = "other"

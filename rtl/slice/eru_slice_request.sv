@@ -14,7 +14,8 @@ module eru_slice_request (
   input  logic         nreq_credit
 );
 
-  // Eight bits cover the buffers of any router
+  // The count saturates, so that a router may offer any number of buffers. A credit that
+  // would carry it past its maximum is dropped, and that buffer is never used.
   localparam int CREDIT_BITS = 8;
 
   logic [194:0] queue_q [8];
@@ -25,6 +26,7 @@ module eru_slice_request (
   logic [CREDIT_BITS-1:0] credits_q;
 
   wire send = (count != 4'd0) & (credits_q != '0);
+  wire credit_kept = credit_in_q & ((credits_q != '1) | send);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,7 +44,7 @@ module eru_slice_request (
       end
       count       <= count + {3'd0, push} - {3'd0, send};
       credit_in_q <= nreq_credit;
-      credits_q   <= credits_q + CREDIT_BITS'(credit_in_q) - CREDIT_BITS'(send);
+      credits_q   <= credits_q + CREDIT_BITS'(credit_kept) - CREDIT_BITS'(send);
     end
   end
 

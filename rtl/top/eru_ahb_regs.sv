@@ -73,7 +73,12 @@ module eru_ahb_regs
     .q     (restart_seen)
   );
 
-  eru_sync u_blocked_sync (
+  // The status levels are read through a fabric reset as the core domain holds them. The
+  // error bits keep no clear, and the blocked bit starts high, since the ports stay closed
+  // until the table has been copied after the reset.
+  eru_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_blocked_sync (
     .clk   (hclk),
     .rst_n (hresetn),
     .d     (ports_blocked),
@@ -81,7 +86,9 @@ module eru_ahb_regs
   );
 
   for (genvar i = 0; i < 32; i++) begin : g_error_sync
-    eru_sync u_sync (
+    eru_sync #(
+      .CLEARED (1'b0)
+    ) u_sync (
       .clk   (hclk),
       .rst_n (hresetn),
       .d     (error_status[i]),

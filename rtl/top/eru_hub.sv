@@ -92,14 +92,10 @@ module eru_hub
     .rst_out_n (fabric_up)
   );
 
-  // Ready and return valid are cleared at once by either reset
-  logic ports_clear_n;
-
-  assign ports_clear_n = reset_clear_n & fabric_up;
-
   // The synchronizer's output falls with hresetn, without regard to clk, so the logic
-  // that samples it takes it through a second synchronizer; only the ports' clear uses
-  // it directly.
+  // that samples it takes it through a second synchronizer. The command ports close on
+  // that one at a clk edge, since the cores keep running through a fabric reset and must
+  // see each command taken that the ports take.
   logic fabric_live;
 
   eru_sync u_fabric_live_sync (
@@ -153,7 +149,7 @@ module eru_hub
     ) u_port (
       .clk           (clk),
       .reset_n       (reset_n),
-      .ready_clear_n (ports_clear_n),
+      .ready_clear_n (reset_clear_n),
       .open          (open),
       .cmd_valid     (cmd_valid[p]),
       .cmd_data      (cmd_data[p]),

@@ -88,9 +88,8 @@ module eru_hub_port
     end
   end
 
-  // Ready falls as soon as either domain enters reset, not at the next edge. The clear is
-  // the AND of two synchronized resets and may pulse high when one is released at an edge
-  // where the other is asserted; D is low in that cycle, so the flop stays low.
+  // Ready falls as soon as the core reset is asserted, not at the next edge, since a core
+  // reset abandons every command in flight. A fabric reset closes the port through open.
   always_ff @(posedge clk or negedge ready_clear_n) begin
     if (!ready_clear_n) begin
       cmd_ready <= 1'b0;
