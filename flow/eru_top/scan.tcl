@@ -2,7 +2,8 @@
 
 # Every flop but those with an asynchronous clear becomes its scan twin. The cleared ones
 # (reset stages, synchronizers and the bus state of the AHB-Lite block) have no scan twin
-# in the library and stay out of the chains.
+# in the library and stay out of the chains. So do the synchronizers without a clear (the
+# error bits into the AHB-Lite block), since a chain must not end on a first stage.
 proc swap_top_scan_flops {enable_port} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -22,6 +23,10 @@ proc swap_top_scan_flops {enable_port} {
             continue
         }
         if {![regexp {^(DFF|DHL|DLL)} $master]} continue
+        if {[regexp {_sync\.(meta|q)(\$|$)} [$inst getName]]} {
+            incr kept
+            continue
+        }
         set twin [scan_twin $master]
         if {$twin eq ""} {
             error "swap_top_scan_flops: [$inst getName] is a $master, which has no scan twin"
@@ -39,7 +44,7 @@ proc swap_top_scan_flops {enable_port} {
         [$inst findITerm SE] connect $enable
         incr swapped
     }
-    utl::report "Scan: $swapped flops swapped, $kept with an asynchronous clear left out"
+    utl::report "Scan: $swapped flops swapped, $kept with an asynchronous clear or in a synchronizer left out"
     return [list $swapped $kept]
 }
 
