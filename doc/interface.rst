@@ -34,7 +34,9 @@ Clocks and resets
        the unit.
    * - ``hclk``
      - clock
-     - Fabric clock, 1,667 ps, asynchronous to ``clk``.
+     - Fabric clock, 1,667 ps or slower, asynchronous to ``clk``. It may
+       stop between transfers, but the table copy after a reset waits for
+       it, and the command ports stay closed until the copy is done.
    * - ``hresetn``
      - reset, low
      - Fabric reset. Released synchronously to ``hclk`` by the bus, as
@@ -67,7 +69,8 @@ width ``W`` per slice.
      - out
      - 1
      - clk
-     - A command is taken in a cycle where valid and ready are both high
+     - A command is taken in a cycle where valid and ready are both high.
+       Valid and data may change in any cycle.
    * - ``retN_valid``, ``retN_data``
      - out
      - 1, 72
@@ -215,8 +218,9 @@ E-registers
 The 4,096 E-registers are interleaved over the slices by blocks of eight
 registers. Register ``e`` lives in slice ``e[5:3]`` at local index
 ``{e[11:6], e[2:0]}``. A vector command and a CAS pair stay inside one slice,
-and successive blocks go to successive slices. A command whose slice field
-``e[5:3]`` is ``SLICES`` or more is rejected by the hub, see Errors.
+and successive blocks go to successive slices. A command other than a DESC
+whose slice field ``e[5:3]`` is ``SLICES`` or more is rejected by the hub,
+see Errors.
 
 Every register is full, with data 0 and the error bit clear, after a core
 reset.
@@ -281,7 +285,8 @@ Request link
 
 A slice sends at most one request a cycle, and only while it holds a credit.
 Its credit count is zero after a core reset; the router gives one credit for
-each request buffer it holds, and one more each time it frees a buffer.
+each request buffer it holds, and one more each time it frees a buffer. A
+slice sends its requests in the order in which it takes their commands.
 
 .. list-table::
    :header-rows: 1
@@ -376,8 +381,9 @@ Latency
 Without contention, a LOAD of a full register returns at most 10 cycles
 after it is taken: ``retN_valid`` is high in cycle ``t + L`` with ``L <= 10``
 when the command was taken in cycle ``t``. A response that fills a register
-with a waiting LOAD returns that LOAD at most 7 cycles after the response is
-presented on ``nrsp_valid``.
+with a waiting LOAD returns that LOAD within 7 cycles: ``retN_valid`` is high
+in cycle ``t + L`` with ``L <= 7`` when ``nrsp_valid`` carries the response
+in cycle ``t``.
 
 AHB-Lite registers
 ------------------
@@ -408,11 +414,11 @@ not read.
      - ``STATUS``
      - R
      - Bit 0 the epoch, bit 1 high while the command ports are not ready
-       because of a reset, a drain or a table copy
+       because of a reset, a drain or a table copy; bits [31:2] read 0
    * - 0x088
      - ``CONFIG``
      - R
-     - Bits [3:0] ``SLICES``
+     - Bits [3:0] ``SLICES``; bits [31:4] read 0
 
 The fault classes ``c`` are 0 translation, 1 address range, 2 bad command
 and 3 response error.
@@ -423,10 +429,37 @@ nothing. The block decodes all 32 address bits.
 A table write takes effect in every slice before the transfer completes
 (``HREADYOUT`` high): a command taken after that cycle uses the new entry,
 and one taken before may use either. A table read returns the master copy
-held in the fabric domain. ``ERR_STATUS`` reads the sticky bits through
-synchronizers, so a fault shows there within 4 ``hclk`` cycles and 8 ``clk``
-cycles of its cause. A write of ones clears those bits and completes once
-they are cleared.
+held in the fabric domain.
+
+``ERR_STATUS`` and ``STATUS`` bit 1 are read through synchronizers, so a read
+returns them as they stood up to 3 ``hclk`` cycles before its address phase
+ends. Bit 1 can lag the ports themselves by one ``clk`` cycle more. A read
+just after the ports open can therefore still show bit 1 set, and a read just
+after a core reset can still show the ``ERR_STATUS`` bits from before it.
+Without contention, a fault shows in every read of ``ERR_STATUS`` whose
+address phase ends later than the time below after its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Time
+   * - bad command rejected by the hub
+     - command taken
+     - 2 ``clk`` and 4 ``hclk`` cycles
+   * - other bad command
+     - command taken
+     - 9 ``clk`` (a DESC 12) and 4 ``hclk`` cycles
+   * - translation or address range
+     - command taken
+     - 14 ``clk`` and 4 ``hclk`` cycles
+   * - response error
+     - response on ``nrsp_valid``
+     - 4 ``clk`` and 4 ``hclk`` cycles
+
+A write of ones to ``ERR_STATUS`` clears those bits and completes once they
+are cleared, and a read after it completes shows them clear.
 
 All table entries are invalid (zero) after a fabric reset. The master table is
 cleared on an ``hclk`` edge while ``hresetn`` is low, so ``hclk`` must run for at
@@ -441,9 +474,9 @@ A fault never stops the unit. Each fault sets one bit of ``ERR_STATUS``:
 - a bad command (opcode 10 to 15, a vector command with ``ereg[2:0]``
   not 0, or a DESC with more than 16 mask bits) in the slice that holds
   ``ereg``; for a DESC, in every slice,
-- a command whose slice field is ``SLICES`` or more, as a bad command in the
-  bit of that slice number; the hub drops it and, for a LOAD, returns
-  status 2,
+- a command other than a DESC whose slice field is ``SLICES`` or more, as
+  a bad command in the bit of that slice number; the hub drops it and, for
+  a LOAD, returns status 2,
 - an opcode 15 from a port, as a bad command in the slice that holds
   ``ereg``; the hub drops it,
 - a response error in the slice that dropped the response.

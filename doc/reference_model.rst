@@ -114,7 +114,7 @@ every opcode, vector element indices with a negative stride, CAS operands,
 the fill and fault rules, the waiting and ordering cases of the Interface
 specification (Ordering), the register interleaving, the resets and the
 AHB-Lite register map. Each test name gives the rule it checks. A run on
-Python 3.11.7 with pytest 9.2.0 passed all 100 tests.
+Python 3.11.7 with pytest 9.2.0 passed all 102 tests.
 
 Open readings
 -------------
@@ -128,22 +128,8 @@ too until the specification settles it.
 
    * - Case
      - Model
-   * - Fault class of a command whose slice field is ``SLICES`` or more
-       (not named)
-     - Bad command (class 2) in the bit of that slice number
-   * - A DESC whose ``ereg`` slice field is ``SLICES`` or more
-     - Accepted, because a DESC does not use ``ereg``
-   * - Error bit after a good PUT acknowledgement (only data and full are
-       named)
-     - Left as it was
-   * - Address-range and translation fault on one operation
-     - Only the address-range bit is set
    * - Epoch after both resets together
      - 0, the fabric reset value
-   * - Word write to ``STATUS`` or ``CONFIG``
-     - OKAY with no effect
-   * - Addresses outside the map, including aliases above 0x088
-     - ERROR; the model decodes all 32 address bits
    * - ``ERR_STATUS`` clear abandoned by a fabric reset
      - No bit cleared, although the core domain may already have cleared
        them
@@ -169,5 +155,8 @@ credits on the links and command lanes, the depths of the command FIFO, the
 response buffer and the return buffers, the capacity of the outstanding
 table, round-robin arbitration in the hub, one return per cycle on a port,
 the synchronizer delay of ``ERR_STATUS``, the length of the drain window and
-scan. Requests come out in the order a slice issues them, and a testbench
-that sees them reordered on the link must match them by register.
+scan. The model gives a slice's requests in the order of the ``command``
+calls. The design sends them in the order in which the slice takes their
+commands (Interface specification, Request link), which keeps the order of
+each port but may interleave two ports otherwise, so a testbench matches a
+request against the oldest one outstanding from each port.

@@ -233,23 +233,37 @@ registers all of it once where it turns north.
      - 6 and 7
      - port, hub lane, corner, slice input, slice (3), stop 6, corner, hub return
      - 10 of 10
-   * - Response to a waiting reader
+   * - GET response to a waiting reader
      - 0 to 3
      - slice link input, slice (2), hub return
-     - 5 of 7
-   * - Response to a waiting reader
+     - 4 of 7
+   * - GET response to a waiting reader
      - 4 and 5
      - slice link input, slice (2), corner, hub return
-     - 6 of 7
-   * - Response to a waiting reader
+     - 5 of 7
+   * - GET response to a waiting reader
      - 6 and 7
      - slice link input, slice (2), stop 6, corner, hub return
+     - 6 of 7
+   * - PUT acknowledgement to a waiting reader
+     - 0 to 3
+     - slice link input, slice (3), hub return
+     - 5 of 7
+   * - PUT acknowledgement to a waiting reader
+     - 4 and 5
+     - slice link input, slice (3), corner, hub return
+     - 6 of 7
+   * - PUT acknowledgement to a waiting reader
+     - 6 and 7
+     - slice link input, slice (3), stop 6, corner, hub return
      - 7 of 7
 
-The cycles are those that the bench's latency run measures. A response takes
-one cycle more than its registers, and that cycle is spent inside the slice.
-Every far path now uses its whole bound, so the far arm has no cycle left for
-another station.
+The cycles are those that the bench's latency run measures, counted as the
+interface specification counts them (Latency). An acknowledgement takes a
+cycle more than a GET's response because the slice reads the macro for its
+readers' data. The LOADs of slices 4 to 7 and the acknowledgements of slices
+6 and 7 use their whole bound, so the far arm has no cycle left for another
+station.
 
 Clock crossing
 --------------

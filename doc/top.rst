@@ -316,17 +316,21 @@ Resets
 ``rst_n`` is synchronized once, by ``eru_reset_sync`` in the hub (two
 stages). Its output clears every reset stage of the unit at once, so every
 slice sees its reset asserted in the same moment as ``rst_n`` falls, and the
-release travels through registers. Each destination has three stages after
-the synchronizer, so every slice, stop, the hub and ``link_rst_n`` leave reset
-in the same cycle, five ``clk`` edges after ``rst_n`` rises.
+release travels through registers. The hub and every stop and slice pin
+have three stages after the synchronizer, so they leave reset in the same
+cycle, five ``clk`` edges after ``rst_n`` rises. ``link_rst_n`` has a fourth
+stage and rises at the sixth edge, in the same cycle as the slices' own
+logic.
 
 .. list-table::
    :header-rows: 1
 
    * - Destination
      - Stages after the synchronizer
-   * - hub control and ``link_rst_n``
+   * - hub control
      - hub trunk stage, two hub stages
+   * - ``link_rst_n``
+     - hub trunk stage, two hub stages, link stage
    * - slices 0 to 3 and their stops
      - hub trunk stage, two stop stages
    * - corner station (vertical arm)
@@ -352,9 +356,10 @@ first release. In test mode
 ``eru_reset_sync`` passes the pin through, so scan controls every reset.
 
 The slice registers its ``rst_n`` once more inside, so its own logic leaves
-reset one cycle after its pin and after ``link_rst_n``. Every slice does the
-same, so they still leave reset together, and the router's side is out of
-reset before the first response credit.
+reset one cycle after its pin, at the sixth edge, together with
+``link_rst_n``. Every slice does the same, so they still leave reset
+together, and the router's side is out of reset before the first response
+credit.
 
 ``hresetn`` is used directly as the asynchronous reset of the fabric flops.
 The core domain sees it through a second ``eru_reset_sync``.
@@ -385,22 +390,31 @@ Without contention, counting registers from the port's buffer to
    * - LOAD, slices 6 and 7
      - port, lane, corner, slice input, slice (3), stop 6, corner, hub return
      - 10 (10)
-   * - fill to a waiting reader, slices 0 to 3
+   * - GET response to a waiting reader, slices 0 to 3
      - slice link input, slice (2), hub return
      - 4 (7)
-   * - fill to a waiting reader, slices 4 and 5
+   * - GET response to a waiting reader, slices 4 and 5
      - slice link input, slice (2), corner, hub return
      - 5 (7)
-   * - fill to a waiting reader, slices 6 and 7
+   * - GET response to a waiting reader, slices 6 and 7
      - slice link input, slice (2), stop 6, corner, hub return
      - 6 (7)
+   * - PUT acknowledgement to a waiting reader, slices 0 to 3
+     - slice link input, slice (3), hub return
+     - 5 (7)
+   * - PUT acknowledgement to a waiting reader, slices 4 and 5
+     - slice link input, slice (3), corner, hub return
+     - 6 (7)
+   * - PUT acknowledgement to a waiting reader, slices 6 and 7
+     - slice link input, slice (3), stop 6, corner, hub return
+     - 7 (7)
 
-With the slice RTL and the trunk stations, the top-level testbench's latency
-run measured 8 cycles for LOADs on slices 0 to 3 and 10 on slices 4 to 7, and
-fills of 5 cycles on slices 0 to 3, 6 on slices 4 and 5 and 7 on slices 6
-and 7. The fills take one cycle more than the count above, and that cycle is
-spent inside the slice. Slices 4 to 7 now take the whole LOAD bound, and
-slices 6 and 7 the whole fill bound.
+The acknowledgement spends one more cycle in the slice, which reads the
+macro for the data that its readers get. The top-level testbench's latency
+run measures these cycles: 8 for LOADs on slices 0 to 3 and 10 on slices 4
+to 7, GET responses of 4, 5 and 6 cycles and acknowledgements of 5, 6 and 7.
+Slices 4 to 7 take the whole LOAD bound, and the acknowledgements of slices
+6 and 7 the whole fill bound.
 
 Timing
 ------
@@ -508,7 +522,6 @@ top is built as follows:
 - A lane carries a registered one-hot select per slice instead of ``valid``
   and ``dest[3:0]``, so that no stop decodes a destination in the cycle in
   which it uses the lane. The latencies are unchanged.
-- A DESC is not rejected for its ``ereg`` field, which it does not use.
 - The slave decodes the whole 32-bit address, and a write to STATUS or CONFIG
   is an ERROR.
 - Table and ERR_STATUS writes end with ERROR from a core reset until the

@@ -71,9 +71,7 @@ ERR_STATUS_ADDRESS = 0x080
 STATUS_ADDRESS = 0x084
 CONFIG_ADDRESS = 0x088
 
-# The interface specification does not name the fault class of a command
-# whose slice field is SLICES or more. We file it as a bad command, the
-# class that every other rejected command gets.
+# Fault class of a command whose slice field is SLICES or more
 REJECTED_COMMAND_CLASS = FaultClass.BAD_COMMAND
 
 
@@ -664,12 +662,12 @@ class EregisterUnit:
         local = local_index(operation.ereg)
         del home.outstanding[operation.ereg]
 
-        # A good PUT acknowledgement keeps the error bit as it was. The
-        # specification names only the data and the full bit for that case.
+        # A PUT's acknowledgement leaves the data as it was
         if status != 0:
             home.error[local] = True
-        elif operation.request.op != RequestOp.WRITE:
-            home.data[local] = data
+        else:
+            if operation.request.op != RequestOp.WRITE:
+                home.data[local] = data
             home.error[local] = False
         home.full[local] = True
 

@@ -518,6 +518,19 @@ def test_put_acknowledgement_leaves_data_unchanged(unit):
     assert unit.register(4) == RegisterState(0xABCD, True, False)
 
 
+def test_put_acknowledgement_clears_error_bit(unit):
+    store(unit, 4, 0xABCD)
+    send(unit, 0, Opcode.SWAP, 4, operand=0x20)
+    unit.respond(4, status=3, data=0x1111)
+    send(unit, 0, Opcode.PUT, 4, operand=0x28)
+
+    unit.respond(4, data=0)
+
+    assert unit.register(4) == RegisterState(0xABCD, True, False)
+    assert send(unit, 1, Opcode.LOAD, 4, tag=5).returns == [
+        Return(1, ReturnStatus.GOOD, 5, 0xABCD)]
+
+
 def test_error_status_sets_error_bit_and_keeps_data(unit):
     store(unit, 4, 0x99)
     send(unit, 0, Opcode.SWAP, 4, operand=0x20)
