@@ -285,8 +285,11 @@ Request link
 
 A slice sends at most one request a cycle, and only while it holds a credit.
 Its credit count is zero after a core reset; the router gives one credit for
-each request buffer it holds, and one more each time it frees a buffer. A
-slice sends its requests in the order in which it takes their commands.
+each request buffer it holds, and one more each time it frees a buffer. The
+count stops at 255, and a credit that would carry it past 255 is dropped, so
+a slice uses at most 255 of the router's request buffers and a router may
+hold any number. A slice sends its requests in the order in which it takes
+their commands.
 
 .. list-table::
    :header-rows: 1
@@ -509,11 +512,15 @@ Core reset (``rst_n`` alone)
 Fabric reset (``hresetn`` alone)
    The table is cleared, the epoch is 0 and a pending AHB-Lite transfer is
    abandoned. ``ERR_STATUS`` keeps its bits, since it lives in the core
-   domain. The command ports are not ready while ``hresetn`` is low.
-   Operations in flight complete normally. When ``hresetn`` rises, the
-   AHB-Lite block takes a transfer in the first ``hclk`` cycle, and the hub
-   copies the cleared table into every slice before the ports are ready
-   again.
+   domain, and the first reads after the reset return them as the core
+   domain holds them, with ``STATUS`` bit 1 set while the ports are closed.
+   The command ports close at a ``clk`` edge within four ``clk`` cycles of
+   ``hresetn`` falling, since ``cmdN_ready`` falls at the third rising edge
+   after it (the fourth if ``hresetn`` falls just at an edge), and they stay
+   closed while ``hresetn`` is low. Operations in flight complete normally.
+   When ``hresetn`` rises, the AHB-Lite block takes a transfer in the first
+   ``hclk`` cycle, and the hub copies the cleared table into every slice
+   before the ports are ready again.
 
 Both resets together do both. The epoch is then 0 or 1, and the drain
 window makes either safe.
@@ -552,8 +559,8 @@ taken. The outcomes where requests meet on one register or resource are:
    * - Table write against commands
      - A command taken after the write completes uses the new entry; an
        earlier one may use either.
-   * - Fabric reset against commands taken before it
-     - A command taken before ``hresetn`` falls and translated after the
+   * - Fabric reset against commands taken before the ports close
+     - A command taken before the ports close and translated after the
        cleared table has been copied may use either table.
    * - A fill and a STORE to another register of the same bank
      - The fill goes first; the STORE takes effect a cycle later.

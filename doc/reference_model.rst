@@ -84,7 +84,10 @@ Each reset has an assert and a release method (``assert_core_reset``,
 and ``core_reset``, ``fabric_reset`` and ``both_resets`` do both edges. The
 drain window opens when the core reset is released and lasts until
 ``end_drain_window()`` is called. The command ports raise ``PortNotReady``
-while a reset, the drain window or the table copy keeps them not ready.
+while a reset, the drain window or the table copy keeps them not ready. The
+design's ports close up to four ``clk`` cycles after ``hresetn`` falls
+(Interface specification, Resets), so a testbench calls
+``assert_fabric_reset`` when they close, after the commands they took.
 
 The slices keep their own copy of the table and the epoch, which the model
 replaces only at the copy that follows a release. Commands that a fill lets

@@ -443,7 +443,8 @@ C3 either issues the element or faults it:
 
 The request queue holds 8 requests and sends its head on the link while the
 slice holds a link credit. The credit count is 0 after reset and grows by one
-for each ``nreq_credit`` pulse.
+for each ``nreq_credit`` pulse up to 255. A pulse that would carry it past
+255 is dropped, so the slice uses at most 255 of the router's buffers.
 
 The outstanding table has 128 entries. It searches for the next free entry a
 cycle ahead, finding the lowest and the second-lowest free entries so that the

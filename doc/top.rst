@@ -45,13 +45,20 @@ Command ports
 Each port has a two-entry buffer, so ``cmdN_ready`` is a flop. It is high in
 the next cycle when the buffer will then hold at most one command and the
 ports are open. The ports are open when the fabric domain is out of reset
-(seen through its reset synchronizer), the drain window has passed and the
-full table copy is done. The ready flop is cleared asynchronously by the AND
-of the two synchronized resets, so the ports are not ready from the moment
-either reset is asserted. A fabric reset leaves the buffer's contents alone,
-and they are dispatched as usual. A command is
-decoded on its way in, so the buffer head offers its slice field ``e[5:3]``,
-whether it is a DESC, whether it is a LOAD, and whether the hub rejects it.
+(seen through its reset synchronizer and a second synchronizer,
+``fabric_live``), the drain window has passed and the full table copy is
+done. A fabric reset therefore closes the ports at a ``clk`` edge, the third
+rising edge after ``hresetn`` falls or the fourth if it falls just at an
+edge, so within four ``clk`` cycles. We keep the fabric reset off the ready
+flop's clear because the cores run on through it. A ready that fell between
+edges could reach a core's register in time and the port's push too late,
+and the core would then count a command that the port never holds. The
+ready flop is cleared asynchronously by the synchronized core reset alone,
+so a core reset closes the ports at once, which is safe because it abandons
+every command in flight. A fabric reset leaves the buffer's contents alone,
+and they are dispatched as usual. A command is decoded on its way in, so
+the buffer head offers its slice field ``e[5:3]``, whether it is a DESC,
+whether it is a LOAD, and whether the hub rejects it.
 
 Dispatch
 ~~~~~~~~
@@ -191,12 +198,17 @@ request at once. The core domain sees it through its reset synchronizer,
 drops its copy request and write done, shuts the ports and sets
 ``need_copy``. ``restart`` is not touched by a fabric reset.
 
-The fabric side's synchronizers start at 0 after a fabric reset. So if the
-core domain has not finished the copy after a core reset when ``hresetn``
-rises, the fabric domain sees ``restart`` rise and toggles the cleared epoch
-to 1. Both resets together therefore leave the epoch at 1, unless the core
-domain finishes its copy while the fabric is still in reset, which it cannot
-do because the copy needs the grant.
+A fabric reset clears the fabric side's handshake synchronizers (request,
+done and restart) to 0 and sets the synchronizer of ``ports_blocked`` to 1.
+The synchronizers of ``error_status`` have no reset and follow the sticky
+bits through it, so the first reads after a fabric reset return ERR_STATUS
+as the core domain holds it and STATUS bit 1 set while the ports are closed.
+Since the restart synchronizer starts at 0, if the core domain has not
+finished the copy after a core reset when ``hresetn`` rises, the fabric
+domain sees ``restart`` rise and toggles the cleared epoch to 1. Both resets
+together therefore leave the epoch at 1, unless the core domain finishes its
+copy while the fabric is still in reset, which it cannot do because the copy
+needs the grant.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -206,9 +218,9 @@ HADDR[1:0] 0) to the map of the interface specification. Reads of TABLE,
 ERR_STATUS, STATUS and CONFIG complete with no wait state, with HRDATA
 registered at the end of the address phase. Writes to TABLE and ERR_STATUS
 go through the handshake above. Every other transfer, writes to STATUS and
-CONFIG included, gets the two-cycle ERROR response. HTRANS[0] is ignored. All
-fabric flops are reset by ``hresetn`` directly, so a transfer is taken in the
-first cycle after it rises.
+CONFIG included, gets the two-cycle ERROR response. HTRANS[0] is ignored.
+Every fabric flop but the error synchronizers is reset by ``hresetn``
+directly, so a transfer is taken in the first cycle after it rises.
 
 .. list-table::
    :header-rows: 1
@@ -361,8 +373,9 @@ reset one cycle after its pin, at the sixth edge, together with
 together, and the router's side is out of reset before the first response
 credit.
 
-``hresetn`` is used directly as the asynchronous reset of the fabric flops.
-The core domain sees it through a second ``eru_reset_sync``.
+``hresetn`` is used directly as the asynchronous reset of the fabric flops,
+all but the error synchronizers. The core domain sees it through a second
+``eru_reset_sync``.
 
 The hub and the slices use the delayed reset synchronously. After it ends,
 the drain counter runs for 1,024 cycles while the copier fetches the table,
