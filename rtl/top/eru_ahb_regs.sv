@@ -138,8 +138,6 @@ module eru_ahb_regs
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;
       write_request <= 1'b0;
-      write_clear   <= 1'b0;
-      write_index   <= 5'd0;
       copy_grant    <= 1'b0;
       restart_last  <= 1'b0;
       epoch         <= 1'b0;
@@ -158,8 +156,6 @@ module eru_ahb_regs
           if (select) begin
             if (ahb_hwrite & write_ok & ~restart_seen) begin
               ahb_hreadyout <= 1'b0;
-              write_clear   <= at_error;
-              write_index   <= ahb_haddr[6:2];
               state         <= BUS_DATA;
             end else if (ahb_hwrite | ~read_ok) begin
               ahb_hreadyout <= 1'b0;
@@ -196,7 +192,16 @@ module eru_ahb_regs
     end
   end
 
-  // Write data, held while the request is up
+  // Write address and data, held while the request is up
+  // They have no clear: the core domain sees write_request fall only two clk edges after
+  // a fabric reset, and may start the write until then.
+  always_ff @(posedge hclk) begin
+    if (hresetn & (state == BUS_IDLE) & select & ahb_hwrite & write_ok & ~restart_seen) begin
+      write_clear <= at_error;
+      write_index <= ahb_haddr[6:2];
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (state == BUS_DATA) begin
       write_data <= ahb_hwdata;
