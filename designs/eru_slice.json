@@ -93,7 +93,10 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset_epoch",
-      "+test=pressure"
+      "+test=pressure",
+      "+test=credits",
+      "+test=fabric_status",
+      "+test=ready_edge"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },

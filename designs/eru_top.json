@@ -86,7 +86,10 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset_epoch",
-      "+test=pressure"
+      "+test=pressure",
+      "+test=credits",
+      "+test=fabric_status",
+      "+test=ready_edge"
     ]
   },
   "spec": "doc/interface.rst",

@@ -106,6 +106,19 @@ module eru_ahb_master
     read_result = pair_result;
   endtask
 
+  // Two reads, the second's address phase in the first's data phase
+  task automatic read_then_read(input logic [31:0] address, input logic [31:0] second_address, input bit now,
+                                output logic [31:0] rdata, output ahb_result_t result,
+                                output logic [31:0] second_rdata, output ahb_result_t second_result);
+    while (busy) @(posedge hclk);
+    request_pair = 1'b1;
+    request_read_address = second_address;
+    transfer(1'b0, address, 3'd2, '0, rdata, result, now);
+    request_pair = 1'b0;
+    second_rdata = pair_rdata;
+    second_result = pair_result;
+  endtask
+
   initial begin
     forever begin
       @(start);
@@ -178,7 +191,7 @@ module eru_ahb_master
     hwdata = 32'(noise64());
     in_data_phase = 1'b0;
     if (request_pair) begin
-      // The read's address was taken at the edge that ended the write
+      // The read's address was taken at the edge that ended the first transfer
       go_idle();
       pair_result = AHB_TIMEOUT;
       pair_rdata = 'x;

@@ -32,6 +32,13 @@ module eru_router
   int response_credits = 0;
   bit in_reset = 1'b1;
 
+  // The slice's request credits as the specification counts them, held at
+  // the most a slice uses. A pulse is counted two cycles late, to allow for
+  // the slice registering it, so the count never runs ahead of the slice.
+  int counted_credits = 0;
+  logic [1:0] recent_credits = '0;
+  bit watching = 1'b0;
+
   function automatic void count_state();
     int count = 0;
     for (int i = 0; i < ENTRIES; i++) count += int'(in_flight[i]);
@@ -60,13 +67,17 @@ module eru_router
       credits_to_give = 0;
       slice_credits = 0;
       response_credits = 0;
+      counted_credits = 0;
+      recent_credits = '0;
+      watching = 1'b0;
+      router_buffer_credits[SLICE] = 0;
       router_credits_after_reset[SLICE] = 0;
       router_first_credit[SLICE] = -1;
     end else begin
       if (in_reset) begin
         in_reset = 1'b0;
         router_release_cycle[SLICE] = cycle;
-        credits_to_give = 8;
+        credits_to_give = router_buffers[SLICE];
       end
       if (nreq_valid === 1'b1) take_request();
       if (nrsp_credit === 1'b1) begin
@@ -77,10 +88,40 @@ module eru_router
           bench_error($sformatf("slice %0d gave %0d response credits for an 8-entry buffer", SLICE,
                                 response_credits));
       end
-      if (nreq_credit) slice_credits++;
+      if (nreq_credit) begin
+        slice_credits++;
+        router_buffer_credits[SLICE]++;
+      end
+      count_credits();
     end
     count_state();
   end
+
+  function automatic bit slice_expects();
+    for (int port = 0; port < PORTS; port++)
+      if (expected_requests[SLICE * PORTS + port].size() != 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A stall is a cycle without a request, once requests have started, while
+  // the slice has requests to send and holds a counted credit
+  function automatic void count_credits();
+    bit sent = nreq_valid === 1'b1;
+    if (sent && counted_credits > 0) counted_credits--;
+    if (recent_credits[1] && counted_credits < REQUEST_CREDITS) counted_credits++;
+    recent_credits = {recent_credits[0], nreq_credit};
+    router_counted_credits[SLICE] = counted_credits;
+    if (!router_watch_stalls[SLICE]) return;
+    if (sent) begin
+      watching = 1'b1;
+    end else if (watching && counted_credits > 0 && slice_expects()) begin
+      router_stalls[SLICE]++;
+      if (router_first_stall[SLICE] < 0) begin
+        router_first_stall[SLICE] = cycle;
+        router_stall_credits[SLICE] = counted_credits;
+      end
+    end
+  endfunction
 
   task automatic take_request();
     logic [15:0] node = nreq_data[191:176];
@@ -97,7 +138,8 @@ module eru_router
     if ($isunknown({nreq_op, nreq_data}))
       bench_error($sformatf("slice %0d request has unknown bits: op %b data %h", SLICE, nreq_op, nreq_data));
     if (slice_credits <= 0)
-      bench_error($sformatf("slice %0d sent a request without a credit", SLICE));
+      bench_error($sformatf("slice %0d sent a request without a credit (%0d request buffers)", SLICE,
+                            router_buffers[SLICE]));
     slice_credits--;
     credits_to_give++;
     if (!epoch_either && tag[7] != epoch)

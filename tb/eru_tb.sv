@@ -181,6 +181,8 @@ module eru_tb;
   bit tag_busy [PORTS][64] = '{default: '{default: 1'b0}};
   longint vget_takes [$];
   longint last_take [PORTS] = '{default: -1};
+  realtime take_time [PORTS] = '{default: -1.0};
+  int fabric_takes = 0;
 
   function automatic void send(int port, logic [127:0] word, longint not_before = 0);
     queued_t item;
@@ -217,6 +219,8 @@ module eru_tb;
         end else begin
           model_take(p, cmd_data[p], cycle);
           last_take[p] = cycle;
+          take_time[p] = $realtime;
+          if (hresetn === 1'b0) fabric_takes++;
           if (cmd_data[p][127:124] == OP_VGET) vget_takes.push_back(cycle);
           void'(port_queue[p].pop_front());
         end
@@ -248,6 +252,7 @@ module eru_tb;
   // Reset edges seen, and the cycles at which the links and ports came back
   int core_reset_edges = 0;
   int fabric_reset_edges = 0;
+  int hresetn_low_edges = 0;
   logic link_seen = 1'b0;
   longint link_rise_cycle = -1;
   longint ready_rise_cycle = -1;
@@ -291,13 +296,43 @@ module eru_tb;
         bench_error($sformatf("nreq_valid %b during the core reset", nreq_valid));
       if ((|nrsp_credit) === 1'b1) bench_error($sformatf("nrsp_credit %b during the core reset", nrsp_credit));
     end
-    if (core_reset_edges >= 8 && hresetn === 1'b0) begin
+    hresetn_low_edges = hresetn === 1'b0 ? hresetn_low_edges + 1 : 0;
+    if (core_reset_edges >= 8 && hresetn_low_edges > FABRIC_CLOSE_EDGES) begin
       for (int p = 0; p < PORTS; p++)
-        if (cmd_ready[p] === 1'b1) bench_error($sformatf("port %0d ready during the fabric reset", p));
+        if (cmd_ready[p] === 1'b1)
+          bench_error($sformatf("port %0d ready at clk edge %0d after hresetn fell", p, hresetn_low_edges));
     end
-    for (int p = 0; p < PORTS; p++)
-      if (core_reset_edges >= 8 && cmd_valid[p] === 1'b1 && cmd_ready[p] === 1'b1 && hresetn !== 1'b1)
-        bench_error($sformatf("port %0d took a command during the fabric reset", p));
+  end
+
+  // The ports' control outputs change only at a rising clk edge, except that
+  // rst_n clears them at once. A change between edges can reach the core's
+  // flop and the port's own logic on different sides of an edge.
+  realtime clk_rise_time = -1.0;
+  int closing_takes = 0;
+  int close_edge [PORTS] = '{default: 0};
+  wire [2*PORTS-1:0] port_controls_now = {ret_valid[3], ret_valid[2], ret_valid[1], ret_valid[0],
+                                          cmd_ready[3], cmd_ready[2], cmd_ready[1], cmd_ready[0]};
+  logic [2*PORTS-1:0] port_controls_before = '0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  always @(port_controls_now) begin
+    for (int i = 0; i < 2 * PORTS; i++) begin
+      int p;
+      string name;
+      p = i % PORTS;
+      name = i < PORTS ? $sformatf("cmd%0d_ready", p) : $sformatf("ret%0d_valid", p);
+      if (port_controls_now[i] === port_controls_before[i]) continue;
+      if (core_reset_edges >= 8 && rst_n === 1'b1 && $realtime != clk_rise_time)
+        bench_error($sformatf("%s changed from %b to %b %0.3f ns after a rising clk edge, with rst_n high and hresetn %b",
+                              name, port_controls_before[i], port_controls_now[i], $realtime - clk_rise_time, hresetn));
+      if (i < PORTS && port_controls_before[i] === 1'b1 && port_controls_now[i] === 1'b0 && hresetn === 1'b0 &&
+          rst_n === 1'b1 && $realtime == clk_rise_time) begin
+        close_edge[p] = hresetn_low_edges;
+        if (take_time[p] == $realtime) closing_takes++;
+      end
+    end
+    port_controls_before = port_controls_now;
   end
 
   always @(posedge hclk) begin
@@ -619,6 +654,9 @@ module eru_tb;
       "random": bench::test_random();
       "reset_epoch": bench::test_reset_epoch();
       "pressure": bench::test_pressure();
+      "credits": bench::test_credits();
+      "fabric_status": bench::test_fabric_status();
+      "ready_edge": bench::test_ready_edge();
       default: bench_error($sformatf("no run named %s", name));
     endcase
     bench::wait_quiet();

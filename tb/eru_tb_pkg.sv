@@ -11,6 +11,8 @@ package eru_tb_pkg;
   localparam int DRAIN_CYCLES = 1024;
   localparam int LOAD_BOUND = 10;
   localparam int FILL_BOUND = 7;
+  localparam int REQUEST_CREDITS = 255;
+  localparam int FABRIC_CLOSE_EDGES = 3;
 
   // Opcodes
   localparam logic [3:0] OP_LOAD = 4'd0;
