@@ -451,8 +451,10 @@
       issue_load(p, ereg);
       registers.push_back(ereg);
     end
-    wait_sent();
-    wait_cycles(12);
+    wait_quiet_requests();
+
+    // Entry 0 invalid, in the table before the reset as in the cleared one
+    table_write(0, table_word(1'b0, 16'h0040, 11'h7FF));
 
     // A pending table write is abandoned by the reset
     fork
@@ -466,7 +468,8 @@
     join
     if (result != AHB_ABANDONED) bench_error($sformatf("the write pending at the fabric reset ended %s", result.name()));
 
-    // Commands presented while hresetn is low wait; entry 0 is cleared, so this one faults
+    // A command presented just after hresetn falls may be taken before the
+    // ports close. It goes through entry 0, so it faults with either table.
     send(3, remote_command(OP_GET, 1, ereg_at(5, 210), wide_index(0, 1, 64'h44)));
     repeat (8) @(posedge hclk);
     #0.05;
