@@ -62,7 +62,9 @@ the head, because the specification does not fix their order on the link.
 A request that matches no head is an error. The router then executes the
 request on its own home memory and checks the old word against the model's.
 Its response goes out exactly 96 cycles after the request, when it holds a
-response credit.
+response credit. The router offers the slice 8 request buffers after a core
+reset, as one credit pulse a cycle, and frees a buffer as soon as it has taken
+the request. The credits run gives it more.
 
 Returns are matched by port and tag. The specification fixes no order
 between LOADs of one port, only the cases in its ordering table, so the
@@ -87,8 +89,14 @@ Checks in every run
   clock edges. Return data and request words are known when valid.
 - While ``rst_n`` or ``link_rst_n`` is low no port is ready, no return or
   request is valid and no response credit is given; ``link_rst_n`` is low
-  while ``rst_n`` is. No port is ready while ``hresetn`` is low. These hold
-  at every edge, the first edge after an asynchronous assertion included.
+  while ``rst_n`` is. These hold at every edge, the first edge after an
+  asynchronous assertion included.
+- No port is ready from the fourth rising ``clk`` edge after ``hresetn``
+  falls until it rises. A command taken at one of the three edges before is
+  a take like any other, and the model executes it.
+- ``cmdN_ready`` and ``retN_valid`` change only at a rising ``clk`` edge while
+  ``rst_n`` is high. A change between edges could reach a core's flop and the
+  port's own logic on different sides of an edge.
 - A slice sends a request only on a credit, never reuses an outstanding
   entry while its response is out, carries the current epoch in the tag,
   and never holds more than 8 response credits at the router.
@@ -140,7 +148,9 @@ Runs
      - Core reset; L1; L4; fourth case below
    * - ``fabric_reset``
      - ``hresetn`` alone with GETs and FADDs outstanding; a pending table
-       write is abandoned; commands presented while ``hresetn`` is low wait.
+       write is abandoned. A GET presented just after ``hresetn`` falls goes
+       through entry 0, which is invalid before the reset and after it, so it
+       must fault whenever it is taken.
        A write and a read are made in the first ``hclk`` cycles after
        ``hresetn`` rises, the table reads back zero, the epoch is 0, the
        operations in flight complete and ``ERR_STATUS`` keeps its bits. A
@@ -202,6 +212,33 @@ Runs
        next section.
      - Waiting readers; outstanding entries; bank ports; return lanes;
        centrifuge
+   * - ``credits``
+     - After a core reset the routers of slices 0 to 7 offer 256, 257, 300,
+       511, 512, 1,023, 1,024 and 1,100 request buffers, one credit pulse a
+       cycle. Once every router has given its credits, with ``TABLE[0]``
+       valid (node_base 0x45, limit 0x7FF), each slice takes one VGET of
+       eight elements and must send them on eight consecutive cycles. The
+       router also counts the slice's credits, held at 255, from two cycles
+       after each pulse. A cycle without a request while the slice has one
+       to send and holds a counted credit is an error.
+     - Request credits
+   * - ``fabric_status``
+     - Bad commands (opcodes 10 to 14), one to each slice, set
+       ``ERR_STATUS`` to 0x44444444. Then four times ``hresetn`` is low for
+       3 or 4 ``hclk`` cycles and rises just after an ``hclk`` edge. A read
+       of ``ERR_STATUS`` has its address phase at the first ``hclk`` edge
+       after the release, and a read of ``STATUS`` at the next. They must
+       give 0x44444444, and bit 1 set with epoch 0, while every port is
+       still closed.
+     - Fabric reset; AHB-Lite map
+   * - ``ready_edge``
+     - Every port offers a command in every cycle, a STORE or a LOAD of two
+       registers of its own in turn. ``hresetn`` falls 0.200, 0.050, 0.100,
+       0.345, 0.500 and 0.640 ns before a rising ``clk`` edge and stays low
+       for three ``hclk`` cycles. A command lost or executed twice shows in
+       a LOAD's data or tag. At least one command must be taken at the edge
+       where its port closes.
+     - Fabric reset; command ports
 
 The pressure run
 ----------------
@@ -315,13 +352,24 @@ Bounds the bench sets
    * - AHB-Lite transfer
      - 4,000 ``hclk`` cycles; 200 behind full FIFOs
      - A table write must not wait for FIFO space, so 200 cycles is ample.
+   * - Request credit counted
+     - 2 cycles after its pulse
+     - Allows for the slice registering the pulse, so the bench's count of
+       the slice's credits never runs ahead of the slice's own.
+   * - Ports closed after ``hresetn`` falls
+     - from the 4th rising ``clk`` edge
+     - The ports close at the third rising edge after the fall. The bench
+       never lets ``hresetn`` fall at a ``clk`` edge.
 
 Results
 -------
 
 Measured with ``make bench`` (Verilator 5.046) and with the four-state
-simulator's target in ``tools/sim.mk``, on the RTL of the commit that adds
-the trunk stations. Both simulators give the same figures.
+simulator's target in ``tools/sim.mk``, on the RTL of ``81c824f``, which
+repairs the request credits, the status reads after a fabric reset and the
+closing of the ports, with the present testbench. Both simulators give the
+same figures, as they did on the RTL of the commit that adds the trunk
+stations.
 
 .. list-table::
    :header-rows: 1
@@ -374,68 +422,83 @@ measuring window, for use as the power window.
    * - ``workload``
      - 7,417
      - 7,130
-     - 2.27
-     - 2.63
+     - 1.13
+     - 1.08
    * - ``latency``
      - 5,325
      - 5,325
-     - 1.24
-     - 1.26
+     - 0.75
+     - 0.42
    * - ``core_reset``
      - 2,752
      - 2,752
-     - 0.87
-     - 0.93
-   * - ``fabric_reset``
-     - 1,967
-     - 1,967
-     - 0.66
-     - 0.69
+     - 0.32
+     - 0.34
+   * - ``fabric_reset`` (fails, see below)
+     - 1,979
+     - 1,979
+     - 0.25
+     - 0.33
    * - ``errors``
      - 3,777
      - 3,777
-     - 0.79
-     - 1.15
+     - 0.40
+     - 0.46
    * - ``ordering``
      - 10,263
      - 10,263
-     - 2.67
-     - 2.61
+     - 1.11
+     - 0.62
    * - ``desc_table``
      - 3,791
      - 3,791
-     - 1.10
-     - 1.34
+     - 0.73
+     - 0.48
    * - ``tags``
      - 2,223
      - 2,223
-     - 0.57
-     - 0.95
+     - 0.46
+     - 0.38
    * - ``random +seed=1``
      - 10,022
      - 10,106
-     - 3.11
-     - 2.52
+     - 1.26
+     - 0.93
    * - ``random +seed=2``
      - 9,749
      - 9,652
-     - 2.96
-     - 2.49
+     - 1.11
+     - 0.99
    * - ``reset_epoch``
      - 5,528
      - 5,528
-     - 1.29
-     - 2.02
+     - 0.99
+     - 0.51
    * - ``pressure``
      - 18,120
      - 18,120
-     - 5.82
-     - 4.23
+     - 2.27
+     - 1.92
+   * - ``credits``
+     - 2,482
+     - 2,482
+     - 0.43
+     - 0.39
+   * - ``fabric_status``
+     - 1,481
+     - 1,481
+     - 0.17
+     - 0.25
+   * - ``ready_edge``
+     - 1,614
+     - 1,614
+     - 0.18
+     - 0.28
    * - All runs
      -
      -
-     - 23.33
-     - 25.3
+     - 11.57
+     - 10.8
 
 The workload and random runs end a few hundred cycles apart in the two
 simulators, while their figures agree. Their port feeders and the drivers
@@ -444,20 +507,56 @@ differently; whether this was so before the pressure run was added was not
 checked. The four-state total is the wall time of the whole target, build
 included.
 
-The Verilator build takes about three minutes with three threads. Run times
-vary with the load on the machine, and these runs shared it with a layout
-run of 8 threads; a pass of all runs on the RTL before the stations took
-16.2 s in Verilator. The sign-off command's own bench check
-(``--only lock,design,bench,coverage,mutants``) passed all 12 runs on the
-same sources and recorded the same figures. All runs also passed with the bench's variables started random and
-all ones, on a behavioural stand-in of the unit (see below); they were not
-yet run that way on the RTL, which sign-off's gate-level check does.
+The Verilator build takes about 80 s with three threads. Run times vary with
+the load on the machine, which had a load average of about 6 on 15 cores
+during these runs.
+The sign-off command's own bench check (``--only bench``) took all 15 runs
+from the design file and failed on ``fabric_reset`` alone (18 of its 19 items
+passed), with the same figures. The first twelve runs also passed with the
+bench's variables started random and all ones, on a behavioural stand-in of
+the unit (see below); the three runs for the port defects were not run on
+the stand-in. None of the runs was made that way on the RTL, which
+sign-off's gate-level check does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Result on ``81c824f``, in both simulators
+   * - ``credits``
+     - Every router gave exactly its number of credits. Every slice sent its
+       eight requests on eight consecutive cycles, with no stall.
+   * - ``fabric_status``
+     - In all four resets ``ERR_STATUS`` read 0x44444444 and ``STATUS`` bit 1
+       set with epoch 0 in the first two ``hclk`` cycles, with every port
+       closed.
+   * - ``ready_edge``
+     - At all six offsets every port closed at the third rising ``clk`` edge
+       after ``hresetn`` fell, and ``cmdN_ready`` changed only at edges. 72
+       commands were taken while ``hresetn`` was low, 24 of them at the edge
+       where their port closed, and each was executed once.
+
+``fabric_reset`` fails on ``81c824f``, so the bench does not pass in full
+there. The table write that the reset abandons is to entry 3 (node_base
+0x3333). Its data reaches entry 0 of the slices, because the copier in the
+core domain still starts the write at the second ``clk`` edge after
+``hresetn`` has cleared the write index in the fabric domain. The cleared
+copy replaces it about 47 cycles later. The GET presented just after the fall
+is taken before the ports close and goes to node 0x3334, which neither table
+maps::
+
+   ERROR [876.645 ns] fabric_reset: slice 5 unexpected request op 0 node 3334 offset 0020000044 ...
+   ERROR [1365.560 ns] fabric_reset: AHB read of 00000080 gave 00000100, expected 00100100 (mask ffffffff)
+
+The copier is the same on ``7075d03``. There the ports close at once, so only
+a command taken before the fall and still waiting in a slice could meet the
+wrong entry, and no run makes that case.
 
 Two faults were seen on earlier RTL during the bench's development and are
 fixed in the measured version: ``cmdN_ready`` was still high at the first
-``clk`` edge after ``rst_n`` or ``hresetn`` fell, and a DESC's base bits 33
-and 32 came from the number of the issuing port instead of command bits 97
-and 96.
+``clk`` edge after ``rst_n`` fell, and a DESC's base bits 33 and 32 came from
+the number of the issuing port instead of command bits 97 and 96.
 
 Seen to fail
 ------------
@@ -531,6 +630,45 @@ repository, with one fault planted at a time, in the four-state simulator
    * - Unknown response credit after reset
      - ``workload``
      - unknown control output
+
+The runs for the port defects, and the two checks of every run that came with
+them, were seen to fail on the RTL of ``7075d03``, before the repair, with
+the same errors in Verilator and in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Errors on ``7075d03``
+   * - ``credits``
+     - Slices 0, 4 and 6 (256, 512 and 1,024 buffers) sent 0 of their 8
+       requests in 303 cycles. Slice 1 (257 buffers) sent its 8 over 29
+       cycles, and sent nothing in 21 of them while it held at least 254
+       counted credits. The unit was not quiet after 6,000 cycles, with 24
+       requests expected.
+   * - ``fabric_status``
+     - ``ERR_STATUS`` read 0x00000000, expected 0x44444444, and ``STATUS``
+       0x00000000 in the first two ``hclk`` cycles after each of the three
+       releases before the run stopped at 20 errors. ``cmdN_ready`` fell
+       0.138 ns after a ``clk`` edge at every fall of ``hresetn``.
+   * - ``ready_edge``
+     - ``cmdN_ready`` fell between edges at each of the five offsets before
+       the run stopped at 20 errors, for example 0.490 ns after an edge for
+       a fall of ``hresetn`` 0.200 ns before the next. No port closed at an
+       edge.
+   * - ``fabric_reset``, ``reset_epoch``
+     - ``cmdN_ready`` fell between edges at each fall of ``hresetn``.
+
+The check that each command taken is executed once was seen to fail on a copy
+of the RTL of ``81c824f`` whose port ignored a command taken at the edge where
+it closes (its push also required ``open``). In ``ready_edge``, at four of the
+six offsets, a STORE taken at that edge was lost and the next LOAD of its
+register returned the value from before it. At the other two a LOAD was lost
+and never returned::
+
+   ERROR [793.845 ns] ready_edge: port 0 LOAD r4004 tag 11 taken in cycle 1140 returned status 0
+   data 0000000000000012, expected status 0 data 0000000000000016
 
 Mutants answered
 ----------------
@@ -628,8 +766,10 @@ Points the specification leaves open
   bit is not said; the bench accepts either outcome on a later LOAD.
 - The fabric reset does not list ``ERR_STATUS`` among what it clears; the
   bench expects the bits to stay.
-- Which table a command uses when it was taken before ``hresetn`` fell but is
-  translated after the cleared copy is not said; the runs avoid the case.
+- A command taken before the ports close for a fabric reset may use the
+  table from before the reset or the cleared one. The runs make such
+  commands only where both tables give the same outcome, or LOADs and
+  STOREs, which use no table.
 - Writes to ``STATUS`` and ``CONFIG`` (read-only, at mapped addresses) are
   not said to give ERROR or be ignored; no run makes them.
 - A command whose slice field is ``SLICES`` or more cannot be made with 8
@@ -637,6 +777,7 @@ Points the specification leaves open
   that bit is also not given.
 - Ports may be held for a table copy (``STATUS`` bit 1), so the bench does not
   require a port to be ready in the first cycle after a table write ends.
+
 Scan shift and four-state reset checks
 --------------------------------------
 
