@@ -78,7 +78,6 @@ package eru_model_pkg;
   bit router_credit_stall [SLICES] = '{default: 0};
   int router_buffers [SLICES] = '{default: 8};
   int router_buffer_credits [SLICES] = '{default: 0};
-  int router_counted_credits [SLICES] = '{default: 0};
   bit router_watch_stalls [SLICES] = '{default: 0};
   int router_stalls [SLICES] = '{default: 0};
   longint router_first_stall [SLICES] = '{default: -1};

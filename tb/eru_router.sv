@@ -110,7 +110,6 @@ module eru_router
     if (sent && counted_credits > 0) counted_credits--;
     if (recent_credits[1] && counted_credits < REQUEST_CREDITS) counted_credits++;
     recent_credits = {recent_credits[0], nreq_credit};
-    router_counted_credits[SLICE] = counted_credits;
     if (!router_watch_stalls[SLICE]) return;
     if (sent) begin
       watching = 1'b1;
