@@ -44,16 +44,25 @@ repair_timing -setup
 # and threshold that gives the largest of the smaller of its two margins, as measured
 # at both corners. A faster register gains on both: an SLVT flop has a shorter setup
 # and a shorter hold time. The hold of its scan input, from the flop before it in the
-# chain, counts too.
-proc path_margin {data scan hold_target setup_target} {
-    expr {min([port_slack $data min] - $hold_target, [port_slack $data max] - $setup_target,
-        [port_slack $scan min] - $hold_target)}
+# chain, counts too, and so does the hold of the scan input that it drives, since a
+# faster register shortens that path.
+proc path_margin {data scan next hold_target setup_target} {
+    set margin [expr {min([port_slack $data min] - $hold_target, [port_slack $data max] - $setup_target,
+        [port_slack $scan min] - $hold_target)}]
+    foreach pin $next {
+        set margin [expr {min($margin, [port_slack $pin min] - $hold_target)}]
+    }
+    return $margin
 }
 
 proc balance_port_path {pin flop_masters buffer_masters hold_target setup_target} {
     set db [ord::get_db]
     set data [get_pins [$pin getName]]
     set scan [get_pins [[[$pin getInst] findITerm SI] getName]]
+    set next {}
+    foreach end [get_fanout -from [get_pins [[[$pin getInst] findITerm QN] getName]] -endpoints_only] {
+        if {[string match */SI [get_full_name $end]]} { lappend next $end }
+    }
     set choices [list [list [$pin getInst] $flop_masters]]
     set net [$pin getNet]
     while {1} {
@@ -68,11 +77,11 @@ proc balance_port_path {pin flop_masters buffer_masters hold_target setup_target
             lassign $choice inst masters
             set before [$inst getMaster]
             set best $before
-            set margin [path_margin $data $scan $hold_target $setup_target]
+            set margin [path_margin $data $scan $next $hold_target $setup_target]
             if {$margin >= 0} { return $resized }
             foreach name $masters {
                 $inst swapMaster [$db findMaster $name]
-                set trial [path_margin $data $scan $hold_target $setup_target]
+                set trial [path_margin $data $scan $next $hold_target $setup_target]
                 if {$trial > $margin + 0.05} {
                     set margin $trial
                     set best [$inst getMaster]
