@@ -365,11 +365,11 @@ Results
 -------
 
 Measured with ``make bench`` (Verilator 5.046) and with the four-state
-simulator's target in ``tools/sim.mk``, on the RTL of ``81c824f``, which
-repairs the request credits, the status reads after a fabric reset and the
-closing of the ports, with the present testbench. Both simulators give the
-same figures, as they did on the RTL of the commit that adds the trunk
-stations.
+simulator's target in ``tools/sim.mk``, on the RTL of ``67487a0``, which
+repairs the request credits, the status reads after a fabric reset, the
+closing of the ports and the write address held through a fabric reset, with
+the present testbench. Both simulators give the same figures, as they did on
+the RTL of the commit that adds the trunk stations.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +434,7 @@ measuring window, for use as the power window.
      - 2,752
      - 0.32
      - 0.34
-   * - ``fabric_reset`` (fails, see below)
+   * - ``fabric_reset``
      - 1,979
      - 1,979
      - 0.25
@@ -510,9 +510,9 @@ included.
 The Verilator build takes about 80 s with three threads. Run times vary with
 the load on the machine, which had a load average of about 6 on 15 cores
 during these runs.
-The sign-off command's own bench check (``--only bench``) took all 15 runs
-from the design file and failed on ``fabric_reset`` alone (18 of its 19 items
-passed), with the same figures. The first twelve runs also passed with the
+On ``81c824f`` the sign-off command's own bench check (``--only bench``) took
+all 15 runs from the design file and failed on ``fabric_reset`` alone (18 of
+its 19 items passed), for the defect described below. The first twelve runs also passed with the
 bench's variables started random and all ones, on a behavioural stand-in of
 the unit (see below); the three runs for the port defects were not run on
 the stand-in. None of the runs was made that way on the RTL, which
@@ -523,7 +523,7 @@ sign-off's gate-level check does.
    :widths: 18 82
 
    * - Run
-     - Result on ``81c824f``, in both simulators
+     - Result on ``67487a0``, in both simulators
    * - ``credits``
      - Every router gave exactly its number of credits. Every slice sent its
        eight requests on eight consecutive cycles, with no stall.
@@ -537,21 +537,22 @@ sign-off's gate-level check does.
        commands were taken while ``hresetn`` was low, 24 of them at the edge
        where their port closed, and each was executed once.
 
-``fabric_reset`` fails on ``81c824f``, so the bench does not pass in full
-there. The table write that the reset abandons is to entry 3 (node_base
-0x3333). Its data reaches entry 0 of the slices, because the copier in the
-core domain still starts the write at the second ``clk`` edge after
-``hresetn`` has cleared the write index in the fabric domain. The cleared
-copy replaces it about 47 cycles later. The GET presented just after the fall
-is taken before the ports close and goes to node 0x3334, which neither table
-maps::
+``fabric_reset`` failed on ``81c824f``, which closed the ports at a ``clk``
+edge but still cleared the write address with ``hresetn``. The table write
+that the reset abandons is to entry 3 (node_base 0x3333). Its data reached
+entry 0 of the slices, because the copier in the core domain still started
+the write at the second ``clk`` edge after ``hresetn`` had cleared the write
+index in the fabric domain. The cleared copy replaced it about 47 cycles
+later. The GET presented just after the fall was taken before the ports
+closed and went to node 0x3334, which neither table maps::
 
    ERROR [876.645 ns] fabric_reset: slice 5 unexpected request op 0 node 3334 offset 0020000044 ...
    ERROR [1365.560 ns] fabric_reset: AHB read of 00000080 gave 00000100, expected 00100100 (mask ffffffff)
 
-The copier is the same on ``7075d03``. There the ports close at once, so only
-a command taken before the fall and still waiting in a slice could meet the
-wrong entry, and no run makes that case.
+On ``7075d03`` the ports closed at once, so only a command taken before the
+fall and still waiting in a slice could meet the wrong entry, and no run
+makes that case. ``67487a0`` keeps the write address and the clear flag
+through a fabric reset, and the run passes there.
 
 Two faults were seen on earlier RTL during the bench's development and are
 fixed in the measured version: ``cmdN_ready`` was still high at the first
