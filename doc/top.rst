@@ -219,8 +219,11 @@ ERR_STATUS, STATUS and CONFIG complete with no wait state, with HRDATA
 registered at the end of the address phase. Writes to TABLE and ERR_STATUS
 go through the handshake above. Every other transfer, writes to STATUS and
 CONFIG included, gets the two-cycle ERROR response. HTRANS[0] is ignored.
-Every fabric flop but the error synchronizers is reset by ``hresetn``
-directly, so a transfer is taken in the first cycle after it rises.
+The bus state, the grant, the write request and the epoch are reset by
+``hresetn`` directly, so a transfer is taken in the first cycle after it
+rises. The write address and data have no reset and change only when a
+write is taken, because the core side sees the request fall only two
+``clk`` edges after a fabric reset and may start the write until then.
 
 .. list-table::
    :header-rows: 1
@@ -373,9 +376,8 @@ reset one cycle after its pin, at the sixth edge, together with
 together, and the router's side is out of reset before the first response
 credit.
 
-``hresetn`` is used directly as the asynchronous reset of the fabric flops,
-all but the error synchronizers. The core domain sees it through a second
-``eru_reset_sync``.
+``hresetn`` is used directly as the asynchronous reset of the fabric side's
+control flops. The core domain sees it through a second ``eru_reset_sync``.
 
 The hub and the slices use the delayed reset synchronously. After it ends,
 the drain counter runs for 1,024 cycles while the copier fetches the table,
