@@ -50,11 +50,14 @@ How a command is checked
 The model acts on a command in the cycle it is taken (valid and ready at a
 rising edge). It applies the command in the order of its port, so register
 state, fills and faults are known at once and need no timing. A LOAD becomes
-an expected return with its data and status. A remote operation becomes an
-expected request (operation, node, offset, operands) in the queue of its
-slice and port, together with the old memory word it should see. A
-translation or address-range fault, a bad command and a DESC with too many
-mask bits each set the expected ``ERR_STATUS`` bit.
+an expected return with its data and status. A register's error bit is set
+by a fault and by a response with non-zero status, and cleared by a STORE
+and by every fill with status 0, a PUT's acknowledgement included. A LOAD
+of a register whose bit is set must return status 1 and data 0. A remote
+operation becomes an expected request (operation, node, offset, operands) in
+the queue of its slice and port, together with the old memory word it should
+see. A translation or address-range fault, a bad command and a DESC with too
+many mask bits each set the expected ``ERR_STATUS`` bit.
 
 When a request appears on a link, the router looks for it at the head of the
 four port queues of that slice. All elements of one vector command count as
@@ -671,6 +674,22 @@ and never returned::
    ERROR [793.845 ns] ready_edge: port 0 LOAD r4004 tag 11 taken in cycle 1140 returned status 0
    data 0000000000000012, expected status 0 data 0000000000000016
 
+The rule that a PUT's acknowledgement clears the error bit was seen to fail on
+a copy of the RTL of ``b3fbc40`` whose slice keeps a set error bit through an
+acknowledgement with status 0. The copy changes the error flops and the block
+copy in ``eru_slice_state`` alike, because with the flops alone changed the
+slice's own block-copy assertion stops the same runs first. Built with this
+bench in Verilator, ``workload`` and both ``random`` seeds failed and the other
+twelve runs passed::
+
+   ERROR [3791.205 ns] random: port 1 LOAD r1040 tag 35 taken in cycle 5485 returned status 1
+   data 0000000000000000, expected status 0 data e53cd426aa089c6e
+
+In the four-state simulator the same copy failed both ``random`` seeds, with
+the same kind of error, and passed ``workload``. Only the two random seeds
+catch this fault in both simulators, since no directed run makes a good PUT
+to a register whose error bit is set and then reads it.
+
 Mutants answered
 ----------------
 
@@ -763,8 +782,6 @@ Points the specification leaves open
   ordering table, so the bench matches returns by tag.
 - The order of a vector's elements on the link is not given; the bench
   accepts any order within one vector.
-- Whether a PUT's acknowledgement with status 0 clears a register's error
-  bit is not said; the bench accepts either outcome on a later LOAD.
 - The fabric reset does not list ``ERR_STATUS`` among what it clears; the
   bench expects the bits to stay.
 - A command taken before the ports close for a fabric reset may use the

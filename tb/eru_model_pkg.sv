@@ -3,12 +3,8 @@
 package eru_model_pkg;
   import eru_tb_pkg::*;
 
-  // A register's error bit can be unknown: the acknowledgement of a PUT
-  // with status 0 on a register whose error bit is set is not specified to
-  // clear it, so a later LOAD may see either outcome.
-  localparam logic [1:0] ERROR_CLEAR = 2'd0;
-  localparam logic [1:0] ERROR_SET = 2'd1;
-  localparam logic [1:0] ERROR_EITHER = 2'd2;
+  localparam logic ERROR_CLEAR = 1'b0;
+  localparam logic ERROR_SET = 1'b1;
 
   typedef struct {
     logic [2:0] op;
@@ -28,7 +24,6 @@ package eru_model_pkg;
     int ereg;
     logic [5:0] tag;
     logic [1:0] status;
-    logic [1:0] error;
     logic [63:0] data;
     longint take_cycle;
   } load_t;
@@ -45,7 +40,7 @@ package eru_model_pkg;
 
   // E-registers
   logic [63:0] register_data [REGISTERS];
-  logic [1:0] register_error [REGISTERS];
+  logic register_error [REGISTERS];
 
   // Descriptors and translation table
   logic [63:0] desc_mask [8];
@@ -226,10 +221,8 @@ package eru_model_pkg;
       // Fill
       if (request.status != 0) begin
         register_error[ereg] = ERROR_SET;
-      end else if (request.op == NET_WRITE) begin
-        if (register_error[ereg] != ERROR_CLEAR) register_error[ereg] = ERROR_EITHER;
       end else begin
-        register_data[ereg] = request.result;
+        if (request.op != NET_WRITE) register_data[ereg] = request.result;
         register_error[ereg] = ERROR_CLEAR;
       end
     endfunction
@@ -250,7 +243,6 @@ package eru_model_pkg;
         OP_LOAD: begin
           load.ereg = ereg;
           load.tag = tag;
-          load.error = register_error[ereg];
           load.status = register_error[ereg] == ERROR_SET ? 2'd1 : 2'd0;
           load.data = register_error[ereg] == ERROR_SET ? 64'd0 : register_data[ereg];
           load.take_cycle = cycle;
@@ -288,7 +280,6 @@ package eru_model_pkg;
       logic [63:0] data = word[63:0];
       return_t seen;
       int index = -1;
-      bit good;
       for (int i = 0; i < pending_loads[port].size(); i++) begin
         if (pending_loads[port][i].tag == tag) begin
           index = i;
@@ -309,11 +300,7 @@ package eru_model_pkg;
       seen.return_cycle = cycle;
       returns_seen.push_back(seen);
       loads_returned++;
-      if (pending_loads[port][index].error == ERROR_EITHER)
-        good = (status == 0 && data == pending_loads[port][index].data) || (status == 1 && data == 0);
-      else
-        good = status == pending_loads[port][index].status && data == pending_loads[port][index].data;
-      if (!good)
+      if (status != pending_loads[port][index].status || data != pending_loads[port][index].data)
         bench_error($sformatf("port %0d LOAD r%0d tag %0d taken in cycle %0d returned status %0d data %h, expected status %0d data %h",
                               port, seen.ereg, tag, seen.take_cycle, status, data,
                               pending_loads[port][index].status, pending_loads[port][index].data));
