@@ -166,11 +166,16 @@ Runs
        changed), vectors with ``ereg[2:0]`` not 0, a DESC with 17 mask bits,
        responses with a non-zero status, a response to a free entry and one
        with the wrong epoch, ``ERR_STATUS`` bits and their clearing, and
-       AHB-Lite transfers of a byte, a halfword and to unmapped addresses.
-       Every clear is read back at once. Twelve more clears, each at another
-       phase of ``hclk`` against ``clk``, have a read of ``ERR_STATUS`` in
-       their data phase, as a pipelined master issues it, and the read must
-       show the bits clear.
+       AHB-Lite transfers of a byte, a halfword and to unmapped addresses,
+       and writes to ``STATUS`` and ``CONFIG``. Every clear is read back at
+       once. Twelve more clears, each at another phase of ``hclk`` against
+       ``clk``, have a read of ``ERR_STATUS`` in their data phase, as a
+       pipelined master issues it, and the read must show the bits clear.
+       A PUT that the home fails sets the error bit of a register in slice 2
+       and one in slice 6, so a LOAD returns status 1. A good PUT to each
+       register follows, with a LOAD that waits for the acknowledgement and
+       another taken after it. Both must return status 0 and the register's
+       data, because the acknowledgement clears the bit.
      - Errors; AHB-Lite map
    * - ``ordering``
      - On every slice, a LOAD of r taken from 8 cycles before to 5 after the
@@ -443,8 +448,8 @@ measuring window, for use as the power window.
      - 0.25
      - 0.33
    * - ``errors``
-     - 3,777
-     - 3,777
+     - 3,950
+     - 3,950
      - 0.40
      - 0.46
    * - ``ordering``
@@ -508,7 +513,9 @@ simulators, while their figures agree. Their port feeders and the drivers
 run in the same time steps, and the two simulators order those processes
 differently; whether this was so before the pressure run was added was not
 checked. The four-state total is the wall time of the whole target, build
-included.
+included. The cycles of ``errors`` were measured again after the good PUTs and
+the writes to ``STATUS`` and ``CONFIG`` were added to it, and its times are
+still those of the earlier measurement.
 
 The Verilator build takes about 80 s with three threads. Run times vary with
 the load on the machine, which had a load average of about 6 on 15 cores
@@ -686,9 +693,25 @@ twelve runs passed::
    data 0000000000000000, expected status 0 data e53cd426aa089c6e
 
 In the four-state simulator the same copy failed both ``random`` seeds, with
-the same kind of error, and passed ``workload``. Only the two random seeds
-catch this fault in both simulators, since no directed run makes a good PUT
-to a register whose error bit is set and then reads it.
+the same kind of error, and passed ``workload``. The ``errors`` run now
+makes that case directly. On a copy made the same way, built with the
+present bench, ``errors`` fails in Verilator and in the four-state simulator
+on the LOAD taken after the acknowledgement, in slice 2 and in slice 6. The
+LOAD that waits for the acknowledgement passes, because it takes its status
+from the fill::
+
+   ERROR [2394.645 ns] errors: port 2 LOAD r208 tag 8 taken in cycle 3462 returned status 1
+   data 0000000000000000, expected status 0 data 5eed0000000000d0
+   ERROR [2396.025 ns] errors: port 1 LOAD r240 tag 9 taken in cycle 3462 returned status 1
+   data 0000000000000000, expected status 0 data 5eed0000000000f0
+
+In Verilator ``workload`` and both ``random`` seeds fail on that copy as
+well, and the other eleven runs pass.
+
+The writes to ``STATUS`` and ``CONFIG`` were seen to fail on a copy of the
+RTL whose register block accepts a write to either address, in the
+four-state simulator: ``errors`` reported both writes ending OKAY where
+ERROR was expected.
 
 Mutants answered
 ----------------
@@ -782,17 +805,8 @@ Points the specification leaves open
   ordering table, so the bench matches returns by tag.
 - The order of a vector's elements on the link is not given; the bench
   accepts any order within one vector.
-- The fabric reset does not list ``ERR_STATUS`` among what it clears; the
-  bench expects the bits to stay.
-- A command taken before the ports close for a fabric reset may use the
-  table from before the reset or the cleared one. The runs make such
-  commands only where both tables give the same outcome, or LOADs and
-  STOREs, which use no table.
-- Writes to ``STATUS`` and ``CONFIG`` (read-only, at mapped addresses) are
-  not said to give ERROR or be ignored; no run makes them.
 - A command whose slice field is ``SLICES`` or more cannot be made with 8
-  slices, so status 2 and its error bit are not reached; the fault class of
-  that bit is also not given.
+  slices, so status 2 and its error bit are not reached.
 - Ports may be held for a table copy (``STATUS`` bit 1), so the bench does not
   require a port to be ready in the first cycle after a table write ends.
 

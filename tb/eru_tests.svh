@@ -514,6 +514,18 @@
     return (offset & 64'hFFFF) | (64'(vnode_low & 11'h7FF) << 16) | (64'(entry) << 27) | ((offset >> 16) << 32);
   endfunction
 
+  // A LOAD checked against the run's own plan as well as the model
+  static task expect_load(int port, int ereg, logic [1:0] status, logic [63:0] data);
+    return_t seen;
+    int tag = next_tag[port];
+    longint since = cycle;
+    issue_load(port, ereg);
+    wait_return(port, tag, since, seen);
+    if (seen.return_cycle >= 0 && (seen.status != status || seen.data != data))
+      bench_error($sformatf("r%0d: LOAD returned status %0d data %h, the run plans status %0d data %h", ereg,
+                            seen.status, seen.data, status, data));
+  endtask
+
   static task test_errors();
     int registers [$];
     int ereg;
@@ -598,15 +610,30 @@
     send(2, remote_command(OP_PUT, 2, ereg_at(2, 24), narrow_index(0, 1, 64'h300)));
     send(3, remote_command(OP_SWAP, 2, ereg_at(3, 24), narrow_index(0, 3, 64'h304)));
     send(0, vector_command(OP_VGET, 2, ereg_at(5, 24), narrow_index(0, 1, 64'h2FE), 32'd1));
+    fail_status[home_key(16'h0101, 40'h1000 + 40'h310)] = 8'h11;
+    send(1, remote_command(OP_PUT, 2, ereg_at(6, 24), narrow_index(0, 1, 64'h310)));
     wait_quiet();
     registers = {ereg_at(0, 24), ereg_at(1, 24), ereg_at(2, 24), ereg_at(3, 24), ereg_at(5, 24), ereg_at(5, 25),
-                 ereg_at(5, 26), ereg_at(5, 27)};
+                 ereg_at(5, 26), ereg_at(5, 27), ereg_at(6, 24)};
     load_registers(registers);
     send(0, store_command(ereg_at(0, 24), 64'h0123_4567_89AB_CDEF));
     send(1, remote_command(OP_GET, 2, ereg_at(1, 24), narrow_index(0, 1, 64'h308)));
     wait_quiet();
     registers = {ereg_at(0, 24), ereg_at(1, 24)};
     load_registers(registers);
+
+    // Good PUTs to the failed PUTs' registers, near and far. A LOAD that waits
+    // for the acknowledgement takes its status from the fill, so only the
+    // second LOAD, taken once the register is full, reads the error bit.
+    send(2, remote_command(OP_PUT, 2, ereg_at(2, 24), narrow_index(0, 1, 64'h318)));
+    send(1, remote_command(OP_PUT, 2, ereg_at(6, 24), narrow_index(0, 1, 64'h320)));
+    for (int pass = 0; pass < 2; pass++) begin
+      fork
+        expect_load(2, ereg_at(2, 24), 2'd0, 64'h5EED_0000_0000_0000 | 64'(ereg_at(2, 24)));
+        expect_load(1, ereg_at(6, 24), 2'd0, 64'h5EED_0000_0000_0000 | 64'(ereg_at(6, 24)));
+      join
+      wait_quiet();
+    end
     fail_status.delete();
     check_err_status();
 
@@ -641,6 +668,8 @@
     expect_read(ADDR_TABLE, table_entry[0]);
     table_write(4, 32'hFFFF_FFFF);
     expect_read(ADDR_TABLE + 16, 32'h0FFF_FFFF);
+    expect_write(ADDR_STATUS, 32'hFFFF_FFFF, AHB_ERROR);
+    expect_write(ADDR_CONFIG, 32'hFFFF_FFFF, AHB_ERROR);
     expect_read(ADDR_CONFIG, 32'(SLICES), 32'hF);
     expect_read(ADDR_STATUS, {31'b0, epoch}, 32'h3);
   endtask
