@@ -485,11 +485,12 @@ connected in that order, and layout connects the last slice of each arm to
 ``scan_in[24:47]``) stand on the die's east edge, level with the slice pins
 that they are wired to, so that no scan wire runs the length of an arm. The
 top's own flops take chains 48 to 51: the floorplan stage
-swaps every flop for its scan twin, but for the 119 with an asynchronous clear
-(reset stages, synchronizers and the AHB-Lite block's bus state), and
+swaps every flop for its scan twin, but for the 115 with an asynchronous clear
+or in a synchronizer (reset stages, synchronizers and the AHB-Lite block's
+bus state), and
 placement stitches them by location and by clock, so that no chain changes
-clock and none needs a lockup latch. Chains 48 to 50 hold about 1,560 ``clk``
-flops each and chain 51 the 960 ``hclk`` flops of the AHB-Lite block, so the
+clock and none needs a lockup latch. On run 35, chains 48 to 50 hold 1,915
+``clk`` flops each and chain 51 the 966 ``hclk`` flops of the AHB-Lite block, so the
 constraints time the ends of chain 51 from ``hclk``. ``scan_en`` and
 ``test_mode`` each get a buffer tree from their port.
 
