@@ -93,10 +93,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset_epoch",
-      "+test=pressure",
-      "+test=credits",
-      "+test=fabric_status",
-      "+test=ready_edge"
+      "+test=pressure"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },

@@ -86,10 +86,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset_epoch",
-      "+test=pressure",
-      "+test=credits",
-      "+test=fabric_status",
-      "+test=ready_edge"
+      "+test=pressure"
     ]
   },
   "spec": "doc/interface.rst",

@@ -67,7 +67,7 @@ request on its own home memory and checks the old word against the model's.
 Its response goes out exactly 96 cycles after the request, when it holds a
 response credit. The router offers the slice 8 request buffers after a core
 reset, as one credit pulse a cycle, and frees a buffer as soon as it has taken
-the request. The credits run gives it more.
+the request. The last phase of ``core_reset`` gives it more.
 
 Returns are matched by port and tag. The specification fixes no order
 between LOADs of one port, only the cases in its ordering table, so the
@@ -148,7 +148,18 @@ Runs
        request credit 0, 1 or 2 cycles after ``link_rst_n`` rises; every
        slice gives its first response credit in the same cycle, and holds 8
        at the end.
-     - Core reset; L1; L4; fourth case below
+
+       Request credits phase: up to here every router offers 8 request
+       buffers. A second core reset follows, after which the routers of
+       slices 0 to 7 offer 256, 257, 300, 511, 512, 1,023, 1,024 and 1,100
+       buffers, one credit pulse a cycle. Once every router has given its
+       credits, with ``TABLE[0]`` valid (node_base 0x45, limit 0x7FF), each
+       slice takes one VGET of eight elements and must send them on eight
+       consecutive cycles. The router also counts the slice's credits, held
+       at 255, from two cycles after each pulse. A cycle without a request
+       while the slice has one to send and holds a counted credit is an
+       error.
+     - Core reset; L1; L4; fourth case below; request credits
    * - ``fabric_reset``
      - ``hresetn`` alone with GETs and FADDs outstanding; a pending table
        write is abandoned. A GET presented just after ``hresetn`` falls goes
@@ -158,7 +169,22 @@ Runs
        ``hresetn`` rises, the table reads back zero, the epoch is 0, the
        operations in flight complete and ``ERR_STATUS`` keeps its bits. A
        second pulse takes a read in its first cycle.
-     - Fabric reset; L4
+
+       Status phase: ``ERR_STATUS`` is cleared, and bad commands (opcodes 10
+       to 14), one to each slice, set it to 0x44444444. Then four times
+       ``hresetn`` is low for 3 or 4 ``hclk`` cycles and rises just after an
+       ``hclk`` edge. A read of ``ERR_STATUS`` has its address phase at the
+       first ``hclk`` edge after the release, and a read of ``STATUS`` at the
+       next. They must give 0x44444444, and bit 1 set with epoch 0, while
+       every port is still closed.
+
+       Ready-edge phase: every port offers a command in every cycle, a STORE
+       or a LOAD of two registers of its own in turn. ``hresetn`` falls
+       0.200, 0.050, 0.100, 0.345, 0.500 and 0.640 ns before a rising
+       ``clk`` edge and stays low for three ``hclk`` cycles. A command lost
+       or executed twice shows in a LOAD's data or tag. At least one command
+       of this phase must be taken at the edge where its port closes.
+     - Fabric reset; L4; AHB-Lite map; command ports
    * - ``errors``
      - Translation faults (invalid entry, beyond the limit), address-range
        faults, both at once (range is reported), a vector half beyond its
@@ -220,33 +246,11 @@ Runs
        next section.
      - Waiting readers; outstanding entries; bank ports; return lanes;
        centrifuge
-   * - ``credits``
-     - After a core reset the routers of slices 0 to 7 offer 256, 257, 300,
-       511, 512, 1,023, 1,024 and 1,100 request buffers, one credit pulse a
-       cycle. Once every router has given its credits, with ``TABLE[0]``
-       valid (node_base 0x45, limit 0x7FF), each slice takes one VGET of
-       eight elements and must send them on eight consecutive cycles. The
-       router also counts the slice's credits, held at 255, from two cycles
-       after each pulse. A cycle without a request while the slice has one
-       to send and holds a counted credit is an error.
-     - Request credits
-   * - ``fabric_status``
-     - Bad commands (opcodes 10 to 14), one to each slice, set
-       ``ERR_STATUS`` to 0x44444444. Then four times ``hresetn`` is low for
-       3 or 4 ``hclk`` cycles and rises just after an ``hclk`` edge. A read
-       of ``ERR_STATUS`` has its address phase at the first ``hclk`` edge
-       after the release, and a read of ``STATUS`` at the next. They must
-       give 0x44444444, and bit 1 set with epoch 0, while every port is
-       still closed.
-     - Fabric reset; AHB-Lite map
-   * - ``ready_edge``
-     - Every port offers a command in every cycle, a STORE or a LOAD of two
-       registers of its own in turn. ``hresetn`` falls 0.200, 0.050, 0.100,
-       0.345, 0.500 and 0.640 ns before a rising ``clk`` edge and stays low
-       for three ``hclk`` cycles. A command lost or executed twice shows in
-       a LOAD's data or tag. At least one command must be taken at the edge
-       where its port closes.
-     - Fabric reset; command ports
+
+The sign-off command accepts at most twelve runs, so the three cases for the
+port defects of issue 20 are later phases of ``core_reset`` and
+``fabric_reset`` and not runs of their own. A phase starts with a ``NOTE``
+line that names it, so an error can be placed in its phase by its time.
 
 The pressure run
 ----------------
@@ -376,7 +380,7 @@ Measured with ``make bench`` (Verilator 5.046) and with the four-state
 simulator's target in ``tools/sim.mk``, on the RTL of ``67487a0``, which
 repairs the request credits, the status reads after a fabric reset, the
 closing of the ports and the write address held through a fabric reset, with
-the present testbench. Both simulators give the same figures, as they did on
+the present testbench of twelve runs. The RTL has not changed since. Both simulators give the same figures, as they did on
 the RTL of the commit that adds the trunk stations.
 
 .. list-table::
@@ -430,122 +434,111 @@ measuring window, for use as the power window.
    * - ``workload``
      - 7,417
      - 7,130
-     - 1.13
-     - 1.08
+     - 0.80
+     - 1.29
    * - ``latency``
      - 5,325
      - 5,325
-     - 0.75
-     - 0.42
+     - 0.57
+     - 0.39
    * - ``core_reset``
-     - 2,752
-     - 2,752
-     - 0.32
-     - 0.34
+     - 4,110
+     - 4,110
+     - 0.53
+     - 0.43
    * - ``fabric_reset``
-     - 1,979
-     - 1,979
-     - 0.25
-     - 0.33
+     - 2,909
+     - 2,909
+     - 0.32
+     - 0.36
    * - ``errors``
      - 3,950
      - 3,950
-     - 0.40
-     - 0.46
+     - 0.58
+     - 0.34
    * - ``ordering``
      - 10,263
      - 10,263
-     - 1.11
-     - 0.62
+     - 1.17
+     - 0.64
    * - ``desc_table``
      - 3,791
      - 3,791
-     - 0.73
-     - 0.48
+     - 0.41
+     - 0.49
    * - ``tags``
      - 2,223
      - 2,223
-     - 0.46
-     - 0.38
+     - 0.23
+     - 0.37
    * - ``random +seed=1``
      - 10,022
      - 10,106
-     - 1.26
-     - 0.93
+     - 1.06
+     - 1.21
    * - ``random +seed=2``
      - 9,749
      - 9,652
-     - 1.11
-     - 0.99
+     - 1.10
+     - 0.93
    * - ``reset_epoch``
      - 5,528
      - 5,528
-     - 0.99
-     - 0.51
+     - 0.60
+     - 0.59
    * - ``pressure``
      - 18,120
      - 18,120
-     - 2.27
-     - 1.92
-   * - ``credits``
-     - 2,482
-     - 2,482
-     - 0.43
-     - 0.39
-   * - ``fabric_status``
-     - 1,481
-     - 1,481
-     - 0.17
-     - 0.25
-   * - ``ready_edge``
-     - 1,614
-     - 1,614
-     - 0.18
-     - 0.28
+     - 2.11
+     - 2.02
    * - All runs
      -
      -
-     - 11.57
-     - 10.8
+     - 9.47
+     - 10.4
 
 The workload and random runs end a few hundred cycles apart in the two
 simulators, while their figures agree. Their port feeders and the drivers
 run in the same time steps, and the two simulators order those processes
 differently; whether this was so before the pressure run was added was not
 checked. The four-state total is the wall time of the whole target, build
-included. The cycles of ``errors`` were measured again after the good PUTs and
-the writes to ``STATUS`` and ``CONFIG`` were added to it, and its times are
-still those of the earlier measurement.
+included. The cycles of ``core_reset`` and ``fabric_reset`` are those of the
+runs with their new phases. Every other run took the same number of cycles
+as before the phases were moved.
 
 The Verilator build takes about 80 s with three threads. Run times vary with
-the load on the machine, which had a load average of about 6 on 15 cores
+the load on the machine, which had a load average of about 3 on 15 cores
 during these runs.
-On ``81c824f`` the sign-off command's own bench check (``--only bench``) took
-all 15 runs from the design file and failed on ``fabric_reset`` alone (18 of
-its 19 items passed), for the defect described below. The first twelve runs also passed with the
-bench's variables started random and all ones, on a behavioural stand-in of
-the unit (see below); the three runs for the port defects were not run on
-the stand-in. None of the runs was made that way on the RTL, which
-sign-off's gate-level check does.
+
+With the twelve runs, the sign-off command's design and bench checks
+(``--only design,bench``, three jobs) both passed: the design check counted
+12 runs (at most 12), and the bench check passed 16 of its 16 items in 54 s.
+On ``81c824f``, with the three cases still runs of their own, the bench check
+took all 15 runs from the design file and failed on ``fabric_reset`` alone
+(18 of its 19 items passed), for the defect described below. The twelve runs
+of that time, without the new phases, also passed with the bench's variables
+started random and all ones, on a behavioural stand-in of the unit (see
+below). The new phases were not run on the stand-in. None of the runs was
+made that way on the RTL, which sign-off's gate-level check does.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
-   * - Run
+   * - Run and phase
      - Result on ``67487a0``, in both simulators
-   * - ``credits``
+   * - ``core_reset``, request credits
      - Every router gave exactly its number of credits. Every slice sent its
        eight requests on eight consecutive cycles, with no stall.
-   * - ``fabric_status``
+   * - ``fabric_reset``, status
      - In all four resets ``ERR_STATUS`` read 0x44444444 and ``STATUS`` bit 1
        set with epoch 0 in the first two ``hclk`` cycles, with every port
        closed.
-   * - ``ready_edge``
+   * - ``fabric_reset``, ready edge
      - At all six offsets every port closed at the third rising ``clk`` edge
        after ``hresetn`` fell, and ``cmdN_ready`` changed only at edges. 72
-       commands were taken while ``hresetn`` was low, 24 of them at the edge
-       where their port closed, and each was executed once.
+       commands were taken while ``hresetn`` was low in this phase, 24 of
+       them at the edge where their port closed, and each was executed once.
 
 ``fabric_reset`` failed on ``81c824f``, which closed the ports at a ``clk``
 edge but still cleared the write address with ``hresetn``. The table write
@@ -642,44 +635,77 @@ repository, with one fault planted at a time, in the four-state simulator
      - ``workload``
      - unknown control output
 
-The runs for the port defects, and the two checks of every run that came with
-them, were seen to fail on the RTL of ``7075d03``, before the repair, with
-the same errors in Verilator and in the four-state simulator:
+The three cases for the port defects, and the two checks of every run that
+came with them, were seen to fail on the RTL of ``7075d03``, before the
+repair, with the same errors in Verilator and in the four-state simulator.
+They were first run there as runs of their own (``credits``,
+``fabric_status`` and ``ready_edge``). Once they had become phases, we built
+the present bench on a scratch copy of that RTL, outside the repository, and
+ran ``core_reset``, ``fabric_reset`` and ``reset_epoch`` in Verilator, and
+the first two in the four-state simulator as well. The errors were the same
+in both simulators:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 76
 
-   * - Run
+   * - Run and phase
      - Errors on ``7075d03``
-   * - ``credits``
+   * - ``core_reset``, request credits
      - Slices 0, 4 and 6 (256, 512 and 1,024 buffers) sent 0 of their 8
        requests in 303 cycles. Slice 1 (257 buffers) sent its 8 over 29
        cycles, and sent nothing in 21 of them while it held at least 254
        counted credits. The unit was not quiet after 6,000 cycles, with 24
-       requests expected.
-   * - ``fabric_status``
+       requests expected. The phases before it passed, and the errors are
+       those of the ``credits`` run.
+   * - ``fabric_reset``, before the new phases
+     - ``cmdN_ready`` fell between edges at both falls of ``hresetn``, 0.138
+       and 0.258 ns after a ``clk`` edge (8 errors).
+   * - ``fabric_reset``, status
      - ``ERR_STATUS`` read 0x00000000, expected 0x44444444, and ``STATUS``
-       0x00000000 in the first two ``hclk`` cycles after each of the three
-       releases before the run stopped at 20 errors. ``cmdN_ready`` fell
-       0.138 ns after a ``clk`` edge at every fall of ``hresetn``.
-   * - ``ready_edge``
-     - ``cmdN_ready`` fell between edges at each of the five offsets before
-       the run stopped at 20 errors, for example 0.490 ns after an edge for
-       a fall of ``hresetn`` 0.200 ns before the next. No port closed at an
-       edge.
-   * - ``fabric_reset``, ``reset_epoch``
-     - ``cmdN_ready`` fell between edges at each fall of ``hresetn``.
+       0x00000000 in the first two ``hclk`` cycles after each of the first
+       two releases, before the run stopped at 20 errors. ``cmdN_ready``
+       fell 0.138 and 0.178 ns after a ``clk`` edge at those falls. As the
+       ``fabric_status`` run it failed the same way after each of three
+       releases.
+   * - ``fabric_reset``, ready edge
+     - Not reached in the full run, which stops at 20 errors in the status
+       phase. In a build where a local edit of the scratch copy of the bench
+       leaves out the status phase, ``cmdN_ready`` fell between edges at the
+       first three offsets, 0.490, 0.640 and 0.590 ns after a ``clk`` edge
+       for falls of ``hresetn`` 0.200, 0.050 and 0.100 ns before the next,
+       before the run stopped at 20 errors. No port closed at an edge. As the
+       ``ready_edge`` run it failed the same way at each of five offsets.
+   * - ``reset_epoch``
+     - ``cmdN_ready`` fell between edges at both falls of ``hresetn``, 0.138
+       and 0.258 ns after a ``clk`` edge.
+
+The ``fabric_reset`` log on that RTL, from the start of the status phase::
+
+   NOTE  [1365.560 ns] fabric_reset: phase: status after a fabric reset
+   ERROR [1426.023 ns] fabric_reset: cmd0_ready changed from 1 to 0 0.138 ns after a rising clk edge, with rst_n high and hresetn 0
+   ERROR [1435.574 ns] fabric_reset: ERR_STATUS read 00000000 in the first hclk cycle after hresetn rose, expected 44444444
+   ERROR [1435.574 ns] fabric_reset: STATUS read 00000000 in the second hclk cycle after hresetn rose, expected bit 1 set and epoch 0
+
+and, with the status phase left out::
+
+   NOTE  [1365.560 ns] fabric_reset: phase: ready at clk edges
+   ERROR [1380.145 ns] fabric_reset: cmd0_ready changed from 1 to 0 0.490 ns after a rising clk edge, with rst_n high and hresetn 0
+   NOTE  [1383.897 ns] fabric_reset: hresetn fell 0.200 ns before a rising clk edge; ports closed at clk edges 0 0 0 0 after it, 0 commands taken after the fall
 
 The check that each command taken is executed once was seen to fail on a copy
 of the RTL of ``81c824f`` whose port ignored a command taken at the edge where
-it closes (its push also required ``open``). In ``ready_edge``, at four of the
-six offsets, a STORE taken at that edge was lost and the next LOAD of its
+it closes (its push also required ``open``). In ``ready_edge``, then a run of
+its own and now the ready-edge phase of ``fabric_reset``, at four of the six
+offsets, a STORE taken at that edge was lost and the next LOAD of its
 register returned the value from before it. At the other two a LOAD was lost
 and never returned::
 
    ERROR [793.845 ns] ready_edge: port 0 LOAD r4004 tag 11 taken in cycle 1140 returned status 0
    data 0000000000000012, expected status 0 data 0000000000000016
+
+That copy has not been built again with the ready-edge phase in
+``fabric_reset``.
 
 The rule that a PUT's acknowledgement clears the error bit was seen to fail on
 a copy of the RTL of ``b3fbc40`` whose slice keeps a set error bit through an
@@ -687,7 +713,7 @@ acknowledgement with status 0. The copy changes the error flops and the block
 copy in ``eru_slice_state`` alike, because with the flops alone changed the
 slice's own block-copy assertion stops the same runs first. Built with this
 bench in Verilator, ``workload`` and both ``random`` seeds failed and the other
-twelve runs passed::
+twelve of the fifteen runs of that time passed::
 
    ERROR [3791.205 ns] random: port 1 LOAD r1040 tag 35 taken in cycle 5485 returned status 1
    data 0000000000000000, expected status 0 data e53cd426aa089c6e
@@ -706,7 +732,7 @@ from the fill::
    data 0000000000000000, expected status 0 data 5eed0000000000f0
 
 In Verilator ``workload`` and both ``random`` seeds fail on that copy as
-well, and the other eleven runs pass.
+well, and the other eleven of the fifteen runs of that time pass.
 
 The writes to ``STATUS`` and ``CONFIG`` were seen to fail on a copy of the
 RTL whose register block accepts a write to either address, in the

@@ -654,9 +654,6 @@ module eru_tb;
       "random": bench::test_random();
       "reset_epoch": bench::test_reset_epoch();
       "pressure": bench::test_pressure();
-      "credits": bench::test_credits();
-      "fabric_status": bench::test_fabric_status();
-      "ready_edge": bench::test_ready_edge();
       default: bench_error($sformatf("no run named %s", name));
     endcase
     bench::wait_quiet();

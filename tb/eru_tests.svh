@@ -323,6 +323,74 @@
 
   // Core reset -------------------------------------------------------------
 
+  // Routers that offer more request buffers than a slice uses. A slice holds
+  // far more than eight credits, so a VGET goes out on eight consecutive cycles.
+  // The routers read the new counts when the links leave the core reset below.
+  static task request_credits();
+    int buffers [SLICES] = '{256, 257, 300, 511, 512, 1023, 1024, 1100};
+    int waited = 0;
+    bit pulsing;
+    longint since;
+    bench_note("phase: request credits");
+    for (int s = 0; s < SLICES; s++) begin
+      router_buffers[s] = buffers[s];
+      router_credit_delay[s] = 0;
+    end
+    core_reset();
+
+    // One pulse a cycle for each buffer, from the release of link_rst_n
+    do begin
+      @(posedge clk);
+      pulsing = 1'b0;
+      for (int s = 0; s < SLICES; s++) if (router_buffer_credits[s] < buffers[s]) pulsing = 1'b1;
+      waited++;
+    end while (pulsing && waited < 2000);
+    wait_cycles(100);
+    for (int s = 0; s < SLICES; s++)
+      if (router_buffer_credits[s] != buffers[s])
+        bench_error($sformatf("the router of slice %0d gave %0d request credits for %0d buffers", s,
+                              router_buffer_credits[s], buffers[s]));
+
+    // One VGET of eight elements a slice, every element to node 0x45
+    table_write(0, table_word(1'b1, 16'h0045, 11'h7FF));
+    for (int s = 0; s < SLICES; s++) begin
+      router_watch_stalls[s] = 1'b1;
+      router_stalls[s] = 0;
+      router_first_stall[s] = -1;
+    end
+    since = cycle;
+    for (int s = 0; s < SLICES; s++) send(s % PORTS, vector_command(OP_VGET, 0, ereg_at(s, 0), 64'h0, 32'd1));
+    waited = 0;
+    while ((queued_commands() != 0 || requests_expected() != 0) && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+    for (int s = 0; s < SLICES; s++) router_watch_stalls[s] = 1'b0;
+
+    for (int s = 0; s < SLICES; s++) begin
+      int sent = 0;
+      longint first = -1;
+      longint last = -1;
+      for (int k = 0; k < 8; k++) begin
+        longint when = request_cycle[ereg_at(s, k)];
+        if (when <= since) continue;
+        sent++;
+        if (first < 0 || when < first) first = when;
+        if (when > last) last = when;
+      end
+      if (sent != 8)
+        bench_error($sformatf("slice %0d (%0d request buffers) sent %0d of its 8 requests in %0d cycles", s,
+                              buffers[s], sent, cycle - since));
+      else if (last - first != 7)
+        bench_error($sformatf("slice %0d (%0d request buffers) sent its 8 requests over %0d cycles", s,
+                              buffers[s], last - first + 1));
+      if (router_stalls[s] != 0)
+        bench_error($sformatf("slice %0d (%0d request buffers) sent nothing in %0d cycles while it held requests and at least %0d credits, first in cycle %0d",
+                              s, buffers[s], router_stalls[s], router_stall_credits[s], router_first_stall[s]));
+    end
+  endtask
+
   static task test_core_reset();
     logic [31:0] entry1_before;
     logic [31:0] entry2_before;
@@ -429,9 +497,114 @@
     end
     wait_quiet();
     load_registers(outstanding);
+
+    request_credits();
   endtask
 
   // Fabric reset ---------------------------------------------------------------
+
+  // ERR_STATUS lives in the core domain and keeps its bits across hresetn,
+  // and STATUS bit 1 is high while the ports wait for the table copy. Both
+  // are read in the first two hclk cycles after hresetn rises.
+  static task fabric_status();
+    bench_note("phase: status after a fabric reset");
+    clear_err_status();
+    for (int s = 0; s < SLICES; s++)
+      send(s % PORTS, command(4'(10 + s % 5), 3'(s), 12'(ereg_at(s, 40)), 6'(s), 32'(s), 64'(s)));
+    wait_quiet();
+    if (err_expected != 32'h4444_4444)
+      bench_error($sformatf("the model predicts ERR_STATUS %h where the run plans 44444444", err_expected));
+    check_err_status();
+
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [31:0] err_read;
+      logic [31:0] status_read;
+      ahb_result_t err_result;
+      ahb_result_t status_result;
+      bit closed;
+      wait_cycles(3 * trial);
+      fabric_reset(3 + trial % 2);
+      u_ahb.read_then_read(ADDR_ERR_STATUS, ADDR_STATUS, 1'b1, err_read, err_result, status_read, status_result);
+      closed = cmd_ready[0] !== 1'b1 && cmd_ready[1] !== 1'b1 && cmd_ready[2] !== 1'b1 && cmd_ready[3] !== 1'b1;
+      if (err_result != AHB_OKAY)
+        bench_error($sformatf("the read of ERR_STATUS after hresetn rose ended %s", err_result.name()));
+      else if (err_read !== err_expected)
+        bench_error($sformatf("ERR_STATUS read %h in the first hclk cycle after hresetn rose, expected %h", err_read,
+                              err_expected));
+      if (status_result != AHB_OKAY)
+        bench_error($sformatf("the read of STATUS after hresetn rose ended %s", status_result.name()));
+      else if (status_read[1:0] !== 2'b10)
+        bench_error($sformatf("STATUS read %h in the second hclk cycle after hresetn rose, expected bit 1 set and epoch 0",
+                              status_read));
+      if (!closed) bench_error("a port was ready when the STATUS read ended, so its bit 1 was not checked against closed ports");
+      wait_ready();
+      epoch_either = 1'b0;
+      expect_read(ADDR_ERR_STATUS, err_expected);
+      expect_read(ADDR_STATUS, {31'b0, epoch}, 32'h3);
+    end
+  endtask
+
+  static bit feeding = 1'b0;
+
+  // STORE and LOAD in turn on two registers of the port, so that a command
+  // lost or executed twice shows in the data or the tags of the returns
+  static task feed_stores(int port);
+    int count = 0;
+    while (feeding) begin
+      int ereg = ereg_at(port + 4 * ((count / 2) % 2), 500 + port);
+      while (port_queue[port].size() >= 2) @(posedge clk);
+      if (count % 2 == 0) send(port, store_command(ereg, {16'(port), 48'(count)}));
+      else issue_load(port, ereg);
+      count++;
+    end
+  endtask
+
+  // hresetn falls lead ns before a rising clk edge, and at least 0.06 ns
+  // from an hclk edge, so that no check samples it in the same time step
+  static task fabric_fall_before_edge(real lead);
+    do begin
+      @(posedge clk);
+      #(period_ns - lead);
+    end while ($realtime - hclk_toggled < 0.06 || hclk_toggled + 0.833 - $realtime < 0.06);
+    fabric_reset_assert();
+  endtask
+
+  static task ready_edge();
+    real leads [6] = '{0.200, 0.050, 0.100, 0.345, 0.500, 0.640};
+    int takes_before;
+    int phase_takes = fabric_takes;
+    int phase_closing_takes = closing_takes;
+    bench_note("phase: ready at clk edges");
+    feeding = 1'b1;
+    fork
+      feed_stores(0);
+      feed_stores(1);
+      feed_stores(2);
+      feed_stores(3);
+      begin
+        foreach (leads[trial]) begin
+          wait_cycles(20);
+          for (int p = 0; p < PORTS; p++) close_edge[p] = 0;
+          takes_before = fabric_takes;
+          fabric_fall_before_edge(leads[trial]);
+          repeat (3) @(posedge hclk);
+          #0.05;
+          drive_hresetn(1'b1);
+          bench_note($sformatf("hresetn fell %0.3f ns before a rising clk edge; ports closed at clk edges %0d %0d %0d %0d after it, %0d commands taken after the fall",
+                               leads[trial], close_edge[0], close_edge[1], close_edge[2], close_edge[3],
+                               fabric_takes - takes_before));
+          wait_ready();
+          epoch_either = 1'b0;
+        end
+        feeding = 1'b0;
+      end
+    join
+    wait_quiet();
+    bench_note($sformatf("%0d commands taken while hresetn was low, %0d of them at the edge where their port closed",
+                         fabric_takes - phase_takes, closing_takes - phase_closing_takes));
+    if (closing_takes == phase_closing_takes)
+      bench_error("no command was taken at the clk edge where its port closed for a fabric reset, so that case went unchecked");
+  endtask
 
   static task test_fabric_reset();
     int registers [$];
@@ -504,6 +677,10 @@
     for (int s = 0; s < SLICES; s++) send(s % PORTS, remote_command(OP_GET, 1, ereg_at(s, 230), wide_index(0, s, 64'h77)));
     wait_quiet();
     expect_epoch(1'b0);
+    check_err_status();
+
+    fabric_status();
+    ready_edge();
   endtask
 
   // Errors ---------------------------------------------------------------------
@@ -1430,171 +1607,4 @@
     held_load_error();
     bench_note($sformatf("held LOADs done in cycle %0d", cycle));
     error_fills();
-  endtask
-
-  // Request credits ------------------------------------------------------------
-
-  // Routers that offer more request buffers than a slice uses. A slice holds
-  // far more than eight credits, so a VGET goes out on eight consecutive cycles.
-  static task test_credits();
-    int buffers [SLICES] = '{256, 257, 300, 511, 512, 1023, 1024, 1100};
-    int waited = 0;
-    bit pulsing;
-    longint since;
-    for (int s = 0; s < SLICES; s++) router_buffers[s] = buffers[s];
-    core_reset();
-
-    // One pulse a cycle for each buffer, from the release of link_rst_n
-    do begin
-      @(posedge clk);
-      pulsing = 1'b0;
-      for (int s = 0; s < SLICES; s++) if (router_buffer_credits[s] < buffers[s]) pulsing = 1'b1;
-      waited++;
-    end while (pulsing && waited < 2000);
-    wait_cycles(100);
-    for (int s = 0; s < SLICES; s++)
-      if (router_buffer_credits[s] != buffers[s])
-        bench_error($sformatf("the router of slice %0d gave %0d request credits for %0d buffers", s,
-                              router_buffer_credits[s], buffers[s]));
-
-    // One VGET of eight elements a slice, every element to node 0x45
-    table_write(0, table_word(1'b1, 16'h0045, 11'h7FF));
-    for (int s = 0; s < SLICES; s++) begin
-      router_watch_stalls[s] = 1'b1;
-      router_stalls[s] = 0;
-      router_first_stall[s] = -1;
-    end
-    since = cycle;
-    for (int s = 0; s < SLICES; s++) send(s % PORTS, vector_command(OP_VGET, 0, ereg_at(s, 0), 64'h0, 32'd1));
-    waited = 0;
-    while ((queued_commands() != 0 || requests_expected() != 0) && waited < 300) begin
-      @(posedge clk);
-      waited++;
-    end
-    wait_cycles(4);
-    for (int s = 0; s < SLICES; s++) router_watch_stalls[s] = 1'b0;
-
-    for (int s = 0; s < SLICES; s++) begin
-      int sent = 0;
-      longint first = -1;
-      longint last = -1;
-      for (int k = 0; k < 8; k++) begin
-        longint when = request_cycle[ereg_at(s, k)];
-        if (when <= since) continue;
-        sent++;
-        if (first < 0 || when < first) first = when;
-        if (when > last) last = when;
-      end
-      if (sent != 8)
-        bench_error($sformatf("slice %0d (%0d request buffers) sent %0d of its 8 requests in %0d cycles", s,
-                              buffers[s], sent, cycle - since));
-      else if (last - first != 7)
-        bench_error($sformatf("slice %0d (%0d request buffers) sent its 8 requests over %0d cycles", s,
-                              buffers[s], last - first + 1));
-      if (router_stalls[s] != 0)
-        bench_error($sformatf("slice %0d (%0d request buffers) sent nothing in %0d cycles while it held requests and at least %0d credits, first in cycle %0d",
-                              s, buffers[s], router_stalls[s], router_stall_credits[s], router_first_stall[s]));
-    end
-  endtask
-
-  // Status after a fabric reset -----------------------------------------------
-
-  // ERR_STATUS lives in the core domain and keeps its bits across hresetn;
-  // STATUS bit 1 is high while the ports wait for the table copy. Both are
-  // read in the first two hclk cycles after hresetn rises.
-  static task test_fabric_status();
-    for (int s = 0; s < SLICES; s++)
-      send(s % PORTS, command(4'(10 + s % 5), 3'(s), 12'(ereg_at(s, 40)), 6'(s), 32'(s), 64'(s)));
-    wait_quiet();
-    if (err_expected != 32'h4444_4444)
-      bench_error($sformatf("the model predicts ERR_STATUS %h where the run plans 44444444", err_expected));
-    check_err_status();
-
-    for (int trial = 0; trial < 4; trial++) begin
-      logic [31:0] err_read;
-      logic [31:0] status_read;
-      ahb_result_t err_result;
-      ahb_result_t status_result;
-      bit closed;
-      wait_cycles(3 * trial);
-      fabric_reset(3 + trial % 2);
-      u_ahb.read_then_read(ADDR_ERR_STATUS, ADDR_STATUS, 1'b1, err_read, err_result, status_read, status_result);
-      closed = cmd_ready[0] !== 1'b1 && cmd_ready[1] !== 1'b1 && cmd_ready[2] !== 1'b1 && cmd_ready[3] !== 1'b1;
-      if (err_result != AHB_OKAY)
-        bench_error($sformatf("the read of ERR_STATUS after hresetn rose ended %s", err_result.name()));
-      else if (err_read !== err_expected)
-        bench_error($sformatf("ERR_STATUS read %h in the first hclk cycle after hresetn rose, expected %h", err_read,
-                              err_expected));
-      if (status_result != AHB_OKAY)
-        bench_error($sformatf("the read of STATUS after hresetn rose ended %s", status_result.name()));
-      else if (status_read[1:0] !== 2'b10)
-        bench_error($sformatf("STATUS read %h in the second hclk cycle after hresetn rose, expected bit 1 set and epoch 0",
-                              status_read));
-      if (!closed) bench_error("a port was ready when the STATUS read ended, so its bit 1 was not checked against closed ports");
-      wait_ready();
-      epoch_either = 1'b0;
-      expect_read(ADDR_ERR_STATUS, err_expected);
-      expect_read(ADDR_STATUS, {31'b0, epoch}, 32'h3);
-    end
-  endtask
-
-  // Ready at clk edges ---------------------------------------------------------
-
-  static bit feeding = 1'b0;
-
-  // STORE and LOAD in turn on two registers of the port, so that a command
-  // lost or executed twice shows in the data or the tags of the returns
-  static task feed_stores(int port);
-    int count = 0;
-    while (feeding) begin
-      int ereg = ereg_at(port + 4 * ((count / 2) % 2), 500 + port);
-      while (port_queue[port].size() >= 2) @(posedge clk);
-      if (count % 2 == 0) send(port, store_command(ereg, {16'(port), 48'(count)}));
-      else issue_load(port, ereg);
-      count++;
-    end
-  endtask
-
-  // hresetn falls lead ns before a rising clk edge, and at least 0.06 ns
-  // from an hclk edge, so that no check samples it in the same time step
-  static task fabric_fall_before_edge(real lead);
-    do begin
-      @(posedge clk);
-      #(period_ns - lead);
-    end while ($realtime - hclk_toggled < 0.06 || hclk_toggled + 0.833 - $realtime < 0.06);
-    fabric_reset_assert();
-  endtask
-
-  static task test_ready_edge();
-    real leads [6] = '{0.200, 0.050, 0.100, 0.345, 0.500, 0.640};
-    int takes_before;
-    feeding = 1'b1;
-    fork
-      feed_stores(0);
-      feed_stores(1);
-      feed_stores(2);
-      feed_stores(3);
-      begin
-        foreach (leads[trial]) begin
-          wait_cycles(20);
-          for (int p = 0; p < PORTS; p++) close_edge[p] = 0;
-          takes_before = fabric_takes;
-          fabric_fall_before_edge(leads[trial]);
-          repeat (3) @(posedge hclk);
-          #0.05;
-          drive_hresetn(1'b1);
-          bench_note($sformatf("hresetn fell %0.3f ns before a rising clk edge; ports closed at clk edges %0d %0d %0d %0d after it, %0d commands taken after the fall",
-                               leads[trial], close_edge[0], close_edge[1], close_edge[2], close_edge[3],
-                               fabric_takes - takes_before));
-          wait_ready();
-          epoch_either = 1'b0;
-        end
-        feeding = 1'b0;
-      end
-    join
-    wait_quiet();
-    bench_note($sformatf("%0d commands taken while hresetn was low, %0d of them at the edge where their port closed",
-                         fabric_takes, closing_takes));
-    if (closing_takes == 0)
-      bench_error("no command was taken at the clk edge where its port closed for a fabric reset, so that case went unchecked");
   endtask
