@@ -201,7 +201,13 @@ Runs
        and one in slice 6, so a LOAD returns status 1. A good PUT to each
        register follows, with a LOAD that waits for the acknowledgement and
        another taken after it. Both must return status 0 and the register's
-       data, because the acknowledgement clears the bit.
+       data, because the acknowledgement clears the bit. Then every slice
+       gets a PUT of one register in each bank, holding all ones, 0xAAAA...,
+       0x5555... or zero. The routers hold the acknowledgements until two
+       LOADs from one port wait on each PUT, and both LOADs must return the
+       register's data with status 0. The second LOAD is released a cycle
+       after the first and takes the fill stage's held copy of the macro
+       read.
      - Errors; AHB-Lite map
    * - ``ordering``
      - On every slice, a LOAD of r taken from 8 cycles before to 5 after the
@@ -452,10 +458,10 @@ measuring window, for use as the power window.
      - 0.32
      - 0.36
    * - ``errors``
-     - 3,950
-     - 3,950
-     - 0.58
-     - 0.34
+     - 4,117
+     - 4,117
+     - 0.44
+     - 0.37
    * - ``ordering``
      - 10,263
      - 10,263
@@ -504,7 +510,10 @@ differently; whether this was so before the pressure run was added was not
 checked. The four-state total is the wall time of the whole target, build
 included. The cycles of ``core_reset`` and ``fabric_reset`` are those of the
 runs with their new phases. Every other run took the same number of cycles
-as before the phases were moved.
+as before the phases were moved. The ``errors`` row is from the runs with
+its acknowledgement-data case, which adds 167 cycles. The totals and the
+other rows are from the runs before it, and in both simulators every other
+run took the same number of cycles after the case was added.
 
 The Verilator build takes about 80 s with three threads. Run times vary with
 the load on the machine, which had a load average of about 3 on 15 cores
@@ -743,7 +752,8 @@ Mutants answered
 ----------------
 
 The sign-off command's mutant check left twelve mutants of the top-level
-draw and six of the slice-level draw (slice 0) alive. Each is answered by a
+draw and six of the slice-level draw (slice 0) alive, and a later
+slice-level draw of 30 left one more, in the fill stage. Each is answered by a
 check of behaviour that the Interface specification or the slice
 microarchitecture fixes. Every check was seen to fail on a copy of the RTL
 with that one mutation made by hand, built with this bench in Verilator and
@@ -816,6 +826,9 @@ checked in the same way. No mutant turned out to be equivalent.
    * - STORE without the acknowledgement hazard (every slice)
      - ``pressure``, bank hazards
      - the LOAD after the PUT returned the STORE's data
+   * - Fill data bit 18 held at 0 after the acknowledgement read (slice 0)
+     - ``errors``, acknowledgement data
+     - the second LOAD behind a PUT returned bit 18 clear
 
 The inverted ``write_done`` lets the fabric side see a write as done before
 the core side has applied it. A table write still reaches every slice
@@ -823,6 +836,19 @@ before any command taken after its completion can be translated, so only
 the ``ERR_STATUS`` clear shows it, and only to a read that follows the clear
 at once, as a pipelined master issues it. The bench's master now does this
 for the clears in the errors run.
+
+The fill stage gives the first LOAD of each port the acknowledgement read
+itself and keeps a copy for the LOADs it releases later. The errors run now
+places two LOADs of one port behind every PUT, with data that sets and clears
+every bit, so the second LOAD checks the copy in full. The copy made by
+hand clears bit 18 of the held copy in every slice. Its errors run fails
+only on second LOADs, both as the bench builds it and with registers started
+random and assertions off. The run with random registers also reports, at
+0.345 ns, a return with no LOAD outstanding. The copy without the mutation
+was not run with random registers, so whether it shows the same report is
+open. The sign-off command's mutant check on the new bench caught all 30
+mutants of its draw, this one by the errors run, and every mutant of its
+control draw that was not proved equivalent.
 
 Points the specification leaves open
 ------------------------------------

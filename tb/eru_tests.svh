@@ -703,6 +703,60 @@
                             seen.status, seen.data, status, data));
   endtask
 
+  localparam logic [63:0] ACK_WORDS [4] = '{64'hFFFF_FFFF_FFFF_FFFF, 64'hAAAA_AAAA_AAAA_AAAA,
+                                            64'h5555_5555_5555_5555, 64'h0000_0000_0000_0000};
+
+  // LOADs that wait on a PUT get the register's data, which the slice reads
+  // from the macro after the acknowledgement. The routers hold every
+  // acknowledgement until two LOADs from one port wait on each PUT. A port
+  // takes one release a cycle, so the second LOAD gets the fill's held copy
+  // of the read, a cycle after the first.
+  static task acknowledgement_data();
+    int ports [$];
+    int registers [$];
+    int tags [$];
+    longint since;
+    return_t seen;
+
+    // Four registers a slice, one in each bank, with every bit at 1 and at 0
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 4; k++) send(s % PORTS, store_command(ereg_at(s, 40 + k), ACK_WORDS[(s + k) % 4]));
+    wait_quiet();
+
+    hold_all(HOLD_ALL);
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 4; k++)
+        send(s % PORTS, remote_command(OP_PUT, 2, ereg_at(s, 40 + k), narrow_index(0, 2, 64'h400 + 64'(8 * (4 * s + k)))));
+    wait_quiet_requests();
+
+    since = cycle;
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 4; k++)
+        for (int n = 0; n < 2; n++) begin
+          ports.push_back((s + k) % PORTS);
+          registers.push_back(ereg_at(s, 40 + k));
+          tags.push_back(next_tag[(s + k) % PORTS]);
+          issue_load((s + k) % PORTS, ereg_at(s, 40 + k));
+        end
+    wait_sent();
+    wait_cycles(20);
+    hold_all(HOLD_NONE);
+
+    foreach (registers[i]) begin
+      int s = (registers[i] >> 3) & 7;
+      int k = registers[i] & 3;
+      wait_return(ports[i], tags[i], since, seen);
+      if (seen.return_cycle < 0) continue;
+      if (response_cycle[registers[i]] < since || seen.take_cycle >= response_cycle[registers[i]])
+        bench_error($sformatf("r%0d: LOAD taken in cycle %0d did not wait for the PUT's acknowledgement (cycle %0d)",
+                              registers[i], seen.take_cycle, response_cycle[registers[i]]));
+      if (seen.status != 2'd0 || seen.data != ACK_WORDS[(s + k) % 4])
+        bench_error($sformatf("r%0d: LOAD %0d of port %0d behind the PUT returned status %0d data %h, expected status 0 data %h",
+                              registers[i], i % 2, ports[i], seen.status, seen.data, ACK_WORDS[(s + k) % 4]));
+    end
+    wait_quiet();
+  endtask
+
   static task test_errors();
     int registers [$];
     int ereg;
@@ -813,6 +867,7 @@
     end
     fail_status.delete();
     check_err_status();
+    acknowledgement_data();
 
     // Responses the unit must drop: a free entry, and a wrong epoch
     router_injected[7].push_back({64'hDEAD_BEEF_0000_0007, epoch, 7'd99, 8'h00, 16'h0101});
