@@ -21,17 +21,96 @@ proc violation_nets {file} {
     dict keys $names
 }
 
+# Nets whose wires come within margin um of a violation of a router report
+proc neighbour_nets {file margin} {
+    set block [ord::get_db_block]
+    set boxes {}
+    set in [open $file]
+    foreach line [split [read $in] \n] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list [dbu [expr {$x0 - $margin}]] [dbu [expr {$y0 - $margin}]] \
+                [dbu [expr {$x1 + $margin}]] [dbu [expr {$y1 + $margin}]]]
+        }
+    }
+    close $in
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        set box [[$net getWire] getBBox]
+        foreach corners $boxes {
+            lassign $corners x0 y0 x1 y1
+            if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+                lappend names [$net getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
+# Keep-outs in a slice's edge
+# The slice's abstract leaves M2 and M3 open in the last few nm inside its outline,
+# beside the pins, and on run 35 the router's last shorts lay there, between the nets
+# of neighbouring ret_data and ret_tag pins. Each M2 or M3 violation inside a slice's
+# outline gets a blockage on its layer around it, clipped to the outline, so that the
+# nets leave the pins on M4.
+set sliver_margin 0.2
+proc sliver_keepouts {report} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set slices {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend slices $inst }
+    }
+    set count 0
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (M2|M3)} $line \
+            -> x0 y0 x1 y1 layer]} continue
+        set x0 [dbu [expr {$x0 - $::sliver_margin}]]
+        set y0 [dbu [expr {$y0 - $::sliver_margin}]]
+        set x1 [dbu [expr {$x1 + $::sliver_margin}]]
+        set y1 [dbu [expr {$y1 + $::sliver_margin}]]
+        foreach inst $slices {
+            set outline [$inst getBBox]
+            set cx [expr {($x0 + $x1) / 2}]
+            set cy [expr {($y0 + $y1) / 2}]
+            if {$cx < [$outline xMin] || $cx > [$outline xMax] || $cy < [$outline yMin] || $cy > [$outline yMax]} continue
+            set box [list [expr {max($x0, [$outline xMin])}] [expr {max($y0, [$outline yMin])}] \
+                [expr {min($x1, [$outline xMax])}] [expr {min($y1, [$outline yMax])}]]
+            foreach name {M2 M3} {
+                odb::dbObstruction_create $block [$tech findLayer $name] {*}$box
+            }
+            utl::report "Edge keep-out: [$inst getName] at [lmap value $box { format %.3f [um $value] }]"
+            incr count
+            break
+        }
+    }
+    close $in
+    return $count
+}
+
 # Repair of the last violations
 # The nets at each violation lose their wires and are routed again, with everything
 # else in place, for as long as a round takes some off. On the first layout to route
 # nearly clean, one round took 16 violations to 10, the short between two signal nets
-# among them, and extraction then accepted the layout.
+# among them, and extraction then accepted the layout. Where a round takes none off,
+# the next frees every net whose wires come near a violation, in a wider box each time.
+# On run 35 three M3 shorts beside the slices' ret_data pins outlived every round of
+# their own nets, and one round of the nets within 1.5 um took them to one.
+set neighbour_margins {1.5 3.0 5.0}
 proc repair_violations {report rounds} {
     set block [ord::get_db_block]
     set violations [drc_count $report]
-    for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
-        set names [violation_nets $report]
+    set widened 0
+    for {set round 1} {$round <= 2 * $rounds && $violations > 0} {incr round} {
+        if {$widened == 0} {
+            set names [violation_nets $report]
+        } else {
+            set names [neighbour_nets $report [lindex $::neighbour_margins [expr {$widened - 1}]]]
+        }
         incr ::keepouts [pin_keepouts $report]
+        incr ::keepouts [sliver_keepouts $report]
         global_route -start_incremental
         foreach name $names {
             set net [$block findNet $name]
@@ -45,7 +124,10 @@ proc repair_violations {report rounds} {
         set before $violations
         set violations [drc_count $report]
         utl::report "Repair round $round: [llength $names] nets routed again, $violations violations"
-        if {$violations >= $before} break
+        if {$violations >= $before} {
+            if {$widened == [llength $::neighbour_margins]} break
+            incr widened
+        }
     }
     if {$report ne "$::stage_dir/drc.rpt"} { file copy -force $report $::stage_dir/drc.rpt }
     return $violations
@@ -157,6 +239,23 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/slew_drc.rpt -verbose 1
 utl::report "Scan enable repair: [expr {[llength [$block getInsts]] - $instances_before}] cells added"
+
+# Hold left after the rounds
+# A round of the repair above is undone whole when its route brings violations. On run 35
+# all five were, which left 198 link outputs of the slices short of hold at FF, by up to
+# 20 ps. What still misses the margin here is buffered and routed, and the router's
+# violations are repaired below with the rest. The margin is smaller than the rounds',
+# since the flow's extraction read hold within 3 ps of sign-off's on run 34, and 25 ps
+# would take 4,885 endpoints.
+set late_hold_margin 10
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set instances_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -hold -hold_margin $late_hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/hold_drc.rpt -verbose 1
+utl::report "Hold repair after the rounds: [expr {[llength [$block getInsts]] - $instances_before}] cells added"
 
 # Stretches over the slew limit at sign-off
 # Sign-off's extraction puts each segment's coupling on its far node, and on run 29 it
