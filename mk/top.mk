@@ -138,7 +138,8 @@ check-floorplan-top: $(TOP_PLACE)
 # Scan chains of the placed top, through the slices of each arm and the top's own four
 check-scan-top: $(TOP_PLACE)
 	$(PYTHON) scripts/check_scan.py $(TOP_DIR)/3_place/3_place.def --chains 52 --limit 2000 --slice-chains 24 \
-		--slice-master eru_slice $(foreach arm,$(SCAN_TOP_ARMS),--arm '$(arm)') --pending signoff/pending
+		--slice-master eru_slice $(foreach arm,$(SCAN_TOP_ARMS),--arm '$(arm)') --pending signoff/pending \
+		--unscanned-name '_sync\.(meta|q)(\$$|$$)'
 
 # Flow gate: every top stage's checks, against signoff/pending
 check-flow-top:

@@ -345,7 +345,12 @@ def check(layout, args):
     lockups = {name for (name, _), _ in owners.items() if LATCH.match(masters[name])}
     left = Counter(masters[name] for name, master in masters.items()
                    if STORAGE.match(master) and not SCAN_FLOP.match(master) and name not in lockups)
-    stray = {master: count for master, count in left.items() if not fnmatch.fnmatchcase(master, args.unscanned)}
+    synchronizers = {name for name, master in masters.items()
+                     if STORAGE.match(master) and not SCAN_FLOP.match(master)
+                     and any(re.search(pattern, plain(name)) for pattern in args.unscanned_name)}
+    stray = Counter(master for name, master in masters.items()
+                    if STORAGE.match(master) and not SCAN_FLOP.match(master) and name not in lockups
+                    and name not in synchronizers and not fnmatch.fnmatchcase(master, args.unscanned))
     summary = ", ".join(f"{count} {master}" for master, count in sorted(left.items()))
     yield ("left out of scan", not stray,
            counted(sum(left.values()), "flop") + (f" ({summary})" if summary else "") if not stray else
@@ -461,6 +466,9 @@ def main():
                         help="FIRST:INSTANCE,INSTANCE,... the slices that chains FIRST on run through in turn")
     parser.add_argument("--unscanned", default="DFFASRHQN*",
                         help="masters that may stay out of scan (no scan twin)")
+    parser.add_argument("--unscanned-name", action="append", default=[],
+                        help="regular expression for the instance names of flops that may stay out of scan, "
+                             "such as synchronizer stages without a clear")
     parser.add_argument("--sync-stage", action="append", default=None,
                         help="regular expression for a synchronizer first stage's instance name")
     parser.add_argument("--pending", help="open items, rows 'DESIGN.scan.ITEM  reason'")
