@@ -20,7 +20,10 @@ the slice of its fourth whole sign-off run. Release 1.0 stands on run 34
 for byte and differs in its repair stage: ten nets routed again for slew, the
 supply stacks narrowed and a few repair buffers. ``make handoff`` was not run
 again on run 34, so the top's netlist, SPEF and timing views of the release
-are made by running it on that commit. The
+are made by running it on that commit. Nor was it run on the layouts that
+followed the port repairs (the slice's sixth whole sign-off run and top run
+35d of the run record "Both levels after the port repairs"), whose views come
+only from running it on their commit. The
 Liberty views, the SPEF and the clock reports are made in sessions of
 ``flow/eru_top/handoff.tcl``, one step or corner to a session.
 

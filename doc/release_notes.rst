@@ -7,7 +7,10 @@ Release 1.0
 Release 1.0 of Hawkesbury-ERU stands on commit 9042b26. Its layouts are the
 ones that ``make signoff`` built from a clean checkout of that commit (run 34
 of the top, in runs/top_signoff_3.rst), and the commits after it change only
-records, documents and the list of open items.
+records, documents and the list of open items. The port repairs that came
+later (commits 81c824f and 67487a0) change the RTL of both levels, so release
+1.0's layouts do not hold them. The layouts built after them are described
+in the run record "Both levels after the port repairs".
 
 The slice, ``eru_slice``, is signed off. Its whole run in ``make signoff``
 ended ``SIGNOFF PASS eru_slice: 28 passed``, and the sign-off command's
