@@ -44,8 +44,12 @@ the register file's typical view, the slice's ``6_final.v`` and the top's
 netlist. It links ``eru_top`` with ``link_design -hier``, so the slices are
 modules and not blocks, and stops unless there are exactly eight
 ``g_slice[N].u_slice`` instances of the module ``eru_slice``. The top's SPEF
-is read once, and the slice's ``6_final.spef`` once per instance with
-``read_spef -path g_slice[N].u_slice``. The top's functional SDC is read last,
+is read once, and the slice's once per instance with
+``read_spef -path g_slice[N].u_slice``. The slice's SPEF
+(``FLAT_SLICE_SPEF``, by default ``eru_slice.spef`` in the same folder) is
+OpenROAD's extraction of the slice's routed DEF (``flow/lib/extract.tcl``),
+the extractor that sign-off reads both levels with; the routed top's
+``6_final.spef`` comes from the same script. The top's functional SDC is read last,
 with ``::clock_tree_built`` set to 1 as in the flow after the tree.
 
 .. list-table::
@@ -64,6 +68,9 @@ with ``::clock_tree_built`` set to 1 as in the flow after the tree.
    * - ``FLAT_TOP_CLOCK``
      - ``ideal``
      - ``ideal`` until the top has a clock tree, then ``propagated``
+   * - ``FLAT_SLICE_SPEF``
+     - ``$(FLAT_DIR)/eru_slice.spef``
+     - the slice's parasitics, made from ``$(SLICE_DIR)/6_final/6_final.def``
 
 Once the top is routed, the run is
 ``make flat-timing FLAT_TOP_DB=$(TOP_DIR)/6_final/6_final.odb FLAT_TOP_PARASITICS=<its SPEF> FLAT_TOP_CLOCK=propagated``.

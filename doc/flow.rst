@@ -366,6 +366,32 @@ Clock tree
    the flops' offset from the mean, and the spread of the registers on port
    paths around the mean.
 
+   The corner station's lane registers get their clock 40 ps early on
+   purpose (``lane_advances`` in ``clock.tcl``). They launch every command
+   of the far arm, whose paths into slices 6 and 7 were the worst of the
+   layout, while the hub's lanes into them had slack to spare. The advance is
+   a latency on their clock pins, which the tree builder builds as skew and
+   then removes (``-latency_as_skew``). Each of those registers takes the
+   ``SDFHx4`` SLVT scan flop, and a lone inverter or buffer behind it
+   ``INVx6`` or ``BUFx6f`` SLVT, and they are held from repair, as the
+   trunk's repeaters are: the repair on placement estimates sees the far
+   arm's wires as fast and, with the early clock, had given many of them the
+   smallest LVT flop. The stage's setup repair aims 40 ps beyond the
+   placement's margin, since the early clock hides part of the miss that its
+   effort follows.
+
+Repair stage
+   ``eco.tcl`` repairs the router's last violations, then timing on the
+   layout tool's extraction in rounds that each route again. Its late steps
+   time the layout on OpenROAD's extraction instead (``flow/lib/extract.tcl``,
+   the platform's rules with the via resistances of its wire settings on the
+   cut layers), which gave sign-off's SPEF byte for byte: the layout tool's
+   own read run 35d 54 ps better at SS than sign-off, and its clock at FF up
+   to 28 ps early. On that extraction the far arm's lane-select nets of 100 um
+   or more on paths that miss setup are routed again with twice the spacing on
+   M6 and M7, hold is repaired to a 5 ps margin, and the final timing and
+   ``6_final.spef`` are made.
+
 Global route
    ``congestion_regions.rpt`` gives, for the hub, each corridor and channel,
    the margin above the horizontal arm and the outer channel, the tracks that

@@ -51,8 +51,9 @@ Liberty views, the SPEF and the clock reports are made in sessions of
      - netlist without tap and filler cells, as equivalence reads it
      - ``flow/lib/netlist.tcl``
    * - ``eru_top/eru_top.spef``
-     - parasitics of every routed net, by the flow's own extraction with the
-       platform's rules
+     - parasitics of every routed net, by OpenROAD's extraction with the
+       platform's rules and via resistances (``flow/lib/extract.tcl``), the
+       extractor that sign-off reads the layout with
      - ``handoff.tcl``, step ``extract``
    * - ``eru_top/eru_top_SS.lib``, ``_TT``, ``_FF``
      - timing model of the top, one corner each

@@ -7,7 +7,7 @@ HANDOFF_SLICE := $(HANDOFF_DIR)/eru_slice
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SCRIPT := flow/eru_top/handoff.tcl
-HANDOFF_SETUP := $(HANDOFF_SCRIPT) flow/eru_top/setup.tcl flow/eru_top/scan.tcl $(LAYOUT_LIBRARY)
+HANDOFF_SETUP := $(HANDOFF_SCRIPT) flow/eru_top/setup.tcl flow/eru_top/scan.tcl flow/lib/extract.tcl $(LAYOUT_LIBRARY)
 
 # The hand-off's sessions may run beside a layout run, so they take half its threads.
 HANDOFF_THREADS ?= 4
@@ -30,7 +30,7 @@ HANDOFF_CLOCKS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/clocks_%.txt)
 # $(call handoff_session,STEP,OUTPUT,CORNER,SPEF)
 handoff_session = mkdir -p $(HANDOFF_LOGS) && \
 	HANDOFF_STEP=$(1) HANDOFF_DB=$(HANDOFF_TOP)/eru_top.odb HANDOFF_OUT=$(2) HANDOFF_CORNER=$(3) \
-	HANDOFF_SPEF=$(4) HANDOFF_SDC=$(HANDOFF_LOGS)/views.sdc STAGE_DIR=$(HANDOFF_LOGS) \
+	HANDOFF_SPEF=$(4) HANDOFF_SDC=$(HANDOFF_LOGS)/views.sdc STAGE_DIR=$(HANDOFF_LOGS) EXTRACT_TOOL='$(OPENROAD)' \
 	LAYOUT_THREADS=$(HANDOFF_THREADS) SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_VIEWS)/eru_slice_$(or $(3),SS).lib \
 	SLICE_FAST_LIB=$(SLICE_FAST) $(LAYOUT_TOOL) -exit $(HANDOFF_SCRIPT) > $(HANDOFF_LOGS)/$(notdir $(2)).log 2>&1 \
 	|| { tail -n 5 $(HANDOFF_LOGS)/$(notdir $(2)).log; echo "handoff: $(1) failed, no $(2)"; exit 1; }

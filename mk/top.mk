@@ -102,10 +102,11 @@ $(TOP_ROUTE): $(TOP_DIR)/5_route/inputs.sha
 
 # Repair of the last violations and the final database
 $(TOP_DIR)/6_final/inputs.sha: $(TOP_ROUTE) FORCE
-	$(call content_stamp,$(TOP_ROUTE) flow/eru_top/eco.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYOUT_VERSION) $(OPENROAD_VERSION) $(THREADS))
+	$(call content_stamp,$(TOP_ROUTE) flow/eru_top/eco.tcl flow/lib/extract.tcl $(TOP_SETUP) $(TOP_IMAGE),$(LAYOUT_VERSION) $(OPENROAD_VERSION) $(THREADS))
 
+# The stage's late steps and final timing read OpenROAD's extraction (flow/lib/extract.tcl).
 $(TOP_FINAL): $(TOP_DIR)/6_final/inputs.sha
-	$(top_views) $(call layout_stage,flow/eru_top/eco.tcl,$(@D)) 2>&1 | tee $(@D)/eco.log
+	$(top_views) EXTRACT_TOOL='$(OPENROAD)' $(call layout_stage,flow/eru_top/eco.tcl,$(@D)) 2>&1 | tee $(@D)/eco.log
 	$(call top_image,$(@D)/6_final.def,$(@D)/6_final.png,0) > $(@D)/image.log 2>&1
 
 # The slices come in as the slice's own GDS.

@@ -50,10 +50,27 @@ proc pin_arrival {pin corner} {
     expr {($early + $late) / 2.0}
 }
 
+# Early clocks at the lanes
+# The corner station's lane registers launch every command of the far arm, whose paths
+# into slices 6 and 7 were the worst of run 35d at sign-off (-182.5 ps). The hub's lane
+# registers launch the near arm's commands, whose paths into stop 3's station missed by
+# 18.0 ps, and the lanes into the corner station, which met by 42.4 ps. The paths into
+# the hub's lane registers met by 129.9 ps. Each group gets its clock this much before
+# the other registers, the corner's the more: a latency on their clock pins, which the
+# tree builds as skew and then removes. Hold on the paths out of them is repaired with
+# the rest; on run 35d the nearest were the scan paths (+7.9 ps at FF) and the corner's
+# into stop 4's station (+43.8 ps).
+set lane_advances {
+    {u_corner.lane_*_out*$_DFF_P_} 40
+}
+foreach {registers advance} $lane_advances {
+    set_clock_latency -$advance [get_pins $registers/CLK]
+}
+
 # Tree
 set instances_before [llength [$block getInsts]]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
-    -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+    -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -latency_as_skew
 set clock_cells [expr {[llength [$block getInsts]] - $instances_before}]
 global_connect
 
@@ -175,9 +192,55 @@ puts [exec cat $stage_dir/alignment.rpt]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The lanes' launch cells
+# The repairs below see the trunk on placement estimates, which read its far stretches
+# two to four times faster than sign-off, and the early clock then shows those paths
+# slack that they do not have. With the advances above, the setup repair of this stage
+# gave 186 of the corner's 528 lane registers the smallest LVT scan flop, and the
+# inverter behind them stayed an x2, where run 35d's tree stage had made them SDFHx4
+# SLVT and INVx6 SLVT: the worst path at sign-off then spent 177 ps from the clock pin
+# to the trunk's root. Each register of both groups, and a lone inverter or buffer
+# that it drives (besides scan inputs), therefore take those cells here and are held
+# from repair, as the trunk's repeaters are.
+set lane_register_cell SDFHx4_ASAP7_75t_SL
+set lane_driver_cells {INV INVx6_ASAP7_75t_SL BUF BUFx6f_ASAP7_75t_SL}
+set db [ord::get_db]
+set held 0
+foreach {registers advance} $lane_advances {
+    foreach pin [get_pins $registers/CLK] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        $inst swapMaster [$db findMaster $lane_register_cell]
+        $inst setDoNotTouch 1
+        incr held
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set loads {}
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} { lappend loads $load }
+            }
+            if {[llength $loads] != 1} continue
+            set driver [[lindex $loads 0] getInst]
+            if {[$driver isDoNotTouch]} continue
+            set kind [string range [[$driver getMaster] getName] 0 2]
+            if {![dict exists $lane_driver_cells $kind]} continue
+            $driver swapMaster [$db findMaster [dict get $lane_driver_cells $kind]]
+            $driver setDoNotTouch 1
+            incr held
+        }
+    }
+}
+utl::report "Lane launch cells held: $held"
+estimate_parasitics -placement
+
 # Setup at SS, then hold at FF
+# The repair's effort grows with the miss that it sees on placement estimates. The
+# early lane clocks hide about 40 ps of that miss, and with the placement's margin the
+# repair of run 36c spent 3,035 upsizings where run 35d's spent 5,147, which left the
+# far slices' error lines and the stops' return logic slow. Its margin here is the
+# placement's and what the advances hide.
+set clock_setup_margin [expr {$estimate_setup_margin + 40}]
 repair_design
-repair_timing -setup -setup_margin $estimate_setup_margin
+repair_timing -setup -setup_margin $clock_setup_margin
 set instances_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $instances_before}]

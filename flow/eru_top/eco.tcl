@@ -6,6 +6,30 @@ read_top_stage 5_route
 read_built_constraints
 set block [ord::get_db_block]
 
+# Parasitics from sign-off's extractor
+# The layout tool's own extraction read run 35d's routed top 54 ps better at SS than
+# sign-off (-128.7 against -182.5 ps), and its clock at FF up to 28 ps early, so the
+# stage met a hold margin of 10 ps where sign-off read a miss of 0.5 ps. The late steps
+# below time the layout on OpenROAD's extraction (flow/lib/extract.tcl), which gave
+# sign-off's SPEF byte for byte on that layout: the database goes out as a DEF, and the
+# SPEF comes back to the timer.
+proc signoff_parasitics {name} {
+    set def $::stage_dir/$name.def
+    set spef $::stage_dir/$name.spef
+    if {$name ne "6_final"} { write_def $def }
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(EXTRACT_LEFS) $::macro_lef
+    exec $::env(EXTRACT_TOOL) -no_init -no_splash -exit flow/lib/extract.tcl > $::stage_dir/$name.extract.log 2>@1
+    if {![file exists $spef]} {
+        error "no SPEF from the extraction of $def: see $::stage_dir/$name.extract.log"
+    }
+    read_spef $spef
+    read_built_constraints
+    read_spef $spef
+    return $spef
+}
+
 # Nets named at the violations of a router report
 proc violation_nets {file} {
     set names {}
@@ -240,15 +264,52 @@ global_route -end_incremental
 detailed_route -output_drc $stage_dir/slew_drc.rpt -verbose 1
 utl::report "Scan enable repair: [expr {[llength [$block getInsts]] - $instances_before}] cells added"
 
+# Lane selects of the far arm at double spacing
+# A far lane select crosses each far slice as one M7 stretch of about 170 um between
+# repeaters and then fans out to the whole tap of its stop, so that it arrives last of
+# all command bits. On run 35d the paths from the corner station's selects into slices
+# 6 and 7 were 250 of the 530 ends that missed at sign-off, 21 of its 25 ns, and the
+# stretches' neighbours made most of their capacitance (see the run record "Top: the
+# trunk's wire estimates against sign-off's extraction"). The long nets on those paths
+# that still miss are routed again with twice the spacing on M6 and M7. On run 35d's
+# final database that was 48 nets, and sign-off's extraction then read the worst of
+# these paths 34 ps better. All the late nets of 40 um or more (571) at that spacing
+# did not route: the far arm's M7 is three quarters full.
+set spaced_starts {u_corner.lane_select_out*}
+set spaced_length 100.0
+signoff_parasitics spacing
+set spaced [dict create]
+foreach end [find_timing_paths -from [get_pins $spaced_starts/CLK] -path_delay max -scene ss \
+        -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[um [[$net getWire] getLength]] >= $spaced_length} { dict set spaced [$net getName] $net }
+    }
+}
+if {[dict size $spaced]} {
+    create_ndr -name select_spacing -spacing {M6:M7 *2}
+    global_route -start_incremental
+    dict for {name net} $spaced {
+        assign_ndr -ndr select_spacing -net $name
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/spacing_drc.rpt -verbose 1
+}
+utl::report "Select spacing: [dict size $spaced] nets routed again at twice the spacing,\
+    [drc_count $stage_dir/spacing_drc.rpt] violations"
+
 # Hold left after the rounds
 # A round of the repair above is undone whole when its route brings violations. On run 35
 # all five were, which left 198 link outputs of the slices short of hold at FF, by up to
-# 20 ps. What still misses the margin here is buffered and routed, and the router's
-# violations are repaired below with the rest. The margin is smaller than the rounds',
-# since the flow's extraction read hold within 3 ps of sign-off's on run 34, and 25 ps
-# would take 4,885 endpoints.
-set late_hold_margin 10
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+# 20 ps. What still misses the margin here is buffered and routed, on sign-off's
+# extraction, and the router's violations are repaired below with the rest. The margin
+# covers what the later reroutes, fillers and supply stacks move.
+set late_hold_margin 5
+signoff_parasitics hold
 set instances_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_timing -hold -hold_margin $late_hold_margin
@@ -461,19 +522,17 @@ write_verilog $stage_dir/6_final.v
 # extraction and later reports read them, so they get the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-# Extraction refuses a layout with shorts. The stage then still ends, with the faults
-# in its checks and timing on placement estimates, so that a first GDS can be judged.
+# The layout tool's extraction refuses a layout with shorts. The stage then still ends,
+# with the faults in its checks and timing on placement estimates, so that a first GDS
+# can be judged. Otherwise the final timing and 6_final.spef are sign-off's extractor's.
 set extraction_refused 0
-if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+if {[catch {extract_parasitics -for_timing -ext_model_file $extraction_rules} message]} {
     set extraction_refused 1
     utl::warn FLW 3 "no extraction ($message); timing below is on placement estimates"
     read_built_constraints
     estimate_parasitics -placement
 } else {
-    write_spef $stage_dir/6_final.spef
-    read_spef $stage_dir/6_final.spef
-    read_built_constraints
-    read_spef $stage_dir/6_final.spef
+    signoff_parasitics 6_final
 }
 
 # Rerouted nets on the final extraction, all counted as over the limit without one

@@ -248,16 +248,24 @@ if {$step eq "pins"} {
 }
 
 # Extraction
-# The flow's own extraction, as the route stage runs it. It refuses a layout with shorts or
-# opens, and the hand-off then stops here rather than hand on a part of the parasitics.
+# The SPEF is OpenROAD's extraction (flow/lib/extract.tcl), as the repair stage's final
+# timing and sign-off read the layout. The layout tool's own extraction refuses a layout
+# with shorts or opens, and the hand-off then stops here rather than hand on a part of
+# the parasitics.
 if {$step eq "extract"} {
     # M8 and M9 as the route stage sets them
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
-    if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+    if {[catch {extract_parasitics -for_timing -ext_model_file $extraction_rules} message]} {
         error "handoff extract: extraction refuses $database ($message), so no SPEF is written"
     }
-    write_spef $output
+    set def [file rootname $output].def
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $output
+    set ::env(EXTRACT_LEFS) $::macro_lef
+    exec $::env(EXTRACT_TOOL) -no_init -no_splash -exit flow/lib/extract.tcl >@stdout 2>@1
+    file delete $def
     set wired 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
