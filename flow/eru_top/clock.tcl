@@ -61,7 +61,8 @@ proc pin_arrival {pin corner} {
 # the rest; on run 35d the nearest were the scan paths (+7.9 ps at FF) and the corner's
 # into stop 4's station (+43.8 ps).
 set lane_advances {
-    {u_corner.lane_*_out*$_DFF_P_} 40
+    {u_hub.u_dispatch.lane_*$_DFF_P_} 50
+    {u_corner.lane_*_out*$_DFF_P_} 90
 }
 foreach {registers advance} $lane_advances {
     set_clock_latency -$advance [get_pins $registers/CLK]
@@ -192,55 +193,9 @@ puts [exec cat $stage_dir/alignment.rpt]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# The lanes' launch cells
-# The repairs below see the trunk on placement estimates, which read its far stretches
-# two to four times faster than sign-off, and the early clock then shows those paths
-# slack that they do not have. With the advances above, the setup repair of this stage
-# gave 186 of the corner's 528 lane registers the smallest LVT scan flop, and the
-# inverter behind them stayed an x2, where run 35d's tree stage had made them SDFHx4
-# SLVT and INVx6 SLVT: the worst path at sign-off then spent 177 ps from the clock pin
-# to the trunk's root. Each register of both groups, and a lone inverter or buffer
-# that it drives (besides scan inputs), therefore take those cells here and are held
-# from repair, as the trunk's repeaters are.
-set lane_register_cell SDFHx4_ASAP7_75t_SL
-set lane_driver_cells {INV INVx6_ASAP7_75t_SL BUF BUFx6f_ASAP7_75t_SL}
-set db [ord::get_db]
-set held 0
-foreach {registers advance} $lane_advances {
-    foreach pin [get_pins $registers/CLK] {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        $inst swapMaster [$db findMaster $lane_register_cell]
-        $inst setDoNotTouch 1
-        incr held
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            set loads {}
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} { lappend loads $load }
-            }
-            if {[llength $loads] != 1} continue
-            set driver [[lindex $loads 0] getInst]
-            if {[$driver isDoNotTouch]} continue
-            set kind [string range [[$driver getMaster] getName] 0 2]
-            if {![dict exists $lane_driver_cells $kind]} continue
-            $driver swapMaster [$db findMaster [dict get $lane_driver_cells $kind]]
-            $driver setDoNotTouch 1
-            incr held
-        }
-    }
-}
-utl::report "Lane launch cells held: $held"
-estimate_parasitics -placement
-
 # Setup at SS, then hold at FF
-# The repair's effort grows with the miss that it sees on placement estimates. The
-# early lane clocks hide about 40 ps of that miss, and with the placement's margin the
-# repair of run 36c spent 3,035 upsizings where run 35d's spent 5,147, which left the
-# far slices' error lines and the stops' return logic slow. Its margin here is the
-# placement's and what the advances hide.
-set clock_setup_margin [expr {$estimate_setup_margin + 40}]
 repair_design
-repair_timing -setup -setup_margin $clock_setup_margin
+repair_timing -setup -setup_margin $estimate_setup_margin
 set instances_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $instances_before}]
