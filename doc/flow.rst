@@ -366,19 +366,15 @@ Clock tree
    the flops' offset from the mean, and the spread of the registers on port
    paths around the mean.
 
-   The corner station's lane registers get their clock 40 ps early on
-   purpose (``lane_advances`` in ``clock.tcl``). They launch every command
-   of the far arm, whose paths into slices 6 and 7 were the worst of the
-   layout, while the hub's lanes into them had slack to spare. The advance is
-   a latency on their clock pins, which the tree builder builds as skew and
-   then removes (``-latency_as_skew``). Each of those registers takes the
-   ``SDFHx4`` SLVT scan flop, and a lone inverter or buffer behind it
-   ``INVx6`` or ``BUFx6f`` SLVT, and they are held from repair, as the
-   trunk's repeaters are: the repair on placement estimates sees the far
-   arm's wires as fast and, with the early clock, had given many of them the
-   smallest LVT flop. The stage's setup repair aims 40 ps beyond the
-   placement's margin, since the early clock hides part of the miss that its
-   effort follows.
+   Two groups of registers get their clock early on purpose
+   (``lane_advances`` in ``clock.tcl``): the hub's lane registers by 50 ps
+   and the corner station's by 90 ps. They launch the commands of the two
+   arms, whose paths into the far slices and into stop 3's station were the
+   worst of run 35d, while the paths into them had slack to spare. The
+   advance is a latency on their clock pins, which the tree builder builds as
+   skew and then removes (``-latency_as_skew``). On run 36c the tree put the
+   corner's registers 75 ps and the hub's 38 ps before the mean at SS (47 and
+   24 ps at FF). Hold on the paths out of them is repaired with the rest.
 
 Repair stage
    ``eco.tcl`` repairs the router's last violations, then timing on the
