@@ -60,7 +60,12 @@ def main():
     for name in sorted(missing):
         print(f"merge_gds: {name} has no layout and stays empty")
 
-    layout.write(arguments.output)
+    # No time stamps, so that the same DEF and cells give the same bytes: sign-off ties a
+    # block's own run to its GDS, and a merge that only renews the dates would undo that.
+    save = kdb.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(arguments.output, save)
     print(f"merge_gds: wrote {arguments.output} ({layout.cells()} cells)")
 
 
