@@ -67,10 +67,10 @@ foreach inst $near {
 }
 
 # Link wires below the far slices
-# Their M4 and M6 wires run west along the channel to the router's edge, and the stacks
-# of the channel's M8 pair would block those layers on the pair's width. The pair
-# therefore stops short of the link pins' stretch, whose rails are fed from the M3 straps
-# east of it.
+# Their M4 and M6 wires run west along the channel to the router's edge. The channel's
+# pair runs the whole channel, so that the port buffers at its west end are fed from
+# above, but its stacks over the link pins' stretch are cut down after pdngen (below).
+set link_stretches {}
 foreach inst $far {
     set high {}
     foreach pin [$inst getITerms] {
@@ -78,8 +78,7 @@ foreach inst $far {
         lappend high [[$pin getBBox] xMax]
     }
     set box [$inst getBBox]
-    lappend keep_off [odb::dbObstruction_create $block [$tech findLayer M8] \
-        [$box xMin] [expr {[$box yMin] - [dbu $channel_width]}] \
+    lappend link_stretches [list [$box xMin] [expr {[$box yMin] - [dbu $channel_width]}] \
         [expr {[tcl::mathfunc::max {*}$high] + [dbu $local_pitch]}] [$box yMin]]
 }
 
@@ -112,6 +111,89 @@ pdngen
 foreach obstruction $keep_off {
     odb::dbObstruction_destroy $obstruction
 }
+
+# Stacks over the link stretches
+# pdngen gives a stack as many rows of cuts as its M8 strap holds, 14 under the far
+# channels' pair, and such a stack blocks 34 of a channel's 207 M4 tracks and 25 of its
+# 155 M6 tracks. Over the link stretches each stack keeps four rows about its centre,
+# the footprint that the repair stage leaves every stack after the route, and the M4
+# and M5 fills between its pads shrink with it.
+set link_stack_rows 4
+
+proc via_with_rows {via rows} {
+    set block [ord::get_db_block]
+    set name [regsub {_[0-9]+_1_114} [$via getName] "_${rows}_1_114"]
+    set fewer [$block findVia $name]
+    if {$fewer ne "NULL"} { return $fewer }
+    set fewer [odb::dbVia_create $block $name]
+    if {[$via getViaGenerateRule] ne "NULL"} {
+        set params [$via getViaParams]
+        $params setNumCutRows $rows
+        $fewer setViaGenerateRule [$via getViaGenerateRule]
+        $fewer setViaParams $params
+        return $fewer
+    }
+    set cuts [lmap box [$via getBoxes] { expr {[[$box getTechLayer] getType] eq "CUT" ? $box : [continue]} }]
+    set centers [lsort -integer -unique [lmap box $cuts { expr {([$box yMin] + [$box yMax]) / 2} }]]
+    set pitch [expr {[lindex $centers 1] - [lindex $centers 0]}]
+    set shrink [expr {([llength $centers] - $rows) * $pitch / 2}]
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} continue
+        odb::dbBox_create $fewer [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shrink}] \
+            [$box xMax] [expr {[$box yMax] - $shrink}]
+    }
+    set cut [lindex $cuts 0]
+    set half [expr {([$cut yMax] - [$cut yMin]) / 2}]
+    for {set row 0} {$row < $rows} {incr row} {
+        set center [expr {int(($row - ($rows - 1) / 2.0) * $pitch)}]
+        foreach column [lsort -unique [lmap box $cuts { list [$box xMin] [$box xMax] }]] {
+            odb::dbBox_create $fewer [$cut getTechLayer] [lindex $column 0] [expr {$center - $half}] \
+                [lindex $column 1] [expr {$center + $half}]
+        }
+    }
+    return $fewer
+}
+
+proc in_link_stretch {x y} {
+    foreach stretch $::link_stretches {
+        lassign $stretch x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { return 1 }
+    }
+    return 0
+}
+
+set cut_down 0
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        set shrink [dict create]
+        foreach box [$wire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            set via [$box getBlockVia]
+            if {![regexp {^(VIA34|VIA45|via6_7_90|via7_8_90)_.*?([0-9]+)_1_114} [$via getName] -> kind rows]} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$rows <= $link_stack_rows || ![in_link_stretch $x $y]} continue
+            set fewer [via_with_rows $via $link_stack_rows]
+            if {$kind eq "VIA34"} {
+                dict set shrink "$x $y" [expr {([[$via getBBox] dy] - [[$fewer getBBox] dy]) / 2}]
+                incr cut_down
+            }
+            odb::dbSBox_create $wire $fewer $x $y [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+        }
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "DRCFILL"} continue
+            set center "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+            if {![dict exists $shrink $center]} continue
+            set trim [dict get $shrink $center]
+            odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $trim}] \
+                [$box xMax] [expr {[$box yMax] - $trim}] DRCFILL
+            odb::dbSBox_destroy $box
+        }
+    }
+}
+utl::report "Stacks over the link stretches cut to $link_stack_rows rows: $cut_down"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
