@@ -60,12 +60,47 @@ proc pin_arrival {pin corner} {
 # tree builds as skew and then removes. Hold on the paths out of them is repaired with
 # the rest; on run 35d the nearest were the scan paths (+7.9 ps at FF) and the corner's
 # into stop 4's station (+43.8 ps).
+# On run 36c (corner 90 ps asked, about 74 ps built at SS) sign-off read the corner's
+# lanes into slice 7 at -124.7 ps and the hub's lanes into the corner's at -45.1 ps, so
+# the corner's registers take 30 ps more, which moves the worst of both towards -95 ps
+# if the rest stays as it was. The hub's lanes into stop 3's station (-37.5 ps) keep
+# the hub's advance where it was.
 set lane_advances {
     {u_hub.u_dispatch.lane_*$_DFF_P_} 50
-    {u_corner.lane_*_out*$_DFF_P_} 90
+    {u_corner.lane_*_out*$_DFF_P_} 120
 }
-foreach {registers advance} $lane_advances {
-    set_clock_latency -$advance [get_pins $registers/CLK]
+
+# Registers on port paths
+# Sign-off holds every register that a port reaches, or that reaches a port, within its
+# port skew limit of the mean arrival, whatever the path, scan included. On run 36c the
+# two corner lane registers that begin and end top scan chains took the early clock and
+# missed it by 39 ps. The advance leaves out every register that an input other than a
+# clock reaches, or that reaches an output, along timing arcs: on run 36c's placement, exactly those two.
+proc port_registers {} {
+    set registers [dict create]
+    foreach cell [concat \
+        [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        dict set registers [get_full_name $cell] 1
+    }
+    return $registers
+}
+
+set port_registers [port_registers]
+foreach {pattern advance} $lane_advances {
+    set pins {}
+    set left_out {}
+    foreach cell [get_cells $pattern] {
+        set name [get_full_name $cell]
+        if {[dict exists $port_registers $name]} {
+            lappend left_out $name
+        } else {
+            lappend pins [get_pins $name/CLK]
+        }
+    }
+    set_clock_latency -$advance $pins
+    utl::report "Early clock: [llength $pins] registers of $pattern $advance ps early;\
+        [llength $left_out] on port paths left out: $left_out"
 }
 
 # Tree
