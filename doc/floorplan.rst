@@ -226,8 +226,9 @@ not across them, and the rails reach it through V2 alone.
      - 1.6 with 1.0 spacing for the 8 pairs below the trunk's band and the
        pair along each channel of the vertical arm, 0.9 with 0.5 spacing for
        the pair in the margin
-     - never over a slice, never in the trunk's band, and in the vertical
-       arm's channels only east of the link pins
+     - never over a slice and never in the trunk's band; along the whole
+       length of the vertical arm's channels, with four rows of cuts in its
+       stacks over the link pins' stretch
    * - M9
      - VDD and VSS straps, the top's supply pins
      - 1.6, 21.6 a pair
@@ -240,12 +241,15 @@ for. Over a far slice each M9 strap's stacks block about 26 M7 tracks on the
 slice's body, and none over its corridor, where the slice has no supply.
 
 The drop limit is 1.5% at the top (9.45 mV at 0.63 V), 1.0% being the slice's
-share. In a far channel the M8 pair stops about 4 um east of the slice's last
-link pin, 50 um from the router's edge, because its stacks would block M4 and
-M6 under the pair, where the link wires run west. The M3 straps stay, and the
-rails of that stretch, which holds the link buffers, are fed from its east end
-only. The margin's rails above a near slice's link pins are fed from the
-straps at both ends of a 65 um stretch.
+share. In a far channel the M8 pair runs the whole channel, so the link
+buffers at its west end are fed from above. Over the link pins' stretch,
+where the link wires run west on M4 and M6, the pair's stacks keep four rows
+of cuts instead of pdngen's fourteen, so each stack takes 10 M4 and 7 M6
+tracks instead of 34 and 25, and the stretch keeps 188 of its 207 M4 tracks
+and 141 of its 155 M6 tracks clear. Until run 37c the pair stopped short of
+the stretch, whose rails were then fed from its east end only and dropped up
+to 20% at sign-off (run 37a). The margin's rails above a near slice's link
+pins are fed from the straps at both ends of a 65 um stretch.
 
 The weakest part is the trunk's band in the horizontal arm's channels. Its
 rails are fed only by the channel's M3 straps, from the M8 pairs below the
@@ -326,8 +330,8 @@ Tracks
      - 1,562, about 1,320 with the M9 stacks
      - 864 trunk wires (65%)
    * - channel of the vertical arm, 10 um of M4 and M6
-     - 364 in the west end, where the M8 pair has no stacks, about 210 east
-       of it
+     - 362 over the link pins' stretch, less 17 where a four-row stack
+       stands, about 210 east of it
      - 295 link wires and the stop's taps, with the 1,458 corridor tracks
        above it, which the trunk leaves free in FS
    * - channel of the horizontal arm, 9.728 um of M3, M5 and M7

@@ -368,13 +368,17 @@ Clock tree
 
    Two groups of registers get their clock early on purpose
    (``lane_advances`` in ``clock.tcl``): the hub's lane registers by 50 ps
-   and the corner station's by 90 ps. They launch the commands of the two
+   and the corner station's by 120 ps. They launch the commands of the two
    arms, whose paths into the far slices and into stop 3's station were the
    worst of run 35d, while the paths into them had slack to spare. The
    advance is a latency on their clock pins, which the tree builder builds as
    skew and then removes (``-latency_as_skew``). On run 36c the tree put the
    corner's registers 75 ps and the hub's 38 ps before the mean at SS (47 and
-   24 ps at FF). Hold on the paths out of them is repaired with the rest.
+   24 ps at FF), with 90 ps asked for the corner. Hold on the paths out of
+   them is repaired with the rest. Registers that a port reaches, or that
+   reach a port, stay out of the advance, since sign-off holds them within
+   its port skew limit of the mean (on run 36c two scan-chain ends among the
+   corner's lane registers broke it).
 
 Repair stage
    ``eco.tcl`` repairs the router's last violations, then timing on the

@@ -764,3 +764,14 @@ What was not checked
   commit c36ed05 differs from run 26's (269 clock buffers against 381), and its setup
   after the repair stage is 27.2 ps worse (-99.4 against -72.2 ps).
 
+
+The far channels' feeds in the flow
+-----------------------------------
+
+From run 37c the flow's own grid runs each far channel's M8 pair the whole length of the
+channel, as the grids above did, but keeps pdngen's stacks elsewhere and cuts only those
+over the link pins' stretch to four rows. Sign-off's drop in the far channels fell from
+137 and 141 mV (run 37a, the pair stopping short of the stretch, the slices' own power
+counted) to at most 12.6 and 15.3 mV (1.80% and 2.19%), near the stretch's east end. The
+trunk's band east of slices 0 and 1 is now the worst place, at 10.53% and 10.12%, with
+the grid unchanged there (runs/top_port_registers_feeds.rst).
