@@ -80,7 +80,7 @@ $(TOP_PLACE): $(TOP_DIR)/3_place/inputs.sha
 	$(call top_image,$(@D)/3_place.def,$(@D)/3_place.png,0) > $(@D)/image.log 2>&1
 
 # Clock tree
-$(TOP_DIR)/4_cts/inputs.sha: $(TOP_PLACE) FORCE
+$(TOP_DIR)/4_cts/inputs.sha: $(TOP_PLACE) $(SLICE_FAST) FORCE
 	$(call content_stamp,$(TOP_PLACE) $(SLICE_SLOW) $(SLICE_FAST) flow/eru_top/clock.tcl $(TOP_SETUP),$(LAYOUT_VERSION) $(THREADS))
 
 $(TOP_CTS): $(TOP_DIR)/4_cts/inputs.sha
