@@ -133,6 +133,12 @@ $(SLICE_GDS): $(SLICE_FINAL) scripts/merge_gds.py
 		--tech $(ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(ASAP7_LEFS)) $(addprefix --gds ,$(ASAP7_GDS)) \
 		--allow-empty 'fakeregfile_.*' --output $@ 2>&1 | tee $(@D)/gds.log
 
+# Gaps at short edges and corners on M2 and M3, over the whole GDS
+.PHONY: check-gaps-slice
+check-gaps-slice: $(SLICE_GDS)
+	$(KLAYOUT_PYTHON) scripts/check_gaps.py $(SLICE_GDS) --top eru_slice --threads $(THREADS) \
+		--places $(SLICE_DIR)/6_final/gaps.txt
+
 $(SLICE_DIR)/6_final/6_final.png: $(SLICE_FINAL) $(IMAGE_SCRIPT)
 	$(call layout_image,$(SLICE_DIR)/6_final/6_final.def,$@,0) > $(@D)/image.log 2>&1
 

@@ -115,6 +115,12 @@ $(TOP_GDS): $(TOP_FINAL) $(SLICE_GDS) scripts/merge_gds.py
 		--tech $(ASAP7)/KLayout/asap7.lyt $(addprefix --lef ,$(ASAP7_LEFS) $(SLICE_LEF)) \
 		$(addprefix --gds ,$(ASAP7_GDS) $(SLICE_GDS)) --allow-empty 'fakeregfile_.*' --output $@ 2>&1 | tee $(@D)/gds.log
 
+# Gaps at short edges and corners on M2 and M3, over the whole GDS, the slices in it too
+.PHONY: check-gaps-top
+check-gaps-top: $(TOP_GDS)
+	$(KLAYOUT_PYTHON) scripts/check_gaps.py $(TOP_GDS) --top eru_top --threads $(THREADS) \
+		--places $(TOP_DIR)/6_final/gaps.txt
+
 # Equivalence of the final layout netlist with the RTL
 # The slices are boxes, compared at the pins of their slow view.
 TOP_EQUIV := $(TOP_DIR)/equiv

@@ -60,6 +60,7 @@ step eru_top signoff-eru_top signoff_level eru_top
 # Project checks of the slice
 step eru_slice floorplan-slice make check-floorplan-slice BUILD_DIR="$build"
 step eru_slice scan-chains-slice make check-scan-slice BUILD_DIR="$build"
+step eru_slice gaps-slice make check-gaps-slice BUILD_DIR="$build"
 step eru_slice slvt-slice "$python" scripts/check_slvt.py "$build/eru_slice/6_final/6_final.def"
 step eru_slice scan-shift-slice make scan-slice BUILD_DIR="$build"
 step eru_slice xcheck-slice make xcheck-slice BUILD_DIR="$build"
@@ -70,6 +71,7 @@ step eru_slice xcheck-slice-rtl make xcheck-slice-rtl BUILD_DIR="$build"
 step eru_top floorplan-top "$python" scripts/check_floorplan_top.py "$build/eru_top/3_place/3_place.def" \
     --slice-lef "$build/eru_slice/views/eru_slice.lef"
 step eru_top scan-chains-top make check-scan-top BUILD_DIR="$build"
+step eru_top gaps-top make check-gaps-top BUILD_DIR="$build"
 step eru_top slvt-top "$python" scripts/check_slvt.py "$build/eru_top/6_final/6_final.def"
 step eru_top scan-shift-top make scan-top BUILD_DIR="$build"
 step eru_top xcheck-top make xcheck-top BUILD_DIR="$build"
