@@ -30,6 +30,8 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells $macro_master -h
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
+clear_supply_pads M2
+clear_supply_pads M3
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -24,3 +24,68 @@ set macro_lef $platform_dir/lef/fakeregfile_128x64.lef
 
 # Typical only: no SS or FF view of the register file exists
 set macro_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+
+# Supply pads clear of the next track
+# On M2 and M3 the kit's spacing depends on the length of the edges that face each
+# other: an edge of 36 nm or less needs 25 nm to a longer edge (M3.S.2), where two
+# longer edges need 18 nm. The router's technology LEF holds only the 18 nm there.
+# pdngen draws a 90 x 34 nm M3 pad in each stack from the rails, off the track grid,
+# and the router put a wire on the track beside it 21 nm from the pad's 34 nm side.
+# A pad is not drawn taller instead: that brings its long sides to 24 nm from the line
+# ends on the tracks that cross it. Each side of a supply pad on the layer, a shape that
+# is not a via and is at most 36 nm long along the layer's direction, that lies 18 to
+# 25 nm from a minimum-width wire on the nearest track beside it is moved out to 17 nm
+# from that wire, under the router's 18 nm, so that the router keeps the track clear
+# past the pad. Run after pdngen and before routing, so the router sees it.
+proc clear_supply_pads {layer_name} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set half [expr {[$layer getWidth] / 2}]
+    set short [dbu 0.036]
+    set close [dbu 0.018]
+    set far [dbu 0.025]
+    set grid [$block findTrackGrid $layer]
+    set tracks [lsort -integer -unique [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]]
+    set pads {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { continue }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} { continue }
+                set span [expr {$vertical ? [$box yMax] - [$box yMin] : [$box xMax] - [$box xMin]}]
+                if {$span <= $short} { lappend pads [list $swire $box] }
+            }
+        }
+    }
+    set moved 0
+    foreach pad $pads {
+        lassign $pad swire box
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        lassign [expr {$vertical ? [list $x1 $x2] : [list $y1 $y2]}] low high
+        # The nearest track on each side whose wire lies wholly beside the pad
+        set below [lsearch -inline -integer -sorted -bisect $tracks [expr {$low - $half - 1}]]
+        set above_at [lsearch -integer -sorted -bisect $tracks [expr {$high + $half}]]
+        set above [lindex $tracks [expr {$above_at + 1}]]
+        set new_low $low
+        set new_high $high
+        if {$below ne "" && $low - ($below + $half) >= $close && $low - ($below + $half) < $far} {
+            set new_low [expr {$below + $half + $close - 1}]
+        }
+        if {$above ne "" && ($above - $half) - $high >= $close && ($above - $half) - $high < $far} {
+            set new_high [expr {$above - $half - $close + 1}]
+        }
+        if {$new_low == $low && $new_high == $high} { continue }
+        incr moved
+        if {$vertical} {
+            lassign [list $new_low $new_high] x1 x2
+        } else {
+            lassign [list $new_low $new_high] y1 y2
+        }
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $type
+    }
+    utl::report "Supply pads on $layer_name widened clear of the next track: $moved of [llength $pads]"
+}
+
