@@ -145,15 +145,25 @@ $(SLICE_DIR)/6_final/6_final.png: $(SLICE_FINAL) $(IMAGE_SCRIPT)
 # Views for the top: LEF abstract and one Liberty a corner, each in its own session
 views-slice: $(SLICE_VIEWS)/eru_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/eru_slice_$(corner).lib)
 
+# The abstract's M2 and M3 obstructions grow by 13 nm: the top's router holds 18 nm
+# to an obstruction's edge, and the kit asks up to 31 nm from a line end in the slice
+# that the closed obstruction hides (scripts/abstract_clearance.py).
+ABSTRACT_GROWN_LAYERS := M2 M3
+ABSTRACT_GROWTH := 0.013
+
 $(SLICE_VIEWS)/inputs.sha: $(SLICE_FINAL) FORCE
-	$(call content_stamp,$(SLICE_FINAL) $(SLICE_DIR)/6_final/6_final.spef flow/eru_slice/views.tcl $(SLICE_SETUP),$(LAYOUT_VERSION))
+	$(call content_stamp,$(SLICE_FINAL) $(SLICE_DIR)/6_final/6_final.spef flow/eru_slice/views.tcl \
+		scripts/abstract_clearance.py $(SLICE_SETUP),$(LAYOUT_VERSION) $(ABSTRACT_GROWN_LAYERS) $(ABSTRACT_GROWTH))
 
 # The views' SDC has no set_driving_cell, which the timing model would add to every arc.
 $(SLICE_VIEWS)/views.sdc: $(SLICE_VIEWS)/inputs.sha
 	grep -v '^set_driving_cell' $(SLICE_SDC) > $@
 
 $(SLICE_VIEWS)/eru_slice.lef: $(SLICE_VIEWS)/views.sdc
-	VIEW_LEF=$@ $(call layout_stage,flow/eru_slice/views.tcl,$(SLICE_VIEWS)) > $(SLICE_VIEWS)/lef.log 2>&1
+	VIEW_LEF=$(SLICE_VIEWS)/eru_slice_closed.lef $(call layout_stage,flow/eru_slice/views.tcl,$(SLICE_VIEWS)) \
+		> $(SLICE_VIEWS)/lef.log 2>&1
+	$(KLAYOUT_PYTHON) scripts/abstract_clearance.py $(SLICE_VIEWS)/eru_slice_closed.lef $@ \
+		--layers $(ABSTRACT_GROWN_LAYERS) --grow $(ABSTRACT_GROWTH) >> $(SLICE_VIEWS)/lef.log 2>&1
 
 $(SLICE_VIEWS)/eru_slice_%.lib: $(SLICE_VIEWS)/views.sdc
 	VIEW_CORNER=$* VIEW_SDC=$< $(call layout_stage,flow/eru_slice/views.tcl,$(SLICE_VIEWS)) > $(SLICE_VIEWS)/$*.log 2>&1
