@@ -194,6 +194,11 @@ foreach net {VDD VSS} {
 }
 utl::report "Stacks over the link stretches cut to $link_stack_rows rows: $cut_down"
 
+# Supply pads and strap ends at the kit's gaps for line ends (flow/lib/asap7.tcl)
+clear_supply_pads M2
+clear_supply_pads M3
+guard_supply_ends M3
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

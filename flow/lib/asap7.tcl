@@ -89,3 +89,43 @@ proc clear_supply_pads {layer_name} {
     utl::report "Supply pads on $layer_name widened clear of the next track: $moved of [llength $pads]"
 }
 
+# Guards past the ends of supply straps
+# A wide strap's end is a long edge, and a line end that faces it needs 25 nm
+# (M3.S.2), where the router's technology LEF asks 18 nm of a line end. Each supply
+# strap on the layer wider than 36 nm gets a routing obstruction over its last 11 nm and
+# 7 nm past each end, 18 nm in all, so that the router holds a line end 18 nm from the
+# obstruction and 25 nm from the strap. Supply nets may cross the obstruction. Run after
+# pdngen and before routing.
+proc guard_supply_ends {layer_name} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set wide [dbu 0.036]
+    set inside [dbu 0.011]
+    set past [dbu 0.007]
+    set guards 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { continue }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer || [$box getWireShapeType] ne "STRIPE"} { continue }
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+                if {$vertical} {
+                    if {$x2 - $x1 <= $wide} { continue }
+                    set ends [list [list $x1 [expr {$y1 - $past}] $x2 [expr {$y1 + $inside}]] \
+                                   [list $x1 [expr {$y2 - $inside}] $x2 [expr {$y2 + $past}]]]
+                } else {
+                    if {$y2 - $y1 <= $wide} { continue }
+                    set ends [list [list [expr {$x1 - $past}] $y1 [expr {$x1 + $inside}] $y2] \
+                                   [list [expr {$x2 - $inside}] $y1 [expr {$x2 + $past}] $y2]]
+                }
+                foreach end $ends {
+                    set obstruction [odb::dbObstruction_create $block $layer {*}$end]
+                    $obstruction setExceptPGNetsObstruction
+                    incr guards
+                }
+            }
+        }
+    }
+    utl::report "Guards past the ends of supply straps on $layer_name: $guards"
+}
