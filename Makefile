@@ -145,15 +145,19 @@ $(SLICE_DIR)/6_final/6_final.png: $(SLICE_FINAL) $(IMAGE_SCRIPT)
 # Views for the top: LEF abstract and one Liberty a corner, each in its own session
 views-slice: $(SLICE_VIEWS)/eru_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/eru_slice_$(corner).lib)
 
-# The abstract's M2 and M3 obstructions grow by 13 nm: the top's router holds 18 nm
-# to an obstruction's edge, and the kit asks up to 31 nm from a line end in the slice
-# that the closed obstruction hides (scripts/abstract_clearance.py).
+# The abstract's M2 and M3 obstructions grow by 13 nm in front of the slice's short
+# edges and round its corners, within 0.6 um of its outline, where the top's keep-outs
+# (0.5 um in from the edge) let the top route: the top's router holds 18 nm to an
+# obstruction's edge, and the kit asks up to 31 nm from a line end and 20 nm from a
+# corner that the closed obstruction hides (scripts/abstract_clearance.py).
 ABSTRACT_GROWN_LAYERS := M2 M3
 ABSTRACT_GROWTH := 0.013
+ABSTRACT_BAND := 0.6
 
-$(SLICE_VIEWS)/inputs.sha: $(SLICE_FINAL) FORCE
-	$(call content_stamp,$(SLICE_FINAL) $(SLICE_DIR)/6_final/6_final.spef flow/eru_slice/views.tcl \
-		scripts/abstract_clearance.py $(SLICE_SETUP),$(LAYOUT_VERSION) $(ABSTRACT_GROWN_LAYERS) $(ABSTRACT_GROWTH))
+$(SLICE_VIEWS)/inputs.sha: $(SLICE_FINAL) $(SLICE_GDS) FORCE
+	$(call content_stamp,$(SLICE_FINAL) $(SLICE_DIR)/6_final/6_final.spef $(SLICE_GDS) flow/eru_slice/views.tcl \
+		scripts/abstract_clearance.py $(SLICE_SETUP),$(LAYOUT_VERSION) $(ABSTRACT_GROWN_LAYERS) $(ABSTRACT_GROWTH) \
+		$(ABSTRACT_BAND))
 
 # The views' SDC has no set_driving_cell, which the timing model would add to every arc.
 $(SLICE_VIEWS)/views.sdc: $(SLICE_VIEWS)/inputs.sha
@@ -163,7 +167,8 @@ $(SLICE_VIEWS)/eru_slice.lef: $(SLICE_VIEWS)/views.sdc
 	VIEW_LEF=$(SLICE_VIEWS)/eru_slice_closed.lef $(call layout_stage,flow/eru_slice/views.tcl,$(SLICE_VIEWS)) \
 		> $(SLICE_VIEWS)/lef.log 2>&1
 	$(KLAYOUT_PYTHON) scripts/abstract_clearance.py $(SLICE_VIEWS)/eru_slice_closed.lef $@ \
-		--layers $(ABSTRACT_GROWN_LAYERS) --grow $(ABSTRACT_GROWTH) >> $(SLICE_VIEWS)/lef.log 2>&1
+		--layers $(ABSTRACT_GROWN_LAYERS) --grow $(ABSTRACT_GROWTH) --band $(ABSTRACT_BAND) \
+		--gds $(SLICE_GDS) --top eru_slice >> $(SLICE_VIEWS)/lef.log 2>&1
 
 $(SLICE_VIEWS)/eru_slice_%.lib: $(SLICE_VIEWS)/views.sdc
 	VIEW_CORNER=$* VIEW_SDC=$< $(call layout_stage,flow/eru_slice/views.tcl,$(SLICE_VIEWS)) > $(SLICE_VIEWS)/$*.log 2>&1
