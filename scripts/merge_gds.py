@@ -39,6 +39,27 @@ def main():
     if top is None:
         sys.exit(f"merge_gds: no cell {arguments.top} in {arguments.def_file}")
 
+    # Block pins in metal
+    # The reader puts the DEF's pins on each layer's pin purpose (datatype 251) alone,
+    # which the kit's rules do not read as metal. A pin that no wire of the block covers,
+    # as on an input that the block does not use, is then no metal at all, though the
+    # abstract of the level above shows it as metal: that level's router lands a via on
+    # it and counts the pin into the via's pad, and the pad alone breaks the rules for
+    # short edges. Each pin shape of the top cell is drawn on its layer's drawing purpose
+    # as well.
+    drawn = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype != 251:
+            continue
+        shapes = top.shapes(index)
+        if shapes.is_empty():
+            continue
+        target = layout.layer(info.layer, 0)
+        top.shapes(target).insert(shapes)
+        drawn += shapes.size()
+    print(f"merge_gds: {drawn} pin shapes drawn in metal")
+
     # Cell layouts
     missing = {cell.name: cell for cell in layout.each_cell()
                if cell.cell_index() != top.cell_index() and cell.is_empty()}
