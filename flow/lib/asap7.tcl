@@ -30,9 +30,9 @@ set macro_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 # other: an edge of 36 nm or less needs 25 nm to a longer edge (M3.S.2), where two
 # longer edges need 18 nm. The router's technology LEF holds only the 18 nm there.
 # pdngen draws a 90 x 34 nm M3 pad in each stack from the rails, off the track grid,
-# and the router put a wire on the track beside it 21 nm from the pad's 34 nm side.
-# A pad is not drawn taller instead: that brings its long sides to 24 nm from the line
-# ends on the tracks that cross it. Each side of a supply pad on the layer, a shape that
+# so a wire on the track beside a pad can lie 21 nm from the pad's 34 nm side. A pad
+# drawn taller, with long sides, would bring those sides 24 nm from the line ends on
+# the tracks that cross it. Each side of a supply pad on the layer, a shape that
 # is not a via and is at most 36 nm long along the layer's direction, that lies 18 to
 # 25 nm from a minimum-width wire on the nearest track beside it is moved out to 17 nm
 # from that wire, under the router's 18 nm, so that the router keeps the track clear
