@@ -127,6 +127,21 @@ Power grid
    straps there. The 2 um halo that the tap cells leave around each bank,
    where no rows are, is the keep-out along each pin edge.
 
+   On M2 and M3 the kit's spacing depends on the lengths of the edges that
+   face each other (ASAP7 PDK Design Rule Manual, section 3.12): a line end or
+   any other edge of at most 36 nm needs 25 nm to a longer edge (S.2), two
+   such short edges 27 or 31 nm (S.3 to S.5), where two long edges need
+   18 nm. The router's technology LEF holds 18 nm for all but line ends that
+   face each other. ``pdngen`` draws a 90 x 34 nm M3 pad in each stack from
+   the rails to the M5 straps, off the M3 track grid, so that a wire on the
+   track beside a pad can lie 21 nm from the pad's 34 nm side.
+   ``clear_supply_pads`` (``flow/lib/asap7.tcl``) moves each side that lies
+   18 to 25 nm from the wire on the nearest track out to 17 nm from it, under
+   the router's 18 nm, so that the router keeps that track clear past the
+   pad; 6,979 of the 13,930 pads are 4 nm wider. A pad drawn taller, with
+   long sides, would bring those sides 24 nm from the line ends on the tracks
+   that cross it.
+
 Placement
    A first placement by wire length gives the flops their places, and the 24
    scan chains are then stitched by location: the flops are ordered in a
@@ -281,6 +296,26 @@ Views
    drops the corridor's M4 and M6 blockages, so the top can route its trunk
    there, and keeps the M2 one. Supply pins are the M6 straps.
 
+   The abstract's obstructions close the slice's shapes, so a line end or a
+   corner inside the slice lies on a long obstruction edge, to which the
+   top's router holds 18 nm, where the kit asks up to 31 nm from a line end
+   and 20 nm from a corner (S.3 to S.6). ``scripts/abstract_clearance.py``
+   reads the slice's GDS and, within 0.6 um of its outline (the top's
+   keep-outs stop 0.5 um in from the edge), adds to the M2 and M3
+   obstructions a zone 13 nm deep in front of each edge of at most 36 nm and
+   round each convex corner, inside the outline and off the pins: 0.376 um2
+   on M2 and 0.092 um2 on M3. Long edges keep the closed edge, since 18 nm is
+   the kit's gap between long edges and on tracks a line end of the top does
+   not face them. Growing every obstruction instead costs the top's router
+   the channels between the slices (runs/short_edge_gaps.rst). The closed
+   abstract is kept as ``views/eru_slice_closed.lef``.
+
+   The GDS draws each block pin on its layer's drawing purpose as well as on
+   the pin purpose (``scripts/merge_gds.py``), since the kit's rules read
+   only the drawing purpose as metal, and a pin that no wire of the slice
+   covers, on an input that the slice does not use, is otherwise no metal,
+   while the top's router counts it into the pad of the via it lands there.
+
 Checks
    Every layout stage writes ``<stage>.checks``: unconstrained endpoints,
    SDC queries that matched nothing, illegal macros, unconnected supply pins,
@@ -353,6 +388,15 @@ corner with the slice's own view.
        at their pins
      - ``equiv/`` with ``equiv.out``, ``passed``
 
+Power grid
+   The top's rails reach M8 through M3 straps, 90 nm wide, so each strap's
+   end is a long edge, and a line end facing it needs 25 nm (M3.S.2), where
+   the router holds 18 nm. ``guard_supply_ends`` (``flow/lib/asap7.tcl``)
+   puts a routing obstruction, supply nets excepted, over the last 11 nm of
+   each M3 strap and 7 nm past its end (636 on run 38d), so the router's
+   18 nm from it is 25 nm from the strap. ``clear_supply_pads`` runs here too,
+   and finds no M2 or M3 pad.
+
 Clock tree
    ``clk`` enters on the router's edge at the inner corner of the L, the
    middle of the tree's reach, which brought the mean arrival at SS from
@@ -410,6 +454,23 @@ Scan
    clock and location after global placement and connects slices 3 and 7 to
    ``scan_out``. ``make check-scan-top`` follows every chain in the placed
    DEF.
+
+Gaps at short edges
+   ``make check-gaps-slice`` and ``make check-gaps-top`` run
+   ``scripts/check_gaps.py`` on each level's whole GDS, the slices in the
+   top's included. It measures the M2 and M3 spacing rules of the ASAP7 PDK
+   Design Rule Manual, section 3.12, by the lengths of the two edges that face
+   each other (S.1 to S.5), and corner to corner (S.6), and fails on any place
+   under its rule, with the places in ``6_final/gaps.txt``. It stands in for
+   two things that sign-off's drc does not do on these layouts: sign-off
+   checks a draw of 10 um windows of a large die, not all of it, and the
+   flow's deck that it runs keeps an S.2 marker only where it touches no edge
+   longer than 36 nm, so a short edge facing a long one, the case of that
+   rule, is never measured, and its S.1, S.3 and S.4-5 rules drop each marker
+   that touches an edge of another length class. M1 is left out (only the kit's cells draw it), and so are the
+   line-end rules of M4 to M7, which sign-off does not judge.
+   ``tests/test_check_gaps.py`` draws each rule at its limit and 1 nm under
+   it, and the check fails each one on M2 and on M3.
 
 Checks
    ``make check-flow-top`` reads the checks file of every top stage

@@ -8,18 +8,18 @@ eru_slice,bench_single_port_vector_gets_per_cycle,1
 eru_slice,bench_steady_end_ns,1881.6
 eru_slice,bench_steady_start_ns,1395.9
 eru_slice,bench_vector_gets_per_cycle,1
-eru_slice,cell_area_um2,6640.97
+eru_slice,cell_area_um2,6697.05
 eru_slice,core_area_um2,11692.8
 eru_slice,die_area_um2,15934
 eru_slice,excepted_endpoints,0
 eru_slice,exceptions,4
-eru_slice,hold_slack_ns,0.001284
+eru_slice,hold_slack_ns,0.001613
 eru_slice,period_ns,0.69
-eru_slice,power_mw,49.4566
-eru_slice,setup_slack_ns,0.004267
+eru_slice,power_mw,49.5236
+eru_slice,setup_slack_ns,0.002201
 eru_slice,synth_cells,31544
 eru_slice,timed_endpoints,44300
-eru_slice,wire_length_um,266404
+eru_slice,wire_length_um,268887
 eru_top,bench_cycles,7417
 eru_top,bench_fill_latency_cycles,7
 eru_top,bench_load_latency_cycles,10

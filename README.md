@@ -11,33 +11,34 @@ the long buses.
 
 <img src="doc/images/eru_top_route.png" alt="routed top level" width="300"> <img src="doc/images/eru_slice_route.png" alt="routed slice" width="180">
 
-The top after its route and repair stage (left, run 37c of the run record
-runs/top_port_registers_feeds.rst, built on 8 threads with the files of commit
-4970086) and the routed slice (right, the layout of its sixth whole sign-off
-run, commit 2ee868c).
+The top after its route and repair stage (left, run 38d of the run record
+runs/short_edge_gaps.rst, built on 8 threads with the files of commit
+0b9d90b) and the routed slice (right, slice run 38 of the same record and
+commit).
 
-**Status: the slice signed off, the top not.** Four defects at the unit's
-ports were repaired in the RTL (see RTL freeze), and both levels were built
-again from synthesis (runs/port_repairs.rst). The top was then laid out again
-twice: from its clock tree (runs/top_extraction_lanes.rst) and, in run 37c,
-from its power grid (runs/top_port_registers_feeds.rst). Run 37c keeps the
-registers on port paths off the early lane clock, gives the corner station's
-lane registers their clock 120 ps early, and feeds the far channels' link
-stretches from their own M8 pair. The GDS merge now writes no time stamps, so
-a merge again no longer breaks the tie between the slice's GDS and its own
-sign-off run. The slice's eighth whole run ended `SIGNOFF PASS eru_slice: 28
-passed`. The top's whole run on run 37c, at commit 4970086 with the pending
-list of this README's commit, ended `SIGNOFF OPEN eru_top: 27 passed;
-open: ir, slack`, so nothing failed outside the pending list. Setup misses by
-126.7 ps at SS (521 endpoints, 8.3 ns in all; run 34 before the repairs: 111.5 ps, 406,
-12.8 ns), and the worst two endpoints are scan paths between slices 6 and 7,
-which carry no data in the functional mode but are timed in one cycle there;
-every other endpoint misses by at most 49.9 ps. Setup is met at TT and FF,
-hold at every corner. The static IR drop is 10.5% against 1.5% (14.4% on run
-36c, whose sign-off left the slices' power out). Every open item stands in
+**Status: the slice signed off, the top not.** Issue 28 reported that the top
+of commit b7d4e82 broke M3.S.6 (corner to corner, 20 nm) at (488.763, 92.781)
+um, a place that sign-off's drc reads only with `--seed 2`, since it checks a
+draw of windows of a large die, and that its deck misses gaps at short edges.
+`scripts/check_gaps.py` now measures the M2 and M3 spacing rules by the
+lengths of the edges that face each other, over each level's whole GDS
+(`make check-gaps-slice`, `check-gaps-top`, in CI). On b7d4e82 it found that
+place (19.7 nm) and 24,692 places under M3.S.2 (25 nm), 24,688 of them at
+the slices' supply pads. Four changes close them: the slice's supply pads
+keep the next M3 track clear, the top's M3 straps have guards past their
+ends, the slice's abstract has zones at the slice's short edges and corners
+near its outline, and the GDS draws block pins in metal. Both levels were
+built again: slice run 38, and top run 38d on it. The gap check finds no
+place on either level. The slice's whole run ended `SIGNOFF PASS eru_slice:
+28 passed` with --record. The top's whole run on run 38d, at commit 0b9d90b
+with the pending list of this README's commit, had not ended when this README was written: its drc, on 1,037 windows, was still running. Of the checks that had ended, slack and ir are open, both on the pending list, and every other passed, routing, lvs, clocks and electrical among them. Setup
+misses by 65.6 ps at SS (373 endpoints, 4.6 ns in all; run 37c: 126.7 ps,
+521, 8.3 ns), at the corner station's lanes into slices 6 and 7; it is met at TT and FF, and hold is met at every corner.
+The static IR drop is 10.9% against 1.5%. Every open item stands in
 `signoff/pending` and in the table below. `make signoff` was not run from a
-clean checkout on these layouts; each level's flow and sign-off were run by
-hand on one build, in the same order.
+clean checkout on these layouts: each level's flow was run by hand in a
+worktree of the same files, its build copied into one build, and each
+level's sign-off run there.
 
 ## Targets and results
 
@@ -50,85 +51,90 @@ hand on one build, in the same order.
 | Fill latency, response to return | <= 7 cycles | 7, PUT acknowledgement on slices 6 and 7 (GET response 4 to 6) | bench, latency run | met |
 | Coverage, lines and branches | 90% | 100%, 99.6% | sign-off, slice | met |
 | Mutants caught, all and control | 26/30, 14/20 | 100%, 100% (slice, 30 of 30 and 20 of 20 with the answer to the one that had survived); top: see its sign-off row | sign-off | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (sixth, seventh and eighth whole runs, on the repaired RTL and the same layout, the eighth on the GDS merged without time stamps); the release bars were passed on release 1.0's layout and not run again | sign-off, whole runs on the layout of 2ee868c | met |
-| Slice setup at SS, 690 ps | >= 0 | +4.3 ps | sign-off slack | met |
-| Slice hold at FF / TT | >= 0 | +1.3 / +4.1 ps | sign-off slack | met |
-| Slice DRC | none beyond a stock block's | passed | sign-off drc | met |
-| Slice static IR drop | 1.0% | 0.48% (VDD), 0.49% (VSS) | sign-off ir | met |
-| Slice utilization outside the corridor | 63% | 64.6% placed (66.9% of the core after the ECO) | floorplan check | met at placement |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (ninth whole run, --record, on slice run 38, the GDS of commit 0b9d90b); the release bars were passed on release 1.0's layout and not run again | sign-off, whole run | met |
+| Slice setup at SS, 690 ps | >= 0 | +2.2 ps (slice run 38; +4.3 ps on the layout of 2ee868c) | sign-off slack | met |
+| Slice hold at FF / TT | >= 0 | +1.6 / +4.6 ps (slice run 38) | sign-off slack | met |
+| Slice DRC | none beyond a stock block's | passed on the 36 windows of 160 that sign-off draws (slice run 38) | sign-off drc | met |
+| Slice gaps at short edges and corners, M2 and M3, whole GDS | none under the kit's rules | none (slice run 38); 3,086 places under M3.S.2 at 21 nm, at the supply pads, on commit b7d4e82 | scripts/check_gaps.py, runs/short_edge_gaps.rst | met |
+| Slice static IR drop | 1.0% | 0.48% (VDD), 0.49% (VSS) (slice run 38) | sign-off ir | met |
+| Slice utilization outside the corridor | 63% | 64.6% placed (67.4% of the core after the ECO, slice run 38) | floorplan check | met at placement |
 | Die area (goals at RTL freeze) | slice 15,934 um2, top 512,294 um2 (bounding box) | 15,934 and 512,293.7 um2 | sign-off goals with placement, run alone on the slice and on run 21 | met |
-| SLVT share | <= 28% | 15.2% (slice), 17.2% (top, run 37c); 30.9% on run 20, whose correlated wire estimates were taken back | scripts/check_slvt.py | met |
+| SLVT share | <= 28% | 19.7% (slice run 38), 14.4% (top, run 38d); 30.9% on run 20, whose correlated wire estimates were taken back | scripts/check_slvt.py | met |
 | Scan chains | <= 2,000 flops a chain | slice 24 of 421; top 48 through 4 slices, 4 of up to 1,915 (run 35) | scripts/check_scan.py | met |
-| Scan shift | every chain | slice 24 chains; top 52 chains (run 37c) | make scan-slice, scan-top | met |
-| No control output unknown after reset | all | slice netlist, top RTL and top netlist | make xcheck-slice, xcheck-top, xcheck-top-netlist | met |
-| Equivalence of the final netlists with the RTL | proved | slice; top with its slices as boxes | make equiv-slice, equiv-top | met |
-| Top setup at SS | >= 0 | -126.7 ps, 521 endpoints, 8.3 ns in all, at sign-off (run 37c; -124.7 ps and 443 on run 36c, -111.5 ps, 406 and 12.8 ns on run 34); the worst two endpoints are slice 6's scan outputs into slice 7's scan inputs, the rest miss by at most 49.9 ps; met at TT (+72.3 ps) and FF; the flow's final timing reads -127.0 ps on the same extractor | sign-off slack, top flow | open |
-| Top hold at FF | >= 0 | +4.4 ps at sign-off (run 37c), met at every corner (+7.7 ps on run 36c, +1.1 ps on run 34) | sign-off slack, top flow | met |
-| Top clock mean arrival at SS | as low as the L allows | 569 ps at sign-off (run 37c, with the corner's lanes 120 ps early; 515 ps on run 36c, 777 ps with clk on the west edge) | sign-off clocks, top flow | |
-| Top port skew | within 34.5 ps of the mean | 23.8 ps at SS, no port register over (run 37c; 73.6 ps at 2 registers on run 36c) | sign-off clocks | met |
-| Top global route | no overflow | 16,098 tracks short of the reserve (run 37c; 16,217 on run 36c), none short of the real capacity on run 17; trials on the global route alone reach 76 (runs/top_overflow.rst) | top flow | open |
-| Top detailed route | clean | no router violation after the repair stage, and sign-off's routing check passes (run 37c) | top flow, sign-off routing | met |
-| Top DRC | none beyond a stock block's | no judged marker on the windows that sign-off draws (run 37c, as on runs 34, 35d and 36c); 7,657 markers in 16 rules on run 16 | sign-off drc, runs/top_drc.rst | met |
-| Top channel bands | <= 70% | 75.2%, 74.1% and 74.8% in the bands east of slices 0 to 2 (run 37c), since a repeater on every bit in every band; 36 to 43% on run 19 with repeaters in every second band | floorplan check | open |
-| Top sign-off | SIGNOFF PASS | whole run on run 37c: SIGNOFF OPEN, 27 checks passed, ir and slack open, nothing else failed | sign-off, runs/top_port_registers_feeds.rst | open |
-| Flat timing of the bus segments | >= 0 | 93 of 103 functional segments met on run 37c, worst -50.0 ps at SS, on OpenROAD's extraction at both levels (run 36c: 92, -123.9 ps; run 34: 99, -71.5 ps on the layout tool's extraction); every segment's hold met at FF, but the hub's port registers miss hold by up to 7.3 ps from the cmd ports; the 10 scan segments met (doc/bus_plan.rst) | scripts/flat_timing.tcl, scripts/check_flat.py | open |
-| Top static IR drop | 1.5% | 10.53% (VDD), 10.12% (VSS) in the trunk's band east of slices 0 and 1 (run 37c, each slice counted with its own run's 49.5 mW); the far channels, now fed from their own M8 pair, read at most 1.80% and 2.19% (run 37a, without that pair: 19.58% and 20.09% there); run 36c read 14.16% with the slices left at 0 W, run 34 13.34%; the third grid reads 1.29% and 1.24% at sign-off (run 30) but leaves 449 M7 spacing markers in the trunk's band and 67 ps of setup, so it is kept as a patch (runs/top_power.rst) | sign-off ir | open |
-| Top recovery and removal | >= 0 | met at SS, TT and FF in both modes (run 37c); -67.4 ps into the far stops on run 17, with two cycles for their release | sign-off slack | met |
-| Top ports | a buffer at every port | every port (run 37c, and since run 18) | sign-off electrical | met |
-| Top slew at SS | <= 320 ps | no pin over, worst 302 ps (run 37c, whose repair stage routes again every net that reads over 256 ps); 5 pins over on run 29, worst 449 ps | sign-off electrical | met |
+| Scan shift | every chain | slice 24 chains (slice run 38); top 52 chains (run 38d) | make scan-slice, scan-top | met |
+| No control output unknown after reset | all | top RTL and top netlist (run 38d); slice netlist (slice run 38) | make xcheck-slice, xcheck-top, xcheck-top-netlist | met |
+| Equivalence of the final netlists with the RTL | proved | top with its slices as boxes (run 38d); slice (slice run 38) | make equiv-slice, equiv-top | met |
+| Top setup at SS | >= 0 | -65.6 ps, 373 endpoints, 4.6 ns in all, at sign-off (run 38d; -126.7 ps, 521 and 8.3 ns on run 37c, -111.5 ps, 406 and 12.8 ns on run 34), at the corner station's lanes into slices 6 and 7; met at TT and FF; the flow's final timing reads -65.6 ps on the same extractor | sign-off slack, top flow | open |
+| Top hold at FF | >= 0 | met at every corner at sign-off (run 38d); the flow reads +6.4 ps at FF | sign-off slack, top flow | met |
+| Top clock mean arrival at SS | as low as the L allows | not read on run 38d at this commit (569 ps on run 37c); sign-off's clocks check passed | sign-off clocks, top flow | |
+| Top port skew | within 34.5 ps of the mean | sign-off's clocks check passed on run 38d, no port register over; its figure was not read at this commit (23.8 ps on run 37c) | sign-off clocks | met |
+| Top global route | no overflow | 14,347 tracks short of the reserve (run 38d; 16,098 on run 37c), none short of the real capacity on run 17; trials on the global route alone reach 76 (runs/top_overflow.rst) | top flow | open |
+| Top detailed route | clean | 42 violations after two calls and none after the repair stage (run 38d), and sign-off's routing check passes | top flow, sign-off routing | met |
+| Top DRC | none beyond a stock block's | run 38d's whole sign-off run was still in its drc at this commit; no judged marker on the windows that sign-off drew on run 37c; 7,657 markers in 16 rules on run 16 | sign-off drc, runs/top_drc.rst | open |
+| Top gaps at short edges and corners, M2 and M3, whole GDS | none under the kit's rules | none over the whole die, the slices in it (run 38d); on commit b7d4e82 M3.S.6 at (488.763, 92.781), 19.7 nm, and 24,692 places under M3.S.2 | scripts/check_gaps.py, runs/short_edge_gaps.rst | met |
+| Top channel bands | <= 70% | 75.4%, 74.6% and 75.1% in the bands east of slices 0 to 2 (run 38d), since a repeater on every bit in every band; 36 to 43% on run 19 with repeaters in every second band | floorplan check | open |
+| Top sign-off | SIGNOFF PASS | whole run on run 38d, with --record: no verdict at this commit, the drc still running; slack and ir open, every other ended check passed | sign-off, runs/short_edge_gaps.rst | open |
+| Flat timing of the bus segments | >= 0 | 94 of 103 functional segments met on run 38d, worst -65.5 ps at SS (the corner station's lanes into slice 6), on OpenROAD's extraction at both levels (run 37c: 93, -50.0 ps); hold met at FF over all paths (+5.5 ps; run 37c: -7.3 ps at the hub's port registers); the 10 scan segments met | scripts/flat_timing.tcl, scripts/check_flat.py | open |
+| Top static IR drop | 1.5% | 10.83% (VDD), 10.87% (VSS) in the trunk's bands east of slices 0 and 2 (run 38d, each slice counted with its own run's 49.5 mW; run 37c: 10.53% and 10.12%); the third grid reads 1.29% and 1.24% at sign-off (run 30) but leaves 449 M7 spacing markers in the trunk's band and 67 ps of setup, so it is kept as a patch (runs/top_power.rst) | sign-off ir | open |
+| Top recovery and removal | >= 0 | met at SS, TT and FF in both modes (run 38d); -67.4 ps into the far stops on run 17, with two cycles for their release | sign-off slack | met |
+| Top ports | a buffer at every port | every port (run 38d, and since run 18) | sign-off electrical | met |
+| Top slew at SS | <= 320 ps | no pin over, worst 298 ps (run 38d); 5 pins over on run 29, worst 449 ps | sign-off electrical | met |
 
 The bench figures come from commit 20cc877 and every later one, the
 latency and throughput runs unchanged by the port repairs. Every sign-off
-figure of the slice comes from its sixth to eighth whole runs (layout of
-commit 2ee868c, testbench of 9e9abdd), which gave the same figures. Every
-sign-off figure of the top, and the top's flow, flat-timing and bus-plan
-figures, come from run 37c (the files of commit 4970086 on run 35's
-synthesis and floorplan, built on 8 threads and signed off with the pending
-list of this README's commit), unless a cell names another run. The
+figure of the slice comes from its ninth whole run, on slice run 38 (the GDS
+of commit 0b9d90b, testbench of 9e9abdd), unless a cell names another
+layout. Every sign-off figure of the top, and the top's flow, gap-check and
+flat-timing figures, come from run 38d (the files of commit 0b9d90b, built
+from synthesis on 8 threads on slice run 38, and signed off with the pending
+list of this README's commit), unless a cell names another run. The bus plan
+and the budgets' slack (doc/bus_plan.rst) still come from run 37c. The
 sign-off's `die_area_um2` figure reads the top's bounding box (512,294 um2),
 not the L's 174,576 um2. runs/README.rst holds the table of every run, and
-runs/signoff.csv the figures that the two last whole runs recorded. The top's
-power is 434.9 mW on the workload, 395.7 mW of it the eight slices at their
-own run's 49.5 mW; run 36c's 37.4 mW left the slices out, since their GDS had
-been merged again after the slice's own run.
+runs/signoff.csv the figures that the last whole runs recorded: the slice's ninth whole run, and for the top run 37c's, since run 38d's whole run had not ended.
+The top's power is 37.6 mW of its own cells on run 38d, with the slices' 8 x 49.5 mW on top (434.9 mW in all on run 37c), the eight slices counted at their own run's
+49.5 mW each.
 
-The project's own checks on the same build: the slice's all pass (floorplan,
-scan chains, SLVT, flow gate, scan shift, reset checks of netlist and RTL,
-equivalence). The top passes its floorplan check with the band-density
-pending row, scan chains, SLVT, flow gate, scan shift, reset checks of RTL
-and netlist, port clocks, equivalence and `make handoff`, and fails flat
-segments (216 of 226) and the IR split (11.01% and 10.61% against 2.5%), both
-open items below. `make signoff` runs all of this from a clean checkout, with
-one line a level; `make release` then runs the release bars on each level.
+The project's own checks on the same build: the slice passes its floorplan
+check, scan chains, SLVT, flow gate and gap check on slice run 38, and
+scan shift, the reset check of its netlist and equivalence on it; its reset
+check of the RTL is unchanged. The top passes its floorplan check with the band-density
+pending row, scan chains, SLVT, flow gate, gap check, scan shift, reset check
+of the netlist and equivalence on run 38d, and fails flat segments (217 of
+226) and the IR split, which was not run on run 38d (11.01% and 10.61% against 2.5% on run 37c), both open items below; its reset check of the RTL is
+unchanged, and the port clocks and `make handoff` were not run again on run
+38d. `make signoff` runs all of this from a clean checkout, with one line a
+level; `make release` then runs the release bars on each level.
 
 ## Open work
 
-- Top setup at sign-off: -126.7 ps at SS on run 37c, 521 endpoints, 8.3 ns
-  (run 34: -111.5 ps, 406, 12.8 ns). The worst two endpoints are slice 6's
-  scan outputs into slice 7's scan inputs. The functional mode holds
-  `scan_en` low, so no flop captures them, but unlike the top's own scan
-  ports they have no exception and are timed in one cycle, over 252 ps of
-  hold buffers. The same four-cycle exception, on the same proof, is the
-  first change for the next run; with it the worst endpoint would be the
-  corner station's lane selects into slice 7 at -49.9 ps. Port 3's
-  `cmd3_valid` into the hub (254 endpoints, up to -26.1 ps) and slice 3's
-  returns into the hub (-45.6 ps) follow.
-- The trees of runs 37a to 37c asked for 5,700 to 6,500 hold buffers at the
-  tree stage against run 36c's 3,203; why was not traced. On run 37b they
-  went to the hub's port inputs and setup there fell to -151.2 ps.
-- The top's static drop: 10.5%, in the trunk's band east of slices 0 and 1,
-  which the flow's grid feeds through the channels' M3 straps. A third grid
-  meets the limit at sign-off on run 30 (1.29% and 1.24%) but leaves 449 M7
-  markers in the trunk's band and 67 ps of setup; it is kept as a patch
-  (runs/top_power.rst).
-- Flat timing: 10 of the 103 functional segments miss setup, and the hub's
-  port registers miss hold by up to 7.3 ps from the cmd ports, where the
-  top's own sign-off reads +4.4 ps (doc/bus_plan.rst).
-- The bands east of slices 0 to 2 are about 75% full against 70%, since a
-  repeater on every lane and return bit in every band keeps the trunk's
-  stretches short.
-- The global route is 16,098 tracks short of its reserve; the detailed route
-  is clean.
+- Top setup at sign-off: -65.6 ps at SS on run 38d, 373 endpoints, 4.6 ns
+  (run 37c: -126.7 ps, 521, 8.3 ns; run 34: -111.5 ps, 406, 12.8 ns). The
+  flow reads the corner station's lanes into slices 6 and 7 at -65.6 and
+  -64.5 ps, its lane selects into slice 7 at -30.0 ps, stop 6's station's
+  returns into the corner station at -27.2 ps and slice 3's returns into the
+  hub at -25.2 ps. Run 38d comes from a new synthesis of the top on the
+  slice's new views, so its paths are not run 37c's, and the scan paths
+  between slices 6 and 7, which have no multicycle exception, were not
+  traced on it.
+- The top's static drop: 10.83% (VDD) and 10.87% (VSS) on run 38d, in the
+  trunk's bands east of slices 0 and 2, which the flow's grid feeds through
+  the channels' M3 straps. A third grid meets the limit at sign-off on run 30
+  (1.29% and 1.24%) but leaves 449 M7 markers in the trunk's band and 67 ps
+  of setup; it is kept as a patch (runs/top_power.rst).
+- Flat timing of run 38d: 9 of the 103 functional segments miss setup, the
+  worst the corner station's lanes into slice 6 at -65.5 ps; hold is met at
+  FF (+5.5 ps). doc/bus_plan.rst and the budgets' slack still hold run 37c's
+  figures: `make bus-plan` was not run on run 38d.
+- The bands east of slices 0 to 2 are 75.4%, 74.6% and 75.1% full against
+  70%, since a repeater on every lane and return bit in every band keeps the
+  trunk's stretches short.
+- The global route is 14,347 tracks short of its reserve (run 38d); the
+  detailed route is clean.
+- Sign-off's drc with `--seed 2`, whose windows cover the place that issue
+  28 named, was started on run 38d and stopped unfinished, to give its cores
+  to the whole run; the gap check covers that place on the whole die, but
+  not the deck's other rules.
 - `make signoff` was not run from a clean checkout on these layouts.
 - The patches in runs/ (`top_power_grid*.patch`, `top_grid_stacks_15cd990.patch`)
   hold grids and supply stacks that were tried and not kept. They stay
@@ -168,7 +174,7 @@ bounding box, 608.526 x 841.860 um (512,294 um2), not the polygon.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, their versions and which runs each step |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
-| `scripts/` | the project's own checks: floorplan, scan chains, flow gate, SLVT share, flat timing and its segments, the IR split, and the analyses of the run records |
+| `scripts/` | the project's own checks: floorplan, scan chains, flow gate, SLVT share, gaps at short edges, flat timing and its segments, the IR split, and the analyses of the run records |
 
 ## Building and testing
 
@@ -186,6 +192,7 @@ each of them from the committed files.
     make global-route-top # top: clock tree and global route
     make route-top        # top: detailed route, repair of its last violations, picture and GDS
     make equiv-slice equiv-top   # each level's final netlist against the RTL
+    make check-gaps-slice check-gaps-top   # M2 and M3 gaps at short edges and corners, whole GDS
     make scan-slice scan-top xcheck-slice xcheck-top   # scan shift and reset checks
     make flat-timing      # both levels timed flat, with the bus segments
     make bus-plan         # the bus plan and the budgets' slack, from the routed top and a flat run
