@@ -130,3 +130,11 @@ the top a new synthesis, so the top runs differ from run 37c everywhere.
      - no place under any rule (with the pins in metal)
 
 Run 38d is kept: its files are those of commit 0b9d90b.
+
+The top's whole sign-off run on run 38d, with ``--record`` and after the
+slice's ninth whole run, ended ``SIGNOFF OPEN eru_top: 27 passed; open: ir,
+slack``: setup -65.6 ps at SS (373 of 15,470 endpoints, 4.6 ns), met at TT
+(+83.2 ps) and FF; hold +6.4 ps at FF; port skew 20.4 ps; drop 10.83% (VDD)
+and 10.87% (VSS); power 433.8 mW; drc with no judged marker on the 1,037
+windows it drew; routing, lvs, levels and electrical (worst slew 298 ps)
+passed. A run of drc alone with ``--seed 2`` was stopped unfinished.

@@ -29,17 +29,17 @@ eru_top,bench_single_port_vector_gets_per_cycle,1
 eru_top,bench_steady_end_ns,1881.6
 eru_top,bench_steady_start_ns,1395.9
 eru_top,bench_vector_gets_per_cycle,1
-eru_top,cell_area_um2,8009.22
+eru_top,cell_area_um2,8193.58
 eru_top,core_area_um2,512294
 eru_top,die_area_um2,512294
 eru_top,excepted_endpoints,826
 eru_top,exceptions,35
-eru_top,hold_slack_ns,0.004398
+eru_top,hold_slack_ns,0.006393
 eru_top,max_delays_ns,12.357
 eru_top,multicycles,15
 eru_top,period_ns,0.69
-eru_top,power_mw,434.918
-eru_top,setup_slack_ns,-0.126654
-eru_top,synth_cells,25679
+eru_top,power_mw,433.838
+eru_top,setup_slack_ns,-0.065619
+eru_top,synth_cells,25632
 eru_top,timed_endpoints,34959
-eru_top,wire_length_um,1.58675e+06
+eru_top,wire_length_um,1.57275e+06

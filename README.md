@@ -31,9 +31,9 @@ near its outline, and the GDS draws block pins in metal. Both levels were
 built again: slice run 38, and top run 38d on it. The gap check finds no
 place on either level. The slice's whole run ended `SIGNOFF PASS eru_slice:
 28 passed` with --record. The top's whole run on run 38d, at commit 0b9d90b
-with the pending list of this README's commit, had not ended when this README was written: its drc, on 1,037 windows, was still running. Of the checks that had ended, slack and ir are open, both on the pending list, and every other passed, routing, lvs, clocks and electrical among them. Setup
+with the pending list of this README's commit, ended `SIGNOFF OPEN eru_top: 27 passed; open: ir, slack`, so nothing failed outside the pending list; its drc found no judged marker on the 1,037 windows of 5,185 that it drew, and levels passed on the slice's ninth run. Setup
 misses by 65.6 ps at SS (373 endpoints, 4.6 ns in all; run 37c: 126.7 ps,
-521, 8.3 ns), at the corner station's lanes into slices 6 and 7; it is met at TT and FF, and hold is met at every corner.
+521, 8.3 ns), at the corner station's lanes into slices 6 and 7; it is met at TT (+83.2 ps) and FF, and hold is met at every corner (+6.4 ps at FF).
 The static IR drop is 10.9% against 1.5%. Every open item stands in
 `signoff/pending` and in the table below. `make signoff` was not run from a
 clean checkout on these layouts: each level's flow was run by hand in a
@@ -64,16 +64,16 @@ level's sign-off run there.
 | Scan shift | every chain | slice 24 chains (slice run 38); top 52 chains (run 38d) | make scan-slice, scan-top | met |
 | No control output unknown after reset | all | top RTL and top netlist (run 38d); slice netlist (slice run 38) | make xcheck-slice, xcheck-top, xcheck-top-netlist | met |
 | Equivalence of the final netlists with the RTL | proved | top with its slices as boxes (run 38d); slice (slice run 38) | make equiv-slice, equiv-top | met |
-| Top setup at SS | >= 0 | -65.6 ps, 373 endpoints, 4.6 ns in all, at sign-off (run 38d; -126.7 ps, 521 and 8.3 ns on run 37c, -111.5 ps, 406 and 12.8 ns on run 34), at the corner station's lanes into slices 6 and 7; met at TT and FF; the flow's final timing reads -65.6 ps on the same extractor | sign-off slack, top flow | open |
-| Top hold at FF | >= 0 | met at every corner at sign-off (run 38d); the flow reads +6.4 ps at FF | sign-off slack, top flow | met |
-| Top clock mean arrival at SS | as low as the L allows | not read on run 38d at this commit (569 ps on run 37c); sign-off's clocks check passed | sign-off clocks, top flow | |
-| Top port skew | within 34.5 ps of the mean | sign-off's clocks check passed on run 38d, no port register over; its figure was not read at this commit (23.8 ps on run 37c) | sign-off clocks | met |
+| Top setup at SS | >= 0 | -65.6 ps, 373 endpoints, 4.6 ns in all, at sign-off (run 38d; -126.7 ps, 521 and 8.3 ns on run 37c, -111.5 ps, 406 and 12.8 ns on run 34), at the corner station's lanes into slices 6 and 7; met at TT (+83.2 ps) and FF (+134.9 ps); the flow's final timing reads -65.6 ps on the same extractor | sign-off slack, top flow | open |
+| Top hold at FF | >= 0 | met at every corner at sign-off (run 38d), +6.4 ps at FF (+4.4 ps on run 37c); the flow reads +6.4 ps at FF | sign-off slack, top flow | met |
+| Top clock mean arrival at SS | as low as the L allows | 496 ps at sign-off, the mean over the port registers (run 38d; 569 ps on run 37c) | sign-off clocks, top flow | |
+| Top port skew | within 34.5 ps of the mean | 20.4 ps at SS, no port register over (run 38d; 23.8 ps on run 37c) | sign-off clocks | met |
 | Top global route | no overflow | 14,347 tracks short of the reserve (run 38d; 16,098 on run 37c), none short of the real capacity on run 17; trials on the global route alone reach 76 (runs/top_overflow.rst) | top flow | open |
 | Top detailed route | clean | 42 violations after two calls and none after the repair stage (run 38d), and sign-off's routing check passes | top flow, sign-off routing | met |
-| Top DRC | none beyond a stock block's | run 38d's whole sign-off run was still in its drc at this commit; no judged marker on the windows that sign-off drew on run 37c; 7,657 markers in 16 rules on run 16 | sign-off drc, runs/top_drc.rst | open |
+| Top DRC | none beyond a stock block's | no judged marker on the 1,037 windows of 5,185 that sign-off drew (run 38d, as on runs 34 to 37c); the windows of `--seed 2` were not all run; 7,657 markers in 16 rules on run 16 | sign-off drc, runs/top_drc.rst | met on the drawn windows |
 | Top gaps at short edges and corners, M2 and M3, whole GDS | none under the kit's rules | none over the whole die, the slices in it (run 38d); on commit b7d4e82 M3.S.6 at (488.763, 92.781), 19.7 nm, and 24,692 places under M3.S.2 | scripts/check_gaps.py, runs/short_edge_gaps.rst | met |
 | Top channel bands | <= 70% | 75.4%, 74.6% and 75.1% in the bands east of slices 0 to 2 (run 38d), since a repeater on every bit in every band; 36 to 43% on run 19 with repeaters in every second band | floorplan check | open |
-| Top sign-off | SIGNOFF PASS | whole run on run 38d, with --record: no verdict at this commit, the drc still running; slack and ir open, every other ended check passed | sign-off, runs/short_edge_gaps.rst | open |
+| Top sign-off | SIGNOFF PASS | whole run on run 38d, with --record: SIGNOFF OPEN, 27 checks passed, ir and slack open, nothing else failed | sign-off, runs/short_edge_gaps.rst | open |
 | Flat timing of the bus segments | >= 0 | 94 of 103 functional segments met on run 38d, worst -65.5 ps at SS (the corner station's lanes into slice 6), on OpenROAD's extraction at both levels (run 37c: 93, -50.0 ps); hold met at FF over all paths (+5.5 ps; run 37c: -7.3 ps at the hub's port registers); the 10 scan segments met | scripts/flat_timing.tcl, scripts/check_flat.py | open |
 | Top static IR drop | 1.5% | 10.83% (VDD), 10.87% (VSS) in the trunk's bands east of slices 0 and 2 (run 38d, each slice counted with its own run's 49.5 mW; run 37c: 10.53% and 10.12%); the third grid reads 1.29% and 1.24% at sign-off (run 30) but leaves 449 M7 spacing markers in the trunk's band and 67 ps of setup, so it is kept as a patch (runs/top_power.rst) | sign-off ir | open |
 | Top recovery and removal | >= 0 | met at SS, TT and FF in both modes (run 38d); -67.4 ps into the far stops on run 17, with two cycles for their release | sign-off slack | met |
@@ -91,8 +91,8 @@ list of this README's commit), unless a cell names another run. The bus plan
 and the budgets' slack (doc/bus_plan.rst) still come from run 37c. The
 sign-off's `die_area_um2` figure reads the top's bounding box (512,294 um2),
 not the L's 174,576 um2. runs/README.rst holds the table of every run, and
-runs/signoff.csv the figures that the last whole runs recorded: the slice's ninth whole run, and for the top run 37c's, since run 38d's whole run had not ended.
-The top's power is 37.6 mW of its own cells on run 38d, with the slices' 8 x 49.5 mW on top (434.9 mW in all on run 37c), the eight slices counted at their own run's
+runs/signoff.csv the figures that the last whole runs recorded: the slice's ninth whole run and the top's run on run 38d.
+The top's power is 433.8 mW on the workload (run 38d), 37.6 mW of it the top's own cells, the eight slices counted at their own run's
 49.5 mW each.
 
 The project's own checks on the same build: the slice passes its floorplan
@@ -101,7 +101,7 @@ scan shift, the reset check of its netlist and equivalence on it; its reset
 check of the RTL is unchanged. The top passes its floorplan check with the band-density
 pending row, scan chains, SLVT, flow gate, gap check, scan shift, reset check
 of the netlist and equivalence on run 38d, and fails flat segments (217 of
-226) and the IR split, which was not run on run 38d (11.01% and 10.61% against 2.5% on run 37c), both open items below; its reset check of the RTL is
+226) and the IR split (11.31% and 11.36% against 2.5%), both open items below; its reset check of the RTL is
 unchanged, and the port clocks and `make handoff` were not run again on run
 38d. `make signoff` runs all of this from a clean checkout, with one line a
 level; `make release` then runs the release bars on each level.
