@@ -246,9 +246,9 @@ buffers at its west end are fed from above. Over the link pins' stretch,
 where the link wires run west on M4 and M6, the pair's stacks keep four rows
 of cuts instead of pdngen's fourteen, so each stack takes 10 M4 and 7 M6
 tracks instead of 34 and 25, and the stretch keeps 188 of its 207 M4 tracks
-and 141 of its 155 M6 tracks clear. Until run 37c the pair stopped short of
-the stretch, whose rails were then fed from its east end only and dropped up
-to 20% at sign-off (run 37a). The margin's rails above a near slice's link
+and 141 of its 155 M6 tracks clear. A pair that stops short of the stretch
+feeds its rails from their east end only, and they then drop up to 20% at
+sign-off (run 37a). The margin's rails above a near slice's link
 pins are fed from the straps at both ends of a 65 um stretch.
 
 The weakest part is the trunk's band in the horizontal arm's channels. Its

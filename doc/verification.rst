@@ -253,9 +253,10 @@ Runs
      - Waiting readers; outstanding entries; bank ports; return lanes;
        centrifuge
 
-The sign-off command accepts at most twelve runs, so the three cases for the
-port defects of issue 20 are later phases of ``core_reset`` and
-``fabric_reset`` and not runs of their own. A phase starts with a ``NOTE``
+The sign-off command accepts at most twelve runs, so three cases are later
+phases of ``core_reset`` and ``fabric_reset`` and not runs of their own: a
+request credit count past 255, status reads right after a fabric reset, and
+the close of the command ports at a fabric reset. A phase starts with a ``NOTE``
 line that names it, so an error can be placed in its phase by its time.
 
 The pressure run

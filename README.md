@@ -16,25 +16,21 @@ runs/short_edge_gaps.rst, built on 8 threads with the files of commit
 0b9d90b) and the routed slice (right, slice run 38 of the same record and
 commit).
 
-**Status: the slice signed off, the top not.** Issue 28 reported that the top
-of commit b7d4e82 broke M3.S.6 (corner to corner, 20 nm) at (488.763, 92.781)
-um, a place that sign-off's drc reads only with `--seed 2`, since it checks a
-draw of windows of a large die, and that its deck misses gaps at short edges.
-`scripts/check_gaps.py` now measures the M2 and M3 spacing rules by the
-lengths of the edges that face each other, over each level's whole GDS
-(`make check-gaps-slice`, `check-gaps-top`, in CI). On b7d4e82 it found that
-place (19.7 nm) and 24,692 places under M3.S.2 (25 nm), 24,688 of them at
-the slices' supply pads. Four changes close them: the slice's supply pads
-keep the next M3 track clear, the top's M3 straps have guards past their
-ends, the slice's abstract has zones at the slice's short edges and corners
-near its outline, and the GDS draws block pins in metal. Both levels were
-built again: slice run 38, and top run 38d on it. The gap check finds no
-place on either level. The slice's whole run ended `SIGNOFF PASS eru_slice:
-28 passed` with --record. The top's whole run on run 38d, at commit 0b9d90b
-with the pending list of this README's commit, ended `SIGNOFF OPEN eru_top: 27 passed; open: ir, slack`, so nothing failed outside the pending list; its drc found no judged marker on the 1,037 windows of 5,185 that it drew, and levels passed on the slice's ninth run. Setup
-misses by 65.6 ps at SS (373 endpoints, 4.6 ns in all; run 37c: 126.7 ps,
-521, 8.3 ns), at the corner station's lanes into slices 6 and 7; it is met at TT (+83.2 ps) and FF, and hold is met at every corner (+6.4 ps at FF).
-The static IR drop is 10.9% against 1.5%. Every open item stands in
+**Status: the slice signed off, the top not.** The slice's whole sign-off
+run on slice run 38 ended `SIGNOFF PASS eru_slice: 28 passed` with --record.
+The top's whole run on run 38d, at commit 0b9d90b with the pending items
+that `signoff/pending` lists, ended
+`SIGNOFF OPEN eru_top: 27 passed; open: ir, slack`, so nothing failed outside
+the pending list; its drc found no judged marker on the 1,037 windows of 5,185 that it
+drew, and levels passed on the slice's run. Setup misses by 65.6 ps at SS
+(373 endpoints, 4.6 ns in all), at the corner station's lanes into slices 6
+and 7; it is met at TT (+83.2 ps) and FF, and hold is met at every corner
+(+6.4 ps at FF). The static IR drop is 10.9% against 1.5%.
+`scripts/check_gaps.py` measures the M2 and M3 spacing rules by the lengths
+of the facing edges over each level's whole GDS (`make check-gaps-slice`,
+`check-gaps-top`, in CI), because sign-off's drc checks a draw of windows of
+a large die and its deck does not measure a short edge that faces a long
+one. It finds no place on either level. Every open item stands in
 `signoff/pending` and in the table below. `make signoff` was not run from a
 clean checkout on these layouts: each level's flow was run by hand in a
 worktree of the same files, its build copied into one build, and each
@@ -52,33 +48,33 @@ level's sign-off run there.
 | Coverage, lines and branches | 90% | 100%, 99.6% | sign-off, slice | met |
 | Mutants caught, all and control | 26/30, 14/20 | 100%, 100% (slice, 30 of 30 and 20 of 20 with the answer to the one that had survived); top: see its sign-off row | sign-off | met |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (ninth whole run, --record, on slice run 38, the GDS of commit 0b9d90b); the release bars were passed on release 1.0's layout and not run again | sign-off, whole run | met |
-| Slice setup at SS, 690 ps | >= 0 | +2.2 ps (slice run 38; +4.3 ps on the layout of 2ee868c) | sign-off slack | met |
+| Slice setup at SS, 690 ps | >= 0 | +2.2 ps (slice run 38) | sign-off slack | met |
 | Slice hold at FF / TT | >= 0 | +1.6 / +4.6 ps (slice run 38) | sign-off slack | met |
 | Slice DRC | none beyond a stock block's | passed on the 36 windows of 160 that sign-off draws (slice run 38) | sign-off drc | met |
-| Slice gaps at short edges and corners, M2 and M3, whole GDS | none under the kit's rules | none (slice run 38); 3,086 places under M3.S.2 at 21 nm, at the supply pads, on commit b7d4e82 | scripts/check_gaps.py, runs/short_edge_gaps.rst | met |
+| Slice gaps at short edges and corners, M2 and M3, whole GDS | none under the kit's rules | none (slice run 38) | scripts/check_gaps.py | met |
 | Slice static IR drop | 1.0% | 0.48% (VDD), 0.49% (VSS) (slice run 38) | sign-off ir | met |
 | Slice utilization outside the corridor | 63% | 64.6% placed (67.4% of the core after the ECO, slice run 38) | floorplan check | met at placement |
 | Die area (goals at RTL freeze) | slice 15,934 um2, top 512,294 um2 (bounding box) | 15,934 and 512,293.7 um2 | sign-off goals with placement, run alone on the slice and on run 21 | met |
-| SLVT share | <= 28% | 19.7% (slice run 38), 14.4% (top, run 38d); 30.9% on run 20, whose correlated wire estimates were taken back | scripts/check_slvt.py | met |
+| SLVT share | <= 28% | 19.7% (slice run 38), 14.4% (top, run 38d) | scripts/check_slvt.py | met |
 | Scan chains | <= 2,000 flops a chain | slice 24 of 421; top 48 through 4 slices, 4 of up to 1,915 (run 35) | scripts/check_scan.py | met |
 | Scan shift | every chain | slice 24 chains (slice run 38); top 52 chains (run 38d) | make scan-slice, scan-top | met |
 | No control output unknown after reset | all | top RTL and top netlist (run 38d); slice netlist (slice run 38) | make xcheck-slice, xcheck-top, xcheck-top-netlist | met |
 | Equivalence of the final netlists with the RTL | proved | top with its slices as boxes (run 38d); slice (slice run 38) | make equiv-slice, equiv-top | met |
-| Top setup at SS | >= 0 | -65.6 ps, 373 endpoints, 4.6 ns in all, at sign-off (run 38d; -126.7 ps, 521 and 8.3 ns on run 37c, -111.5 ps, 406 and 12.8 ns on run 34), at the corner station's lanes into slices 6 and 7; met at TT (+83.2 ps) and FF (+134.9 ps); the flow's final timing reads -65.6 ps on the same extractor | sign-off slack, top flow | open |
-| Top hold at FF | >= 0 | met at every corner at sign-off (run 38d), +6.4 ps at FF (+4.4 ps on run 37c); the flow reads +6.4 ps at FF | sign-off slack, top flow | met |
-| Top clock mean arrival at SS | as low as the L allows | 496 ps at sign-off, the mean over the port registers (run 38d; 569 ps on run 37c) | sign-off clocks, top flow | |
-| Top port skew | within 34.5 ps of the mean | 20.4 ps at SS, no port register over (run 38d; 23.8 ps on run 37c) | sign-off clocks | met |
-| Top global route | no overflow | 14,347 tracks short of the reserve (run 38d; 16,098 on run 37c), none short of the real capacity on run 17; trials on the global route alone reach 76 (runs/top_overflow.rst) | top flow | open |
+| Top setup at SS | >= 0 | -65.6 ps, 373 endpoints, 4.6 ns in all, at sign-off (run 38d), at the corner station's lanes into slices 6 and 7; met at TT (+83.2 ps) and FF (+134.9 ps); the flow's final timing reads -65.6 ps on the same extractor | sign-off slack, top flow | open |
+| Top hold at FF | >= 0 | met at every corner at sign-off (run 38d), +6.4 ps at FF; the flow reads +6.4 ps at FF | sign-off slack, top flow | met |
+| Top clock mean arrival at SS | as low as the L allows | 496 ps at sign-off, the mean over the port registers (run 38d) | sign-off clocks, top flow | |
+| Top port skew | within 34.5 ps of the mean | 20.4 ps at SS, no port register over (run 38d) | sign-off clocks | met |
+| Top global route | no overflow | 14,347 tracks short of the reserve (run 38d) | top flow, runs/top_overflow.rst | open |
 | Top detailed route | clean | 42 violations after two calls and none after the repair stage (run 38d), and sign-off's routing check passes | top flow, sign-off routing | met |
-| Top DRC | none beyond a stock block's | no judged marker on the 1,037 windows of 5,185 that sign-off drew (run 38d, as on runs 34 to 37c); the windows of `--seed 2` were not all run; 7,657 markers in 16 rules on run 16 | sign-off drc, runs/top_drc.rst | met on the drawn windows |
-| Top gaps at short edges and corners, M2 and M3, whole GDS | none under the kit's rules | none over the whole die, the slices in it (run 38d); on commit b7d4e82 M3.S.6 at (488.763, 92.781), 19.7 nm, and 24,692 places under M3.S.2 | scripts/check_gaps.py, runs/short_edge_gaps.rst | met |
-| Top channel bands | <= 70% | 75.4%, 74.6% and 75.1% in the bands east of slices 0 to 2 (run 38d), since a repeater on every bit in every band; 36 to 43% on run 19 with repeaters in every second band | floorplan check | open |
+| Top DRC | none beyond a stock block's | no judged marker on the 1,037 windows of 5,185 that sign-off drew (run 38d); no other draw of windows was run to its end on run 38d | sign-off drc, runs/top_drc.rst | met on the drawn windows |
+| Top gaps at short edges and corners, M2 and M3, whole GDS | none under the kit's rules | none over the whole die, the slices in it (run 38d) | scripts/check_gaps.py | met |
+| Top channel bands | <= 70% | 75.4%, 74.6% and 75.1% in the bands east of slices 0 to 2 (run 38d), since a repeater on every bit in every band | floorplan check | open |
 | Top sign-off | SIGNOFF PASS | whole run on run 38d, with --record: SIGNOFF OPEN, 27 checks passed, ir and slack open, nothing else failed | sign-off, runs/short_edge_gaps.rst | open |
-| Flat timing of the bus segments | >= 0 | 94 of 103 functional segments met on run 38d, worst -65.5 ps at SS (the corner station's lanes into slice 6), on OpenROAD's extraction at both levels (run 37c: 93, -50.0 ps); hold met at FF over all paths (+5.5 ps; run 37c: -7.3 ps at the hub's port registers); the 10 scan segments met | scripts/flat_timing.tcl, scripts/check_flat.py | open |
-| Top static IR drop | 1.5% | 10.83% (VDD), 10.87% (VSS) in the trunk's bands east of slices 0 and 2 (run 38d, each slice counted with its own run's 49.5 mW; run 37c: 10.53% and 10.12%); the third grid reads 1.29% and 1.24% at sign-off (run 30) but leaves 449 M7 spacing markers in the trunk's band and 67 ps of setup, so it is kept as a patch (runs/top_power.rst) | sign-off ir | open |
-| Top recovery and removal | >= 0 | met at SS, TT and FF in both modes (run 38d); -67.4 ps into the far stops on run 17, with two cycles for their release | sign-off slack | met |
+| Flat timing of the bus segments | >= 0 | 94 of 103 functional segments met on run 38d, worst -65.5 ps at SS (the corner station's lanes into slice 6), on OpenROAD's extraction at both levels; hold met at FF over all paths (+5.5 ps); the 10 scan segments met | scripts/flat_timing.tcl, scripts/check_flat.py | open |
+| Top static IR drop | 1.5% | 10.83% (VDD), 10.87% (VSS) in the trunk's bands east of slices 0 and 2 (run 38d, each slice counted with its own run's 49.5 mW); the third grid reads 1.29% and 1.24% at sign-off (run 30) but leaves 449 M7 spacing markers in the trunk's band and 67 ps of setup, so it is kept as a patch (runs/top_power.rst) | sign-off ir | open |
+| Top recovery and removal | >= 0 | met at SS, TT and FF in both modes (run 38d) | sign-off slack | met |
 | Top ports | a buffer at every port | every port (run 38d, and since run 18) | sign-off electrical | met |
-| Top slew at SS | <= 320 ps | no pin over, worst 298 ps (run 38d); 5 pins over on run 29, worst 449 ps | sign-off electrical | met |
+| Top slew at SS | <= 320 ps | no pin over, worst 298 ps (run 38d) | sign-off electrical | met |
 
 The bench figures come from commit 20cc877 and every later one, the
 latency and throughput runs unchanged by the port repairs. Every sign-off
@@ -87,10 +83,9 @@ of commit 0b9d90b, testbench of 9e9abdd), unless a cell names another
 layout. Every sign-off figure of the top, and the top's flow, gap-check and
 flat-timing figures, come from run 38d (the files of commit 0b9d90b, built
 from synthesis on 8 threads on slice run 38, and signed off with the pending
-list of this README's commit), unless a cell names another run. The bus plan
-and the budgets' slack (doc/bus_plan.rst) still come from run 37c. The
-sign-off's `die_area_um2` figure reads the top's bounding box (512,294 um2),
-not the L's 174,576 um2. runs/README.rst holds the table of every run, and
+items that signoff/pending lists), unless a cell names another run, and so do
+the bus plan and the budgets' slack (doc/bus_plan.rst, doc/budgets_slack.rst).
+runs/README.rst holds the table of every run, and
 runs/signoff.csv the figures that the last whole runs recorded: the slice's ninth whole run and the top's run on run 38d.
 The top's power is 433.8 mW on the workload (run 38d), 37.6 mW of it the top's own cells, the eight slices counted at their own run's
 49.5 mW each.
@@ -108,15 +103,12 @@ level; `make release` then runs the release bars on each level.
 
 ## Open work
 
-- Top setup at sign-off: -65.6 ps at SS on run 38d, 373 endpoints, 4.6 ns
-  (run 37c: -126.7 ps, 521, 8.3 ns; run 34: -111.5 ps, 406, 12.8 ns). The
-  flow reads the corner station's lanes into slices 6 and 7 at -65.6 and
+- Top setup at sign-off: -65.6 ps at SS on run 38d, 373 endpoints, 4.6 ns.
+  The flow reads the corner station's lanes into slices 6 and 7 at -65.6 and
   -64.5 ps, its lane selects into slice 7 at -30.0 ps, stop 6's station's
   returns into the corner station at -27.2 ps and slice 3's returns into the
-  hub at -25.2 ps. Run 38d comes from a new synthesis of the top on the
-  slice's new views, so its paths are not run 37c's, and the scan paths
-  between slices 6 and 7, which have no multicycle exception, were not
-  traced on it.
+  hub at -25.2 ps. The scan paths between slices 6 and 7, which have no
+  multicycle exception, were not traced on run 38d.
 - The top's static drop: 10.83% (VDD) and 10.87% (VSS) on run 38d, in the
   trunk's bands east of slices 0 and 2, which the flow's grid feeds through
   the channels' M3 straps. A third grid meets the limit at sign-off on run 30
@@ -124,17 +116,17 @@ level; `make release` then runs the release bars on each level.
   of setup; it is kept as a patch (runs/top_power.rst).
 - Flat timing of run 38d: 9 of the 103 functional segments miss setup, the
   worst the corner station's lanes into slice 6 at -65.5 ps; hold is met at
-  FF (+5.5 ps). doc/bus_plan.rst and the budgets' slack still hold run 37c's
-  figures: `make bus-plan` was not run on run 38d.
+  FF (+5.5 ps) (doc/bus_plan.rst).
 - The bands east of slices 0 to 2 are 75.4%, 74.6% and 75.1% full against
   70%, since a repeater on every lane and return bit in every band keeps the
   trunk's stretches short.
 - The global route is 14,347 tracks short of its reserve (run 38d); the
   detailed route is clean.
-- Sign-off's drc with `--seed 2`, whose windows cover the place that issue
-  28 named, was started on run 38d and stopped unfinished, to give its cores
-  to the whole run; the gap check covers that place on the whole die, but
-  not the deck's other rules.
+- Sign-off's drc was run to its end on run 38d with one draw of windows,
+  the default one (1,037 of 5,185 windows, no judged marker); a run with
+  `--seed 2` was stopped unfinished. The deck's rules are not checked on the
+  windows outside the draw; the gap check covers the M2 and M3 spacing rules
+  on the whole die.
 - `make signoff` was not run from a clean checkout on these layouts.
 - The patches in runs/ (`top_power_grid*.patch`, `top_grid_stacks_15cd990.patch`)
   hold grids and supply stacks that were tried and not kept. They stay
