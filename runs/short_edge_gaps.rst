@@ -138,3 +138,10 @@ slack``: setup -65.6 ps at SS (373 of 15,470 endpoints, 4.6 ns), met at TT
 and 10.87% (VSS); power 433.8 mW; drc with no judged marker on the 1,037
 windows it drew; routing, lvs, levels and electrical (worst slew 298 ps)
 passed. A run of drc alone with ``--seed 2`` was stopped unfinished.
+
+Flat timing of run 38d (``make flat-timing``, 4 threads) meets 217 of its 226
+segment checks, with setup WNS -65.5 ps at SS and hold +5.5 ps at FF.
+``make bus-plan`` on run 38d and that flat run writes doc/bus_plan.rst and
+doc/budgets_slack.rst: 104 of the 113 segments are met, 94 of the 103
+functional ones, and the slice pins' worst setup slack is -65.5 ps at slice
+6's ``cmd_data[35]``.
